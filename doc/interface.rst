@@ -110,8 +110,11 @@ level. A level-0 pass reads tuples from ``s_tuple``. A pass at level 1 or 2
 reads rows from ``s_spill``, normally one sub-partition of the previous level's
 spill output. A pass runs through four phases.
 
-1. Input. Beats are accepted until the beat with ``tlast``, which may carry no
-   tuple or row. Each key is hashed with the pass level's window and updated
+1. Input. A level-0 pass accepts ``s_tuple`` beats up to and including the
+   beat with ``s_tuple_tlast``, which may carry no tuple. A read-back pass
+   accepts exactly READ_BEATS beats of ``s_spill``, the value that the
+   register held when START was accepted. With READ_BEATS at 0 the input phase
+   ends at once. Each key is hashed with the pass level's window and updated
    in its partition's table. A key that matches a valid row of its set adds
    its count and sum to that row. A key that matches none is inserted in the
    first free way counted upwards from its starting way, modulo ``WAYS``. A
@@ -128,6 +131,12 @@ table, with one result row holding its total, or wholly spilled, with one
 row for each tuple or row that arrived. A row spilled at level 0 or 1 is
 tagged with the next level. A row spilled at level 2 is tagged 3, sets
 STATUS.OVERFLOW and is still emitted on ``m_spill``.
+
+A sub-partition is read back by writing READ_BEATS with the SUB_BEATS count
+of the pass that spilled it and starting a pass at the level given by
+``m_spill_tuser``. ``m_spill_tlast`` marks the last beat of a burst only. A
+sub-partition of several bursts is one read-back pass, and an empty one is a
+pass with READ_BEATS at 0.
 
 Rows read back on ``s_spill`` must be rows as ``m_spill`` emitted them, with a
 count of 1 and a sum within the 32-bit signed range, because a staging word
@@ -171,7 +180,8 @@ The outcome where two requests meet on one address or resource is given below.
    partitions are not powered (STATUS.POWERED
    low)
    AXI4-Lite writes during a pass               CTRL is treated as above, STATUS write-one-to-clear bits
-                                                clear at once, every other register is read-only
+                                                clear at once, READ_BEATS takes the value for the next
+                                                START, every other register is read-only
    a write and a read in one cycle              served in either order, each on its own channel
    power-off request during a pass              the pass completes, including drain, before power-off
                                                 begins. STATUS.POWERED falls when the request is seen
@@ -212,14 +222,13 @@ Every stream follows AXI4-Stream. ``tvalid`` never waits for ``tready``, and
    ``s_tuple_tvalid``        in     1
    ``s_tuple_tready``        out    1
    ``s_spill_tdata``         in     256    two rows
-   ``s_spill_tlast``         in     1      last beat of a read-back pass's input
    ``s_spill_tvalid``        in     1
    ``s_spill_tready``        out    1
    ``m_spill_tdata``         out    256    two rows of one sub-partition
    ``m_spill_tdest``         out    2      sub-partition
    ``m_spill_tuser``         out    2      level at which the rows are read back (1, 2, or 3 for
                                            overflow)
-   ``m_spill_tlast``         out    1      last beat of a burst
+   ``m_spill_tlast``         out    1      last beat of a burst, not of a sub-partition or pass
    ``m_spill_tvalid``        out    1
    ``m_spill_tready``        in     1
    ``m_result_tdata``        out    256    two rows
@@ -334,6 +343,13 @@ other access answers OKAY.
    0x20     SUB_COUNT2    R       as above, sub-partition 2
    0x24     SUB_COUNT3    R       as above, sub-partition 3
    0x28     CONFIG        R       bits 3:0 ``WAYS``, bits 7:4 partitions (4), bits 31:16 0x474A
+   0x2C     READ_BEATS    R/W     beats of ``s_spill`` that the next read-back pass accepts,
+                                  0 after a core reset
+   0x30     SUB_BEATS0    R       beats emitted on ``m_spill`` with ``tdest`` = 0 in the current or
+                                  last pass
+   0x34     SUB_BEATS1    R       as above, sub-partition 1
+   0x38     SUB_BEATS2    R       as above, sub-partition 2
+   0x3C     SUB_BEATS3    R       as above, sub-partition 3
    =======  ============  ======  ===================================================================
 
 STATUS.POWERED is high when the partitions are powered, out of reset, cleared

@@ -90,9 +90,9 @@ the write buffers, and takes the newest for each way. P4 forwards the sum of a
 back-to-back update of the same group to itself in one cycle. This loop is the
 partition's critical path.
 
-Spilled and drained rows leave through an output queue. P1 issues a lookup
-only when the queue has room for every lookup in flight, so backpressure never
-stalls P2 to P5. After its reset the partition clears its 256 sets in 256
+Spilled and drained rows leave through an output queue. ``in_ready`` admits a
+lookup only when the queue has room for it and for every lookup in P1 to P4,
+so a lookup never waits in P1 and backpressure never stalls P2 to P5. After its reset the partition clears its 256 sets in 256
 cycles with ``in_ready`` low.
 
 3 Size
