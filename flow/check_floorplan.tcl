@@ -33,11 +33,15 @@ proc um {value} {
 # ==========================================================================
 
 # Cells, taps and macros over the core, as the specification counts it.
-# Placement repair may add up to the allowance above the target.
+# Placement repair may add up to the allowance above the target. Fill cells
+# of a routed database are left out.
 if {[info exists utilization]} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -163,6 +167,13 @@ foreach inst [sram_instances] {
   }
   verdict [expr {$side eq $expected}] \
     "[$inst getName] [$inst getOrient] at ([um [$box xMin]], [um [$box yMin]]), pins $side, expected $expected"
+}
+
+# Macros keep their rows horizontal. A FinFET SRAM turned by 90 degrees
+# cannot be built, and its M4 pins and straps would run across the layer.
+foreach inst [macro_instances] {
+  verdict [expr {[$inst getOrient] in {R0 R180 MX MY}}] \
+    "[$inst getName] orientation [$inst getOrient] (R0, R180, MX or MY)"
 }
 
 set grid [$tech getManufacturingGrid]

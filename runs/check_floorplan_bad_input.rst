@@ -28,7 +28,36 @@ east edge. ``flow/check_floorplan.tcl`` exited with status 1 and printed::
 
 The same check on the unchanged database passed every item.
 
-3 Stage checks
+3 Macro orientation
+====================
+
+Every SRAM and hardened block must be placed R0, R180, MX or MY. The top's
+placed database of its first placement (``build/gj_top/detail_place.odb``)
+has its staging SRAMs turned to R90 and R270, which the check was run on
+without change. It exited with status 1 and printed, among others::
+
+   pass  u_part0 orientation R0 (R0, R180, MX or MY)
+   FAIL  u_spill/u_stage0/u_ram orientation R90 (R0, R180, MX or MY)
+   FAIL  u_spill/u_stage1/u_ram orientation R90 (R0, R180, MX or MY)
+   FAIL  u_spill/u_stage2/u_ram orientation R270 (R0, R180, MX or MY)
+   FAIL  u_spill/u_stage3/u_ram orientation R270 (R0, R180, MX or MY)
+   [ERROR FLW-0050] gj_top floorplan check: 7 faults
+
+The other three faults of that run are keep-out items. That database was
+placed before the keep-out was rounded outward, and its blockages start at
+x = 347.328 um, 108 nm east of the 69.66 um square that the check takes
+(from 347.220 um). The M6 rail straps of VDD and VSS end at 347.256 um, so
+26 of them reach into that sliver, and neither blockage covers the whole
+square. The current floorplan rounds the keep-out outward and was not run
+here.
+
+The routed partition of the partition's sign-off run (``final.odb``)
+passed every item, with its SRAMs at MY and R0. Its utilization first
+read 95.4%, because fill cells were counted. The check now leaves out
+cells of type ``CORE_SPACER``, which gives 55.1% on the routed partition
+and 53.9% on the globally placed one, as before.
+
+4 Stage checks
 ==============
 
 The faults below were each given to one stage. Every run stopped with the
@@ -48,7 +77,7 @@ error shown.
    way 1's SRAM moved onto way 3's     macro check     ``[ERROR FLW-0014] 2 macro faults`` (overlap)
    ==================================  ==============  =====================================================
 
-4 Not covered
+5 Not covered
 =============
 
 The keep-out items of the check apply to the top only and were not yet run
