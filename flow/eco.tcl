@@ -1,11 +1,16 @@
 # ==========================================================================
-# eco.tcl -- last timing fixes on the routed partition
+# eco.tcl -- last timing fixes on a routed level
 # ==========================================================================
 
 source $::env(FLOW_DIR)/backend.tcl
 
+# A round reads the routed database named by ECO_FROM and writes the one
+# named by ECO_TO, so a second round can start from the first.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+
 read_corners
-read_db $build_dir/route.odb
+read_db $build_dir/$eco_from.odb
 set_wire_parasitics
 read_built_constraints
 
@@ -14,10 +19,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
-extract_routed $build_dir/route.spef
+extract_routed $build_dir/$eco_from.spef
 report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1
-record_stage eco_start 0
+record_stage ${eco_to}_start 0
+
+# Hold is repaired 4 ps above the 14 ps target, because routing the new
+# buffers took up to 1.2 ps off the estimate in an earlier round.
+set hold_target 14
+set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
+set hold_worst 1e6
+foreach corner {SS FF} {
+  set hold_worst [expr {min($hold_worst, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12)}]
+}
+if {$setup_worst >= 0 && $hold_worst >= $hold_target} {
+  puts [format "nothing to repair: setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
+  write_db $build_dir/$eco_to.odb
+  file copy -force $build_dir/$eco_from.spef $build_dir/$eco_to.spef
+  record_stage $eco_to 0 0
+  exit
+}
 
 # Each cell's master before the edits, so that only new and changed cells
 # move.
@@ -39,15 +60,15 @@ global_route -start_incremental
 
 # A register still short of setup gets a second clock buffer, up to 25 ps
 # behind the mean arrival, within the 45 ps that port registers may keep.
-delay_failing_clocks 25 eco
+delay_failing_clocks 25 $eco_to
 
 # Slew, setup and hold. Nets that the repair touches are timed by estimate
 # until they are routed, and the long select nets of the output queue came
 # out 25 to 50 ps slower routed than estimated, so setup is repaired to a
-# 40 ps margin. Hold keeps the 14 ps target.
+# 40 ps margin.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 14 -verbose
+repair_timing -hold -hold_margin [expr {$hold_target + 4}] -verbose
 
 # ==========================================================================
 # Placement of the changes
@@ -73,7 +94,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_${eco_to}.rpt
 
 # The router broke the connectivity of untouched nets when it kept the old
 # wires around new cells, so every signal wire is taken off and the nets are
@@ -96,26 +117,26 @@ puts "nets routed again: $rewired"
 # ==========================================================================
 
 detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
+  -output_drc $report_dir/${eco_to}_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
 
 set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set report [open $report_dir/eco_drc.rpt]
+if {[file exists $report_dir/${eco_to}_drc.rpt]} {
+  set report [open $report_dir/${eco_to}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
-set antenna_nets [check_antennas -report_file $report_dir/antenna_eco.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/antenna_${eco_to}.rpt]
 puts "router markers $markers, antenna nets $antenna_nets"
 
 check_supplies
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_to.odb
 
-extract_routed $build_dir/eco.spef
+extract_routed $build_dir/$eco_to.spef
 report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1
-record_stage eco 0 $markers
+record_stage $eco_to 0 $markers
 
 if {![design_is_routed]} {
   utl::error FLW 85 "unrouted nets remain after the ECO"

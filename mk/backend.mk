@@ -13,13 +13,13 @@ PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
 PLATFORM_GDS  := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
                    asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-# The routed database that finishing starts from: the ECO's once it has a
-# script, the router's before.
-FINISH_FROM   := $(if $(wildcard flow/eco.tcl),eco,route)
+# Finishing starts from the second ECO round, which copies the first when
+# nothing is left to repair.
+FINISH_FROM   := eco2
 
 BACKEND_INPUTS := flow/common.tcl flow/backend.tcl flow/gj_part/settings.tcl
 
-.PHONY: part-stitch part-cts part-route part-eco part-final part-handoff part-picture part-signoff
+.PHONY: part-stitch part-cts part-route part-eco part-eco2 part-final part-handoff part-picture part-signoff
 
 # $(call backend_stage,SCRIPT,LOG,ENVIRONMENT)
 define backend_stage
@@ -50,10 +50,15 @@ $(BACKEND_DIR)/route.sum: $(BACKEND_DIR)/cts.odb $(BACKEND_SDC) $(BACKEND_INPUTS
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.sum
 	$(call backend_stage,flow/route.tcl,route)
 
-$(BACKEND_DIR)/eco.sum: $(BACKEND_DIR)/route.odb $(BACKEND_SDC) $(BACKEND_INPUTS) $(wildcard flow/eco.tcl) FORCE
+$(BACKEND_DIR)/eco.sum: $(BACKEND_DIR)/route.odb $(BACKEND_SDC) $(BACKEND_INPUTS) flow/eco.tcl FORCE
 	$(call stamp,$(BACKEND_CORES))
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.sum
 	$(call backend_stage,flow/eco.tcl,eco)
+
+$(BACKEND_DIR)/eco2.sum: $(BACKEND_DIR)/eco.odb $(BACKEND_SDC) $(BACKEND_INPUTS) flow/eco.tcl FORCE
+	$(call stamp,$(BACKEND_CORES))
+$(BACKEND_DIR)/eco2.odb: $(BACKEND_DIR)/eco2.sum
+	$(call backend_stage,flow/eco.tcl,eco2,ECO_FROM=eco ECO_TO=eco2)
 
 $(BACKEND_DIR)/final.sum: $(BACKEND_DIR)/$(FINISH_FROM).odb $(BACKEND_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)
@@ -103,6 +108,7 @@ part-stitch:  $(BACKEND_DIR)/stitch.odb
 part-cts:     $(BACKEND_DIR)/cts.odb
 part-route:   $(BACKEND_DIR)/route.odb
 part-eco:     $(BACKEND_DIR)/eco.odb
+part-eco2:    $(BACKEND_DIR)/eco2.odb
 part-final:   $(BACKEND_DIR)/final.gds
 part-handoff: $(HANDOFF_DIR)/gj_part.lef
 part-picture: runs/gj_part_layout.png

@@ -48,7 +48,7 @@ set column_count [expr {([llength $srams] + 1) / 2}]
 
 set height_step 2.16
 set width_step 0.432
-set height [expr {$height_step * ceil(($column_count * $sram_height + $north_band + 1.08) / $height_step)}]
+set height [expr {$height_step * ceil(($column_count * $sram_height + ($column_count - 1) * $sram_gap + $north_band + 1.08) / $height_step)}]
 
 # Each row holds about four tap cells, at both ends and every 25 um.
 set tap_area [expr {($height / 0.27) * 4 * 0.108 * 0.27}]
@@ -73,11 +73,13 @@ source $platform/openRoad/make_tracks.tcl
 # Even ways go to the west column, mirrored so that their pins face east,
 # and odd ways to the east column, pins facing west. Both columns start at
 # the south edge of the core, each SRAM on the M4 track grid (48 nm).
+# SRAMs of a column stand sram_gap apart, because an SRAM's lowest M4 pin
+# lies 48 nm above its edge and breaks the spacing to an abutting SRAM.
 set sram_base 0.576
 set index 0
 foreach inst $srams {
   set row [expr {$index / 2}]
-  set y [expr {$sram_base + $row * $sram_height}]
+  set y [expr {$sram_base + $row * ($sram_height + $sram_gap)}]
   if {$index % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $core_margin_x $y] -orientation MY
   } else {

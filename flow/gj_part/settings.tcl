@@ -12,6 +12,7 @@ set sram_facing   column
 set pin_sides     {* north}
 set north_band    12.0
 set sram_halo     2.0
+set sram_gap      0.288
 set pin_layer     M5
 
 # Scan
@@ -25,7 +26,7 @@ set scan_band    2.7
 set rail_width    0.018
 set rail_pitch    0.54
 set m5_width      0.12
-set m5_pitch      5.4
+set m5_pitch      3.24
 set m6_width      0.288
 set m6_pitch      5.4
 set supply_layer  M6
