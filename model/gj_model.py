@@ -148,6 +148,40 @@ def beat_rows(tdata):
     return tdata & mask, (tdata >> 128) & mask
 
 
+def beat_items(level, tdata, tkeep=0):
+    """Items (key, count, sum) of one input beat, tuples at level 0 and rows above."""
+    items = []
+    if level == 0:
+        for slot in range(TUPLES_PER_BEAT):
+            if tkeep >> slot & 1:
+                key, value = tuple_unpack(tdata >> (64 * slot))
+                items.append((key, 1, value))
+    else:
+        for word in beat_rows(tdata):
+            valid, key, count, total = row_unpack(word)
+            if valid:
+                items.append((key, count, total))
+    return items
+
+
+def accepted_beats(level, beats, read_beats=None):
+    """The input beats that a pass accepts, from (tdata, tkeep, tlast) beats offered.
+
+    A level-0 pass takes beats up to and including the one with tlast. A
+    read-back pass takes exactly READ_BEATS beats, whatever their tlast.
+    """
+    if level == 0:
+        for index, (_, _, tlast) in enumerate(beats):
+            if tlast:
+                return list(beats[:index + 1])
+        raise ValueError("a level-0 pass needs a beat with tlast")
+    if read_beats is None or read_beats < 0:
+        raise ValueError("a read-back pass needs READ_BEATS")
+    if read_beats > len(beats):
+        raise ValueError(f"READ_BEATS = {read_beats} but only {len(beats)} beats offered")
+    return list(beats[:read_beats])
+
+
 # --------------------------------------------------------------------------
 # Partition table
 # --------------------------------------------------------------------------
@@ -242,6 +276,22 @@ class PassResult:
     spill_count: int
     result_count: int
     sub_counts: list
+    sub_beats: list
+
+    def spill_beats(self):
+        """The m_spill beats as (tdest, tuser, tdata, tlast), bursts in model order."""
+        beats = []
+        for tdest, tuser, rows in self.bursts:
+            for index in range(0, len(rows), ROWS_PER_BEAT):
+                words = [row_pack(*row) for row in rows[index:index + ROWS_PER_BEAT]]
+                tlast = index + ROWS_PER_BEAT >= len(rows)
+                beats.append((tdest, tuser, row_beat(words), tlast))
+        return beats
+
+    def read_back(self, sub):
+        """(level, READ_BEATS, beats) of the read-back pass of one sub-partition."""
+        beats = [(tdata, 0, tlast) for tdest, _, tdata, tlast in self.spill_beats() if tdest == sub]
+        return self.level + 1, self.sub_beats[sub], beats
 
 
 class Unit:
@@ -256,6 +306,13 @@ class Unit:
     @property
     def config(self):
         return (CONFIG_ID << 16) | (PARTITIONS << 4) | self.ways
+
+    def run_beats(self, level, beats, read_beats=None):
+        """Run one pass from its offered input beats, (tdata, tkeep, tlast) each."""
+        items = []
+        for tdata, tkeep, _ in accepted_beats(level, beats, read_beats):
+            items.extend(beat_items(level, tdata, tkeep))
+        return self.run_pass(level, items)
 
     def run_pass(self, level, items):
         """Items are (key, count, sum) in the order they reach the compare stage."""
@@ -289,6 +346,10 @@ class Unit:
         for table in self.tables:
             results.extend(table.drain())
 
+        sub_beats = [0] * SUBS
+        for tdest, _, rows in bursts:
+            sub_beats[tdest] += -(-len(rows) // ROWS_PER_BEAT)
+
         overflow = level == 2 and bool(spills)
         self.overflow = self.overflow or overflow
         return PassResult(
@@ -301,6 +362,7 @@ class Unit:
             spill_count=len(spills) & COUNT_MASK,
             result_count=len(results) & COUNT_MASK,
             sub_counts=[value & COUNT_MASK for value in sub_counts],
+            sub_beats=[value & COUNT_MASK for value in sub_beats],
         )
 
 

@@ -184,6 +184,13 @@ def test_bursts():
     keys = keys_in_set(0, gj.WAYS + 33, sub)
     result = gj.Unit().run_pass(0, [(key, 1, 0) for key in keys])
     assert [(tdest, len(rows)) for tdest, _, rows in result.bursts] == [(sub, 32), (sub, 1)]
+    expected_beats = [0] * gj.SUBS
+    expected_beats[sub] = 17
+    assert result.sub_beats == expected_beats
+    beats = result.spill_beats()
+    assert len(beats) == 17
+    assert [tlast for _, _, _, tlast in beats].count(True) == 2
+    assert beats[-1][2] >> 128 == 0
 
 
 def test_passes_leave_tables_empty():
@@ -191,6 +198,62 @@ def test_passes_leave_tables_empty():
     unit.run_pass(0, [(7, 1, 1)])
     assert unit.run_pass(0, [(7, 1, 1)]).results == [(7, 1, 1)]
     assert unit.config == 0x474A0040 | unit.ways
+
+
+# --------------------------------------------------------------------------
+# Pass end
+# --------------------------------------------------------------------------
+
+def test_level0_ends_on_tlast():
+    first = gj.tuple_beat([(1, 5), (2, 6)])
+    last = gj.tuple_beat([])
+    after = gj.tuple_beat([(3, 7)])
+    beats = [(*first, False), (*last, True), (*after, False)]
+    result = gj.Unit().run_beats(0, beats)
+    assert sorted(result.results) == [(1, 1, 5), (2, 1, 6)]
+    assert result.in_count == 2
+    try:
+        gj.Unit().run_beats(0, beats[:1])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a level-0 pass without tlast was accepted")
+
+
+def test_read_back_by_beats():
+    generator = random.Random(7)
+    keys = [generator.getrandbits(32) for _ in range(6000)]
+    first = gj.Unit().run_pass(0, [(key, 1, generator.randrange(-50, 50)) for key in keys])
+    for sub in range(gj.SUBS):
+        level, read_beats, beats = first.read_back(sub)
+        rows = [(key, count, total) for tdest, _, key, count, total in first.spills if tdest == sub]
+        assert level == 1 and read_beats == len(beats) == -(-len(rows) // 2)
+        assert read_beats > 16, "every burst tlast but the last must be passed over"
+
+        # A beat offered past READ_BEATS is never taken
+        extra = (gj.row_beat([gj.row_pack(0x5A5A5A5A, 1, 1)]), 0, True)
+        second = gj.Unit().run_beats(level, beats + [extra], read_beats)
+        assert second.in_count == len(rows)
+        expected = gj.expected_pass(level, rows)
+        assert gj.check_pass(expected, second.results, second.spills, second.overflow) == []
+
+        # A bad input for the checker: one beat short loses rows
+        short = gj.Unit().run_beats(level, beats, read_beats - 1)
+        assert gj.check_pass(expected, short.results, short.spills, short.overflow)
+
+
+def test_read_back_empty():
+    beat = (gj.row_beat([gj.row_pack(9, 1, 1)]), 0, True)
+    result = gj.Unit().run_beats(2, [beat], 0)
+    assert (result.in_count, result.results, result.spills) == (0, [], [])
+    assert result.sub_beats == [0] * gj.SUBS
+    for read_beats in (None, 2):
+        try:
+            gj.Unit().run_beats(1, [beat], read_beats)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError(f"READ_BEATS {read_beats} with one beat offered was accepted")
 
 
 # --------------------------------------------------------------------------

@@ -9,11 +9,8 @@ module gj_axil (
     input  wire [7:0]  s_axil_awaddr,
     input  wire        s_axil_awvalid,
     output wire        s_axil_awready,
-    // Every writable field lies in byte 0
-    // verilator lint_off UNUSEDSIGNAL
     input  wire [31:0] s_axil_wdata,
     input  wire [3:0]  s_axil_wstrb,
-    // verilator lint_on UNUSEDSIGNAL
     input  wire        s_axil_wvalid,
     output wire        s_axil_wready,
     output wire [1:0]  s_axil_bresp,
@@ -30,7 +27,9 @@ module gj_axil (
     output wire        write_toggle,
     output wire        write_ctrl,
     output wire        write_status,
-    output wire [5:0]  write_data,
+    output wire        write_beats,
+    output wire [31:0] write_data,
+    output wire [3:0]  write_strobe,
     output wire        read_request,
     output wire [3:0]  read_index,
     input  wire [31:0] read_data
@@ -40,9 +39,10 @@ module gj_axil (
     // Register map
     // ----------------------------------------------------------------------
 
-    localparam [3:0] REG_CTRL    = 4'h0;
-    localparam [3:0] REG_STATUS  = 4'h1;
-    localparam [3:0] REG_CONFIG  = 4'hA;
+    // Every word from 0x00 to 0x3C is mapped
+    localparam [3:0] REG_CTRL       = 4'h0;
+    localparam [3:0] REG_STATUS     = 4'h1;
+    localparam [3:0] REG_READ_BEATS = 4'hB;
 
     localparam [1:0] RESP_OKAY   = 2'b00;
     localparam [1:0] RESP_SLVERR = 2'b10;
@@ -57,14 +57,16 @@ module gj_axil (
     reg  [1:0] bresp_reg;
     reg        aw_held;
     reg        w_held;
-    reg  [7:0] aw_addr;
-    reg  [5:0] w_data;
-    reg        w_strobe;
+    reg  [7:0]  aw_addr;
+    reg  [31:0] w_data;
+    reg  [3:0]  w_strobe;
 
-    reg        toggle_reg;
-    reg        ctrl_reg;
-    reg        status_reg;
-    reg  [5:0] data_reg;
+    reg         toggle_reg;
+    reg         ctrl_reg;
+    reg         status_reg;
+    reg         beats_reg;
+    reg  [31:0] data_reg;
+    reg  [3:0]  strobe_reg;
 
     wire       aw_take      = s_axil_awvalid & awready_reg;
     wire       w_take       = s_axil_wvalid & wready_reg;
@@ -72,7 +74,7 @@ module gj_axil (
     wire       aw_held_next = (aw_held | aw_take) & ~write_issue;
     wire       w_held_next  = (w_held | w_take) & ~write_issue;
     wire       bvalid_next  = write_issue | (bvalid_reg & ~s_axil_bready);
-    wire       aw_mapped    = (aw_addr[1:0] == 2'b00) && (aw_addr[5:2] <= REG_CONFIG) && (aw_addr[7:6] == 2'b00);
+    wire       aw_mapped    = (aw_addr[1:0] == 2'b00) && (aw_addr[7:6] == 2'b00);
 
     // AW and W are held separately and the write issues the cycle after both
     // are in. Neither is taken again until the response has been accepted.
@@ -87,6 +89,7 @@ module gj_axil (
             toggle_reg  <= 1'b0;
             ctrl_reg    <= 1'b0;
             status_reg  <= 1'b0;
+            beats_reg   <= 1'b0;
         end else begin
             awready_reg <= ~aw_held_next & ~bvalid_next;
             wready_reg  <= ~w_held_next & ~bvalid_next;
@@ -96,8 +99,9 @@ module gj_axil (
             if (write_issue) begin
                 bresp_reg  <= aw_mapped ? RESP_OKAY : RESP_SLVERR;
                 toggle_reg <= ~toggle_reg;
-                ctrl_reg   <= (aw_addr == {2'b00, REG_CTRL, 2'b00}) && w_strobe;
-                status_reg <= (aw_addr == {2'b00, REG_STATUS, 2'b00}) && w_strobe;
+                ctrl_reg   <= (aw_addr == {2'b00, REG_CTRL, 2'b00}) && w_strobe[0];
+                status_reg <= (aw_addr == {2'b00, REG_STATUS, 2'b00}) && w_strobe[0];
+                beats_reg  <= (aw_addr == {2'b00, REG_READ_BEATS, 2'b00});
             end
         end
     end
@@ -107,11 +111,13 @@ module gj_axil (
         if (aw_take)
             aw_addr <= s_axil_awaddr;
         if (w_take) begin
-            w_data   <= s_axil_wdata[5:0];
-            w_strobe <= s_axil_wstrb[0];
+            w_data   <= s_axil_wdata;
+            w_strobe <= s_axil_wstrb;
         end
-        if (write_issue)
-            data_reg <= w_data;
+        if (write_issue) begin
+            data_reg   <= w_data;
+            strobe_reg <= w_strobe;
+        end
     end
 
     assign s_axil_awready = awready_reg;
@@ -122,7 +128,9 @@ module gj_axil (
     assign write_toggle   = toggle_reg;
     assign write_ctrl     = ctrl_reg;
     assign write_status   = status_reg;
+    assign write_beats    = beats_reg;
     assign write_data     = data_reg;
+    assign write_strobe   = strobe_reg;
 
     // ----------------------------------------------------------------------
     // Read channels
@@ -137,7 +145,7 @@ module gj_axil (
 
     wire        ar_take     = s_axil_arvalid & arready_reg;
     wire        rvalid_next = ar_held | (rvalid_reg & ~s_axil_rready);
-    wire        ar_mapped   = (ar_addr[1:0] == 2'b00) && (ar_addr[5:2] <= REG_CONFIG) && (ar_addr[7:6] == 2'b00);
+    wire        ar_mapped   = (ar_addr[1:0] == 2'b00) && (ar_addr[7:6] == 2'b00);
 
     // read_data is taken on clk at the edge between the address and this
     // read, where lite_clk falls, so it is steady here.

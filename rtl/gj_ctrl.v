@@ -32,6 +32,8 @@ module gj_ctrl (
     output wire        in_tuple_en,
     output wire        in_spill_en,
     output wire [1:0]  pass_level,
+    output wire        pass_start,
+    output wire [31:0] read_beats,
     input  wire        in_last,
     input  wire [2:0]  in_rows,
     input  wire        datapath_idle,
@@ -48,7 +50,9 @@ module gj_ctrl (
     wire        write_toggle;
     wire        write_ctrl;
     wire        write_status;
-    wire [5:0]  write_data;
+    wire        write_beats;
+    wire [31:0] write_data;
+    wire [3:0]  write_strobe;
     wire        read_request;
     wire [3:0]  read_index;
     wire [31:0] read_data;
@@ -77,7 +81,9 @@ module gj_ctrl (
         .write_toggle   (write_toggle),
         .write_ctrl     (write_ctrl),
         .write_status   (write_status),
+        .write_beats    (write_beats),
         .write_data     (write_data),
+        .write_strobe   (write_strobe),
         .read_request   (read_request),
         .read_index     (read_index),
         .read_data      (read_data)
@@ -91,7 +97,9 @@ module gj_ctrl (
         .write_toggle  (write_toggle),
         .write_ctrl    (write_ctrl),
         .write_status  (write_status),
+        .write_beats   (write_beats),
         .write_data    (write_data),
+        .write_strobe  (write_strobe),
         .read_request  (read_request),
         .read_index    (read_index),
         .read_data     (read_data),
@@ -101,6 +109,8 @@ module gj_ctrl (
         .in_tuple_en   (in_tuple_en),
         .in_spill_en   (in_spill_en),
         .pass_level    (pass_level),
+        .pass_start    (pass_start),
+        .read_beats    (read_beats),
         .in_last       (in_last),
         .in_rows       (in_rows),
         .datapath_idle (datapath_idle),

@@ -17,12 +17,13 @@ module gj_ingress (
     // verilator lint_off UNUSEDSIGNAL
     input  [255:0]     s_spill_tdata,
     // verilator lint_on UNUSEDSIGNAL
-    input              s_spill_tlast,
     input              s_spill_tvalid,
     output             s_spill_tready,
 
     input              in_tuple_en,
     input              in_spill_en,
+    input              pass_start,
+    input  [31:0]      read_beats,
     output             in_last,
     output [2:0]       in_rows,
     output             idle,
@@ -42,11 +43,38 @@ module gj_ingress (
     wire spill_accept = s_spill_tvalid & s_spill_tready;
     wire input_phase = in_tuple_en | in_spill_en;
 
-    // Input closes on the tlast beat and stays closed until the pass leaves
+    // Read-back budget
+    reg  [31:0] beats_left;
+    reg         beat_last;
+    reg         budget_zero;
+
+    // READ_BEATS is taken as START is accepted. beat_last and budget_zero
+    // are kept as flags, so that the ready path sees no 32-bit compare.
+    always @(posedge clk) begin
+        if (rst) begin
+            beats_left  <= 32'd0;
+            beat_last   <= 1'b0;
+            budget_zero <= 1'b0;
+        end else if (pass_start) begin
+            beats_left  <= read_beats;
+            beat_last   <= (read_beats == 32'd1);
+            budget_zero <= (read_beats == 32'd0);
+        end else if (spill_accept) begin
+            beats_left  <= beats_left - 32'd1;
+            beat_last   <= (beats_left == 32'd2);
+        end
+    end
+
+    wire tuple_end = tuple_accept & s_tuple_tlast;
+    wire spill_end = spill_accept & beat_last;
+    wire empty_end = in_spill_en & budget_zero;
+
+    // Input closes on the tlast beat or the last budgeted beat, or at once
+    // for an empty read-back pass, and stays closed until the pass leaves
     // its input phase, because in_tuple_en and in_spill_en fall a cycle or
     // two after in_last.
     reg  closed;
-    wire closed_next = (closed | (tuple_accept & s_tuple_tlast) | (spill_accept & s_spill_tlast)) & input_phase;
+    wire closed_next = (closed | tuple_end | spill_end | empty_end) & input_phase;
 
     always @(posedge clk) begin
         if (rst)
@@ -111,7 +139,7 @@ module gj_ingress (
             last_seen <= 1'b0;
             rows_seen <= 3'd0;
         end else begin
-            last_seen <= (tuple_accept & s_tuple_tlast) | (spill_accept & s_spill_tlast);
+            last_seen <= tuple_end | spill_end | (empty_end & !closed);
             if (tuple_accept)
                 rows_seen <= tuple_count;
             else if (spill_accept)

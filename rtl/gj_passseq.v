@@ -12,7 +12,9 @@ module gj_passseq (
     input  wire        write_toggle,
     input  wire        write_ctrl,
     input  wire        write_status,
-    input  wire [5:0]  write_data,
+    input  wire        write_beats,
+    input  wire [31:0] write_data,
+    input  wire [3:0]  write_strobe,
     input  wire        read_request,
     input  wire [3:0]  read_index,
     output wire [31:0] read_data,
@@ -23,6 +25,8 @@ module gj_passseq (
     output wire        in_tuple_en,
     output wire        in_spill_en,
     output wire [1:0]  pass_level,
+    output wire        pass_start,
+    output wire [31:0] read_beats,
     input  wire        in_last,
     input  wire [2:0]  in_rows,
     input  wire        datapath_idle,
@@ -59,10 +63,12 @@ module gj_passseq (
 
     reg        write_seen;
     reg        start_write;
-    reg  [1:0] start_level;
+    reg        beats_write;
     reg        clear_done;
     reg        clear_over;
     reg        clear_reject;
+    reg [31:0] data_copy;
+    reg  [3:0] strobe_copy;
 
     // Transfers from lite_clk are phase-qualified. The AXI4-Lite registers
     // are sampled only at clk edges where lite_clk falls, a cycle after they
@@ -82,17 +88,41 @@ module gj_passseq (
     always @(posedge clk) begin
         if (rst) begin
             start_write  <= 1'b0;
+            beats_write  <= 1'b0;
             clear_done   <= 1'b0;
             clear_over   <= 1'b0;
             clear_reject <= 1'b0;
         end else begin
             start_write  <= write_event && write_ctrl && write_data[0];
+            beats_write  <= write_event && write_beats;
             clear_done   <= write_event && write_status && write_data[1];
             clear_over   <= write_event && write_status && write_data[2];
             clear_reject <= write_event && write_status && write_data[3];
         end
-        if (lite_high)
-            start_level <= write_data[5:4];
+        if (lite_high) begin
+            data_copy   <= write_data;
+            strobe_copy <= write_strobe;
+        end
+    end
+
+    wire [1:0] start_level = data_copy[5:4];
+
+    // READ_BEATS
+    reg [31:0] beats_reg;
+
+    always @(posedge clk) begin
+        if (rst)
+            beats_reg <= 32'd0;
+        else if (beats_write) begin
+            if (strobe_copy[0])
+                beats_reg[7:0] <= data_copy[7:0];
+            if (strobe_copy[1])
+                beats_reg[15:8] <= data_copy[15:8];
+            if (strobe_copy[2])
+                beats_reg[23:16] <= data_copy[23:16];
+            if (strobe_copy[3])
+                beats_reg[31:24] <= data_copy[31:24];
+        end
     end
 
     // ----------------------------------------------------------------------
@@ -179,6 +209,8 @@ module gj_passseq (
     assign in_tuple_en = tuple_en_reg;
     assign in_spill_en = spill_en_reg;
     assign pass_level  = level;
+    assign pass_start  = start_accept;
+    assign read_beats  = beats_reg;
     assign flush_start = flush_reg;
     assign drain_start = drain_reg;
 
@@ -210,7 +242,7 @@ module gj_passseq (
     // Counters
     // ----------------------------------------------------------------------
 
-    localparam COUNTERS = 8;
+    localparam COUNTERS = 12;
 
     reg         clear_counts;
     wire [2:0]  amount [0:COUNTERS-1];
@@ -234,6 +266,14 @@ module gj_passseq (
     assign amount[5] = (spill_sub == 2'd1) ? {1'b0, spill_rows} : 3'd0;
     assign amount[6] = (spill_sub == 2'd2) ? {1'b0, spill_rows} : 3'd0;
     assign amount[7] = (spill_sub == 2'd3) ? {1'b0, spill_rows} : 3'd0;
+
+    // spill_rows is nonzero exactly in the cycle after an m_spill beat
+    wire spill_beat = (spill_rows != 2'd0);
+
+    assign amount[8]  = {2'b00, spill_beat & (spill_sub == 2'd0)};
+    assign amount[9]  = {2'b00, spill_beat & (spill_sub == 2'd1)};
+    assign amount[10] = {2'b00, spill_beat & (spill_sub == 2'd2)};
+    assign amount[11] = {2'b00, spill_beat & (spill_sub == 2'd3)};
 
     // Each counter adds in its lower half only. The upper half takes
     // upper_next, a register holding upper + 1, when the lower half carries.
@@ -282,6 +322,11 @@ module gj_passseq (
     localparam [3:0]  REG_SUB_COUNT2   = 4'h8;
     localparam [3:0]  REG_SUB_COUNT3   = 4'h9;
     localparam [3:0]  REG_CONFIG       = 4'hA;
+    localparam [3:0]  REG_READ_BEATS   = 4'hB;
+    localparam [3:0]  REG_SUB_BEATS0   = 4'hC;
+    localparam [3:0]  REG_SUB_BEATS1   = 4'hD;
+    localparam [3:0]  REG_SUB_BEATS2   = 4'hE;
+    localparam [3:0]  REG_SUB_BEATS3   = 4'hF;
 
     localparam [3:0]  PARTITIONS       = 4'd4;
     localparam [15:0] CONFIG_ID        = 16'h474A;
@@ -303,6 +348,11 @@ module gj_passseq (
             REG_SUB_COUNT2:   read_value = total[6];
             REG_SUB_COUNT3:   read_value = total[7];
             REG_CONFIG:       read_value = {CONFIG_ID, 8'd0, PARTITIONS, WAYS};
+            REG_READ_BEATS:   read_value = beats_reg;
+            REG_SUB_BEATS0:   read_value = total[8];
+            REG_SUB_BEATS1:   read_value = total[9];
+            REG_SUB_BEATS2:   read_value = total[10];
+            REG_SUB_BEATS3:   read_value = total[11];
             default:          read_value = 32'd0;
         endcase
     end

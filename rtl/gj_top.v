@@ -13,7 +13,6 @@ module gj_top (
     output         s_tuple_tready,
 
     input  [255:0] s_spill_tdata,
-    input          s_spill_tlast,
     input          s_spill_tvalid,
     output         s_spill_tready,
 
@@ -95,23 +94,25 @@ module gj_top (
     // Control and power
     // ----------------------------------------------------------------------
 
-    wire       powered;
-    wire       off_req;
-    wire       pass_active;
-    wire       in_tuple_en;
-    wire       in_spill_en;
-    wire [1:0] pass_level;
-    wire       in_last;
-    wire [2:0] in_rows;
-    wire       datapath_idle;
-    wire       flush_start;
-    wire       flush_done;
-    wire       drain_start;
-    wire       drain_done;
-    wire [1:0] spill_rows;
-    wire [1:0] spill_sub;
-    wire       overflow;
-    wire [1:0] result_rows;
+    wire        powered;
+    wire        off_req;
+    wire        pass_active;
+    wire        in_tuple_en;
+    wire        in_spill_en;
+    wire [1:0]  pass_level;
+    wire        pass_start;
+    wire [31:0] read_beats;
+    wire        in_last;
+    wire [2:0]  in_rows;
+    wire        datapath_idle;
+    wire        flush_start;
+    wire        flush_done;
+    wire        drain_start;
+    wire        drain_done;
+    wire [1:0]  spill_rows;
+    wire [1:0]  spill_sub;
+    wire        overflow;
+    wire [1:0]  result_rows;
 
     gj_ctrl u_ctrl (
         .clk            (clk),
@@ -141,6 +142,8 @@ module gj_top (
         .in_tuple_en    (in_tuple_en),
         .in_spill_en    (in_spill_en),
         .pass_level     (pass_level),
+        .pass_start     (pass_start),
+        .read_beats     (read_beats),
         .in_last        (in_last),
         .in_rows        (in_rows),
         .datapath_idle  (datapath_idle),
@@ -197,11 +200,12 @@ module gj_top (
         .s_tuple_tvalid (s_tuple_tvalid),
         .s_tuple_tready (s_tuple_tready),
         .s_spill_tdata  (s_spill_tdata),
-        .s_spill_tlast  (s_spill_tlast),
         .s_spill_tvalid (s_spill_tvalid),
         .s_spill_tready (s_spill_tready),
         .in_tuple_en    (in_tuple_en),
         .in_spill_en    (in_spill_en),
+        .pass_start     (pass_start),
+        .read_beats     (read_beats),
         .in_last        (in_last),
         .in_rows        (in_rows),
         .idle           (ingress_idle),

@@ -70,6 +70,8 @@ module ctrl_tb;
     wire        in_tuple_en;
     wire        in_spill_en;
     wire [1:0]  pass_level;
+    wire        pass_start;
+    wire [31:0] read_beats;
     wire        flush_start;
     wire        drain_start;
     wire        pm_off_ack;
@@ -130,6 +132,8 @@ module ctrl_tb;
         .in_tuple_en    (in_tuple_en),
         .in_spill_en    (in_spill_en),
         .pass_level     (pass_level),
+        .pass_start     (pass_start),
+        .read_beats     (read_beats),
         .in_last        (in_last),
         .in_rows        (in_rows),
         .datapath_idle  (datapath_idle),
@@ -312,6 +316,9 @@ module ctrl_tb;
     localparam [7:0] CYCLES       = 8'h14;
     localparam [7:0] SUB_COUNT0   = 8'h18;
     localparam [7:0] CONFIG       = 8'h28;
+    localparam [7:0] READ_BEATS   = 8'h2C;
+    localparam [7:0] SUB_BEATS0   = 8'h30;
+    localparam [7:0] UNMAPPED     = 8'h40;
 
     task automatic lite_cycles;
         input integer count;
@@ -529,10 +536,21 @@ module ctrl_tb;
     integer rows_spilled;
     integer rows_result;
     integer pass_cycles;
+    integer sub_beats [0:3];
 
     always @(posedge clk) begin
         if (pass_active)
             pass_cycles <= pass_cycles + 1;
+    end
+
+    // pass_start marks the cycle in which START is accepted
+    integer pass_starts = 0;
+
+    always @(posedge clk) begin
+        if (checking && pass_start && pass_active)
+            fail("pass_start during a pass");
+        if (pass_start)
+            pass_starts <= pass_starts + 1;
     end
 
     // Runs the input, flush and drain phases of one pass
@@ -544,6 +562,8 @@ module ctrl_tb;
             rows_in      = 0;
             rows_spilled = 0;
             rows_result  = 0;
+            for (index = 0; index < 4; index = index + 1)
+                sub_beats[index] = 0;
             while (!(in_tuple_en || in_spill_en))
                 clk_cycles(1);
             if (in_spill_en !== spill_pass)
@@ -556,6 +576,8 @@ module ctrl_tb;
                 spill_sub     = index % 4;
                 rows_in       = rows_in + in_rows;
                 rows_spilled  = rows_spilled + spill_rows;
+                if (spill_rows != 2'd0)
+                    sub_beats[spill_sub] = sub_beats[spill_sub] + 1;
                 clk_cycles(1);
             end
             in_rows    = 3'd0;
@@ -576,6 +598,7 @@ module ctrl_tb;
             spill_rows   = 2'd2;
             spill_sub    = 2'd1;
             rows_spilled = rows_spilled + 2;
+            sub_beats[1] = sub_beats[1] + 1;
             clk_cycles(1);
             spill_rows = 2'd0;
             flush_done = 1'b1;
@@ -600,13 +623,17 @@ module ctrl_tb;
     task start_and_run;
         input [1:0]   level;
         input integer beats;
+        integer starts_before;
         begin
             pass_cycles = 0;
+            starts_before = pass_starts;
             fork
                 axi_write(CTRL, {26'd0, level, 4'd1}, 4'b0001, 0, OKAY);
                 run_pass(beats, level != 2'd0);
             join
             clk_cycles(2);
+            if (pass_starts != starts_before + 1)
+                fail("pass_start not given once for the pass");
             $display("%0t pass level %0d beats %0d rows %0d spilled %0d results %0d cycles %0d", $time, level, beats, rows_in, rows_spilled, rows_result, pass_cycles);
             expect_read(STATUS, 32'h0000_000F, 32'h0000_0002);
             expect_read(CTRL, 32'hFFFF_FFFF, {26'd0, level, 4'd0});
@@ -614,6 +641,10 @@ module ctrl_tb;
             expect_read(SPILL_COUNT, 32'hFFFF_FFFF, rows_spilled);
             expect_read(RESULT_COUNT, 32'hFFFF_FFFF, rows_result);
             expect_read(CYCLES, 32'hFFFF_FFFF, pass_cycles);
+            expect_read(SUB_BEATS0, 32'hFFFF_FFFF, sub_beats[0]);
+            expect_read(SUB_BEATS0 + 8'h4, 32'hFFFF_FFFF, sub_beats[1]);
+            expect_read(SUB_BEATS0 + 8'h8, 32'hFFFF_FFFF, sub_beats[2]);
+            expect_read(SUB_BEATS0 + 8'hC, 32'hFFFF_FFFF, sub_beats[3]);
             axi_write(STATUS, 32'h0000_0002, 4'b0001, 1, OKAY);
             expect_read(STATUS, 32'h0000_0002, 32'h0000_0000);
         end
@@ -664,15 +695,37 @@ module ctrl_tb;
         $display("%0t -- Register map and responses", $time);
         expect_read(CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE);
         expect_read(STATUS, 32'h0000_003F, 32'h0000_0000);
-        axi_read(8'h2C, SLVERR, data);
+        axi_read(UNMAPPED, SLVERR, data);
         if (data !== 32'd0)
             fail("unmapped read not 0");
         axi_read(8'h06, SLVERR, data);
         axi_read(8'h80, SLVERR, data);
-        axi_write(8'h2C, 32'hFFFF_FFFF, 4'hF, 0, SLVERR);
+        axi_read(8'hFC, SLVERR, data);
+        axi_write(UNMAPPED, 32'hFFFF_FFFF, 4'hF, 0, SLVERR);
         axi_write(8'h01, 32'hFFFF_FFFF, 4'hF, 1, SLVERR);
+        axi_write(8'h2E, 32'hFFFF_FFFF, 4'hF, 1, SLVERR);
         axi_write(IN_COUNT, 32'hFFFF_FFFF, 4'hF, 2, OKAY);
         expect_read(IN_COUNT, 32'hFFFF_FFFF, 32'd0);
+        expect_read(SUB_BEATS0 + 8'hC, 32'hFFFF_FFFF, 32'd0);
+
+        // READ_BEATS, its byte strobes and its reset value
+        $display("%0t -- READ_BEATS, its byte strobes and its reset value", $time);
+        expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'd0);
+        axi_write(READ_BEATS, 32'h1234_5678, 4'hF, 0, OKAY);
+        expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'h1234_5678);
+        if (read_beats !== 32'h1234_5678)
+            fail("read_beats differs from READ_BEATS");
+        axi_write(READ_BEATS, 32'hAABB_CCDD, 4'b1010, 1, OKAY);
+        expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'hAA34_CC78);
+        axi_write(READ_BEATS, 32'h0000_0000, 4'b0000, 2, OKAY);
+        expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'hAA34_CC78);
+        axi_write(READ_BEATS, 32'h0000_0000, 4'b0101, 0, OKAY);
+        expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'hAA00_CC00);
+        axi_write(READ_BEATS, 32'h0000_0000, 4'b1111, 0, OKAY);
+        expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'd0);
+        axi_write(READ_BEATS, 32'h0000_0007, 4'b0001, 0, OKAY);
+        expect_read(CTRL, 32'hFFFF_FFFF, 32'd0);
+        expect_read(STATUS, 32'h0000_000F, 32'h0000_0000);
 
         // START while the partitions power up is rejected
         $display("%0t -- START while the partitions power up is rejected", $time);
@@ -810,6 +863,7 @@ module ctrl_tb;
 
         // AXI4-Lite reset alone mid-pass: the pass runs on
         $display("%0t -- AXI4-Lite reset alone mid-pass: the pass runs on", $time);
+        axi_write(READ_BEATS, 32'h0001_0203, 4'hF, 0, OKAY);
         fork
             start_and_run(2'd0, 30);
             begin
@@ -819,6 +873,7 @@ module ctrl_tb;
                 lite_reset;
             end
         join
+        expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'h0001_0203);
 
         // AXI4-Lite reset alone in both lite_clk phases, with a read
         // waiting as it ends. The synchronizer puts the first transfer at
@@ -854,6 +909,7 @@ module ctrl_tb;
         // AXI4-Lite reset inside a core reset, with an address held (DR-8),
         // at every offset within a transfer
         $display("%0t -- AXI4-Lite reset inside a core reset, with an address held (DR-8), at every offset within a transfer", $time);
+        axi_write(READ_BEATS, 32'h0000_0100, 4'hF, 0, OKAY);
         for (offset = 0; offset < 8; offset = offset + 1) begin
             fork
                 send_aw(STATUS);
@@ -875,8 +931,10 @@ module ctrl_tb;
                 clk_cycles(1);
             if (lite_reset_edges < 2)
                 fail("AXI4-Lite reset not applied after a core reset");
-            axi_write(8'h30, 32'h0000_0008, 4'b0001, 0, SLVERR);
+            axi_write(UNMAPPED, 32'h0000_0008, 4'b0001, 0, SLVERR);
             expect_read(CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE);
+            expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'd0);
+            axi_write(READ_BEATS, 32'h0000_0101 + offset, 4'hF, 0, OKAY);
         end
         wait_powered;
 

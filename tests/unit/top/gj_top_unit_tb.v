@@ -26,6 +26,8 @@ module gj_top_unit_tb;
     integer result_stall;
     integer input_gap;
     integer read_back;
+    integer empty_pass;
+    integer budget_extra;
     integer errors;
 
     // ----------------------------------------------------------------------
@@ -40,7 +42,6 @@ module gj_top_unit_tb;
     reg          s_tuple_tvalid = 1'b0;
     wire         s_tuple_tready;
     reg  [255:0] s_spill_tdata = 256'd0;
-    reg          s_spill_tlast = 1'b0;
     reg          s_spill_tvalid = 1'b0;
     wire         s_spill_tready;
     wire [255:0] m_spill_tdata;
@@ -85,7 +86,6 @@ module gj_top_unit_tb;
         .s_tuple_tvalid  (s_tuple_tvalid),
         .s_tuple_tready  (s_tuple_tready),
         .s_spill_tdata   (s_spill_tdata),
-        .s_spill_tlast   (s_spill_tlast),
         .s_spill_tvalid  (s_spill_tvalid),
         .s_spill_tready  (s_spill_tready),
         .m_spill_tdata   (m_spill_tdata),
@@ -182,6 +182,7 @@ module gj_top_unit_tb;
     integer result_rows_seen;
     integer burst_beats;
     integer burst_dest;
+    integer sub_beats [0:3];
     integer drain_ended;
 
     task fail;
@@ -241,6 +242,7 @@ module gj_top_unit_tb;
             else if (m_spill_tdest != burst_dest)
                 fail("tdest changed inside a burst");
             burst_beats = burst_beats + 1;
+            sub_beats[m_spill_tdest] = sub_beats[m_spill_tdest] + 1;
             take_row(m_spill_tdata[127:0], 1'b1, m_spill_tdest, m_spill_tuser);
             spill_rows_seen = spill_rows_seen + 1;
             if (m_spill_tdata[255]) begin
@@ -260,6 +262,14 @@ module gj_top_unit_tb;
             m_spill_tready <= 1'b0;
         else
             m_spill_tready <= 1'b1;
+    end
+
+    // Read-back beats taken
+    integer spill_accepts;
+
+    always @(posedge clk) begin
+        if (s_spill_tvalid && s_spill_tready)
+            spill_accepts = spill_accepts + 1;
     end
 
     // Result stream
@@ -399,6 +409,13 @@ module gj_top_unit_tb;
                 $display("RESULT_COUNT %0d, seen %0d", value, result_rows_seen);
                 fail("RESULT_COUNT differs");
             end
+            for (index = 0; index < 4; index = index + 1) begin
+                lite_read(8'h30 + 4 * index, value);
+                if (value != sub_beats[index]) begin
+                    $display("SUB_BEATS%0d %0d, seen %0d", index, value, sub_beats[index]);
+                    fail("SUB_BEATS differs");
+                end
+            end
         end
     endtask
 
@@ -412,6 +429,8 @@ module gj_top_unit_tb;
             end
             spill_rows_seen = 0;
             result_rows_seen = 0;
+            for (index = 0; index < 4; index = index + 1)
+                sub_beats[index] = 0;
             burst_beats = 0;
             drain_ended = 0;
         end
@@ -486,6 +505,10 @@ module gj_top_unit_tb;
             end
             clear_seen;
             pass_level = 1;
+            // A bad input for the checker: budget_extra lets the unit take
+            // the refused beat too
+            lite_write(8'h2C, (kept_rows + 1) / 2 + budget_extra);
+            spill_accepts = 0;
             lite_write(8'h00, 32'h00000011);
             row = 0;
             first_beat = -1;
@@ -495,7 +518,6 @@ module gj_top_unit_tb;
                 if (!s_spill_tvalid && ($unsigned($random(seed)) % 100 >= input_gap)) begin
                     s_spill_tdata[127:0] = kept_row[row];
                     s_spill_tdata[255:128] = (row + 1 < kept_rows) ? kept_row[row + 1] : 128'd0;
-                    s_spill_tlast = (row + 2 >= kept_rows);
                     s_spill_tvalid = 1'b1;
                 end
                 @(posedge clk);
@@ -512,11 +534,44 @@ module gj_top_unit_tb;
                     #0.1 s_spill_tvalid = 1'b0;
                 end
             end
+
+            // One beat more is offered and must be refused
+            @(negedge clk);
+            s_spill_tdata = {kept_row[0], kept_row[0]};
+            s_spill_tvalid = 1'b1;
             wait_done;
+            if (spill_accepts != (kept_rows + 1) / 2)
+                fail("read-back beats accepted differ from READ_BEATS");
+            s_spill_tvalid = 1'b0;
             $display("FIGURE pass2_rows_per_kcycle %0d", (kept_rows * 1000) / (last_beat - first_beat + 1));
             $display("level 1: %0d beats refused after the first", stalls);
             check_pass(kept_rows);
             $display("level 1: %0d rows, %0d result rows, %0d spilled rows", kept_rows, result_rows_seen, spill_rows_seen);
+        end
+    endtask
+
+    // A read-back pass with READ_BEATS at 0 still drains
+    task empty_spill_pass;
+        integer index;
+        begin
+            for (index = 0; index < keys; index = index + 1) begin
+                expect_count[index] = 32'd0;
+                expect_sum[index] = 48'd0;
+            end
+            clear_seen;
+            pass_level = 2;
+            lite_write(8'h2C, 32'd0);
+            spill_accepts = 0;
+            lite_write(8'h00, 32'h00000021);
+            @(negedge clk);
+            s_spill_tdata = 256'd0;
+            s_spill_tvalid = 1'b1;
+            wait_done;
+            if (spill_accepts != 0)
+                fail("beat accepted in an empty read-back pass");
+            s_spill_tvalid = 1'b0;
+            check_pass(0);
+            $display("level 2: empty pass, %0d result rows", result_rows_seen);
         end
     endtask
 
@@ -543,6 +598,9 @@ module gj_top_unit_tb;
         if (!$value$plusargs("input_gap=%d", input_gap))
             input_gap = 0;
         read_back = $test$plusargs("read_back");
+        empty_pass = $test$plusargs("empty_pass");
+        if (!$value$plusargs("budget_extra=%d", budget_extra))
+            budget_extra = 0;
         show_stalls = $test$plusargs("show_stalls");
         miscount = $test$plusargs("miscount");
         errors = 0;
@@ -562,6 +620,8 @@ module gj_top_unit_tb;
         tuple_pass;
         if (read_back)
             spill_pass;
+        if (empty_pass)
+            empty_spill_pass;
 
         if (errors == 0)
             $display("BENCH PASS");

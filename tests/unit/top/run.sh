@@ -24,12 +24,13 @@ iverilog -g2012 -o "$out/gj_top_unit_tb.vvp" -I "$root/rtl" \
 # leading '!' is a bad input that must fail.
 if [ $# -eq 0 ]; then
     set -- "+tuples=400 +keys=300" \
-           "+tuples=8192 +keys=6144 +read_back" \
+           "+tuples=8192 +keys=6144 +read_back +empty_pass" \
            "+tuples=40000 +keys=60000 +read_back" \
            "+tuples=20000 +keys=20000 +spill_stall=30 +result_stall=30 +input_gap=20 +read_back +seed=5" \
            "+tuples=20000 +keys=60000 +spill_block=15000 +read_back +seed=13" \
            "+tuples=12000 +keys=8000 +result_stall=97 +seed=12" \
-           "!+tuples=2000 +keys=1000 +miscount"
+           "!+tuples=2000 +keys=1000 +miscount" \
+           "!+tuples=8192 +keys=6144 +read_back +budget_extra=1"
 fi
 status=0
 for run in "$@"; do
