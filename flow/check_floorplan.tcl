@@ -52,6 +52,24 @@ if {[info exists utilization]} {
     [format "utilization %.1f%% (target %.0f%%, at most %.1f%%)" $utilization_pct $low $high]
 }
 
+# SLVT share of the cells at this level, taps and fill left out. The
+# specification's limit is 25%.
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_pct [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 100.0}]
+verdict [expr {$cells > 0 && $slvt_pct <= 25.0}] \
+  [format "SLVT %d of %d cells, %.1f%% (at most 25%%)" $slvt_cells $cells $slvt_pct]
+
 # Channels between hardened blocks, and from the last one to the east edge
 set blocks {}
 foreach inst [macro_instances] {
@@ -142,8 +160,15 @@ proc macro_pin_side {inst} {
 }
 
 # Each SRAM's pins face the logic it serves: a partition's columns face the
-# central logic column, and the top's staging SRAMs face the strip's
-# middle.
+# central logic column, the top's staging SRAMs in rows face the strip's
+# middle, and those in pairs face the logic column between the two of a
+# pair, taken from west to east.
+set west_to_east {}
+foreach inst [sram_instances] {
+  lappend west_to_east [list [[$inst getBBox] xMin] [$inst getName]]
+}
+set west_to_east [lsort -integer -index 0 $west_to_east]
+
 foreach inst [sram_instances] {
   set box [$inst getBBox]
   set side [macro_pin_side $inst]
@@ -163,6 +188,13 @@ foreach inst [sram_instances] {
       }
       set target [expr {($strip_bottom + [$die yMax]) / 2}]
       set expected [expr {$center_y < $target ? "north" : "south"}]
+    }
+    pairs {
+      set rank [lsearch -index 1 -exact $west_to_east [$inst getName]]
+      set expected [expr {$rank % 2 == 0 ? "east" : "west"}]
+    }
+    default {
+      set expected "a known sram_facing (column, strip or pairs), not $sram_facing"
     }
   }
   verdict [expr {$side eq $expected}] \
@@ -228,6 +260,61 @@ if {$keepout_fraction > 0} {
     }
   }
   verdict [expr {$low_wires == 0}] "no supply wire below M8 in the keep-out ($low_wires found)"
+
+  # Routed signal wires and vias, each widened by half its layer's width.
+  # A via counts by its bottom layer.
+  set decoder [odb::dbWireDecoder]
+  set low_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set previous {}
+    set intrudes 0
+    while {!$intrudes} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+        set previous {}
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {$previous eq ""} {
+          set previous [list $x $y]
+        }
+        lassign $previous px py
+        set half [expr {[$layer getWidth] / 2}]
+        if {[$layer getRoutingLevel] < 8 &&
+            [in_keepout [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
+                        [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]} {
+          set intrudes 1
+        }
+        set previous [list $x $y]
+      } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && $previous ne ""} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $previous px py
+        if {[[$via getBottomLayer] getRoutingLevel] < 8 && [in_keepout $px $py [expr {$px + 1}] [expr {$py + 1}]]} {
+          set intrudes 1
+        }
+        set layer [$decoder getLayer]
+      } elseif {$op == $odb::dbWireDecoder_RECT && $previous ne ""} {
+        lassign $previous px py
+        if {[$layer getRoutingLevel] < 8 && [in_keepout $px $py [expr {$px + 1}] [expr {$py + 1}]]} {
+          set intrudes 1
+        }
+      }
+    }
+    if {$intrudes} {
+      lappend low_nets [$net getName]
+    }
+  }
+  verdict [expr {[llength $low_nets] == 0}] \
+    "no signal wire or via below M8 in the keep-out ([llength $low_nets] nets [lrange $low_nets 0 4])"
 
   set placement_blocked 0
   foreach blockage [$block getBlockages] {
