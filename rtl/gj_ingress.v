@@ -45,25 +45,37 @@ module gj_ingress (
 
     // Read-back budget
     reg  [31:0] beats_left;
-    reg         beat_last;
+    reg         beats_taken;
+    reg         left_one;
+    reg         left_two;
     reg         budget_zero;
 
-    // READ_BEATS is taken as START is accepted. beat_last and budget_zero
-    // are kept as flags, so that the ready path sees no 32-bit compare.
+    // READ_BEATS is taken as START is accepted. The counter takes each
+    // accepted beat a cycle late, which keeps s_spill_tvalid off its 32
+    // flops, and beat_last allows for that pending beat. Only registered
+    // flags reach the ready path, never a 32-bit compare.
     always @(posedge clk) begin
         if (rst) begin
             beats_left  <= 32'd0;
-            beat_last   <= 1'b0;
+            beats_taken <= 1'b0;
+            left_one    <= 1'b0;
+            left_two    <= 1'b0;
             budget_zero <= 1'b0;
         end else if (pass_start) begin
             beats_left  <= read_beats;
-            beat_last   <= (read_beats == 32'd1);
+            beats_taken <= 1'b0;
+            left_one    <= (read_beats == 32'd1);
+            left_two    <= (read_beats == 32'd2);
             budget_zero <= (read_beats == 32'd0);
-        end else if (spill_accept) begin
-            beats_left  <= beats_left - 32'd1;
-            beat_last   <= (beats_left == 32'd2);
+        end else begin
+            beats_left  <= beats_left - {31'd0, beats_taken};
+            beats_taken <= spill_accept;
+            left_one    <= beats_taken ? (beats_left == 32'd2) : (beats_left == 32'd1);
+            left_two    <= beats_taken ? (beats_left == 32'd3) : (beats_left == 32'd2);
         end
     end
+
+    wire beat_last = beats_taken ? left_two : left_one;
 
     wire tuple_end = tuple_accept & s_tuple_tlast;
     wire spill_end = spill_accept & beat_last;
