@@ -114,7 +114,8 @@ spill output. A pass runs through four phases.
    beat with ``s_tuple_tlast``, which may carry no tuple. A read-back pass
    accepts exactly READ_BEATS beats of ``s_spill``, the value that the
    register held when START was accepted. With READ_BEATS at 0 the input phase
-   ends at once. Each key is hashed with the pass level's window and updated
+   ends at once. A pass waits for every budgeted beat, and only a core reset
+   ends one whose beats never come. A level-0 pass ignores READ_BEATS. Each key is hashed with the pass level's window and updated
    in its partition's table. A key that matches a valid row of its set adds
    its count and sum to that row. A key that matches none is inserted in the
    first free way counted upwards from its starting way, modulo ``WAYS``. A
@@ -136,7 +137,8 @@ A sub-partition is read back by writing READ_BEATS with the SUB_BEATS count
 of the pass that spilled it and starting a pass at the level given by
 ``m_spill_tuser``. ``m_spill_tlast`` marks the last beat of a burst only. A
 sub-partition of several bursts is one read-back pass, and an empty one is a
-pass with READ_BEATS at 0.
+pass with READ_BEATS at 0. The SUB_BEATS counts are cleared by the next
+START, so all four must be read before the first read-back pass begins.
 
 Rows read back on ``s_spill`` must be rows as ``m_spill`` emitted them, with a
 count of 1 and a sum within the 32-bit signed range, because a staging word
@@ -379,8 +381,11 @@ and the divider starts in a fixed phase when the core reset ends.
 
 A reset at a port passes a synchronizer before it acts. A transfer taken at
 one of the first four rising edges of ``clk`` after the reset pin falls is
-part of the traffic that the reset clears. From then on, while a reset is
-active and until its logic is ready, no port accepts a transfer. After the core reset the partitions are powered up (section 7), so
+part of the traffic that the reset clears. From then on, while the core reset is
+active and until its logic is ready, no stream port accepts a transfer. The
+AXI4-Lite readies come straight from registers and can still be high at the
+fifth rising edge of ``clk`` after either reset pin falls, so no transfer is
+taken only because the master holds its valids low in reset. After the core reset the partitions are powered up (section 7), so
 ``s_tuple_tready`` and ``s_spill_tready`` stay low and START is rejected until
 STATUS.POWERED rises, about 300 cycles later. The AXI4-Lite ports accept a
 transfer from the fourth ``lite_clk`` edge after a core reset ends, and from
