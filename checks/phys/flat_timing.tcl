@@ -1,0 +1,111 @@
+# ==========================================================================
+# flat_timing.tcl -- timing across the hierarchy, one corner a session
+# ==========================================================================
+
+# Several corners in one session mix a generated clock's latencies, so each
+# session reads one corner and one mode.
+
+set corner   $::env(CORNER)
+set mode     $::env(MODE)
+set result   $::env(RESULT)
+set started  [clock milliseconds]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set copies   {u_part0 u_part1 u_part2 u_part3}
+
+file delete -force $result
+
+proc need {path what} {
+  if {$path eq "" || ![file readable $path]} {
+    error "$what not found: '$path'"
+  }
+}
+
+# ==========================================================================
+# Liberty
+# ==========================================================================
+
+# SS and FF are the platform's WC and BC lists. The SRAM has a typical view
+# only, which the constraints derate.
+# The platform's own file suppresses with an OpenROAD command, so the
+# same message is suppressed here by number.
+suppress_msg 1212
+set stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+foreach vt {LVT RVT SLVT} {
+  foreach {group stamp} $stamps {
+    set lib $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+    need $lib "Liberty"
+    read_liberty $lib
+  }
+  set lib $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  need $lib "Liberty"
+  read_liberty $lib
+}
+need $lib_dir/fakeram_256x128.lib "Liberty"
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# ==========================================================================
+# Netlists and parasitics
+# ==========================================================================
+
+need $::env(PART_NETLIST) "partition netlist"
+need $::env(TOP_NETLIST) "top netlist"
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design gj_top
+
+foreach copy $copies {
+  if {[get_cells -quiet $copy] eq ""} {
+    error "partition copy $copy not in the top netlist"
+  }
+}
+
+need $::env(PART_SPEF) "partition SPEF"
+foreach copy $copies {
+  read_spef -path $copy $::env(PART_SPEF)
+}
+
+# Without the top's SPEF the top's nets have no load but pins, and the
+# summary fails the run.
+set top_spef $::env(TOP_SPEF)
+if {$top_spef eq "none"} {
+  puts "note  top parasitics not read"
+} else {
+  need $top_spef "top SPEF"
+  read_spef $top_spef
+}
+
+# ==========================================================================
+# Constraints
+# ==========================================================================
+
+# The routed tree is timed, so at_mean_arrival in the constraints gives a
+# reference pin and every clock is propagated.
+set ::clock_tree_built 1
+set sdc $::env(SDC_DIR)/gj_top_$mode.sdc
+need $sdc "constraints"
+puts "begin constraints"
+read_sdc $sdc
+puts "end constraints"
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+
+# ==========================================================================
+# Slack
+# ==========================================================================
+
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_wns  [sta::worst_slack_cmd min]
+set hold_tns  [sta::total_negative_slack_cmd min]
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+set out [open $result w]
+puts $out [format "corner %s mode %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f seconds %.0f top_spef %s" \
+  $corner $mode [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}] $seconds [expr {$top_spef eq "none" ? "no" : "yes"}]]
+close $out
+puts "flat timing $corner $mode done in $seconds s"
