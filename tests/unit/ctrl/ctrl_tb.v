@@ -281,9 +281,12 @@ module ctrl_tb;
     end
 
     // lite_clk edges since both reset pins rose. No transfer is taken
-    // before the fourth.
+    // before the fourth from a master that is reset with the unit.
+    // master_legal is cleared only while a step drives a master that
+    // breaks that rule, and such a transfer is then recorded, not failed.
     integer lite_edges_after = 0;
     integer first_accept     = 0;
+    reg     master_legal     = 1'b1;
 
     always @(posedge lite_clk) begin
         if (!rst_n || !axil_rst_n) begin
@@ -293,8 +296,44 @@ module ctrl_tb;
             lite_edges_after = lite_edges_after + 1;
             if (shake_at_edge && first_accept == 0)
                 first_accept = lite_edges_after;
-            if (checking && shake_at_edge && lite_edges_after < 4)
+            if (checking && shake_at_edge && lite_edges_after < 4 && master_legal)
                 fail("AXI4-Lite transfer taken before the fourth lite_clk edge after the resets");
+        end
+    end
+
+    // clk edges since a reset pin fell, counted until the AXI4-Lite port
+    // may take a transfer again. The readies are registers and can still be
+    // high at the fifth edge, but never from the sixth. A master that is
+    // reset with the unit offers no transfer after the fourth.
+    integer fall_edge     = 0;
+    reg     fall_watch    = 1'b0;
+    reg     ready_at_edge;
+    integer take_edge     = 0;
+
+    always @(negedge rst_n or negedge axil_rst_n) begin
+        fall_edge  = clk ? 0 : 1;
+        fall_watch = 1'b1;
+    end
+
+    always @(negedge clk) begin
+        ready_at_edge = awready || wready || arready;
+        if (fall_watch) begin
+            fall_edge = fall_edge + 1;
+            if (axil_rst_n && !lite_rst && lite_edges_after >= 3)
+                fall_watch = 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking && fall_watch && fall_edge >= 6 && ready_at_edge)
+            fail("AXI4-Lite ready high from the sixth clk edge after a reset pin fell");
+    end
+
+    always @(posedge lite_clk) begin
+        if (fall_watch && shake_at_edge) begin
+            take_edge = fall_edge;
+            if (checking && fall_edge >= 5 && master_legal)
+                fail("AXI4-Lite transfer taken after the fourth clk edge after a reset pin fell");
         end
     end
 
@@ -427,6 +466,29 @@ module ctrl_tb;
                 $display("%0t read %h = %h, expected %h under mask %h", $time, addr, data, value, mask);
                 fail("register value");
             end
+        end
+    endtask
+
+    // Master reset by axil_rst_n, joined while a read is in flight and the
+    // pin is about to fall. It drops arvalid and rready at its first edge
+    // that sees the pin low, and issues the read again at its first edge
+    // that sees the pin high.
+    task automatic reset_master_read;
+        input  [7:0]  addr;
+        output [31:0] data;
+        begin
+            @(posedge lite_clk);
+            while (axil_rst_n)
+                @(posedge lite_clk);
+            #0.1;
+            arvalid = 1'b0;
+            araddr  = 8'hxx;
+            rready  = 1'b0;
+            @(posedge lite_clk);
+            while (!axil_rst_n)
+                @(posedge lite_clk);
+            #0.1;
+            axi_read(addr, OKAY, data);
         end
     endtask
 
@@ -656,6 +718,7 @@ module ctrl_tb;
 
     reg [31:0] data;
     reg        lite_seen_reset;
+    reg        response_seen;
     integer    offset;
     integer    lite_reset_edges;
     integer    rst_length;
@@ -875,36 +938,88 @@ module ctrl_tb;
         join
         expect_read(READ_BEATS, 32'hFFFF_FFFF, 32'h0001_0203);
 
-        // AXI4-Lite reset alone in both lite_clk phases, with a read
-        // waiting as it ends. The synchronizer puts the first transfer at
-        // the fourth or fifth lite_clk edge, by phase.
-        $display("%0t -- AXI4-Lite reset alone in both lite_clk phases, with a read waiting as it ends", $time);
+        // AXI4-Lite reset alone in both lite_clk phases. The master is reset
+        // with the unit, so a read in flight as the pin falls is dropped at
+        // the master's first edge in reset, and may already have been taken
+        // and cleared. A waiting read goes out at its first edge after the
+        // reset. The synchronizer puts its transfer at the fourth or fifth
+        // lite_clk edge, by phase.
+        $display("%0t -- AXI4-Lite reset alone in both lite_clk phases, master reset with the unit", $time);
+        for (offset = 0; offset < 2; offset = offset + 1) begin
+            @(posedge lite_clk);
+            #0.1;
+            araddr  = CONFIG;
+            arvalid = 1'b1;
+            rready  = 1'b1;
+            clk_cycles(offset);
+            take_edge = 0;
+            fork
+                lite_reset;
+                reset_master_read(CONFIG, data);
+            join
+            $display("%0t read in flight taken at clk edge %0d after axil_rst_n fell, waiting read at lite_clk edge %0d after it rose",
+                     $time, take_edge, first_accept);
+            if (take_edge > 4)
+                fail("read in flight taken after the fourth clk edge");
+            if (first_accept < 4 || first_accept > 5)
+                fail("read after an AXI4-Lite reset not taken at the fourth or fifth lite_clk edge");
+            if (data !== CONFIG_VALUE)
+                fail("read after an AXI4-Lite reset");
+        end
+
+        // The same reset with an illegal master, which raises arvalid at
+        // its second lite_clk edge in reset and holds it. The readies are
+        // registers, so in the second phase the read is taken at the fifth
+        // clk edge after the pin falls, which is the first lite_clk edge
+        // after it rises, and the reset drops it. The interface allows this,
+        // so the step records the edge and checks only the interface's bounds.
+        $display("%0t -- AXI4-Lite reset alone in both lite_clk phases, illegal master holding arvalid in reset", $time);
+        master_legal = 1'b0;
         for (offset = 0; offset < 2; offset = offset + 1) begin
             @(posedge lite_clk);
             clk_cycles(offset);
-            axil_rst_n = 1'b0;
-            clk_cycles(4);
-            araddr     = CONFIG;
-            arvalid    = 1'b1;
-            axil_rst_n = 1'b1;
-            @(posedge lite_clk);
-            while (!arready)
+            take_edge = 0;
+            fork
+                lite_reset;
+                begin
+                    lite_cycles(2);
+                    araddr  = CONFIG;
+                    arvalid = 1'b1;
+                    @(posedge lite_clk);
+                    while (!arready)
+                        @(posedge lite_clk);
+                    lite_seen_reset = lite_rst_at_edge;
+                    #0.1;
+                    arvalid = 1'b0;
+                    araddr  = 8'hxx;
+                end
+            join
+            rready = 1'b1;
+            if (lite_seen_reset) begin
+                response_seen = 1'b0;
+                while (lite_rst || lite_edges_after < 4) begin
+                    @(posedge lite_clk);
+                    response_seen = response_seen | rvalid;
+                end
+                $display("%0t illegal master, phase %0d: read taken in reset at clk edge %0d after axil_rst_n fell (lite_clk edge %0d after it rose), response %0s",
+                         $time, offset, take_edge, first_accept, response_seen ? "given" : "dropped");
+                if (take_edge > 5)
+                    fail("read taken in reset after the fifth clk edge");
+            end else begin
                 @(posedge lite_clk);
-            #0.1;
-            $display("%0t read taken at lite_clk edge %0d", $time, first_accept);
-            if (first_accept < 4 || first_accept > 5)
-                fail("read after an AXI4-Lite reset not taken at the fourth or fifth lite_clk edge");
-            arvalid = 1'b0;
-            araddr  = 8'hxx;
-            rready  = 1'b1;
-            @(posedge lite_clk);
-            while (!rvalid)
-                @(posedge lite_clk);
-            if (rdata !== CONFIG_VALUE || rresp !== OKAY)
-                fail("read after an AXI4-Lite reset");
+                while (!rvalid)
+                    @(posedge lite_clk);
+                $display("%0t illegal master, phase %0d: read taken at lite_clk edge %0d after the reset", $time, offset, first_accept);
+                if (first_accept < 4 || first_accept > 5)
+                    fail("held read not taken at the fourth or fifth lite_clk edge");
+                if (rdata !== CONFIG_VALUE || rresp !== OKAY)
+                    fail("held read after an AXI4-Lite reset");
+            end
             #0.1;
             rready = 1'b0;
+            expect_read(CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE);
         end
+        master_legal = 1'b1;
 
         // AXI4-Lite reset inside a core reset, with an address held (DR-8),
         // at every offset within a transfer

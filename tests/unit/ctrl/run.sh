@@ -7,19 +7,20 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/ctrl_rtl/unit}
+rtl=${2:-$root/rtl}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
-iverilog -g2012 -o "$out/ctrl_tb.vvp" -I "$root/rtl" \
+iverilog -g2012 -o "$out/ctrl_tb.vvp" -I "$rtl" \
     "$root/tests/unit/ctrl/ctrl_tb.v" \
-    "$root/rtl/gj_sync.v" \
-    "$root/rtl/gj_reset.v" \
-    "$root/rtl/gj_clkdiv.v" \
-    "$root/rtl/gj_clkgate.v" \
-    "$root/rtl/gj_axil.v" \
-    "$root/rtl/gj_passseq.v" \
-    "$root/rtl/gj_ctrl.v" \
-    "$root/rtl/gj_power.v" \
+    "$rtl/gj_sync.v" \
+    "$rtl/gj_reset.v" \
+    "$rtl/gj_clkdiv.v" \
+    "$rtl/gj_clkgate.v" \
+    "$rtl/gj_axil.v" \
+    "$rtl/gj_passseq.v" \
+    "$rtl/gj_ctrl.v" \
+    "$rtl/gj_power.v" \
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
@@ -38,19 +39,19 @@ grep -q "^PASS fakeram_tb" "$out/fakeram_tb.log"
 # Random start states in Verilator
 # Function splitting is off because Verilator 5.046 otherwise loses a fork
 # of the long initial block across split functions.
-verilator --binary --timing -j 4 --output-split-cfuncs 0 \
+verilator --binary --timing -j 2 --output-split-cfuncs 0 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale 1ns/1ps --x-initial unique --x-assign unique \
-    --Mdir "$out/verilator" -I"$root/rtl" --top-module ctrl_tb \
+    --Mdir "$out/verilator" -I"$rtl" --top-module ctrl_tb \
     "$root/tests/unit/ctrl/ctrl_tb.v" \
-    "$root/rtl/gj_sync.v" \
-    "$root/rtl/gj_reset.v" \
-    "$root/rtl/gj_clkdiv.v" \
-    "$root/rtl/gj_clkgate.v" \
-    "$root/rtl/gj_axil.v" \
-    "$root/rtl/gj_passseq.v" \
-    "$root/rtl/gj_ctrl.v" \
-    "$root/rtl/gj_power.v" \
+    "$rtl/gj_sync.v" \
+    "$rtl/gj_reset.v" \
+    "$rtl/gj_clkdiv.v" \
+    "$rtl/gj_clkgate.v" \
+    "$rtl/gj_axil.v" \
+    "$rtl/gj_passseq.v" \
+    "$rtl/gj_ctrl.v" \
+    "$rtl/gj_power.v" \
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
