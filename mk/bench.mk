@@ -52,3 +52,11 @@ $(BENCH_DIR)/run.%.log: $(BENCH_BIN) $(wildcard tests/cases/*.hex)
 bench: $(BENCH_BIN)
 	rm -f $(BENCH_DIR)/run.*.log $(BENCH_DIR)/run.*.log.failed
 	$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/run.$(run).log)
+
+# Partition unit bench. A run that starts with '!' is a bad input and must fail.
+PART_UNIT_RUNS := +test=random +test=gaps +test=reset +test=stream +test=alternate +test=rate \
+                  +test=backpressure '!+test=random +inject=1' '!+test=backpressure +force_held'
+
+.PHONY: part-unit
+part-unit:
+	BUILD=$(abspath $(BUILD)) tests/unit/part/run.sh $(PART_UNIT_RUNS)

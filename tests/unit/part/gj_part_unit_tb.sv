@@ -116,6 +116,8 @@ module gj_part_unit_tb;
   int     errors = 0;
   int     inject = 0;
   bit     force_ready = 0;
+  bit     hold_out = 0;
+  bit     force_held = 0;
 
   task automatic fail(input string text);
     errors = errors + 1;
@@ -201,7 +203,7 @@ module gj_part_unit_tb;
 
   always @(negedge clk) begin
     cycle_count <= cycle_count + 1;
-    out_ready = ($urandom % 100) < ready_pct;
+    out_ready = !hold_out && ($urandom % 100) < ready_pct;
     if (!rst) begin
       // Writes into the SRAMs. A write may carry several lookups of one
       // set, the newest of which gives the word.
@@ -289,6 +291,11 @@ module gj_part_unit_tb;
   // Present one lookup for a key; returns when it is accepted
   task automatic offer(input logic [31:0] key, input logic [31:0] count, input logic [47:0] sum);
     @(negedge clk);
+    offer_now(key, count, sum);
+  endtask
+
+  // The same from a falling edge
+  task automatic offer_now(input logic [31:0] key, input logic [31:0] count, input logic [47:0] sum);
     in_valid = 1'b1;
     in_key   = key;
     in_count = count;
@@ -411,6 +418,52 @@ module gj_part_unit_tb;
     end
   endtask
 
+  // Output queue held
+  // out_ready stays low for at least the given cycles, and further until
+  // in_ready has refused an offer on as many cycles. Returns the refusals.
+  task automatic hold_output(input int cycles, input int refusals_wanted, output int refusals);
+    int held;
+    refusals = 0;
+    held = 0;
+    @(negedge clk);
+    hold_out  = 1'b1;
+    out_ready = 1'b0;
+    if (force_held)
+      force dut.in_ready = 1'b1;
+    while ((held < cycles || refusals < refusals_wanted) && held < 400) begin
+      @(posedge clk);
+      if (out_valid && out_ready)
+        fail("a row left the output queue while out_ready was held low");
+      if (in_valid && !in_ready)
+        refusals++;
+      held++;
+    end
+    if (force_held)
+      release dut.in_ready;
+    hold_out = 1'b0;
+  endtask
+
+  // Spills of new keys to the full sets 0 to 3, back to back while
+  // in_ready stays high, then hits back to back from the first cycle that
+  // in_ready is low. Every offer stands until it is taken.
+  task automatic fill_then_hits(input int hits, input int spread, inout int next_key);
+    @(negedge clk);
+    while (in_ready) begin
+      offer_now(32'(next_key), 32'd1, 48'(next_key));
+      next_key += 4;
+      @(negedge clk);
+    end
+    for (int n = 0; n < hits; n++) begin
+      offer_now(hit_key(spread), 32'd1 + 32'(n % 3), 48'(n) - 48'd20);
+      @(negedge clk);
+    end
+  endtask
+
+  // One group (way fixed), or any group of the four full sets
+  function automatic logic [31:0] hit_key(input int spread);
+    return (spread == 0) ? 32'd5 : 32'($urandom % (4 * WAYS));
+  endfunction
+
   // Watchdog
   initial begin
     #2000000;
@@ -424,6 +477,7 @@ module gj_part_unit_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("inject=%d", inject));
     force_ready = $test$plusargs("force_ready");
+    force_held  = $test$plusargs("force_held");
     void'($urandom(seed));
     model_clear();
     reset_dut(16);
@@ -477,6 +531,51 @@ module gj_part_unit_tb;
           offer(32'(k), 32'd1, 48'd1);
         for (int n = 0; n < 400; n++)
           offer((n % 10 == 9) ? 32'(n % WAYS) : 32'(100 + n), 32'd1, 48'(n));
+      end
+      "backpressure": begin
+        // Output queue full of spilled rows and held, hits waiting
+        int next_key;
+        int refused;
+        int refused_total;
+        set_pool = 4;
+        ready_pct = 100;
+        for (int k = 0; k < 4 * WAYS; k++)
+          offer(32'(k), 32'd1, 48'(k));
+        idle(8);
+        next_key = 1000;
+        refused_total = 0;
+        for (int round = 0; round < 4; round++) begin
+          fork
+            hold_output(10 + 4 * round, 10, refused);
+            fill_then_hits(24, round % 2, next_key);
+          join
+          if (refused < 10)
+            fail($sformatf("in_ready refused %0d offers with the output queue full and held", refused));
+          refused_total += refused;
+          idle(4);
+        end
+
+        // Part fills, then hits and spills mixed back to back, held
+        for (int fill = 1; fill <= 8; fill++) begin
+          fork
+            hold_output(14, 0, refused);
+            begin
+              for (int n = 0; n < fill; n++) begin
+                offer(32'(next_key), 32'd1, 48'(next_key));
+                next_key += 4;
+              end
+              for (int n = 0; n < 20; n++)
+                if (n % 5 == fill % 5) begin
+                  offer(32'(next_key), 32'd1, 48'(next_key));
+                  next_key += 4;
+                end else begin
+                  offer(hit_key(n % 2), 32'd1, 48'(n));
+                end
+            end
+          join
+          refused_total += refused;
+        end
+        $display("FIGURE refused_while_held %0d", refused_total);
       end
       "alternate": begin
         // A lookup every other cycle never sees in_ready low

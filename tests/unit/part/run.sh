@@ -16,7 +16,7 @@ if [ -n "$ways" ]; then
   printf '`define GJ_WAYS %s\n' "$ways" > "$out/gj_config.vh"
   defines=(-I"$out")
 fi
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   "${defines[@]}" -I"$root/rtl" \
   --top-module gj_part_unit_tb -Mdir "$out/obj" -o gj_part_unit_tb \
