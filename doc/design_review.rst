@@ -74,6 +74,28 @@ covers it.
           write into the old word, so a cleared               ``fakeram_256x128`` with a plain write is used  contents at power-off, then a clear and
           row keeps stale bits                                in every simulation and named in the sign-off   a query
                                                               configuration
+   DR-14  The staging SRAMs stand turned 90         high      Every SRAM, in the top and in the partitions,   Floorplan check, orientation rule: every
+          degrees in the strip. A FinFET process              stands upright (R0, R180, MX or MY), and the    SRAM and hardened block placed R0, R180,
+          allows no turned memory, so an R90 or               strip is laid out for upright staging SRAMs     MX or MY
+          R270 macro is illegal and the layout
+          cannot be signed off
+   DR-15  A core reset comes while ``pm_off_req``   high      A core reset with ``pm_off_req`` high           Testbench run ``test=power``: a core reset
+          and ``pm_off_ack`` are high and VDDGJ is            completes the power-off and keeps the           with both high, then ``pm_off_ack``,
+          off. If the reset powered the partitions            partitions off, clamped and acknowledged until  STATUS.POWERED and quiet streams checked
+          up, the clamps would open and                       the request falls                               for longer than a power-up takes, then
+          ``pm_off_ack`` would fall with no supply                                                            power-up and a query
+   DR-16  A lookup waits in P1 while the output     high      ``in_ready`` admits a lookup only when the      Partition unit bench
+          queue is full of spilled rows. Every                output queue has room for it and for every      ``test=backpressure``: queue full and held
+          write behind it slips, and a buffered               lookup in P1 to P4, so a lookup never waits in  10 cycles or more with hits offered back
+          row misses its seven-cycle deadline                 P1                                              to back, RTL latency assertion, totals
+                                                                                                              after a drain
+   DR-17  A read-back pass ends on                  high      A read-back pass accepts exactly READ_BEATS     Testbench run ``test=spill``: read-backs
+          ``s_spill_tlast``. It ends after the                beats, written from the SUB_BEATS count of the  of 40 beats in three bursts and of an
+          first burst of a sub-partition of                   pass that spilled the sub-partition. At 0 the   empty sub-partition, the next pass's beats
+          several bursts, because                             input ends at once                              offered behind each budget
+          ``m_spill_tlast`` marks every burst, and
+          never ends for an empty one, which sends
+          no beat
    =====  ========================================  ========  ==============================================  ==========================================
 
 2 Status
