@@ -7,7 +7,7 @@ PART_HANDOFF  ?= $(BUILD)/gj_part/handoff
 TOP_HANDOFF   ?= $(BUILD)/gj_top/handoff
 CHECK_SDC_DIR ?= constraints
 
-.PHONY: flat-timing check-routed-part check-routed-top check-drop-sum check-skew-part check-skew-top
+.PHONY: flat-timing check-routed-part check-routed-top check-drop-sum check-skew-part check-skew-top check-phys
 
 # ==========================================================================
 # Flat timing
@@ -106,3 +106,9 @@ check-skew-part:
 
 check-skew-top:
 	$(call port_skew,gj_top,$(SKEW_TOP_DB),$(SKEW_TOP_SPEF),$(TOP_DIR))
+
+# ==========================================================================
+# Every check
+# ==========================================================================
+
+check-phys: check-routed-part check-routed-top check-skew-part check-skew-top check-drop-sum flat-timing

@@ -39,7 +39,24 @@ foreach vt {LVT RVT SLVT} {
   }
   set lib $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   need $lib "Liberty"
-  read_liberty $lib
+
+  # OpenSTA passes no rising edge through an ICG whose SE is held at 1,
+  # which leaves the partitions untimed in shift and capture. A run-time
+  # copy drops the condition of the falling-only arc that disables the
+  # default arc.
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$mended == 0} {
+    error "no ICG arc condition to mend in $lib"
+  }
+  set copy [file rootname $result].liberty/[file tail $lib]
+  file mkdir [file dirname $copy]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty $copy
 }
 need $lib_dir/fakeram_256x128.lib "Liberty"
 read_liberty $lib_dir/fakeram_256x128.lib
@@ -100,12 +117,74 @@ set setup_tns [sta::total_negative_slack_cmd max]
 set hold_wns  [sta::worst_slack_cmd min]
 set hold_tns  [sta::total_negative_slack_cmd min]
 
+# Endpoints inside the partitions, whose hold reads worse here than in
+# the partition's own run. Path slack is in the session's unit (ps).
+set part_endpoints {}
+foreach pin [all_registers -data_pins] {
+  if {[string match u_part* [get_full_name $pin]]} {
+    lappend part_endpoints $pin
+  }
+}
+if {[llength $part_endpoints] == 0} {
+  error "no register inside the partition copies"
+}
+foreach side {max min} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -to $part_endpoints -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+
+  # With VDDGJ off the partition clocks are gated and nothing inside is
+  # timed. In every other mode an untimed partition is a fault.
+  if {$worst eq ""} {
+    if {$mode ne "func_off"} {
+      error "no timed path ends inside the partitions in $mode"
+    }
+    set worst off
+  } else {
+    set worst [format %.1f $worst]
+  }
+  set part_$side $worst
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 
+# Drivers of loaded nets that no SPEF reached, inside the partitions, or
+# anywhere once the top's SPEF is read. Unused SRAM outputs drive nothing.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[string match "Found * partially unannotated drivers." $name]} {
+    break
+  }
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  if {$top_spef eq "none" && ![string match u_part* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend unannotated $name
+  }
+}
+puts "unannotated drivers of loaded nets: [llength $unannotated] [lrange $unannotated 0 4]"
+
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 set out [open $result w]
-puts $out [format "corner %s mode %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f seconds %.0f top_spef %s" \
-  $corner $mode [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}] $seconds [expr {$top_spef eq "none" ? "no" : "yes"}]]
+puts $out [format "corner %s mode %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f part_setup_ps %s part_hold_ps %s unannotated %d seconds %.0f top_spef %s" \
+  $corner $mode [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}] \
+  $part_max $part_min [llength $unannotated] $seconds [expr {$top_spef eq "none" ? "no" : "yes"}]]
 close $out
 puts "flat timing $corner $mode done in $seconds s"

@@ -66,17 +66,21 @@ foreach corner $corners {
     set line [string trim [read $channel]]
     close $channel
     set number {(-?[0-9]+\.[0-9]+|-?[0-9]+)}
-    if {![regexp "^corner $corner mode $mode setup_wns_ps $number setup_tns_ps $number hold_wns_ps $number hold_tns_ps $number seconds $number top_spef (yes|no)\$" \
-            $line -> setup_wns setup_tns hold_wns hold_tns seconds top_spef]} {
+    set partition {(-?[0-9]+\.[0-9]+|off)}
+    if {![regexp "^corner $corner mode $mode setup_wns_ps $number setup_tns_ps $number hold_wns_ps $number hold_tns_ps $number part_setup_ps $partition part_hold_ps $partition unannotated (\[0-9\]+) seconds $number top_spef (yes|no)\$" \
+            $line -> setup_wns setup_tns hold_wns hold_tns part_setup part_hold unannotated seconds top_spef]} {
       fault "$name: result line not understood: '$line'"
       continue
     }
-    lappend rows [list $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $seconds $top_spef]
+    lappend rows [list $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $part_setup $part_hold $seconds $top_spef]
     if {$setup_wns < 0} {
       fault "$name: setup WNS $setup_wns ps, TNS $setup_tns ps"
     }
     if {$hold_wns < 0} {
       fault "$name: hold WNS $hold_wns ps, TNS $hold_tns ps"
+    }
+    if {$unannotated > 0} {
+      fault "$name: $unannotated drivers of loaded nets without parasitics, see $stem.log"
     }
     if {$top_spef ne "yes"} {
       fault "$name: the top's SPEF was not read"
@@ -89,10 +93,12 @@ foreach corner $corners {
 # ==========================================================================
 
 puts ""
-puts [format "%-6s %-9s %12s %14s %12s %14s %9s %9s" \
-  corner mode "setup WNS" "setup TNS" "hold WNS" "hold TNS" seconds "top SPEF"]
+# Slack in ps. The partition columns give the worst endpoint inside the
+# four copies.
+puts [format "%-6s %-9s %10s %13s %10s %13s %10s %10s %8s %9s" \
+  corner mode "setup WNS" "setup TNS" "hold WNS" "hold TNS" "part setup" "part hold" seconds "top SPEF"]
 foreach row $rows {
-  puts [format "%-6s %-9s %12.1f %14.1f %12.1f %14.1f %9.0f %9s" {*}$row]
+  puts [format "%-6s %-9s %10.1f %13.1f %10.1f %13.1f %10s %10s %8.0f %9s" {*}$row]
 }
 puts ""
 
