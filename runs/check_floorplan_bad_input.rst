@@ -100,17 +100,16 @@ error shown.
 
 .. table:: Stage checks on faulty inputs
 
-   ==================================  ==============  =====================================================
-   fault                               stage           result
-   ==================================  ==============  =====================================================
-   ``set_false_path`` from a port      floorplan       ``[ERROR FLW-0002] 2 warnings while reading``
-   that does not exist                                 after STA-0366 and STA-0471
-   no output delay on ``out_*`` and    floorplan       ``[ERROR FLW-0003] check_setup found unconstrained
-   ``sts_*``                                           or unclocked logic`` (119 endpoints)
-   buffer added without supplies       scan swap       ``[ERROR FLW-0021] 2 supply pins unconnected``
-                                       checks
-   way 1's SRAM moved onto way 3's     macro check     ``[ERROR FLW-0014] 2 macro faults`` (overlap)
-   ==================================  ==============  =====================================================
+   ===================================================  ==================  =====================================================
+   fault                                                stage               result
+   ===================================================  ==================  =====================================================
+   ``set_false_path`` from a port that does not exist   floorplan           ``[ERROR FLW-0002] 2 warnings while reading``
+                                                                            after STA-0366 and STA-0471
+   no output delay on ``out_*`` and ``sts_*``           floorplan           ``[ERROR FLW-0003] check_setup found unconstrained
+                                                                            or unclocked logic`` (119 endpoints)
+   buffer added without supplies                        scan swap checks    ``[ERROR FLW-0021] 2 supply pins unconnected``
+   way 1's SRAM moved onto way 3's                      macro check         ``[ERROR FLW-0014] 2 macro faults`` (overlap)
+   ===================================================  ==================  =====================================================
 
 6 Not covered
 =============
