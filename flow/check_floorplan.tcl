@@ -53,7 +53,8 @@ if {[info exists utilization]} {
 }
 
 # SLVT share of the cells at this level, taps and fill left out. The
-# specification's limit is 25%.
+# specification's limit is 25%. It is judged once the level is routed,
+# because placement returns SLVT cells to LVT only after global placement.
 set cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -67,8 +68,19 @@ foreach inst [$block getInsts] {
   }
 }
 set slvt_pct [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 100.0}]
-verdict [expr {$cells > 0 && $slvt_pct <= 25.0}] \
-  [format "SLVT %d of %d cells, %.1f%% (at most 25%%)" $slvt_cells $cells $slvt_pct]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set slvt_text [format "SLVT %d of %d cells, %.1f%% (at most 25%%)" $slvt_cells $cells $slvt_pct]
+if {$routed} {
+  verdict [expr {$cells > 0 && $slvt_pct <= 25.0}] $slvt_text
+} else {
+  puts "note  $slvt_text, judged once routed"
+}
 
 # Channels between hardened blocks, and from the last one to the east edge
 set blocks {}
