@@ -28,6 +28,7 @@ FLAT_DIR          := $(CHECKS_DIR)/flat
 flat-timing:
 	@rm -rf $(FLAT_DIR)
 	@mkdir -p $(FLAT_DIR)
+	@date +%s > $(FLAT_DIR)/started
 	@echo "== flat timing, $(FLAT_JOBS) sessions at a time"
 	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do echo $$corner $$mode; done; done | \
 	  xargs -P $(FLAT_JOBS) -L 1 sh -c '\

@@ -117,6 +117,31 @@ set setup_tns [sta::total_negative_slack_cmd max]
 set hold_wns  [sta::worst_slack_cmd min]
 set hold_tns  [sta::total_negative_slack_cmd min]
 
+# The port budgets count from the mean arrival of every register in this
+# session, the partitions' included, where the top's own run counts the
+# top's registers alone. Both means are printed.
+set latencies [::clock_arrival::latencies]
+foreach clock [all_clocks] {
+  set top_arrivals {}
+  set all_arrivals {}
+  set name [sta::get_name $clock]
+  if {![dict exists $latencies $name]} {
+    continue
+  }
+  dict for {pin corners} [dict get $latencies $name] {
+    set arrival [lindex [dict values $corners] 0]
+    lappend all_arrivals $arrival
+    if {![string match u_part* [get_full_name $pin]]} {
+      lappend top_arrivals $arrival
+    }
+  }
+  if {[llength $top_arrivals] > 0} {
+    puts [format "mean arrival of %s: %.1f ps at %d registers, %.1f ps at the top's %d" $name \
+      [expr {1e12 * [tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}] [llength $all_arrivals] \
+      [expr {1e12 * [tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}] [llength $top_arrivals]]
+  }
+}
+
 # Endpoints inside the partitions, whose hold reads worse here than in
 # the partition's own run. Path slack is in the session's unit (ps).
 set part_endpoints {}

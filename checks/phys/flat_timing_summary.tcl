@@ -100,6 +100,12 @@ puts [format "%-6s %-9s %10s %13s %10s %13s %10s %10s %8s %9s" \
 foreach row $rows {
   puts [format "%-6s %-9s %10.1f %13.1f %10.1f %13.1f %10s %10s %8.0f %9s" {*}$row]
 }
+if {[file readable $run_dir/started]} {
+  set channel [open $run_dir/started]
+  set started [string trim [read $channel]]
+  close $channel
+  puts [format "wall time %d s" [expr {[clock seconds] - $started}]]
+}
 puts ""
 
 if {$faults > 0 || [llength $rows] == 0} {
