@@ -26,10 +26,10 @@ proc need {path what} {
 # ==========================================================================
 
 # SS and FF are the platform's WC and BC lists. The SRAM has a typical view
-# only, which the constraints derate.
-# The platform's own file suppresses with an OpenROAD command, so the
-# same message is suppressed here by number.
+# only, which the constraints derate. The platform's own suppression file
+# uses an OpenROAD command, so its message is suppressed here by number.
 suppress_msg 1212
+
 set stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
 foreach vt {LVT RVT SLVT} {
   foreach {group stamp} $stamps {
@@ -101,9 +101,7 @@ if {$top_spef eq "none"} {
 set ::clock_tree_built 1
 set sdc $::env(SDC_DIR)/gj_top_$mode.sdc
 need $sdc "constraints"
-puts "begin constraints"
 read_sdc $sdc
-puts "end constraints"
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }

@@ -2,22 +2,21 @@
 # port_skew.tcl -- clock arrival at port registers, one corner
 # ==========================================================================
 
-# Port budgets count from the mean clock arrival at every register of a
-# level, so a register on a port path that is clocked early or late takes
-# its offset out of the budget. Each such register must lie within 5% of
-# its clock's period of that mean, as the sign-off tool's clock rules ask
-# of port registers on this kit (45.5 ps for clk, 90.9 ps for lite_clk).
-# The forwarded clock axil_aclk is held to the same window around the mean
-# arrival of lite_clk at the AXI4-Lite registers. Insertion delay is
-# reported, and the specification sets no limit on it.
-
 source $::env(FLOW_DIR)/common.tcl
 
 set corner    $::env(CORNER)
 set result    $::env(RESULT)
 set spef      $::env(CHECK_SPEF)
-set window    0.05
 set faults    0
+
+# Port budgets count from the mean clock arrival at every register of a
+# level, so a port register clocked early or late takes its offset out of
+# the budget. The specification sets no window, so the sign-off tool's
+# rule for port registers on this kit is taken: 5% of the clock's period
+# (45.5 ps for clk, 90.9 ps for lite_clk). The forwarded clock axil_aclk
+# is held to the same window around the mean arrival of lite_clk at the
+# AXI4-Lite registers. Insertion delay is reported and not judged.
+set window    0.05
 
 file delete -force $result
 
