@@ -166,9 +166,11 @@ these inputs is kept.
    drop sum          top report fed over its pins                ``top VDD is not fed at the bump sites``, for
                                                                  each net
    drop sum          top report whose VDDGJ text is ``n/a``      ``drop/VDDGJ not understood``, VDDGJ missing
+   drop sum          top report of another database              ``... has changed since that run``
    ================  ==========================================  ==================================================
 
-A hand-made top report of 1.9% on VDDGJ, 1.95% on VSS and 1.2% on VDD, fed
+The drop sum takes a sign-off result only while the database that it
+names is unchanged (same SHA-256). A hand-made top report of 1.9% on VDDGJ, 1.95% on VSS and 1.2% on VDD, fed
 at 24 points, passed with 2.795% and 2.869% on the partition's rails. The
 routed keep-out item failed on a database with one M3 wire added by hand,
 as recorded with the placement checks.

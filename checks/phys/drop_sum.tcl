@@ -41,6 +41,22 @@ proc read_drops {path} {
     fault "$path holds no ir check"
     return {}
   }
+  # A result of an older layout does not count.
+  if {![dict exists $report inputs]} {
+    fault "$path lists no inputs"
+  } else {
+    dict for {input digest} [dict get $report inputs] {
+      if {[file extension $input] ne ".odb"} {
+        continue
+      }
+      if {![file readable $input]} {
+        fault "$path: its database $input is not there to compare"
+      } elseif {[lindex [exec sha256sum $input] 0] ne $digest} {
+        fault "$path: $input has changed since that run"
+      }
+    }
+  }
+
   set notes [expr {[dict exists $report checks ir notes] ? [join [dict get $report checks ir notes] "; "] : ""}]
   set drops {}
   foreach item [dict get $report checks ir items] {
