@@ -23,6 +23,8 @@ localparam [7:0] REG_RESULT_COUNT = 8'h10;
 localparam [7:0] REG_CYCLES       = 8'h14;
 localparam [7:0] REG_SUB_COUNT0   = 8'h18;
 localparam [7:0] REG_CONFIG       = 8'h28;
+localparam [7:0] REG_READ_BEATS   = 8'h2C;
+localparam [7:0] REG_SUB_BEATS0   = 8'h30;
 
 localparam [31:0] STATUS_BUSY     = 32'h01;
 localparam [31:0] STATUS_DONE     = 32'h02;
@@ -60,7 +62,6 @@ reg          s_tuple_tlast;
 reg          s_tuple_tvalid;
 wire         s_tuple_tready;
 reg  [255:0] s_spill_tdata;
-reg          s_spill_tlast;
 reg          s_spill_tvalid;
 wire         s_spill_tready;
 wire [255:0] m_spill_tdata;
@@ -108,7 +109,6 @@ gj_top dut (
   .s_tuple_tvalid  (s_tuple_tvalid),
   .s_tuple_tready  (s_tuple_tready),
   .s_spill_tdata   (s_spill_tdata),
-  .s_spill_tlast   (s_spill_tlast),
   .s_spill_tvalid  (s_spill_tvalid),
   .s_spill_tready  (s_spill_tready),
   .m_spill_tdata   (m_spill_tdata),
@@ -275,6 +275,7 @@ bit blk_ordered;
 bit blk_overflow;
 bit blk_exact;
 bit blk_early_burst;
+bit blk_follow;
 int blk_beats;
 int blk_keys;
 int blk_first_beat;
@@ -283,6 +284,9 @@ int blk_in_count;
 int blk_result_count;
 int blk_spill_count;
 int blk_sub_count [0:3];
+int blk_sub_beats [0:3];
+int blk_source;
+int blk_source_sub;
 
 task automatic block_head(input int number, output int offset);
   reg [287:0] entry;
@@ -307,6 +311,7 @@ task automatic select_block(input int number);
   blk_overflow     = head[3];
   blk_exact        = head[4];
   blk_early_burst  = head[5];
+  blk_follow       = head[6];
   blk_beats        = head[63:32];
   blk_keys         = head[95:64];
   blk_in_count     = head[127:96];
@@ -314,8 +319,13 @@ task automatic select_block(input int number);
   blk_spill_count  = head[191:160];
   for (int sub = 0; sub < 4; sub++)
     blk_sub_count[sub] = head[192 + 16 * sub +: 16];
-  blk_first_beat = offset + 1;
-  blk_first_key  = offset + 1 + blk_beats;
+  head = case_mem[offset + 1][255:0];
+  for (int sub = 0; sub < 4; sub++)
+    blk_sub_beats[sub] = head[16 * sub +: 16];
+  blk_source     = (head[71:64] == 8'hFF) ? -1 : int'(head[71:64]);
+  blk_source_sub = head[73:72];
+  blk_first_beat = offset + 2;
+  blk_first_key  = offset + 2 + blk_beats;
   if (blk_keys > MAX_KEYS || blk_first_key + blk_keys > CASE_WORDS)
     stop_run($sformatf("case %s: pass %0d does not fit the bench", case_name, number));
 endtask
@@ -350,6 +360,8 @@ bit          result_started;
 int          seen_spill_rows;
 int          seen_result_rows;
 int          seen_sub_rows [0:3];
+int          seen_sub_beats [0:3];
+int          pass_sub_beats [0:255][0:3];
 int          burst_beats;
 int          early_bursts;
 reg [1:0]    burst_dest;
@@ -385,8 +397,10 @@ task automatic expect_block(input int number);
   result_started   = 0;
   seen_spill_rows  = 0;
   seen_result_rows = 0;
-  for (int sub = 0; sub < 4; sub++)
-    seen_sub_rows[sub] = 0;
+  for (int sub = 0; sub < 4; sub++) begin
+    seen_sub_rows[sub]  = 0;
+    seen_sub_beats[sub] = 0;
+  end
   burst_beats  = 0;
   early_bursts = 0;
 endtask
@@ -442,6 +456,7 @@ function automatic void take_spill_beat(input [255:0] data, input [1:0] dest,
                    burst_dest, burst_user, dest, user));
   end
   burst_beats += 1;
+  seen_sub_beats[dest] += 1;
   if (burst_beats == BURST_BEATS + 1)
     fail("m_spill burst longer than 16 beats");
 
@@ -608,32 +623,52 @@ always @(posedge clk) begin : tuple_driver
   end
 end
 
+// A read-back pass takes exactly its budget of beats (READ_BEATS). The
+// beats of a later pass can be queued behind, so that the first of them is
+// offered in the cycle after the last budgeted beat.
+int spill_budget;
+int spill_queue_first [$];
+int spill_queue_stop  [$];
+int spill_refused;
+
 always @(posedge clk) begin : spill_driver
   reg [287:0] beat;
+  bit         budget_last;
   if (s_spill_tvalid && !s_spill_tready && in_beats > 0)
     in_waits += 1;
+  if (s_spill_tvalid && !s_spill_tready && !spill_open && pass_state == PASS_RUNNING)
+    spill_refused += 1;
+  if (armed && rst_n && s_spill_tready && !spill_open && !core_reset_starting())
+    fail("s_spill_tready high outside the input phase of a read-back pass");
   if (s_spill_tvalid && s_spill_tready) begin
+    budget_last = spill_open && in_beats + 1 >= spill_budget;
     if (armed && core_reset_acted())
       fail("s_spill beat accepted during the core reset");
     else if (armed && !spill_open && !core_reset_starting())
       fail("s_spill beat accepted outside the input phase of a read-back pass");
-    note_input(int'(s_spill_tdata[127]) + int'(s_spill_tdata[255]), s_spill_tlast);
-    if (s_spill_tlast)
+    note_input(int'(s_spill_tdata[127]) + int'(s_spill_tdata[255]), budget_last);
+    if (budget_last)
       spill_open = 0;
     spill_next += 1;
     if (spill_next < spill_stop)
       spill_wait = next_gap(RNG_SPILL, spill_next);
+  end
+  if (spill_next >= spill_stop && spill_queue_first.size() > 0) begin
+    spill_next = spill_queue_first.pop_front();
+    spill_stop = spill_queue_stop.pop_front();
+    spill_wait = beat_gap(spill_next);
   end
   if (noise) begin
   end else if (!rst_n) begin
     s_spill_tvalid <= 1'b0;
     spill_next = spill_stop;
     spill_open = 0;
+    spill_queue_first.delete();
+    spill_queue_stop.delete();
   end else if (!s_spill_tvalid || s_spill_tready) begin
     if (spill_next < spill_stop && spill_wait == 0) begin
       beat = case_mem[spill_next];
       s_spill_tdata  <= beat[255:0];
-      s_spill_tlast  <= beat[272];
       s_spill_tvalid <= 1'b1;
     end else begin
       s_spill_tvalid <= 1'b0;
@@ -649,12 +684,15 @@ task automatic arm_input(input int number);
   int first;
   int beats;
   block_head(number, offset);
-  first = offset + 1;
+  first = offset + 2;
   beats = case_mem[offset][63:32];
   if (case_mem[offset][1:0] == 0) begin
     tuple_wait = beat_gap(first);
     tuple_stop = first + beats;
     tuple_next = first;
+  end else if (spill_next < spill_stop || spill_queue_first.size() > 0) begin
+    spill_queue_first.push_back(first);
+    spill_queue_stop.push_back(first + beats);
   end else begin
     spill_wait = beat_gap(first);
     spill_stop = first + beats;
@@ -724,19 +762,28 @@ always @(posedge clk) begin : quiet_check
       fail($sformatf("m_spill_tvalid %0d, m_result_tvalid %0d at clk edge %0d of the core reset",
                      m_spill_tvalid, m_result_tvalid, rst_low_edges + 1));
   end
-  if (armed && rst_n && pm_off_ack) begin
+  if (armed && pm_off_ack) begin
     if (s_tuple_tready || s_spill_tready)
-      fail("an input stream is ready while pm_off_ack is high");
+      fail($sformatf("an input stream is ready while pm_off_ack is high%s", rst_n ? "" : ", in a core reset"));
     if (m_spill_tvalid || m_result_tvalid)
-      fail("an output stream is valid while pm_off_ack is high");
+      fail($sformatf("an output stream is valid while pm_off_ack is high%s", rst_n ? "" : ", in a core reset"));
   end
 end
 
+// From before a core reset in the off state until pm_off_req falls
 bit ack_must_hold;
+int off_reset_edges;
 
-always @(posedge clk)
+always @(posedge clk) begin : off_hold_check
   if (armed && ack_must_hold && !pm_off_ack)
-    fail("pm_off_ack fell during a core reset while the partitions were off");
+    fail($sformatf("pm_off_ack fell %s while pm_off_req stood", rst_n ? "after a core reset" : "during a core reset"));
+  if (armed && ack_must_hold && !rst_n) begin
+    if (pm_off_req && pm_off_ack)
+      off_reset_edges += 1;
+    else
+      fail("core reset edge of the off state without pm_off_req and pm_off_ack both high");
+  end
+end
 
 always @(posedge pm_off_ack)
   if (armed && rst_n && pass_state == PASS_RUNNING)
@@ -1322,6 +1369,23 @@ int          expect_powered;
 bit          check_counters_at_start;
 int unsigned start_issue_cycle;
 
+// READ_BEATS of a read-back pass. A pass that reads back a whole
+// sub-partition takes the SUB_BEATS count that its source pass left.
+task automatic read_budget;
+  int budget;
+  budget = blk_beats;
+  if (blk_source >= 0) begin
+    budget = pass_sub_beats[blk_source][blk_source_sub];
+    if (budget < 0)
+      stop_run($sformatf("pass %0d reads back sub-partition %0d of pass %0d, which has not run",
+                         blk_number, blk_source_sub, blk_source));
+    if (budget != blk_beats)
+      stop_run($sformatf("pass %0d: SUB_BEATS%0d of pass %0d is %0d, the case holds %0d beats",
+                         blk_number, blk_source_sub, blk_source, budget, blk_beats));
+  end
+  reg_write(REG_READ_BEATS, budget);
+endtask
+
 // Expectations, sticky bits cleared, input phase allowed to open
 task automatic pass_prepare(input int number);
   expect_block(number);
@@ -1329,12 +1393,17 @@ task automatic pass_prepare(input int number);
   in_beats = 0;
   in_items = 0;
   in_waits = 0;
+  spill_refused = 0;
   if (!keep_sticky)
     reg_write(REG_STATUS, STATUS_STICKY);
-  if (blk_level == 0)
+  if (blk_level == 0) begin
     tuple_open = 1;
-  else
-    spill_open = 1;
+  end else begin
+    read_budget();
+    spill_budget = blk_beats;
+    spill_open   = blk_beats > 0;
+    in_done      = blk_beats == 0;
+  end
   pass_state        = PASS_RUNNING;
   start_issue_cycle = cycle;
 endtask
@@ -1354,6 +1423,8 @@ task automatic pass_begin(input int number, input bit pre_armed);
       reg_expect(REG_IN_COUNT, 0, 32'hFFFF_FFFF, "IN_COUNT after START");
       reg_expect(REG_SPILL_COUNT, 0, 32'hFFFF_FFFF, "SPILL_COUNT after START");
       reg_expect(REG_RESULT_COUNT, 0, 32'hFFFF_FFFF, "RESULT_COUNT after START");
+      for (int sub = 0; sub < 4; sub++)
+        reg_expect(REG_SUB_BEATS0 + 8'(4 * sub), 0, 32'hFFFF_FFFF, "SUB_BEATS after START");
     end
     arm_input(number);
   end
@@ -1388,6 +1459,7 @@ task automatic pass_end_body;
   int          held;
   int          kept_in_set [0:SETS-1];
   int unsigned done_cycle;
+  int unsigned low;
   wait_input(4000 + 40 * blk_beats);
   wait_drained(8000 + 40 * blk_keys);
 
@@ -1448,10 +1520,21 @@ task automatic pass_end_body;
   for (int sub = 0; sub < 4; sub++)
     reg_expect(REG_SUB_COUNT0 + 8'(4 * sub), seen_sub_rows[sub], 32'hFFFF_FFFF,
                $sformatf("SUB_COUNT%0d against m_spill_tdest", sub));
+  for (int sub = 0; sub < 4; sub++) begin
+    reg_read(REG_SUB_BEATS0 + 8'(4 * sub), data);
+    if (data != seen_sub_beats[sub])
+      fail($sformatf("pass %0d: SUB_BEATS%0d reads %0d, m_spill carried %0d beats with tdest %0d",
+                     blk_number, sub, data, seen_sub_beats[sub], sub));
+    if ((blk_ordered || blk_exact) && seen_sub_beats[sub] != blk_sub_beats[sub])
+      fail($sformatf("pass %0d: %0d m_spill beats with tdest %0d, expected %0d",
+                     blk_number, seen_sub_beats[sub], sub, blk_sub_beats[sub]));
+    pass_sub_beats[blk_number][sub] = data;
+  end
   reg_read(REG_CYCLES, data);
-  if (data < result_last_cycle - in_first_cycle || data > done_cycle - start_issue_cycle)
+  low = (in_beats > 0) ? result_last_cycle - in_first_cycle : 0;
+  if (data < low || data > done_cycle - start_issue_cycle)
     fail($sformatf("pass %0d: CYCLES reads %0d, outside %0d to %0d", blk_number, data,
-                   result_last_cycle - in_first_cycle, done_cycle - start_issue_cycle));
+                   low, done_cycle - start_issue_cycle));
   $display("pass %0d done: level %0d, %0d items, %0d spilled, %0d results, %0d cycles",
            blk_number, blk_level, in_items, seen_spill_rows, seen_result_rows, data);
   pass_state = PASS_IDLE;
@@ -1555,18 +1638,41 @@ task automatic test_workload;
     fail($sformatf("read-back pass took %0d rows per 1000 cycles, the specification asks 2000", pass2));
 endtask
 
-// Spills at every level, down to overflow, and bursts of one sub-partition
+// Passes in order. The beats of a pass that follows a read-back pass are
+// offered right behind its budget, and must wait for their own START.
+task automatic run_series(input int first, input int stop);
+  bit queued;
+  bit follow;
+  queued = 0;
+  for (int number = first; number < stop; number++) begin
+    pass_begin(number, queued);
+    follow = blk_follow && number + 1 < case_passes;
+    queued = 0;
+    if (follow) begin
+      arm_input(number + 1);
+      queued = 1;
+    end
+    pass_end();
+    if (follow) begin
+      $display("pass %0d: the next pass's beats waited %0d cycles behind a budget of %0d",
+               number, spill_refused, blk_beats);
+      if (spill_refused == 0)
+        fail($sformatf("pass %0d: no s_spill beat was offered past the budget", number));
+    end
+  end
+endtask
+
+// Spills at every level, down to overflow, bursts of one sub-partition and
+// read-back passes ended by their budget
 task automatic test_spill;
   start_up(16);
   all_ready();
-  for (int number = 0; number < 8; number++)
-    run_pass(number);
+  run_series(0, 8);
 
   // A part burst left alone at the flush goes out slowly, so that a drain
   // that does not wait for it shows.
   spill_ready_pct = 30;
-  for (int number = 8; number < case_passes; number++)
-    run_pass(number);
+  run_series(8, case_passes);
 endtask
 
 // Wait until s_tuple has stalled for a number of cycles in a row
@@ -1656,17 +1762,36 @@ task automatic test_power;
   wait_cycles(40);
   reg_expect(REG_STATUS, STATUS_REJECTED, STATUS_REJECTED | STATUS_BUSY, "START while off");
 
-  // core reset while the request stands
-  ack_must_hold = 1;
+  // core reset while the request stands. The unit must stay off for
+  // longer than a power-up takes, with no stream moving.
+  if (!pm_off_req || !pm_off_ack)
+    fail("the off state is not reached before its core reset");
+  ack_must_hold   = 1;
+  off_reset_edges = 0;
   core_reset(10);
+  if (off_reset_edges < 4)
+    fail($sformatf("core reset of the off state took %0d clk edges with pm_off_req and pm_off_ack high",
+                   off_reset_edges));
+  $display("core reset of %0d cycles with pm_off_req and pm_off_ack high", off_reset_edges);
   wait_cycles(60);
-  ack_must_hold = 0;
   reg_expect(REG_STATUS, STATUS_OFF_REQ, STATUS_OFF_REQ | STATUS_POWERED | STATUS_BUSY | STATUS_REJECTED,
              "STATUS after a core reset while off");
   arm_input(1);
+  for (int poll = 0; poll < 8; poll++) begin
+    wait_cycles(50);
+    reg_expect(REG_STATUS, STATUS_OFF_REQ, STATUS_OFF_REQ | STATUS_POWERED | STATUS_BUSY,
+               $sformatf("STATUS %0d cycles after a core reset while off", cycle - rst_high_edge));
+  end
+  reg_write(REG_CTRL, 32'h1);
+  wait_cycles(20);
+  reg_expect(REG_STATUS, STATUS_REJECTED, STATUS_REJECTED | STATUS_BUSY | STATUS_POWERED,
+             "START after a core reset while off");
+  $display("off after the core reset: pm_off_ack high and STATUS.POWERED low for %0d cycles",
+           cycle - rst_high_edge);
 
   // power-up with a START in the middle
   off_edge();
+  ack_must_hold = 0;
   pm_off_req = 1'b0;
   wait_cycles(6);
   reg_write(REG_CTRL, 32'h1);
@@ -1699,7 +1824,9 @@ task automatic test_reset_core;
   reg [31:0] data;
   start_up(16);
 
-  // core reset in mid-traffic and in mid-transfer
+  // core reset in mid-traffic and in mid-transfer. A level-0 pass
+  // ignores READ_BEATS, and the core reset clears it.
+  reg_write(REG_READ_BEATS, 32'h0000_5A5A);
   random_pressure();
   pass_begin(0, 0);
   wait_beats(blk_beats * 2 / 5, 20000);
@@ -1709,17 +1836,19 @@ task automatic test_reset_core;
   first_access_write(REG_CTRL, 32'h1);
   reg_expect(REG_STATUS, STATUS_REJECTED, 32'hFFFF_FFFF, "STATUS after a core reset and an early START");
   reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a core reset");
-  for (int index = 2; index < 10; index++)
-    reg_expect(8'(4 * index), 0, 32'hFFFF_FFFF, "counter after a core reset");
+  for (int index = 2; index < 16; index++)
+    if (8'(4 * index) != REG_CONFIG)
+      reg_expect(8'(4 * index), 0, 32'hFFFF_FFFF, "counter or READ_BEATS after a core reset");
   wait_powered();
   all_ready();
   pass_prepare(1);
   pass_start();
   pass_end();
 
-  // AXI4-Lite reset alone, mid-write and mid-read
+  // AXI4-Lite reset alone, mid-write and mid-read. READ_BEATS is kept.
   spill_ready_pct  = 60;
   result_ready_pct = 40;
+  reg_write(REG_READ_BEATS, 32'h0000_0777);
   pass_begin(2, 0);
   wait_beats(blk_beats / 3, 20000);
   lite_open_write_address(REG_CTRL);
@@ -1734,11 +1863,12 @@ task automatic test_reset_core;
   first_access_read(REG_CTRL, data);
   if (data != 0)
     fail($sformatf("CTRL reads %h after an AXI4-Lite reset in a level-0 pass", data));
+  reg_expect(REG_READ_BEATS, 32'h0000_0777, 32'hFFFF_FFFF, "READ_BEATS after an AXI4-Lite reset");
   pass_end();
 
   // AXI4-Lite reset inside a core reset, with a write address left open
   all_ready();
-  lite_open_write_address(8'h3C);
+  lite_open_write_address(REG_READ_BEATS);
   wait_cycles(6);
   off_edge();
   rst_n = 1'b0;
@@ -1753,19 +1883,38 @@ task automatic test_reset_core;
   reg_expect(REG_STATUS, STATUS_REJECTED, STATUS_REJECTED | STATUS_BUSY,
              "read-back of a START written after both resets");
   reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a rejected START");
+  reg_expect(REG_READ_BEATS, 0, 32'hFFFF_FFFF, "READ_BEATS after the cut write address");
   wait_powered();
   run_pass(3);
 
   // scan clocking, then both resets and a query
   check_scan_clocks();
+  test_exit_reset(8);
+  wait_powered();
+  run_pass(1);
+endtask
+
+// Streams, results and registers are not judged from the time test_mode
+// rises until a core reset has acted after it falls, because the netlists
+// shift and capture state that the RTL keeps. The bench checks lite_clk
+// alone in that time.
+task automatic test_enter;
+  wait_cycles(4);
+  armed = 0;
+  off_edge();
+  test_mode = 1'b1;
+endtask
+
+task automatic test_exit_reset(input int length);
   off_edge();
   rst_n      = 1'b0;
   axil_rst_n = 1'b0;
-  #(period_ns * 8);
+  wait_cycles(4);
+  armed = 1;
+  #(period_ns * (length - 4));
+  abandon_pass();
   rst_n      = 1'b1;
   axil_rst_n = 1'b1;
-  wait_powered();
-  run_pass(1);
 endtask
 
 int lite_rises;
@@ -1781,9 +1930,8 @@ task automatic check_scan_clocks;
   bit  previous;
 
   // shift
-  off_edge();
-  test_mode = 1'b1;
-  scan_en   = 1'b1;
+  test_enter();
+  scan_en = 1'b1;
   misses    = 0;
   repeat (8) begin
     @(posedge clk);
@@ -1848,7 +1996,6 @@ task automatic test_reset_min;
     s_tuple_tlast  <= chance(RNG_NOISE, 10);
     s_tuple_tvalid <= chance(RNG_NOISE, 50);
     s_spill_tdata  <= {8{random_next(RNG_NOISE)}};
-    s_spill_tlast  <= chance(RNG_NOISE, 10);
     s_spill_tvalid <= chance(RNG_NOISE, 50);
     s_axil_awaddr  <= 8'(random_next(RNG_NOISE));
     s_axil_awvalid <= chance(RNG_NOISE, 30);
@@ -1924,9 +2071,9 @@ endtask
 
 function automatic [7:0] bad_address(input int index);
   case (index)
-    0:       return 8'h2C;
-    1:       return 8'h30;
-    2:       return 8'h3C;
+    0:       return 8'h44;
+    1:       return 8'h7C;
+    2:       return 8'hC0;
     3:       return 8'h40;
     4:       return 8'h80;
     5:       return 8'hFC;
@@ -1948,8 +2095,9 @@ task automatic test_regs;
   // reset values
   reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL reset value");
   reg_expect(REG_STATUS, STATUS_POWERED, 32'hFFFF_FFFF, "STATUS reset value");
-  for (int index = 2; index < 10; index++)
-    reg_expect(8'(4 * index), 0, 32'hFFFF_FFFF, "counter reset value");
+  for (int index = 2; index < 16; index++)
+    if (8'(4 * index) != REG_CONFIG)
+      reg_expect(8'(4 * index), 0, 32'hFFFF_FFFF, "counter or READ_BEATS reset value");
   reg_expect(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG");
 
   // unmapped and unaligned addresses
@@ -1964,13 +2112,23 @@ task automatic test_regs;
   reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after writes to bad addresses");
 
   // read-only registers and bits
-  for (int index = 2; index < 11; index++)
-    reg_write(8'(4 * index), 32'hFFFF_FFFF);
-  for (int index = 2; index < 10; index++)
-    reg_expect(8'(4 * index), 0, 32'hFFFF_FFFF, "counter after a write");
+  for (int index = 2; index < 16; index++)
+    if (8'(4 * index) != REG_READ_BEATS)
+      reg_write(8'(4 * index), 32'hFFFF_FFFF);
+  for (int index = 2; index < 16; index++)
+    if (8'(4 * index) != REG_READ_BEATS && 8'(4 * index) != REG_CONFIG)
+      reg_expect(8'(4 * index), 0, 32'hFFFF_FFFF, "counter after a write");
   reg_expect(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG after a write");
   reg_write(REG_STATUS, STATUS_BUSY | STATUS_POWERED | STATUS_OFF_REQ);
   reg_expect(REG_STATUS, STATUS_POWERED, 32'hFFFF_FFFF, "STATUS after writing its read-only bits");
+
+  // READ_BEATS and its byte strobes
+  reg_write_resp(REG_READ_BEATS, 32'h1234_5678, 4'h5, RESP_OKAY);
+  reg_expect(REG_READ_BEATS, 32'h0034_0078, 32'hFFFF_FFFF, "READ_BEATS after a write of bytes 0 and 2");
+  reg_write_resp(REG_READ_BEATS, 32'hA5A5_A5A5, 4'hA, RESP_OKAY);
+  reg_expect(REG_READ_BEATS, 32'hA534_A578, 32'hFFFF_FFFF, "READ_BEATS after a write of bytes 1 and 3");
+  reg_write_resp(REG_READ_BEATS, 32'h0, 4'h0, RESP_OKAY);
+  reg_expect(REG_READ_BEATS, 32'hA534_A578, 32'hFFFF_FFFF, "READ_BEATS after a write without strobes");
 
   // byte strobes on CTRL
   reg_write_resp(REG_CTRL, 32'h11, 4'h0, RESP_OKAY);
@@ -2038,6 +2196,8 @@ task automatic test_regs;
   reg_expect(REG_CTRL, 32'h10, 32'hFFFF_FFFF, "CTRL of a level-1 pass");
   arm_input(3);
   arm_input(4);
+  reg_write(REG_READ_BEATS, 32'd1);
+  reg_expect(REG_READ_BEATS, 32'd1, 32'hFFFF_FFFF, "READ_BEATS written during a read-back pass");
   pass_end();
 
   // the waiting tuple beat opens the next pass; a spill beat waits through it
@@ -2127,7 +2287,6 @@ initial begin : main
   s_tuple_tlast   = 1'b0;
   s_tuple_tvalid  = 1'b0;
   s_spill_tdata   = '0;
-  s_spill_tlast   = 1'b0;
   s_spill_tvalid  = 1'b0;
   m_spill_tready  = 1'b0;
   m_result_tready = 1'b0;
@@ -2185,8 +2344,14 @@ initial begin : main
   expect_powered     = 1;
   noise              = 0;
   ack_must_hold      = 0;
+  off_reset_edges    = 0;
   keep_sticky        = 0;
   check_counters_at_start = 1;
+  spill_budget  = 0;
+  spill_refused = 0;
+  for (int number = 0; number < 256; number++)
+    for (int sub = 0; sub < 4; sub++)
+      pass_sub_beats[number][sub] = -1;
   all_ready();
 
   if (!$value$plusargs("test=%s", test_name))

@@ -24,6 +24,7 @@ WAYS = model.WAYS
 TAG_FILE   = 0x474A0001
 TAG_DIR    = 0x44495200
 TAG_BLOCK  = 0x424C4B00
+TAG_EXTRA  = 0x424C5800
 TAG_BEAT   = 0x42
 TAG_KEY    = 0x4B
 
@@ -131,13 +132,15 @@ def random_value(rng, wide=False):
 class Block:
     """One pass: its input beats and the expectation from the model."""
 
-    def __init__(self, level, beats, items, ordered=False, note="", early_burst=False):
+    def __init__(self, level, beats, items, ordered=False, note="", early_burst=False, follow=False):
         self.level = level
         self.beats = beats
         self.items = items
         self.ordered = ordered
         self.note = note
         self.early_burst = early_burst
+        self.follow = follow
+        self.source = None
         self.expected = model.expected_pass(level, items, WAYS)
         self.run = model.Unit(WAYS).run_pass(level, items)
         self.check()
@@ -154,8 +157,8 @@ class Block:
                 present += sum(row >> 127 for row in model.beat_rows(tdata))
         if present != len(self.items):
             raise AssertionError(f"{present} items in beats, {len(self.items)} expected")
-        if not self.beats or not self.beats[-1][2]:
-            raise AssertionError("the last beat must carry tlast")
+        if self.level == 0 and (not self.beats or not self.beats[-1][2]):
+            raise AssertionError("the last beat of a level-0 pass must carry tlast")
 
     def spills_of(self, sub):
         return [(key, count, total) for tdest, _, key, count, total in self.run.spills if tdest == sub]
@@ -173,7 +176,7 @@ class Block:
                 fates[key] = FATE_FREE
         return fates
 
-    def words(self):
+    def words(self, numbers):
         expected = self.expected
         result_count = sum(min(WAYS, len(groups.keys)) for groups in expected.sets.values())
         overflow = expected.level == 2 and not expected.exact
@@ -183,7 +186,8 @@ class Block:
                  | (int(self.ordered) << 2)
                  | (int(overflow) << 3)
                  | (int(expected.exact) << 4)
-                 | (int(self.early_burst) << 5))
+                 | (int(self.early_burst) << 5)
+                 | (int(self.follow) << 6))
         subs = 0
         for sub, count in enumerate(self.run.sub_counts):
             subs |= (count & 0xFFFF) << (16 * sub)
@@ -195,6 +199,20 @@ class Block:
                   | (self.run.spill_count << 160)
                   | (subs << 192))
         lines = [word(TAG_BLOCK | self.level, header)]
+
+        # SUB_BEATS of the model, and the pass whose sub-partition this reads back
+        extra = 0
+        for sub, count in enumerate(self.run.sub_beats):
+            extra |= (count & 0xFFFF) << (16 * sub)
+        if self.source is None:
+            extra |= 0xFF << 64
+        else:
+            source, sub = self.source
+            if source.run.sub_beats[sub] != len(self.beats):
+                raise AssertionError(f"'{self.note}' has {len(self.beats)} beats, its source "
+                                     f"sub-partition {sub} {source.run.sub_beats[sub]}")
+            extra |= (numbers[id(source)] << 64) | (sub << 72)
+        lines.append(word(TAG_EXTRA, extra))
 
         # beats
         for tdata, tkeep, last, gap in self.beats:
@@ -286,7 +304,6 @@ def row_beats(rng, rows, gaps=None, holes=0.0, empty_last=False, junk=0.0):
         beats.append([model.row_beat(words), 0, False, gap])
     if empty_last or not beats:
         beats.append([model.row_beat([empty_slot(rng), empty_slot(rng)]), 0, False, 0])
-    beats[-1][2] = True
     return [tuple(beat) for beat in beats]
 
 
@@ -340,9 +357,17 @@ def ordered_tuple_block(rng, tuples, note=""):
 
 def ordered_row_block(rng, level, rows, note=""):
     early, late = keepers_first(level, rows)
+
+    # Two odd halves would take one beat more than the rows need, so a
+    # second row of a kept group moves behind the gap, where it still hits.
+    if len(early) % 2 and len(late) % 2:
+        keys = [key for key, _, _ in early]
+        for index in range(len(early) - 1, -1, -1):
+            if keys.count(keys[index]) > 1:
+                late.insert(0, early.pop(index))
+                break
     beats = row_beats(rng, early)
     if late:
-        beats[-1] = beats[-1][:2] + (False, beats[-1][3])
         late_beats = row_beats(rng, late)
         late_beats[0] = late_beats[0][:3] + (ORDER_GAP,)
         beats += late_beats
@@ -443,6 +468,7 @@ def case_spill():
         rank = {key: index for index, key in enumerate(clusters[sub])}
         rows.sort(key=lambda row: rank.get(row[0], -1))
         level1.append(ordered_row_block(rng, 1, rows, f"level 1, sub-partition {sub}"))
+        level1[-1].source = (level0, sub)
     blocks += level1
 
     # Level 2: one overflowing pass and one that fits
@@ -452,6 +478,7 @@ def case_spill():
     rank = {key: index for index, key in enumerate(clusters[0])}
     rows.sort(key=lambda row: rank.get(row[0], -1))
     blocks.append(ordered_row_block(rng, 2, rows, "level 2 with overflow"))
+    blocks[-1].source = (over, sub)
     fits = level1[1]
     sub = model.window(clusters[1][-1], 1)[2]
     rows = fits.spills_of(sub)
@@ -476,7 +503,62 @@ def case_spill():
         sets = [(partition, 0) for partition in range(4)] + rng.sample(others, 4)
         blocks.append(one_sub_block(rng, maker, sets, sub, 2 * model.BURST_BEATS - 2,
                                     note=f"level 0, a part burst of sub-partition {sub} at the flush"))
+
+    # A sub-partition of three bursts read back in one pass, an empty one
+    # read back with READ_BEATS at 0, and a small one. Each read-back has the
+    # beats of the next queued behind its budget.
+    several = several_bursts_block(rng, maker)
+    blocks.append(several)
+    blocks.append(read_back_block(several, 3, "level 1, empty sub-partition 3", follow=True))
+    blocks.append(read_back_block(several, 1, "level 1, sub-partition 1 of three bursts, "
+                                  "one group in the first and the last", follow=True))
+    blocks.append(read_back_block(several, 2, "level 1, sub-partition 2"))
+    if not blocks[-2].expected.exact:
+        raise AssertionError("the read-back of three bursts is not exact")
     return blocks
+
+
+def several_bursts_block(rng, maker, sub=1, small=2, rows=80):
+    """A level-0 pass that spills 80 rows to one sub-partition (three bursts),
+    a few to another and none to the rest. One group has rows in the first
+    and the last burst."""
+    sets = random_sets(rng, 8)
+    fillers = [maker.make(level0=(partition, set_index, None))
+               for partition, set_index in sets for _ in range(WAYS)]
+    level1 = rng.sample([(partition, set_index) for partition in range(4) for set_index in range(256)], 48)
+
+    def spiller(index, target):
+        return maker.make(level0=sets[index % len(sets)] + (target,), level1=level1[index] + (None,))
+
+    split = spiller(0, sub)
+    others = [spiller(1 + index, sub) for index in range((rows - 6) // 2)]
+    few = [spiller(40 + index, small) for index in range(3)]
+    middle = others * 2 + few * 2
+    rng.shuffle(middle)
+    late = [split] * 3 + middle + [split] * 3
+
+    early_beats = tuple_beats(rng, [(key, random_value(rng)) for key in fillers])
+    late_beats = tuple_beats(rng, [(key, random_value(rng)) for key in late])
+    beats = [beat[:2] + (False, beat[3]) for beat in early_beats]
+    late_beats[0] = late_beats[0][:3] + (ORDER_GAP,)
+    beats += late_beats
+    block = Block(0, beats, tuple_items(beats), True, "level 0, three bursts of sub-partition 1")
+
+    bursts = [burst for tdest, _, burst in block.run.bursts if tdest == sub]
+    if block.run.sub_beats[sub] != rows // 2 or block.run.sub_counts[3] or len(bursts) != 3:
+        raise AssertionError(f"three-burst pass spills {block.run.sub_counts} rows")
+    if split not in [key for key, _, _ in bursts[0]] or split not in [key for key, _, _ in bursts[-1]]:
+        raise AssertionError("the split group is not in the first and the last burst")
+    return block
+
+
+def read_back_block(source, sub, note, follow=False):
+    """The read-back pass of one sub-partition, its beats as m_spill emitted them."""
+    level, _, beats = source.run.read_back(sub)
+    beats = [(tdata, 0, False, 0) for tdata, _, _ in beats]
+    block = Block(level, beats, row_items(beats), True, note, follow=follow)
+    block.source = (source, sub)
+    return block
 
 
 def case_backpressure():
@@ -608,10 +690,46 @@ def case_group_gaps():
     tuples = [(rng.choice(hot), random_value(rng, wide=True)) for _ in range(480)]
     blocks.append(tuple_block(rng, tuples, note="level 0, eight hot groups"))
 
+    blocks.append(queued_way_block(rng, maker))
+
     for block in blocks:
         if not block.expected.exact:
             raise AssertionError(f"group_gaps block '{block.note}' is not exact")
     return blocks
+
+
+def queued_way_block(rng, maker, partition=0, way=3):
+    """Hits on one way of a partition, dense enough to fill its write buffer,
+    with a second group of the same set close behind many of them."""
+    sets = rng.sample(range(256), 16)
+    home = {set_index: maker.make(level0=(partition, set_index, way)) for set_index in sets}
+    mate = {set_index: maker.make(level0=(partition, set_index, (way + 1) % 4)) for set_index in sets}
+
+    def fresh(order):
+        recent = [set_index for _, set_index in order[-4:]]
+        return rng.choice([set_index for set_index in sets if set_index not in recent])
+
+    # Each home key starts from the way and finds it free, each mate starts
+    # from the next way, so placement does not depend on arrival order.
+    order = [(home, set_index) for set_index in sets] + [(mate, set_index) for set_index in sets]
+
+    # Five hits and the mate of the fifth, a period that meets a full buffer
+    for _ in range(100):
+        for _ in range(5):
+            order.append((home, fresh(order)))
+        order.append((mate, order[-1][1]))
+
+    # Mates one to three lookups behind, at random
+    while len(order) < 1400:
+        back = rng.choice([1, 2, 3])
+        if rng.random() < 0.3 and all(kind is home for kind, _ in order[-back:]):
+            order.append((mate, order[-back][1]))
+        else:
+            order.append((home, fresh(order)))
+
+    beats = tuple_beats(rng, [(kind[set_index], random_value(rng)) for kind, set_index in order])
+    return Block(0, beats, tuple_items(beats), False,
+                 f"way {way} of partition {partition} buffered, a second group of its set behind")
 
 
 def case_power():
@@ -739,9 +857,10 @@ def write_case(folder, name, blocks):
     body = []
     offsets = []
     start = 1 + len(blocks)
+    numbers = {id(block): number for number, block in enumerate(blocks)}
     for block in blocks:
         offsets.append(start + len(body))
-        body += block.words()
+        body += block.words(numbers)
     total = start + len(body)
     lines = [
         f"// {name}.hex: generated by tests/gen_cases.py from the reference model, do not edit",
