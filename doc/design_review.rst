@@ -10,8 +10,10 @@ Groupjoin plan review
 The plan of the groupjoin unit was reviewed before design work by working
 concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, clocks, power and the design's own
-hazards. Thirteen faults were shown, each with a failing case. Every one was
-fixed in the plan, and the specification (doc/plan.rst) carries the fix.
+hazards. Thirteen faults were shown, each with a failing case, and a second
+reading of the plan gave four more (DR-14 to DR-17). Every one was fixed in
+the plan, and the specification (doc/plan.rst, doc/interface.rst) carries the
+fix.
 
 1 Findings
 ==========

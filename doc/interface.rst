@@ -195,8 +195,9 @@ The outcome where two requests meet on one address or resource is given below.
    ===========================================  ==============================================================
 
 A staging ring starts a burst of 16 beats as soon as it holds 16 words (32
-rows), without waiting for the end of the pass. Every beat on ``m_spill``
-holds at least one row, and so does every beat on
+rows), without waiting for the end of the pass. A word leaves with a single
+row only when its ring is flushed, so SUB_BEATS\ *n* is SUB_COUNT\ *n* / 2
+rounded up. Every beat on ``m_spill`` holds at least one row, and so does every beat on
 ``m_result`` but the last. Each staging ring holds 512 rows (256 words of
 two rows) of one sub-partition.
 
@@ -419,6 +420,12 @@ cycles after the first rising edge of ``clk`` at which ``rst_n`` is high.
 After a core reset the unit powers the partitions up as in step 2, with
 ``pm_off_ack`` low, if ``pm_off_req`` is low. Otherwise it completes step 1
 and stays off with ``pm_off_ack`` high. A core reset while ``pm_off_ack`` is
-high keeps it high. START does not clear STATUS.DONE. While ``test_mode`` is high the
-clamps are off, the partition inputs are not parked and the partition clocks
-run.
+high keeps it high. If ``pm_off_req`` falls while a core reset is active,
+``pm_off_ack`` falls within three cycles, still inside the reset, and the
+reset ends as one that ends with ``pm_off_req`` low. START does not clear
+STATUS.DONE.
+
+While ``test_mode`` is high the clamps are off, the partition inputs are not
+parked and the partition clocks run. The streams, registers and tables then
+hold no defined value, and a core reset must follow test mode before the unit
+is used again.
