@@ -24,8 +24,9 @@ report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1
 record_stage ${eco_to}_start 0
 
-# Hold is repaired 4 ps above the 14 ps target, because routing the new
-# buffers took up to 1.2 ps off the estimate in an earlier round.
+# Hold is repaired to the 14 ps target, and a second round mends what
+# routing the new buffers takes off. A 4 ps allowance above the target
+# took 1,606 buffers onto the scan paths and cost 13 ps of setup.
 set hold_target 14
 set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
 set hold_worst 1e6
@@ -68,7 +69,7 @@ delay_failing_clocks 25 $eco_to
 # 40 ps margin.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin [expr {$hold_target + 4}] -verbose
+repair_timing -hold -hold_margin $hold_target -verbose
 
 # ==========================================================================
 # Placement of the changes
