@@ -119,8 +119,10 @@ module gj_fifo #(
         .gclk        (head_clk)
     );
 
+    // The head's clock runs only when the head is free, so its data select
+    // leaves out the pop and the late out_ready drives no data mux.
     always @(posedge head_clk)
-        head_data <= load_from_slot ? slot[read_pointer] : in_data;
+        head_data <= slots_empty ? in_data : slot[read_pointer];
 
     assign in_ready = ready;
     assign out_valid = head_valid;
