@@ -3,9 +3,9 @@
 # ==========================================================================
 
 # This file stands alone because the flow reads a copy of it from its
-# results folder. scan_en and test_mode have no case analysis here, so the
-# flow times shift paths at the core clock and repairs their hold. The
-# sign-off modes then hold both by case analysis.
+# results folder. scan_en has no case analysis here, so the flow times
+# shift paths at the core clock and repairs their hold. The sign-off modes
+# then hold it by case analysis.
 
 create_clock -name clk -period 909 [get_ports clk]
 
@@ -75,7 +75,23 @@ port_budget s_axil_*   $lite_reference 1000
 port_budget scan_in*   $core_reference 364
 port_budget scan_out*  $core_reference 364
 port_budget scan_en    $core_reference 364
-port_budget test_mode  $core_reference 364
+
+# scan_en is fixed by case analysis in every sign-off mode, and the tester
+# changes it only during shift, whose clock period is 10 ns, so it settles
+# at least one shift period before a capture's launch edge. It gets a
+# second core cycle for setup, counted at the launch clock, with hold kept
+# at the launch edge, so the flow does not size its tree for a path that no
+# mode times. Counted at the capture clock instead, the hold check of the
+# lite_clk registers moved a whole core cycle late. Shift paths into the SI
+# pins keep their single-cycle setup and their hold repair.
+set_multicycle_path -setup -start 2 -from [get_ports scan_en]
+set_multicycle_path -hold -start 1 -from [get_ports scan_en]
+
+# test_mode is set before a test session and held through it, so it is
+# never timed as data. The flow holds it low, as the functional and
+# power-off modes do. Capture mode differs only in holding the clamps,
+# parking and partition clock gates open, and sign-off times it apart.
+set_case_analysis 0 [get_ports test_mode]
 
 # The port is the source of axil_aclk and starts no timed path.
 set_output_delay {*}$lite_reference 0 [get_ports axil_aclk]

@@ -251,9 +251,9 @@ The four partitions stand in one row across the south, 12 um apart, with a
 12 um channel between the last partition and the east edge. A logic strip runs
 along the north from the west edge to the keep-out. It holds the ingress, hash
 and crossbar at its west end near ``s_tuple``, each partition's crossbar port
-and clamps above that partition, the four staging SRAMs (turned 90 degrees,
-pins toward the logic) in the middle, and the result emitter and control at its
-east end.
+and clamps above that partition, the four staging SRAMs upright in two pairs,
+each with its pins facing a column of staging logic between its two SRAMs, and
+the result emitter and control at its east end.
 
 Inside a partition the way SRAMs stand in two columns against the east and
 west edges, pins facing a central logic column, with the ports at its north
@@ -270,8 +270,12 @@ width plus the 12 um channel, rounded down to the 0.432 um site, so the
 channels are 11.664 um. The width adds the east channel, and the height is
 the width over 1.5 on the row grid, which gives 416.88 x 278.64 um. The
 keep-out is a quarter of the height, 69.66 um on a side after rounding
-outward to the site and row grid. The strip above the partitions holds two
-rows of turned staging SRAMs with a 16 um channel between them.
+outward to the site and row grid. Above the 11.664 um channel over the
+partitions the strip is 84.42 um high, so an 84 um staging SRAM stands upright
+across it with no halo above or below. In each pair the west SRAM is mirrored
+(MY) and the east one is R0, 20 um apart, and the pairs stand back to back. The
+group ends at the west edge of the third channel, where spilled rows leave for
+``m_spill``, so it spans 190.08 to 300.98 um.
 
 .. table:: Layers
 

@@ -48,12 +48,21 @@ proc read_corner_liberty {corner} {
   }
 }
 
-# Hardened blocks of this level, from the placed partition's views
+# Hardened blocks of this level, from the placed partition's views, or
+# from the folder that the make file names in BLOCK_VIEWS_DIR
 proc block_views {suffix} {
   global build_dir
   set views {}
   foreach block $::hard_blocks {
-    lappend views [file normalize $build_dir/../$block/views/$block.$suffix]
+    set view_dir $build_dir/../$block/views
+    if {[info exists ::env(BLOCK_VIEWS_DIR)]} {
+      set view_dir $::env(BLOCK_VIEWS_DIR)
+    }
+    set view [file normalize $view_dir/$block.$suffix]
+    if {![file exists $view]} {
+      utl::error FLW 4 "view $view of $block not found"
+    }
+    lappend views $view
   }
   return $views
 }

@@ -3,5 +3,7 @@
 # ==========================================================================
 
 .PHONY: ci
+# CI places the partition but does not route it, so the top takes the
+# placed partition's views.
 ci:
-	BUILD=$(BUILD) tests/ci.sh
+	BUILD=$(BUILD) PART_VIEWS_DIR=$(BUILD)/gj_part/views tests/ci.sh

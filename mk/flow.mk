@@ -49,7 +49,7 @@ define synthesize
 	@TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2)/orfs \
 	  VERILOG_FILES="$(abspath $(3))" SDC_FILE=$(CURDIR)/$(4) \
-	  PART_VIEWS_DIR=$(CURDIR)/$(PART_DIR)/views \
+	  PART_VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth > $(2)/synth.log 2>&1 \
 	  || { tail -30 $(2)/synth.log; echo "$(1) synthesis failed, see $(2)/synth.log"; exit 1; }
 	@cp $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(2)/synth.v
@@ -114,8 +114,16 @@ part-views:        $(PART_DIR)/views/gj_part.lef
 # Top
 # ==========================================================================
 
+# The partition's views come from its hand-off folder, written from the
+# routed partition. A folder of placed views (build/gj_part/views) serves
+# where the partition is not routed, as in CI.
+PART_VIEWS_DIR ?= $(PART_DIR)/handoff
+PART_VIEWS     := $(PART_VIEWS_DIR)/gj_part.lef $(PART_VIEWS_DIR)/gj_part.SS.lib
 TOP_STAGE_INPUTS := flow/common.tcl flow/gj_top/settings.tcl
-PART_VIEWS := $(PART_DIR)/views/gj_part.lef
+TOP_ENV := BLOCK_VIEWS_DIR=$(abspath $(PART_VIEWS_DIR))
+
+# The Liberty views are written in the same run as the abstract.
+$(PART_VIEWS_DIR)/gj_part.SS.lib: $(PART_VIEWS_DIR)/gj_part.lef ;
 
 $(TOP_DIR)/synth.sum: $(TOP_RTL) rtl/gj_config.vh flow/gj_top/config.mk $(PART_VIEWS) FORCE
 	$(call stamp,$(SYNTH_DONT_USE))
@@ -125,33 +133,33 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 $(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_STAGE_INPUTS) flow/gj_top/floorplan.tcl FORCE
 	$(call stamp)
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum
-	$(call stage,gj_top,$(TOP_SDC),flow/gj_top/floorplan.tcl,floorplan)
+	$(call stage,gj_top,$(TOP_SDC),flow/gj_top/floorplan.tcl,floorplan,$(TOP_ENV))
 
 $(TOP_DIR)/pdn.sum: $(TOP_DIR)/floorplan.odb $(TOP_STAGE_INPUTS) flow/gj_top/pdn.tcl FORCE
 	$(call stamp)
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sum
-	$(call stage,gj_top,$(TOP_SDC),flow/gj_top/pdn.tcl,pdn)
+	$(call stage,gj_top,$(TOP_SDC),flow/gj_top/pdn.tcl,pdn,$(TOP_ENV))
 
 $(TOP_DIR)/scan.sum: $(TOP_DIR)/pdn.odb $(TOP_STAGE_INPUTS) flow/scan_swap.tcl FORCE
 	$(call stamp)
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sum
-	$(call stage,gj_top,$(TOP_SDC),flow/scan_swap.tcl,scan)
+	$(call stage,gj_top,$(TOP_SDC),flow/scan_swap.tcl,scan,$(TOP_ENV))
 
 $(TOP_DIR)/global_place.sum: $(TOP_DIR)/scan.odb $(TOP_SDC) $(TOP_STAGE_INPUTS) flow/global_place.tcl FORCE
 	$(call stamp)
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.sum
-	$(call stage,gj_top,$(TOP_SDC),flow/global_place.tcl,global_place)
+	$(call stage,gj_top,$(TOP_SDC),flow/global_place.tcl,global_place,$(TOP_ENV))
 
 $(TOP_DIR)/detail_place.sum: $(TOP_DIR)/global_place.odb $(TOP_SDC) $(TOP_STAGE_INPUTS) flow/detail_place.tcl FORCE
 	$(call stamp)
 $(TOP_DIR)/detail_place.odb: $(TOP_DIR)/detail_place.sum
-	$(call stage,gj_top,$(TOP_SDC),flow/detail_place.tcl,detail_place)
+	$(call stage,gj_top,$(TOP_SDC),flow/detail_place.tcl,detail_place,$(TOP_ENV))
 
 # The bump sites are committed, so the sign-off configuration can name them.
 $(TOP_DIR)/bumps.sum: $(TOP_DIR)/pdn.odb $(TOP_STAGE_INPUTS) flow/gj_top/bumps.tcl FORCE
 	$(call stamp)
 flow/gj_top/bumps.toml: $(TOP_DIR)/bumps.sum
-	$(call stage,gj_top,$(TOP_SDC),flow/gj_top/bumps.tcl,bumps)
+	$(call stage,gj_top,$(TOP_SDC),flow/gj_top/bumps.tcl,bumps,$(TOP_ENV))
 
 top-synth:        $(TOP_DIR)/synth.v
 top-floorplan:    $(TOP_DIR)/floorplan.odb
@@ -160,6 +168,18 @@ top-scan:         $(TOP_DIR)/scan.odb
 top-global-place: $(TOP_DIR)/global_place.odb
 top-place:        $(TOP_DIR)/detail_place.odb
 top-bumps:        flow/gj_top/bumps.toml
+
+# The sign-off modes' own constraints on a placed database, at SS with
+# placement parasitics
+MODE_STAGE ?= detail_place
+.PHONY: top-mode-timing
+top-mode-timing: $(TOP_DIR)/$(MODE_STAGE).odb
+	@for mode in func capture; do \
+	  LEVEL=gj_top BUILD_DIR=$(TOP_DIR) FLOW_DIR=$(CURDIR)/flow MODE=$$mode STAGE=$(MODE_STAGE) \
+	  NUM_CORES=$(NUM_CORES) $(TOP_ENV) openroad -exit -no_splash -threads $(NUM_CORES) flow/gj_top/mode_timing.tcl \
+	  > $(TOP_DIR)/$(MODE_STAGE)_$$mode.log 2>&1 || { tail -20 $(TOP_DIR)/$(MODE_STAGE)_$$mode.log; exit 1; }; \
+	  grep "^mode " $(TOP_DIR)/$(MODE_STAGE)_$$mode.log; \
+	done
 
 # ==========================================================================
 # Floorplan check

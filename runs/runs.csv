@@ -41,3 +41,7 @@ part_ways4_sram_buffers,gj_part,global_route,-15.0,-15.0,14.0,0,,3511.1,WAYS 4; 
 part_ways4_sram_buffers,gj_part,route,-6.0,-6.0,9.0,0,2,3511.1,WAYS 4; each SRAM clock pin on a buffer of its own
 part_ways4_sram_buffers,gj_part,eco,-3.0,-13.0,13.0,0,2,3521.6,WAYS 4; sign-off run 4: setup -3.0 ps on 9 endpoints, drop 0.33% against 0.3%
 part_ways4_eco40,gj_part,eco,-3.0,-10.0,13.0,0,2,3522.2,WAYS 4; ECO setup margin 40 ps; sign-off run 5: setup -2.8 ps on 8 endpoints, drop 0.34% against 0.3%
+top_upright1,gj_top,global_place,-157.2,-411996.3,13.4,0.0987,,9216.0,upright staging SRAMs in two pairs; routed partition views; test_mode held low
+top_upright1,gj_top,detail_place,-94.4,-57024.4,13.5,,,9237.3,worst path m_spill_tready into the spill output queue's head select
+top_upright2,gj_top,global_place,-83.8,-172.0,13.0,0.0987,,9233.6,queue head select without the pop; spill control pins with the first row; scan_en given two cycles
+top_upright2,gj_top,detail_place,-24.1,-402.3,13.0,,,9248.2,17 m_spill_tdata sign bits; capture met; hold after the launch-clock multicycle

@@ -82,45 +82,61 @@ foreach name $partition_names {
 # Staging SRAMs
 # ==========================================================================
 
-# The strip runs along the north, one channel above the partitions, from
-# the west edge to the keep-out. The four staging SRAMs, turned a quarter,
-# stand in two rows in its middle with their pins facing a channel of
-# staging logic between the rows: the north row turned R90 (pins south),
-# the south row turned R270 (pins north).
-set strip_bottom [expr {$part_y0 + $part_height + $channel}]
-set strip_right [expr {$width - $keepout}]
-set strip_middle [expr {($strip_bottom + $height) / 2}]
+# The strip runs along the north from the west edge to the keep-out, one
+# channel above the partitions. An SRAM stands upright, since a FinFET
+# SRAM may only be mirrored, never turned, so it must span the strip from
+# the channel to the top of the core.
+set part_top [expr {$part_y0 + $part_height}]
+set part_channel [expr {$part_pitch - $part_width}]
+set strip_bottom [expr {$part_top + $part_channel}]
+set strip_top [expr {$height - $core_margin_y}]
 
 set srams [sram_instances]
 set sram_master [[lindex $srams 0] getMaster]
-set sram_long [microns [$sram_master getHeight]]
-set sram_short [microns [$sram_master getWidth]]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
 
-# The strip's height follows from the aspect ratio and the partitions'
-# height, so narrow partitions can leave it too low for the SRAM rows.
-set rows_height [expr {2 * ($sram_short + $sram_halo) + $sram_channel}]
-set strip_height [expr {$height - $core_margin_y - $strip_bottom}]
-if {$strip_height < $rows_height} {
-  utl::error FLW 70 [format "strip %.1f um high, the staging SRAM rows need %.1f um" $strip_height $rows_height]
+if {$strip_top - $strip_bottom < $sram_height} {
+  utl::error FLW 70 [format "strip %.2f um high above the partitions' channel, an upright staging SRAM needs %.2f um" \
+    [expr {$strip_top - $strip_bottom}] $sram_height]
 }
-set pair_width [expr {2 * $sram_long + $sram_gap}]
-set pair_x [expr {0.048 * round(($strip_right - $pair_width) / 2 / 0.048)}]
-set north_y [expr {0.048 * round(($strip_middle + $sram_channel / 2) / 0.048)}]
-set south_y [expr {0.048 * round(($strip_middle - $sram_channel / 2 - $sram_short) / 0.048)}]
 
-# place_macro keeps the unturned outline, so the turned SRAMs are placed
-# in the database directly, by the lower-left corner of their outline.
+# Signals on M5 to M7 cross the strip over the SRAMs, so the SRAM may
+# obstruct nothing above M4.
+set m4_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
+foreach obstruction [$sram_master getObstructions] {
+  set layer [$obstruction getTechLayer]
+  if {$layer ne "NULL" && [$layer getRoutingLevel] > $m4_level} {
+    utl::error FLW 71 "$sram obstructs [$layer getName], above M4"
+  }
+}
+
+# Two pairs, each with its pins facing a column of staging logic between
+# its SRAMs: the west SRAM mirrored (MY, pins east), the east one R0 (pins
+# west). The pairs stand back to back, one halo each apart. Every burst
+# reads one of the four SRAMs into the spill output, whose pins lie in the
+# two east channels, so the group ends at the west edge of the first of
+# those channels, above the third partition.
+set pair_width [expr {2 * $sram_width + $sram_column}]
+set group_width [expr {2 * $pair_width + 2 * $sram_halo}]
+set group_right [expr {$part_x0 + 2 * $part_pitch + $part_width}]
+set group_left [expr {$step * round(($group_right - $group_width) / $step)}]
+if {$group_left < $core_margin_x} {
+  utl::error FLW 72 [format "staging SRAMs need %.1f um west of %.1f um" $group_width $group_right]
+}
+
+# The SRAM stands as high as the core allows, on the M4 pitch so that its
+# pins meet the tracks, and leaves the channel above the partitions clear
+# for their pins.
+set sram_y [expr {0.048 * floor(($strip_top - $sram_height) / 0.048)}]
+set offsets [list 0 [expr {$sram_width + $sram_column}] \
+                 [expr {$pair_width + 2 * $sram_halo}] \
+                 [expr {$pair_width + 2 * $sram_halo + $sram_width + $sram_column}]]
 set index 0
 foreach inst $srams {
-  set x [expr {$pair_x + ($index % 2) * ($sram_long + $sram_gap)}]
-  if {$index < 2} {
-    $inst setOrient R90
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($north_y * $dbu)}]
-  } else {
-    $inst setOrient R270
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($south_y * $dbu)}]
-  }
-  $inst setPlacementStatus FIRM
+  set orient [expr {$index % 2 ? "R0" : "MY"}]
+  set x [expr {$step * round(($group_left + [lindex $offsets $index]) / $step)}]
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient
   set box [$inst getBBox]
   puts [format "%s %s at (%.3f, %.3f) (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
@@ -148,11 +164,14 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 # Rows and taps
 # ==========================================================================
 
+# Macros get no halo above or below, because the staging SRAMs span the
+# strip and a halo there would take rows from the channel above the
+# partitions.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $sram_halo \
-  -halo_width_y $sram_halo
+  -halo_width_y 0
 
 # ==========================================================================
 # Pins
@@ -161,7 +180,7 @@ tapcell -distance 25 \
 # Tuples, clock and reset enter the strip from the west, results leave east
 # along the east channel below the keep-out, and AXI4-Lite, power handshake
 # and scan sit on the north edge of the strip.
-set strip_top [expr {$height - $core_margin_y}]
+set strip_right $keepout_left
 set_io_pin_constraint -pin_names [get_ports {s_tuple_* clk rst_n}] -region left:$strip_bottom-$strip_top
 set_io_pin_constraint -pin_names [get_ports m_result_*] -region right:1-[expr {$height - $keepout - 1}]
 set_io_pin_constraint -pin_names [get_ports {s_axil_* axil_* pm_* scan_* test_mode}] -region top:1-[expr {$strip_right - 1}]
@@ -176,22 +195,30 @@ for {set index 1} {$index <= $part_count} {incr index} {
   set right [expr {$index < $part_count ? $part_x0 + $index * $part_pitch : $width}]
   lappend channels [format "bottom:%.3f-%.3f" [expr {$left + 0.5}] [expr {$right - 0.5}]]
 }
-set row0_in {}
-set row1_in {}
-set row0_out {}
-set row1_out {}
-for {set bit 0} {$bit < 128} {incr bit} {
-  lappend row0_in "s_spill_tdata\[$bit\]"
-  lappend row1_in "s_spill_tdata\[[expr {$bit + 128}]\]"
-  lappend row0_out "m_spill_tdata\[$bit\]"
-  lappend row1_out "m_spill_tdata\[[expr {$bit + 128}]\]"
+
+# The second row of a beat takes a channel of its own. The first row and
+# the stream's other ports, whatever they are, take the channel nearer the
+# logic that serves them: the first channel for read-back, next to the
+# ingress, and the third for spilled rows, at the east end of the staging
+# SRAMs. Their ready inputs then have the shortest way to the queues they
+# pop.
+proc spill_ports {stream} {
+  set rows [list {} {}]
+  foreach port [get_ports ${stream}_*] {
+    set row 0
+    if {[regexp {_tdata\[(\d+)\]$} [get_full_name $port] -> bit] && $bit >= 128} {
+      set row 1
+    }
+    lset rows $row [concat [lindex $rows $row] [list $port]]
+  }
+  return $rows
 }
-set_io_pin_constraint -pin_names [get_ports $row0_in] -region [lindex $channels 0]
-set_io_pin_constraint -pin_names [concat [get_ports $row1_in] [get_ports {s_spill_tlast s_spill_tvalid s_spill_tready}]] \
-  -region [lindex $channels 1]
-set_io_pin_constraint -pin_names [get_ports $row0_out] -region [lindex $channels 2]
-set_io_pin_constraint -pin_names [concat [get_ports $row1_out] [get_ports {m_spill_tdest* m_spill_tuser* m_spill_tlast m_spill_tvalid m_spill_tready}]] \
-  -region [lindex $channels 3]
+lassign [spill_ports s_spill] read_first read_second
+lassign [spill_ports m_spill] write_first write_second
+set_io_pin_constraint -pin_names $read_first -region [lindex $channels 0]
+set_io_pin_constraint -pin_names $read_second -region [lindex $channels 1]
+set_io_pin_constraint -pin_names $write_first -region [lindex $channels 2]
+set_io_pin_constraint -pin_names $write_second -region [lindex $channels 3]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 

@@ -56,12 +56,17 @@ define_pdn_grid -name partition -macro -cells gj_part -voltage_domains CORE \
   -halo [list $block_halo $block_halo $block_halo $block_halo]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Turned a quarter, the staging SRAMs carry their M4 supply bars upright,
-# parallel to the M5 straps, so the M6 straps above meet them instead.
+# Upright, the staging SRAMs carry their M4 supply bars across the strip.
+# Each gets M5 straps of its own, which meet the bars below and the core
+# grid's M6 straps above. A strap that straddles an SRAM edge gets no via
+# there (PDN-0110), which is harmless because those over the body carry
+# the current.
 suppress_message PDN 110
 define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE \
-  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
-add_pdn_connect -grid sram -layers {M4 M6}
+  -halo [list $sram_halo 0 $sram_halo 0]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9 -nets {VDD VSS}
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # VDDGJ reaches no cell of the strip, so its straps there would look like
 # stubs and be trimmed, and with them the mesh above the partitions.

@@ -10,9 +10,8 @@ set keepout_fraction 0.25
 set aspect        1.5
 set sram_halo     2.0
 set block_halo    1.0
-set sram_channel  16.0
-set sram_gap      4.0
-set sram_facing   strip
+set sram_column   20.0
+set sram_facing   pairs
 set pin_sides {
   s_tuple_*  west
   clk        west
