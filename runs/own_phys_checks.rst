@@ -140,7 +140,73 @@ mean. It failed on the missing tree::
 The floorplan items of that database are in the record of the placement
 checks on faulty inputs.
 
-4 Faulty inputs
+4 Rehearsal on a top clock tree
+===============================
+
+To try the checks on a built tree before the top's own, the top's second
+placement (upright SRAM pairs) was taken through scan stitching and the
+tree stage in a scratch folder. The tree stage stopped in its useful-skew
+step, which takes an ICG as a register and looks up its clock pin among
+the registers' arrivals::
+
+   Error: cts.tcl, 135 key "u_ingress/u_spill_port/g_slot[0].u_gate/u_icg/CLK" not known in dictionary
+
+A scratch copy of the stage without that step and without timing repair
+then built the tree. Its wires were estimated from placement and written as
+SPEF by OpenROAD (``estimate_parasitics -placement -spef_file``), with a
+netlist from the same database. The figures below therefore show an
+unrepaired tree and estimated top wires, and are no result of the design.
+
+The first flat run with a top SPEF stopped in every session with
+``Error 100: flat_timing.tcl line 1, unsupported object type Port``, on a
+port among the drivers that lacked parasitics, and the script now finds a
+port's net by its name. The second run took 195 s for all eight sessions,
+four at a time. Setup and hold fail at the top, whose timing was not
+repaired, and every loaded net had parasitics.
+
+.. table:: Flat timing on the rehearsal tree, estimated top wires (ps)
+
+   ======  ========  =========  ==========  ========  ==========  ==============  =============
+   corner  mode      setup WNS  setup TNS   hold WNS  hold TNS    inside, setup   inside, hold
+   ======  ========  =========  ==========  ========  ==========  ==============  =============
+   SS      func      -248.1     -220619.8   -277.3    -132494.5   -33.4           35.2
+   SS      func_off  -272.1     -229605.0   -277.3    -124843.8   off             off
+   SS      shift     720.9      0.0         -563.1    -178329.8   5420.4          35.2
+   SS      capture   -248.1     -220396.4   -277.3    -132494.5   -31.2           35.2
+   FF      func      -24.2      -43.7       -141.4    -118617.1   201.9           12.8
+   FF      func_off  -35.7      -263.5      -141.4    -110510.3   off             off
+   FF      shift     812.7      0.0         -340.7    -146719.3   5655.2          12.8
+   FF      capture   -24.2      -43.7       -141.4    -118617.1   201.9           12.8
+   ======  ========  =========  ==========  ========  ==========  ==============  =============
+
+The worst hold inside a partition is 12.8 ps at FF (``u_part0/p2_count[4]``
+to ``p4_count[0]``), the same as in the partition's own run, so on this tree
+the flat hold did not read worse. The worst setup ending inside a partition
+starts at the top, from ``u_power/clamp_reg`` to ``u_part3/access_set[3]``
+(-33.4 ps at SS), a path of the unrepaired top.
+
+``check-skew-top`` on the same tree, with wires estimated from placement:
+
+.. table:: Clock arrival on the rehearsal tree (ps)
+
+   ======  ============================  =====  ============  ===============================
+   corner  group                         sinks  mean          worst offset (limit)
+   ======  ============================  =====  ============  ===============================
+   SS      registers facing partitions   1,527  577.9         59.4 (45.5), 244 over
+   SS      partition port registers      4      621.7         36.2 (45.5)
+   SS      AXI4-Lite registers           94     876.1         2.9 (90.9)
+   SS      ``axil_aclk``                 1      859.2         17.0 (90.9)
+   FF      registers facing partitions   1,527  350.5         36.9 (45.5)
+   FF      partition port registers      4      399.2         51.3 (45.5), ``u_part2``
+   FF      AXI4-Lite registers           94     509.4         2.6 (90.9)
+   FF      ``axil_aclk``                 1      497.1         12.2 (90.9)
+   ======  ============================  =====  ============  ===============================
+
+The mean of ``clk`` over all registers was 601.6 ps at SS and 364.6 ps at
+FF. A partition's port registers count from the arrival at its ``clk`` pin
+plus its own insertion at the same corner (198.1 ps at SS, 113.3 ps at FF).
+
+5 Faulty inputs
 ===============
 
 Each check was run on inputs with a fault, in a scratch folder. None of
@@ -175,13 +241,13 @@ at 24 points, passed with 2.795% and 2.869% on the partition's rails. The
 routed keep-out item failed on a database with one M3 wire added by hand,
 as recorded with the placement checks.
 
-5 Not checked
+6 Not checked
 =============
 
 - Every top figure of a routed or tree database. The targets name the
   hand-off files, so the final run is one make call each.
-- The hold margin of the partition in flat timing, which needs the top's
-  tree.
+- The hold margin of the partition in flat timing on the top's own tree
+  with its repair.
 - The reference pin of the port budgets in flat timing. ``at_mean_arrival``
   averages every register of the flat design, the partitions' included,
   where the top's own sign-off run averages the top's registers alone.

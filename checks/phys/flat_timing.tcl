@@ -169,6 +169,7 @@ foreach side {max min} {
     set worst off
   } else {
     set worst [format %.1f $worst]
+    report_checks -path_delay $side -to $part_endpoints -format full_clock_expanded -digits 1
   }
   set part_$side $worst
 }
@@ -194,10 +195,11 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend unannotated $name
   }
