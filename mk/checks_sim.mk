@@ -190,7 +190,7 @@ sim-reset4-bad: $(SIM_CELLS)
 	cp $(SIM_RTL) rtl/gj_config.vh $(RTL_BAD)/
 	sed -i '/ack_reg *<= request;/d' $(RTL_BAD)/gj_power.v
 	@! grep -q 'ack_reg *<= request;' $(RTL_BAD)/gj_power.v
-	$(call sim_compile,$(SIM_BUILD)/reset_rtl_bad,$(SIM_CELL_SOURCES) $(sort $(wildcard $(RTL_BAD)/*.v)) $(SIM_CHECKS)/reset_xstate_tb.sv,$(RTL_BAD) $(SIM_CHECKS))
+	$(call sim_compile,$(SIM_BUILD)/reset_rtl_bad,$(SIM_CELL_SOURCES) $(addprefix $(RTL_BAD)/,$(notdir $(SIM_RTL))) $(SIM_CHECKS)/reset_xstate_tb.sv,$(RTL_BAD) $(SIM_CHECKS))
 	$(call sim_run,$(SIM_BUILD)/reset_rtl_bad,RESET,+x_start)
 
 sim-isolation-bad: TOP_BAD := $(SIM_BUILD)/isolation_bad/gj_top_unclamped.v

@@ -25,7 +25,8 @@ endmodule
 // QN moves 20 ps after the edge. The lite_clk divider has no such delay,
 // so registers on lite_clk sample the same values as those on clk, as the
 // balanced trees make them do in silicon. An edge to or from X loads X
-// unless the flop already holds the new value.
+// unless the flop already holds the new value. Clocks leave X at 1 ps as
+// the start values are drawn, and those edges load nothing.
 `define GJ_SCAN_FLOP(name)                                              \
 module name (QN, D, SE, SI, CLK);                                       \
     output reg QN;                                                      \
@@ -41,7 +42,8 @@ module name (QN, D, SE, SI, CLK);                                       \
     always @(CLK) begin                                                 \
         if (CLK === 1'b1 && clk_last === 1'b0)                          \
             QN <= #0.02 next_qn;                                        \
-        else if (CLK !== clk_last && CLK !== 1'b0 && clk_last !== 1'b1) \
+        else if (CLK !== clk_last && CLK !== 1'b0 && clk_last !== 1'b1  \
+                 && $realtime > 0.001)                                  \
             QN <= #0.02 (QN === next_qn) ? QN : 1'bx;                   \
         clk_last = CLK;                                                 \
     end                                                                 \
@@ -66,7 +68,8 @@ module name (QN, D, CLK);                                               \
     always @(CLK) begin                                                 \
         if (CLK === 1'b1 && clk_last === 1'b0)                          \
             QN <= next_qn;                                              \
-        else if (CLK !== clk_last && CLK !== 1'b0 && clk_last !== 1'b1) \
+        else if (CLK !== clk_last && CLK !== 1'b0 && clk_last !== 1'b1  \
+                 && $realtime > 0.001)                                  \
             QN <= (QN === next_qn) ? QN : 1'bx;                         \
         clk_last = CLK;                                                 \
     end                                                                 \

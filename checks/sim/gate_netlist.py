@@ -270,10 +270,19 @@ def reference(path):
     return "dut." + ".".join(out)
 
 
-def vector(lines, name, width, items):
-    lines.append("wire [%d:0] %s;" % (width - 1, name))
-    for index, item in enumerate(items):
-        lines.append("assign %s[%d] = %s;" % (name, index, item))
+# Vectors are filled by a task when the testbench samples them. Continuous
+# assignments would copy the whole vector on every flop change.
+def sample_task(lines, task, vectors):
+    width = len(vectors[0][1])
+    for name, _ in vectors:
+        lines.append("reg [%d:0] %s;" % (width - 1, name))
+    lines.append("task %s;" % task)
+    lines.append("    begin")
+    for name, items in vectors:
+        for index, item in enumerate(items):
+            lines.append("        %s[%d] = %s;" % (name, index, item))
+    lines.append("    end")
+    lines.append("endtask")
 
 
 def write_dut(module, path):
@@ -369,9 +378,9 @@ def write_chains(level, path, report):
     # Index i of each vector is the flop at chain_first + position, counted
     # from the scan_out end.
     refs = [reference(name) for name in on_chain]
-    vector(lines, "flop_qn", total, [r + ".QN" for r in refs])
-    vector(lines, "flop_next", total, [r + ".next_qn" for r in refs])
-    vector(lines, "flop_clk", total, [r + ".CLK" for r in refs])
+    sample_task(lines, "sample_flops", [("flop_qn", [r + ".QN" for r in refs]),
+                                         ("flop_next", [r + ".next_qn" for r in refs]),
+                                         ("flop_clk", [r + ".CLK" for r in refs])])
     lines.append("function [1023:0] flop_name(input integer index);")
     lines.append("    case (index)")
     for index, name in enumerate(on_chain):
@@ -403,7 +412,7 @@ def write_registers(level, path):
     refs = [reference((inst.name,)) for inst in flops]
     lines = ["// registers of %s outside its blocks, written by gate_netlist.py" % level.module.name]
     lines.append("localparam REGISTER_COUNT = %d;" % len(flops))
-    vector(lines, "register_qn", len(flops), [r + ".QN" for r in refs])
+    sample_task(lines, "sample_registers", [("register_qn", [r + ".QN" for r in refs])])
     lines.append("function [1023:0] register_name(input integer index);")
     lines.append("    case (index)")
     for index, inst in enumerate(flops):

@@ -47,6 +47,7 @@ module scan_shift_tb;
 
         // Start state
         #4;
+        sample_flops;
         unknown = 0;
         ones = 0;
         for (index = 0; index < FLOP_COUNT; index = index + 1) begin
@@ -104,6 +105,7 @@ module scan_shift_tb;
         end
 
         // Each flop holds the bit that the netlist's chain order gives it
+        sample_flops;
         unknown = 0;
         for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
             for (position = 0; position < chain_length[chain]; position = position + 1) begin
