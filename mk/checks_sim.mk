@@ -84,7 +84,7 @@ define sim_run
 	timeout $(SIM_TIMEOUT) vvp -n $(1)/sim.vvp +seed=$(SIM_SEED) $(3) > $(1)/run.log 2>&1; \
 	code=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep -e '^start state' -e '^chain ' -e '^round ' -e '^query' -e 'last unknown' -e 'pm_off_ack' -e 'lite_clk rose' $(1)/run.log; \
+	grep -e '^start state' -e '^chain ' -e '^round ' -e '^query' -e 'last unknown' -e 'pm_off_ack' -e 'lite_clk rose' -e 'left out' -e '^capture' -e '^unload' $(1)/run.log; \
 	grep -e '^FAIL' $(1)/run.log | head -20; \
 	if [ $$code -ne 0 ] || ! grep -q '^$(2) PASS' $(1)/run.log || grep -q '^FAIL' $(1)/run.log; then \
 	  echo "$(2) FAIL ($(1), $$seconds s, vvp status $$code)"; exit 1; \

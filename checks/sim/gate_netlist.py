@@ -442,7 +442,8 @@ def statement_span(text, name):
 def replace_pin(text, name, pin, value):
     start, end = statement_span(text, name)
     body = text[start:end]
-    new_body, count = re.subn(r"\.%s\(([^()]*)\)" % pin, ".%s(%s)" % (pin, value), body)
+    connection = ".%s(%s)" % (pin, value)
+    new_body, count = re.subn(r"\.%s\(([^()]*)\)" % pin, lambda match: connection, body)
     if count != 1:
         raise NetlistError("pin %s of %s not found" % (pin, name))
     return text[:start] + new_body + text[end:]

@@ -204,7 +204,7 @@ module scan_capture_tb;
         if (wrong != 0)
             fail("unload differs from the captured state");
 
-        $display("lite_clk rose %0d times, each with clk", lite_edges);
+        $display("lite_clk rose %0d times", lite_edges);
         if (errors == 0)
             $display("CAPTURE PASS");
         else
