@@ -45,3 +45,12 @@ top_upright1,gj_top,global_place,-157.2,-411996.3,13.4,0.0987,,9216.0,upright st
 top_upright1,gj_top,detail_place,-94.4,-57024.4,13.5,,,9237.3,worst path m_spill_tready into the spill output queue's head select
 top_upright2,gj_top,global_place,-83.8,-172.0,13.0,0.0987,,9233.6,queue head select without the pop; spill control pins with the first row; scan_en given two cycles
 top_upright2,gj_top,detail_place,-24.1,-402.3,13.0,,,9248.2,17 m_spill_tdata sign bits; capture met; hold after the launch-clock multicycle
+part_gap_straps,gj_part,global_place,-164.4,-164.4,11.8,0.0991,,3323.2,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
+part_gap_straps,gj_part,detail_place,-12.8,-12.8,11.5,,,3324.8,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
+part_gap_straps,gj_part,stitch,-13.5,-13.5,11.5,,,3324.2,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
+part_gap_straps,gj_part,cts,-16.0,-17.0,11.0,,,3504.7,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
+part_gap_straps,gj_part,global_route,-11.0,-11.0,14.0,0,,3513.1,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
+part_gap_straps,gj_part,route,-4.0,-4.0,10.0,0,0,3513.1,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
+part_gap_straps_hold18,gj_part,eco,-15.0,-304.0,15.0,0,0,3631.2,ECO with hold repaired to 18 ps: 1606 hold buffers on the scan paths; stopped and run again at 14 ps
+part_gap_straps,gj_part,eco,0.0,0.0,13.0,0,0,3521.5,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um; ECO at 14 ps hold: 101 hold buffers, one clock skewed
+part_gap_straps,gj_part,eco2,0.0,0.0,13.0,0,0,3523.5,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um; second ECO round: 16 hold buffers

@@ -33,8 +33,8 @@ step() {
 step model-selftest   make --no-print-directory pymodel-test
 step lock             signoff lock
 
-# Function: sources, bench and mutants
-step signoff-function signoff run signoff/gj_top.toml --only lock,design,bench,mutants \
+# Function: sources, bench, coverage and mutants
+step signoff-function signoff run signoff/gj_top.toml --only lock,design,bench,coverage,mutants \
                           --out "$build/signoff/gj_top.function"
 
 # Partition flow through global placement, then its checks
