@@ -6,7 +6,7 @@ SIGNOFF    ?= signoff
 EARLY_PART ?= $(BUILD)/gj_part/global_place.odb
 EARLY_TOP  ?= $(BUILD)/gj_top/synth.v
 
-.PHONY: early-part early-top check-lock
+.PHONY: early-part early-top check-lock signoff top-signoff
 
 # Partition, on its placed database
 early-part: $(EARLY_PART)
@@ -18,3 +18,24 @@ early-top: $(EARLY_TOP)
 
 check-lock:
 	$(SIGNOFF) lock
+
+# ==========================================================================
+# Whole sign-off
+# ==========================================================================
+
+# Every level from the committed sources to GDS, the sign-off of each level
+# and the own checks. It takes hours and runs outside CI. The partition
+# comes first, because the top reads its hand-off views. Each step stops
+# the target on a failure, and the own checks run even when a sign-off run
+# reports SIGNOFF OPEN.
+top-signoff: $(BUILD)/gj_top/final.gds
+	$(SIGNOFF) run signoff/gj_top.toml --out $(BUILD)/signoff/gj_top
+
+signoff:
+	$(MAKE) --no-print-directory part-handoff part-picture
+	$(MAKE) --no-print-directory part-signoff
+	$(MAKE) --no-print-directory top-handoff top-picture
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory sim-checks
+	$(MAKE) --no-print-directory check-phys
+
