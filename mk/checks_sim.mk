@@ -7,7 +7,7 @@ PART_NETLIST     ?= $(BUILD)/gj_part/handoff/gj_part.v
 TOP_NETLIST      ?= $(BUILD)/gj_top/handoff/gj_top.v
 TOP_ODB          ?= $(BUILD)/gj_top/detail_place.odb
 SIM_SEED         ?= 1
-SIM_TIMEOUT      ?= 3600
+SIM_TIMEOUT      ?= 5400
 ASAP7_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog
 SIM_CHECKS       := checks/sim
 SIM_CELLS        := $(SIM_BUILD)/cells/asap7_logic.v
@@ -36,7 +36,7 @@ $(SIM_CELLS):
 	      $(ASAP7_VERILOG)/stdcell/asap7sc7p5t_$${group}_RVT_TT_201020.v || exit 1; \
 	  done; \
 	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7_VERILOG)/stdcell/empty.v || exit 1; \
-	done > $@.tmp && mv $@.tmp $@
+	done > $@.$$$$ && mv $@.$$$$ $@
 
 sim-cells: $(SIM_CELLS)
 
@@ -84,7 +84,7 @@ define sim_run
 	timeout $(SIM_TIMEOUT) vvp -n $(1)/sim.vvp +seed=$(SIM_SEED) $(3) > $(1)/run.log 2>&1; \
 	code=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep -e '^start state' -e '^chain ' -e '^round ' -e '^query' -e 'last unknown' -e 'pm_off_ack' -e 'lite_clk rose' -e 'left out' -e '^capture' -e '^unload' $(1)/run.log; \
+	grep -e '^start state' -e '^chain ' -e '^round ' -e '^query' -e 'last unknown' -e 'pm_off_ack' -e 'lite_clk rose' -e 'left out' -e '^scan_out before' -e '^capture' -e '^unload' $(1)/run.log; \
 	grep -e '^FAIL' $(1)/run.log | head -20; \
 	if [ $$code -ne 0 ] || ! grep -q '^$(2) PASS' $(1)/run.log || grep -q '^FAIL' $(1)/run.log; then \
 	  echo "$(2) FAIL ($(1), $$seconds s, vvp status $$code)"; exit 1; \

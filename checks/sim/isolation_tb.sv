@@ -38,6 +38,7 @@ module isolation_tb;
     reg [31:0] value;
     reg [31:0] draw;
     reg [REGISTER_COUNT-1:0] known_before;
+    reg [19:0] scan_out_known;
 
     reg [31:0] keys         [0:KEY_COUNT-1];
     reg [31:0] expect_count [0:KEY_COUNT-1];
@@ -144,7 +145,9 @@ module isolation_tb;
     // output port must be known, and the partitions' inputs parked.
     // Registers already unknown when VDDGJ goes off are left out and listed.
     // They load the staging SRAMs' read data in every cycle, which the SRAM
-    // model makes unknown in a cycle without a read.
+    // model makes unknown in a cycle without a read. scan_out, undefined in
+    // functional mode, is held to the bits that were known then, since a
+    // chain can end on such a register.
     `define PARKED(part) \
         ({part.in_valid, part.in_key, part.in_count, part.in_sum, part.in_set, part.in_way, \
           part.in_sub, part.in_level, part.out_ready, part.ctl_drain, part.scan_in, part.scan_en, \
@@ -196,7 +199,8 @@ module isolation_tb;
             `KNOWN(s_axil_rvalid)
             `KNOWN(axil_aclk)
             `KNOWN(pm_off_ack)
-            `KNOWN(scan_out)
+            if ((^(scan_out & scan_out_known)) === 1'bx)
+                fail($sformatf("scan_out is %b at %0.3f ns", scan_out, $realtime));
         end
         if (off_phase) begin
             if (pm_off_ack !== 1'b1)
@@ -350,6 +354,9 @@ module isolation_tb;
             end
         end
         $display("%0d registers unknown before VDDGJ goes off are left out", unknown);
+        for (index = 0; index < 20; index = index + 1)
+            scan_out_known[index] = (scan_out[index] === 1'b0 || scan_out[index] === 1'b1);
+        $display("scan_out before VDDGJ goes off: %b", scan_out);
         vddgj_supply.on = 1'b0;
         off_phase = 1'b1;
         lite_read(STATUS, value);
