@@ -14,11 +14,11 @@ module reset_xstate_tb;
 
     // A transfer at the first four clk edges after rst_n falls belongs to
     // the cleared traffic, so the handshake outputs must be known from the
-    // fourth. The release passes the same synchronizer, and tlast and
-    // axil_aclk, which no transfer reads while tvalid is low and the
-    // divider is held, must be known from the fourth clk edge after rst_n
-    // rises. The AXI4-Lite ports accept from the fourth axil_aclk edge
-    // after the core reset ends.
+    // fourth. tlast is read only with tvalid, and axil_aclk is held low
+    // during the reset. The release passes the same synchronizer, so both
+    // must be known from the fourth clk edge after rst_n rises. The
+    // AXI4-Lite ports accept from the fourth axil_aclk edge after the core
+    // reset ends.
     localparam      CORE_DEADLINE = 4;
     localparam      LATE_DEADLINE = RESET_CYCLES + 4;
     localparam      LITE_DEADLINE = 4;
@@ -53,15 +53,15 @@ module reset_xstate_tb;
             lite_edges = lite_edges + 1;
 
     // Samples at mid-cycle
-    function late_output(input integer core_index);
-        late_output = (core_index == 3) || (core_index == 1);
+    function is_tlast(input integer core_index);
+        is_tlast = (core_index == 3) || (core_index == 1);
     endfunction
 
     always @(negedge clk) begin
         for (index = 0; index < 7; index = index + 1)
             if (core_control[index] !== 1'b0 && core_control[index] !== 1'b1) begin
                 core_last_unknown[index] = core_edges;
-                if (core_edges >= (late_output(index) ? LATE_DEADLINE : CORE_DEADLINE))
+                if (core_edges >= (is_tlast(index) ? LATE_DEADLINE : CORE_DEADLINE))
                     fail($sformatf("%0s is %b at clk edge %0d after rst_n fell", core_control_name(index),
                                    core_control[index], core_edges));
             end

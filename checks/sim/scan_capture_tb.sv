@@ -48,8 +48,9 @@ module scan_capture_tb;
     // lite_clk monitor
     // ----------------------------------------------------------------------
 
-    // Every lite_clk edge must come with a clk edge. scan_window covers the
-    // time from the last shift edge of a load to the first capture edge.
+    // Every lite_clk edge must come with a clk edge. scan_window is set from
+    // the last shift edge before each fall of scan_en until scan_en rises
+    // again or the first capture edge.
     always @(posedge clk)
         last_clk_rise = $realtime;
 
