@@ -47,7 +47,7 @@ define synthesize
 	@echo "== $(1) synthesis"
 	@rm -rf $(2)/orfs
 	@TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2)/orfs \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(2))/orfs \
 	  VERILOG_FILES="$(abspath $(3))" SDC_FILE=$(CURDIR)/$(4) \
 	  PART_VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth > $(2)/synth.log 2>&1 \

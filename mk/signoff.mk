@@ -12,9 +12,11 @@ EARLY_TOP  ?= $(BUILD)/gj_top/synth.v
 early-part: $(EARLY_PART)
 	$(SIGNOFF) run signoff/gj_part.toml --early $(EARLY_PART) --out $(BUILD)/signoff/gj_part.early
 
-# Top, on its synthesized netlist
+# Top, on its synthesized netlist, with the partition views that the top's
+# flow reads (the placed views in CI)
 early-top: $(EARLY_TOP)
-	$(SIGNOFF) run signoff/gj_top.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/gj_top.early
+	$(SIGNOFF) run signoff/gj_top.toml --early $(EARLY_TOP) -D part_views=$(PART_VIEWS_DIR) \
+	  --out $(BUILD)/signoff/gj_top.early
 
 check-lock:
 	$(SIGNOFF) lock
