@@ -38,6 +38,9 @@ proc read_corners {} {
     foreach file [corner_liberty $corner] {
       read_liberty -corner $corner $file
     }
+    foreach file [block_views $corner.lib] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -101,6 +104,10 @@ proc delay_failing_clocks {limit suffix} {
   foreach register [lsort -unique $registers] {
     set clock_pin [get_pins -quiet $register/CLK]
     if {$clock_pin eq ""} {
+      continue
+    }
+    # A clock gate of the top ends a path at its enable, but is no register.
+    if {![dict exists $arrivals [get_full_name $clock_pin]]} {
       continue
     }
     set late [expr {[dict get $arrivals [get_full_name $clock_pin]] - $mean}]

@@ -14,6 +14,9 @@ source $platform/liberty_suppressions.tcl
 foreach file [corner_liberty $corner] {
   read_liberty $file
 }
+foreach file [block_views $corner.lib] {
+  read_liberty $file
+}
 read_db $build_dir/final.odb
 
 # ==========================================================================

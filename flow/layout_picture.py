@@ -31,4 +31,7 @@ while not layers.at_end():
     view.set_layer_properties(layers, props)
     layers.next()
 
-view.save_image(png, 420, 820)
+# The partition's picture is upright. A level of another shape passes its
+# own size with -rd width=N -rd height=N.
+size = (int(globals().get("width", 420)), int(globals().get("height", 820)))
+view.save_image(png, *size)

@@ -1,0 +1,248 @@
+# ==========================================================================
+# cts.tcl -- clock trees, forwarded clock and repair of the top
+# ==========================================================================
+
+source $::env(FLOW_DIR)/backend.tcl
+
+read_corners
+read_db $build_dir/stitch.odb
+read_constraints
+set_wire_parasitics
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ==========================================================================
+# SRAM clock pins
+# ==========================================================================
+
+# The tree builder would put the staging SRAMs on the partitions' macro
+# tree. Their pins leave the clock net here and join the register tree of
+# the same clock once it is built.
+set sram_clock_pins {}
+foreach inst [sram_instances] {
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins $pin [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# ==========================================================================
+# Trees
+# ==========================================================================
+
+# The tree builder is kept from balancing by insertion delay, because it
+# took each clock gate's subtree for a macro and padded the register tree
+# with 136 delay buffers, to 700 ps at the registers and 1,050 ps at the
+# lite_clk registers. The partitions' insertion delay is allowed for by
+# hand below.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -no_insertion_delay \
+  -repair_clock_nets
+
+# ==========================================================================
+# Tree queries
+# ==========================================================================
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The net at the top of the buffer chain that feeds an instance's input A.
+# The chain holds the tree's own buffers and the delay buffers that the
+# tree builder puts in front of a subtree to balance it.
+proc tree_root {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc input_driver {inst} {
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  return [expr {$driver eq "" ? "" : [$driver getInst]}]
+}
+
+# The leaf buffer of the tree from root that lies nearest to pin
+proc nearest_leaf_buffer {pin root} {
+  global block
+  lassign [$pin getAvgXY] ok x y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [tree_root $inst] ne $root} {
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] ok bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ==========================================================================
+# SRAM clock buffers
+# ==========================================================================
+
+# Each SRAM clock pin gets a buffer of its own next to the pin, in the
+# logic column, fed from the net two levels above its nearest leaf of the
+# core clock tree. The SRAM is then clocked about one buffer ahead of the
+# flops, which its write pins need for hold.
+set index 0
+foreach {pin root} $sram_clock_pins {
+  set leaf [nearest_leaf_buffer $pin $root]
+  set parent [expr {$leaf eq "" ? "" : [input_driver $leaf]}]
+  if {$parent eq ""} {
+    utl::error FLW 70 "no branch of the $root tree for [[$pin getInst] getName]"
+  }
+  set branch [[$parent findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] sram_clock_buffer_$index]
+  lassign [$pin getAvgXY] ok x y
+  set inward [expr {[[$pin getInst] getOrient] eq "MY" ? 3000 : -3000}]
+  $buffer setLocation [expr {$x + $inward}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $branch
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "[[$pin getInst] getName]/clk through [$buffer getName] on [$branch getName], above [$parent getName]"
+  incr index
+}
+
+# Tree buffers keep four sites clear on both sides, as in the partition,
+# because neighbouring tree buffers made the worst spots of static drop.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -instances [get_cells {clkbuf_* sram_clock_buffer_*}] -left 4 -right 4
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Constraints on the built tree
+# ==========================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# ==========================================================================
+# Early taps and forwarded clock
+# ==========================================================================
+
+source $flow_dir/gj_top/clock_taps.tcl
+source $flow_dir/gj_top/forward_clock.tcl
+
+# ==========================================================================
+# Useful skew
+# ==========================================================================
+
+# A register that misses setup while its launch paths keep 100 ps gets its
+# clock through a buffer of its own, in two rounds at most. Those on the
+# free tree, about 100 ps ahead of the gated registers, are the ones that
+# gain.
+for {set round 0} {$round < 2} {incr round} {
+  if {[delay_failing_clocks 0 cts$round] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+# Slew and load are kept a fifth under Liberty's limits and hold is
+# repaired to 14 ps, as in the partition.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 14 -verbose
+
+# ==========================================================================
+# SLVT share
+# ==========================================================================
+
+# The cap counts cells without taps and fill, where placement counted taps
+# too. SLVT cells with the most slack go back to LVT, which has the same
+# footprint, until the share is under the target.
+set cells 0
+set slvt {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    continue
+  }
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin_slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $pin_slack]} {
+        set slack [expr {min($slack, $pin_slack)}]
+      }
+    }
+  }
+  lappend slvt [list $slack $inst $base]
+}
+set slvt_count [llength $slvt]
+set swapped 0
+foreach entry [lsort -real -decreasing -index 0 $slvt] {
+  lassign $entry slack inst base
+  if {$slvt_count <= $slvt_target * $cells || $slack < $slvt_swap_slack} {
+    break
+  }
+  set lvt [$db findMaster ${base}_ASAP7_75t_L]
+  if {$lvt ne "NULL"} {
+    $inst swapMaster $lvt
+    incr slvt_count -1
+    incr swapped
+  }
+}
+puts [format "SLVT cells back to LVT: %d, SLVT %d of %d cells without taps (%.1f%%)" \
+  $swapped $slvt_count $cells [expr {100.0 * $slvt_count / $cells}]]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ==========================================================================
+# Report
+# ==========================================================================
+
+estimate_parasitics -placement
+check_constraints
+check_supplies
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+record_stage cts
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,99 @@
+# ==========================================================================
+# top_backend.mk -- top from placement to GDS and hand-off views
+# ==========================================================================
+
+# Thread count is pinned, because the detailed router's result depends on it.
+TOP_CORES       ?= 8
+TOP_BACKEND_SDC := constraints/gj_top_flow.sdc
+TOP_INPUTS      := flow/common.tcl flow/backend.tcl flow/gj_top/settings.tcl
+TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
+
+# The partition's GDS comes from the same folder as its views.
+PART_GDS := $(PART_VIEWS_DIR)/gj_part.gds
+
+.PHONY: top-stitch top-cts top-route top-eco top-final top-handoff top-picture
+
+# $(call top_stage,SCRIPT,LOG,ENVIRONMENT)
+define top_stage
+	@echo "== gj_top $(2)"
+	@LEVEL=gj_top BUILD_DIR=$(TOP_DIR) FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(TOP_BACKEND_SDC) \
+	  NUM_CORES=$(TOP_CORES) $(TOP_ENV) $(3) \
+	  openroad -exit -no_splash -threads $(TOP_CORES) $(1) > $(TOP_DIR)/$(2).log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/$(2).log; echo "gj_top $(2) failed, see $(TOP_DIR)/$(2).log"; exit 1; }
+	@grep -h "^stage " $(TOP_DIR)/$(2).log || true
+endef
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+$(TOP_DIR)/stitch.sum: $(TOP_DIR)/detail_place.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/stitch_scan.tcl FORCE
+	$(call stamp)
+$(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.sum
+	$(call top_stage,flow/stitch_scan.tcl,stitch)
+
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/stitch.odb $(PART_VIEWS) $(TOP_BACKEND_SDC) $(TOP_INPUTS) \
+                   flow/gj_top/cts.tcl flow/gj_top/clock_taps.tcl flow/gj_top/forward_clock.tcl FORCE
+	$(call stamp)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum
+	$(call top_stage,flow/gj_top/cts.tcl,cts)
+
+$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/route.tcl FORCE
+	$(call stamp,$(TOP_CORES))
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
+	$(call top_stage,flow/route.tcl,route)
+
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/eco.tcl FORCE
+	$(call stamp,$(TOP_CORES))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum
+	$(call top_stage,flow/eco.tcl,eco)
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/eco.odb $(TOP_INPUTS) flow/finish.tcl FORCE
+	$(call stamp)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum
+	$(call top_stage,flow/finish.tcl,final,FINISH_FROM=eco)
+
+# As for the partition, the technology file is written next to the DEF.
+# The partition's own GDS is merged in, and the SRAM stays an empty cell.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_GDS)
+	@echo "== gj_top gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(TOP_DIR)/final.lyt --lef-files $(PLATFORM_LEFS) $(abspath $(PART_VIEWS_DIR))/gj_part.lef \
+	  --reference-dir $(TOP_DIR)
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gj_top -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files="$(PLATFORM_GDS) $(abspath $(PART_GDS))" -rd seal_file="" -rd out_file=$(TOP_DIR)/final.part.gds \
+	  -rd tech_file=$(TOP_DIR)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds.log; echo "gj_top gds failed, see $(TOP_DIR)/gds.log"; exit 1; }
+	@if grep -q "WARNING.*[Vv]ia\|could not find" $(TOP_DIR)/gds.log; then \
+	  grep "WARNING" $(TOP_DIR)/gds.log | head; echo "gj_top gds lost vias or cells"; exit 1; fi
+	@mv $(TOP_DIR)/final.part.gds $@
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# One session a corner. The SS session extracts the SPEF that the others read.
+$(TOP_HANDOFF_DIR)/gj_top.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/handoff.tcl
+	$(call top_stage,flow/handoff.tcl,handoff_ss,CORNER=SS)
+	$(call top_stage,flow/handoff.tcl,handoff_tt,CORNER=TT)
+	$(call top_stage,flow/handoff.tcl,handoff_ff,CORNER=FF)
+	@cp $(TOP_DIR)/final.gds $(TOP_HANDOFF_DIR)/gj_top.gds
+	@cp $(TOP_BACKEND_SDC) $(TOP_HANDOFF_DIR)/gj_top.sdc
+
+# The committed picture of the routed top is made here.
+runs/gj_top_layout.png: $(TOP_DIR)/final.gds flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd gds=$< \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$@ -rd width=840 -rd height=562
+
+# ==========================================================================
+# Targets
+# ==========================================================================
+
+top-stitch:  $(TOP_DIR)/stitch.odb
+top-cts:     $(TOP_DIR)/cts.odb
+top-route:   $(TOP_DIR)/route.odb
+top-eco:     $(TOP_DIR)/eco.odb
+top-final:   $(TOP_DIR)/final.gds
+top-handoff: $(TOP_HANDOFF_DIR)/gj_top.lef
+top-picture: runs/gj_top_layout.png
