@@ -146,8 +146,9 @@ module isolation_tb;
     // Registers already unknown when VDDGJ goes off are left out and listed.
     // They load the staging SRAMs' read data in every cycle, which the SRAM
     // model makes unknown in a cycle without a read. scan_out, undefined in
-    // functional mode, is held to the bits that were known then, since a
-    // chain can end on such a register.
+    // functional mode, is held to the bits that were known then, and only
+    // while VDDGJ is off: a chain can end on such a register, and after
+    // power-up on a partition register that no reset clears.
     `define PARKED(part) \
         ({part.in_valid, part.in_key, part.in_count, part.in_sum, part.in_set, part.in_way, \
           part.in_sub, part.in_level, part.out_ready, part.ctl_drain, part.scan_in, part.scan_en, \
@@ -199,7 +200,7 @@ module isolation_tb;
             `KNOWN(s_axil_rvalid)
             `KNOWN(axil_aclk)
             `KNOWN(pm_off_ack)
-            if ((^(scan_out & scan_out_known)) === 1'bx)
+            if (off_phase && (^(scan_out & scan_out_known)) === 1'bx)
                 fail($sformatf("scan_out is %b at %0.3f ns", scan_out, $realtime));
         end
         if (off_phase) begin
