@@ -1725,6 +1725,18 @@ task automatic test_backpressure;
   spill_hold = 0;
   wait_powered();
   run_pass(4);
+
+  // The same with partition 1 alone stalled. A reset of four cycles holds
+  // the top's registers for seven, fewer than the eight entries of a full
+  // crossbar queue, so an entry that the reset missed reaches the table
+  // and shows in the next drain.
+  spill_hold = 1;
+  pass_begin(5, 0);
+  wait_stall(300, 20000);
+  core_reset(4);
+  spill_hold = 0;
+  wait_powered();
+  run_pass(6);
 endtask
 
 // One group at every spacing, exact totals
@@ -1735,7 +1747,8 @@ task automatic test_group_gaps;
     run_pass(number);
 endtask
 
-// Power-off during a pass, START while off and during power-up, a query after
+// Power-off during a pass, START while off and during power-up, a query
+// after, and a core reset in a held drain with the request standing
 task automatic test_power;
   start_up(16);
   all_ready();
@@ -1817,6 +1830,47 @@ task automatic test_power;
   if (pm_off_ack)
     fail("STATUS.POWERED high while pm_off_ack is still high");
   run_pass(2);
+
+  // Core reset in a held drain with the request standing. The partition
+  // clocks stop before the partition reset acts, so the rows that the
+  // partitions were offering stay at their outputs, and only the clamps
+  // keep them out of the top until the next power-up.
+  result_ready_pct = 0;
+  pass_begin(3, 0);
+  wait_input(4000 + 40 * blk_beats);
+  wait_result_stall(50, 20000);
+  off_edge();
+  pm_off_req = 1'b1;
+  wait_cycles(8);
+  if (pm_off_ack)
+    fail("pm_off_ack rose during a held drain");
+  core_reset(6);
+  if (!pm_off_ack)
+    fail("pm_off_ack low after a core reset with pm_off_req high");
+  ack_must_hold    = 1;
+  result_ready_pct = 100;
+  wait_cycles(400);
+  reg_expect(REG_STATUS, STATUS_OFF_REQ, STATUS_OFF_REQ | STATUS_POWERED | STATUS_BUSY,
+             "STATUS after a core reset in a held drain");
+  off_edge();
+  ack_must_hold = 0;
+  pm_off_req = 1'b0;
+  wait_powered();
+  run_pass(4);
+endtask
+
+// Wait until m_result has been held for a number of cycles in a row
+task automatic wait_result_stall(input int length, input int limit);
+  int          stalled;
+  int unsigned deadline;
+  stalled  = 0;
+  deadline = cycle + limit;
+  while (stalled < length) begin
+    @(posedge clk);
+    stalled = (m_result_tvalid && !m_result_tready) ? stalled + 1 : 0;
+    if (cycle > deadline)
+      stop_run($sformatf("pass %0d: m_result not held for %0d cycles within %0d", blk_number, length, limit));
+  end
 endtask
 
 // Core reset in mid-traffic, AXI4-Lite reset alone, and one inside the other

@@ -591,7 +591,16 @@ def case_backpressure():
     keys = crowded_keys(maker, rng, random_sets(rng, 16), WAYS + 3)
     fifth = ordered_tuple_block(rng, [(key, random_value(rng)) for key in keys],
                                 "level 0 after a core reset with staging full")
-    return [first, second, third, fourth, fifth]
+
+    # Partition 1 alone stalled behind a full ring, so that its crossbar
+    # queue is full when a minimum core reset cuts the pass
+    sets = [(1, set_index) for set_index in rng.sample(range(256), 64)]
+    sixth = one_sub_block(rng, maker, sets, 0, 1024,
+                          note="level 0, partition 1 stalled behind the staging of sub-partition 0")
+    keys = crowded_keys(maker, rng, random_sets(rng, 16), WAYS + 3)
+    seventh = ordered_tuple_block(rng, [(key, random_value(rng)) for key in keys],
+                                  "level 0 after a core reset with a crossbar queue full")
+    return [first, second, third, fourth, fifth, sixth, seventh]
 
 
 def case_group_gaps():
@@ -741,6 +750,13 @@ def case_power():
         keys += crowded_keys(maker, rng, random_sets(rng, crowded), WAYS + 3)
         blocks.append(tuple_block(rng, spread_tuples(rng, keys, size + len(keys) // 4),
                                   note=f"level 0, {size} tuples"))
+
+    # Enough groups in every partition to fill its output queue in a held
+    # drain, and a clean pass after the core reset that cuts it
+    keys = [maker.make() for _ in range(240)]
+    blocks.append(tuple_block(rng, spread_tuples(rng, keys, 320), note="level 0, drain held"))
+    keys = [maker.make() for _ in range(120)]
+    blocks.append(tuple_block(rng, spread_tuples(rng, keys, 160), note="level 0 after the reset"))
     return blocks
 
 

@@ -1,0 +1,177 @@
+..
+   ==========================================================================
+   mutants.rst -- surviving mutants of the top testbench
+   ==========================================================================
+
+======================
+Top testbench mutants
+======================
+
+The sign-off's mutant check of the top (``signoff run signoff/gj_top.toml
+--only design,bench,coverage,mutants --out build/signoff/bench_mutants``)
+passed with three survivors. Two of them now make a testbench run fail. The third
+changes no signal for any input of the partition and is left as a survivor.
+
+1 Result
+========
+
+The survivors of the first run and their outcome are listed below.
+
+.. table:: Survivors
+
+   ======  =======  ================================================  ===========================================
+   number  draw     mutant                                            outcome
+   ======  =======  ================================================  ===========================================
+   0       all      ``rtl/gj_fifo.v:73``, reset of ``stored`` lost    caught by ``test=backpressure``, passes 5
+                    in ``u_xbar.g_part[1].u_queue``                   and 6 (section 2)
+   92      control  ``rtl/gj_power.v:139``, ``~test_mode`` stuck at   caught by ``test=power``, passes 3 and 4
+                    0 in ``clamp_reg & ~test_mode``                   (section 3)
+   102     control  ``rtl/gj_part_way.v:50``, ``~clear_now`` stuck    unreachable, survives (section 4)
+                    at 1 in ``write_now`` of
+                    ``u_part3.gen_way[1].u_way``
+   ======  =======  ================================================  ===========================================
+
+The two runs of the check compare as follows. The first ran on the testbench
+before this change, the second with it.
+
+.. table:: Mutant check before and after
+
+   =======  ==============  ==============  ====
+   draw     before          after           bar
+   =======  ==============  ==============  ====
+   all      29 of 30        30 of 30        26
+   control  18 of 20        19 of 20        14
+   =======  ==============  ==============  ====
+
+The second run reported:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 308 s
+           note: survivor 102 (control): rtl/gj_part_way.v:50: '~clear_now' stuck at 1, in the logic of u_part3.gen_way[1].u_way.write_now
+
+The bench still has ten runs. In the second run the ten took 2.8 s of
+simulation together (``rtl_simulation_s`` 2.771 in its report), and
+``make bench`` passes every run on the RTL.
+
+2 Lost count reset of a crossbar queue
+======================================
+
+The mutant keeps the slot count ``stored`` of the crossbar queue in front of
+partition 1 through a core reset, while its pointers and head are reset.
+During the reset the head is held empty, so each reset cycle moves one stale
+slot into the head and lowers the count by one. A pulse of four cycles on
+``rst_n`` holds the top's registers in reset for seven cycles (two
+synchronizer stages and four hold cycles). A full queue holds eight rows, and
+while the partition is stalled the first reset cycle moves none, so one stale
+row outlives the reset. It reaches partition 1 once the table is clear and
+leaves as a result row of the next pass.
+
+Every core reset of the bench found that queue empty. In the staging overrun
+of ``test=backpressure`` (pass 3) partition 2 stalls first. The lane heads
+then wait on its full queue, and the other three queues run empty. A scratch
+copy of the bench that printed the queue counts at the reset showed seven
+stored rows for partition 2 and none for the others.
+
+Passes 5 and 6 were added to ``test=backpressure``. Pass 5 is a level-0 pass
+whose 256 filler and 1,024 late groups all fall in 64 sets of partition 1 and
+spill to sub-partition 0. ``m_spill`` is held until ``s_tuple`` has stalled
+for 300 cycles, and a core reset of four cycles cuts the pass. After
+power-up, pass 6 (16 crowded sets) must drain exactly
+its own groups. On a scratch copy of the RTL with the mutant applied to that
+queue alone, the run failed:
+
+.. code-block:: text
+
+   ERROR at 12106.185 ns (cycle 13303): m_result row with key ae665147 that this pass never received
+   ERROR at 12637.625 ns (cycle 13887): RESULT_COUNT against m_result: register 10 reads 00000041, expected 00000040 under mask ffffffff
+
+The other nine runs pass on that copy.
+
+3 Clamp enable held off
+=======================
+
+The mutant leaves the clamps open in every mode. In simulation VDDGJ is never
+off, and a clamped partition is normally held in its reset with its outputs at
+their reset values, so an open clamp shows nothing. One legal sequence leaves
+live values at the partition outputs behind the clamps, a core reset while
+``pm_off_req`` is high. The unit then goes straight to the off state, and the
+partition clocks stop in the cycle in which the partition reset is raised.
+The partitions keep the state of the cut pass until the next power-up, and
+the clamps alone hold it off the top.
+
+Passes 3 and 4 were added to ``test=power``. In pass 3 (320 tuples in 240
+groups) ``m_result_tready`` is held low until ``m_result`` has waited 50
+cycles in the drain, so that every partition offers a drained row.
+``pm_off_req`` rises, and a core reset of six cycles follows eight cycles
+later. ``pm_off_ack`` must be high after the reset, STATUS must read OFF_REQ
+without POWERED or BUSY, and both output streams must stay quiet for 400
+cycles with ``m_result_tready`` high. After power-up, pass 4 must drain
+exactly its own groups. On a scratch copy of the RTL with the mutant applied,
+the run failed with 812 errors:
+
+.. code-block:: text
+
+   ERROR at 5186.545 ns (cycle 5699): m_result beat while no pass is running
+   ERROR at 5186.545 ns (cycle 5699): an output stream is valid while pm_off_ack is high
+
+The other nine runs pass on that copy. Because the test drives the top's
+ports alone, no stimulus is driven onto the partition pins, which would reach
+inside the design and which the sign-off's bench rules exclude.
+
+4 Way write during a clearing write
+===================================
+
+The mutant lets a way's write queue retire its oldest row in a cycle that
+holds a clearing write, so that the row is lost. This needs a queued row
+(``slot_valid[0]``) and a clearing write (``clear_now``) in one cycle. The
+specification rules that out at the partition's ports (``doc/interface.rst``,
+section 4):
+
+.. code-block:: text
+
+   ``in_ready``  ...  low during reset, clear and drain, ...
+   ``sts_busy``  ...  high while clearing, draining, or with a lookup, write or
+                      output row pending
+   After ``rst`` falls the partition clears all 256 sets, which takes 256 cycles with ``in_ready`` low.
+   ``ctl_drain`` is given only while ``sts_busy`` is low, ...
+
+A clearing write is issued only in the clear after the partition reset and in
+a drain. The reset empties every queue, and no lookup is taken until the
+clear has ended. A drain starts only with the pipeline and the write queues
+empty, and no lookup is taken until it ends. The RTL also waits for an empty
+pipeline before it starts a drain, so a ``ctl_drain`` given early is held.
+The mutated term is therefore 1 whenever slot 0 is valid, and the mutant
+changes no signal. No legal stimulus at the top's ports can show it, and a
+pass started or a lookup offered during a clear only waits for ``in_ready``.
+
+The claim was proved on a scratch copy of ``gj_part``, ``gj_part_way`` and
+``gj_part_outq``, with the SRAM read data and every input free (``ctl_drain``
+at any time), a reset in the first cycle, and the assertion
+``!(slot_valid[0] && clear_now)`` in every way. SymbiYosys (smtbmc with
+yices, k-induction of depth 12) gave:
+
+.. code-block:: text
+
+   SBY  8:35:33 [clear_prove] summary: successful proof by k-induction.
+
+With the idle-state term removed from ``ready_next`` on the same copy, so that
+a lookup can be taken during the clear, the proof failed:
+
+.. code-block:: text
+
+   SBY  8:36:45 [clear_prove] summary:   failed assertion gj_part.\gen_way[3].u_way ._witness_.check_assert_gj_part_way_v_227_556 at gj_part_way.v:227.30-227.68 step 7
+
+The whole bench also passes on a scratch copy of the RTL with the mutant
+applied to way 1 of ``u_part3``. The proof and the scratch copies are not
+kept in the repository.
+
+5 Not run
+=========
+
+The sign-off's gate simulation was not run, because no top netlist had been
+built on this machine. The added passes drive only the top's ports and read
+no internal signal, but they have run on the RTL alone. Each scratch mutant
+was applied by hand to the instance that the sign-off named, as the change
+that the sign-off described, and not taken from the sign-off's own mutated
+netlist.
