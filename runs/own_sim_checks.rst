@@ -16,38 +16,40 @@ scan shift through every chain, a load and capture with a monitor on
 unknown start, and the top with VDDGJ off followed by a query after
 power-up. Their make targets are listed below. Each prints one ``PASS`` or
 ``FAIL`` line and fails on a missing input, a compile error, a crash, a
-time-out (``SIM_TIMEOUT``, 3,600 s) or a log without its ``PASS`` line.
+time-out (``SIM_TIMEOUT``, 5,400 s) or a log without its ``PASS`` line.
 
 .. table:: Make targets
 
-   ========================  ===========================================  ===========================================
-   target                    runs on                                      bad-input twin, which must fail
-   ========================  ===========================================  ===========================================
-   ``sim-scan-part``         ``PART_NETLIST``                             ``sim-scan-part-bad``: one SI tied low
-   ``sim-scan-top``          ``TOP_NETLIST`` with ``PART_NETLIST``        none of its own (same testbench)
-   ``sim-capture-top``       ``TOP_NETLIST`` with ``PART_NETLIST``        ``sim-capture-top-bad``: divider not held
-   ``sim-reset4``            the RTL                                      ``sim-reset4-bad``: no reset on ``ack_reg``
-   ``sim-reset4-top``        ``TOP_NETLIST`` with ``PART_NETLIST``        none of its own (same testbench)
-   ``sim-isolation``         ``TOP_NETLIST`` with ``PART_NETLIST``        ``sim-isolation-bad``: one clamp removed
-   ========================  ===========================================  ===========================================
+   ========================  =======================================  ===========================================
+   target                    runs on                                  bad-input twin, which must fail
+   ========================  =======================================  ===========================================
+   ``sim-scan-part``         ``PART_NETLIST``                         ``sim-scan-part-bad``: one SI tied low
+   ``sim-scan-top``          ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
+   ``sim-capture-top``       ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-capture-top-bad``: divider not held
+   ``sim-reset4``            the RTL                                  ``sim-reset4-bad``: no reset on ``ack_reg``
+   ``sim-reset4-top``        ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
+   ``sim-isolation``         ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-isolation-bad``: one clamp removed
+   ========================  =======================================  ===========================================
 
 The netlists default to the hand-off netlists of both levels, so a run on
-the final netlists is ``make sim-checks``. No final top netlist exists yet.
-The partition runs used the frozen copy of its last hand-off netlist
+the final netlists is ``make -j4 sim-checks``. No final top netlist exists
+yet. The partition runs used the frozen copy of its last hand-off netlist
 (``PART_NETLIST=build/part_s1/gj_part.v``, 4,121 scan flops). The top runs
-used two stand-ins, each written by ``make sim-top-netlist`` from a copy of
-the top's placed database after ``flow/stitch_scan.tcl`` had been run on
-that copy in the simulation build folder.
+used three stand-ins, each written by ``make sim-top-netlist`` from a copy
+of a top database with stitched chains. For A and B the project's stitch
+script was run on a copy of the placed database in the simulation build
+folder. C is the top flow's own stitch stage.
 
 .. table:: Top stand-in netlists
 
-   =====  ============================================  ==========  ==========================
-   name   placed database                               top flops   top chains
-   =====  ============================================  ==========  ==========================
-   A      first top placement, RTL before the queue     14,466      3,616, 3,617, 3,616, 3,617
-          clock gate change (commit c0ca9f0)
-   B      second top placement, RTL after that change   14,276      3,569 on each of four
-   =====  ============================================  ==========  ==========================
+   =====  =================================================  ==========  ==============================
+   name   database                                           top flops   top chains
+   =====  =================================================  ==========  ==============================
+   A      first top placement, RTL before the queue clock    14,466      3,616, 3,617, 3,616, 3,617
+          gate change (commit c0ca9f0), stitched here
+   B      second top placement, stitched here                14,276      3,569 on each
+   C      ``build/gj_top/stitch.odb`` of the top flow        14,278      3,569, 3,570, 3,569, 3,570
+   =====  =================================================  ==========  ==============================
 
 Flops and clock gates use the models of ``checks/sim/cells_seq.v``, which
 start every flop at a random value (``+seed=N``) or at X (``+x_start``).
@@ -74,21 +76,21 @@ that its chain position gives it. Any X at a ``scan_out`` fails.
    partition         4,121    1,030, 1,030, 1,030, 1,031                pass    49 s
    top, stand-in A   30,950   partitions as above, top 3,616 to 3,617   pass    2,334 s
    top, stand-in B   30,760   partitions as above, top 3,569 each       pass    1,847 s
+   top, stand-in C   30,762   partitions as above, top 3,569 to 3,570   pass    1,564 s
    ================  =======  ========================================  ======  ========
 
-No chain inverts. Stand-in A ran with an earlier form of the testbench,
-whose flop vectors were continuous assignments, and with seed 5.
-
-The partition log reads::
+No chain inverts, since the stitch stage ends each odd chain on an
+inverter. Stand-in A ran with an earlier form of the testbench, whose flop
+vectors were continuous assignments, and with seed 5. The partition run
+was repeated with seed 2 (54 s, pass). The partition log reads::
 
    start state: 4121 flops on 4 chains, 2030 ones, 0 unknown
    chain scan_in[3] to scan_out[3]: length 1031 (netlist 1031), inversion 0 (netlist 0), 0 unknown bits
    SCAN PASS
 
-Every chain passes its pattern uninverted, since the stitch stage ends each
-odd chain on an inverter. The random start covers the power controller's
-own scan flops, so a clamp, a parking gate or a partition clock gate left
-to them would show as a broken partition chain.
+The random start covers the power controller's own scan flops, so a clamp,
+a parking gate or a partition clock gate left to them would show as a
+broken partition chain.
 
 3 Load and capture
 ==================
@@ -118,6 +120,13 @@ when the loaded reset state holds it, and ``lite_clk`` rose at the second
 pulse, on a ``clk`` edge. Every clock gate passes the clock while
 ``test_mode`` is high, so every other flop took both pulses.
 
+On stand-in C the first run failed on ``FAIL unknown after capture``, with
+every other item passed. Every flop and input is known before the first
+pulse, so an X after the capture can only come from an SRAM's read data,
+which the model makes X after a cycle without a read. The check now lists
+such flops and requires the unload to return their X. The changed check
+has not yet been run on C.
+
 4 Reset from an unknown start
 =============================
 
@@ -146,12 +155,13 @@ reset clears. The release passes the same synchronizer, and no ``tlast``
 is read before a ``tvalid`` can rise. The AXI4-Lite ports accept a transfer
 from the fourth ``axil_aclk`` edge after a core reset. The table below gives
 the last edge, counted from the fall of ``rst_n``, at which each output was
-still unknown (rises at edge 4, deadlines at edges 4 and 8).
+still unknown. ``rst_n`` rises after edge 4, so the first two deadlines
+fall at edges 4 and 8.
 
 .. table:: Last unknown edge after the fall of rst_n
 
    ====================  =====  ===============  ===============
-   output                RTL    stand-in A       stand-in B
+   output                RTL    stand-in A       stand-ins B, C
    ====================  =====  ===============  ===============
    ``s_tuple_tready``    1      3                3
    ``m_spill_tvalid``    3      3                3
@@ -163,7 +173,8 @@ still unknown (rises at edge 4, deadlines at edges 4 and 8).
    ``axil_aclk``         6      6                6
    ====================  =====  ===============  ===============
 
-The RTL passed in 1 s and stand-in B in 45 s. Stand-in A failed::
+The RTL passed in 1 s, stand-in B in 45 s and C in 48 s. Stand-in A
+failed::
 
    FAIL m_result_tlast is x at clk edge 8 after rst_n fell
    FAIL m_spill_tlast is x at clk edge 8 after rst_n fell
@@ -172,8 +183,7 @@ The RTL passed in 1 s and stand-in B in 45 s. Stand-in A failed::
 Its queues loaded the head register only when a row arrived, so the
 ``tlast`` bit of an empty output queue kept its start value until the first
 row. Since commit c0ca9f0 the head loads in every cycle in which it is
-free, and stand-in B, built after it, passes. The failure is kept here as
-the netlist twin of the bad RTL run of section 6.
+free, and B and C, built after it, pass.
 
 5 VDDGJ off and power-up
 ========================
@@ -188,11 +198,16 @@ for 200 cycles. In that time every top register, every control output and
 every data bus with its valid high must stay known, ``pm_off_ack`` must stay
 high, STATUS must read POWERED low and OFF_REQ high, and every partition
 input must be parked (data inputs and ``test_mode`` at 0, ``rst`` at 1, the
-clock stopped low). Registers that were already X before the supply flag
-fell are listed and left out: they are ``u_spill/beat_word`` (128 bits), and
-on stand-in B also the head of the spill output queue (128 bits), which load
-the staging SRAM read data in every cycle, and the SRAM model makes that
-data X in a cycle without a read.
+clock stopped low).
+
+Registers that were already X before the supply flag fell are listed and
+left out. They are ``u_spill/beat_word`` (128 bits) and, on B and C, the
+head of the spill output queue (128 bits), which load the staging SRAM
+read data in every cycle, and the SRAM model makes that data X in a cycle
+without a read. ``scan_out`` is held to the bits that were known at that
+moment. On C the first run failed with ``FAIL scan_out is
+xx100000000000000000``, because chains 18 and 19 end on such registers
+and ``scan_out`` is undefined in functional mode.
 
 The supply flag then rises, ``pm_off_req`` falls ten cycles later and the
 testbench waits for ``pm_off_ack`` to fall and STATUS.POWERED to rise. A
@@ -204,13 +219,13 @@ apply.
 
 .. table:: Isolation runs
 
-   ===============  ======================================================  ======  =======
-   netlist          figures                                                 result  time
-   ===============  ======================================================  ======  =======
-   stand-in A       128 registers left out, ``pm_off_ack`` fell 277 edges   pass    141 s
-                    after ``pm_off_req``, 8 result rows
-   stand-in B       256 registers left out, the same figures                pass    132 s
-   ===============  ======================================================  ======  =======
+   ==========  ========================  ==========================  ===========  ======  ======
+   netlist     registers left out        ``pm_off_ack`` fell after   result rows  result  time
+   ==========  ========================  ==========================  ===========  ======  ======
+   stand-in A  128                       277 edges                   8            pass    88 s
+   stand-in B  256                       277 edges                   8            pass    109 s
+   stand-in C  256                       277 edges                   8            pass    165 s
+   ==========  ========================  ==========================  ===========  ======  ======
 
 The 277 edges include the first edge at which ``pm_off_req`` is low, so
 ``pm_off_ack`` fell 276 cycles after it, as the specification allows.
@@ -234,11 +249,11 @@ failed as listed below.
                              so the divider runs during shift (stand-in B)      clk edge, while scan_en falls``, ``FAIL state
                                                                                 moved while scan_en fell (2)``
    ``sim-reset4-bad``        ``ack_reg`` without its reset (RTL copy)           ``FAIL pm_off_ack is x at clk edge 4 after
-                                                                                rst_n fell`` and at every edge to 23 and on
+                                                                                rst_n fell`` and at every later edge shown
    ``sim-isolation-bad``     clamp gate of ``u_part0.out_valid`` with its       ``FAIL register g_out[0].u_queue/g_slot[0].
-                             enable input tied high (stand-in B)                data[101] unknown at 280.380 ns with VDDGJ
-                                                                                off``, then ``m_spill_tvalid`` and
-                                                                                ``scan_out[17]`` unknown, 0 result rows
+                             enable input tied high (stand-in C)                data[100] unknown at 280.380 ns with VDDGJ
+                                                                                off``, then ``m_result_tvalid`` and
+                                                                                ``m_spill_tvalid`` unknown
    ========================  =================================================  ==============================================
 
 The scan run kept the chain map of the unedited netlist, so that the cut
@@ -248,18 +263,18 @@ missing netlist stops a target with ``build/nothing/gj_part.v not found``,
 and ``SIM_TIMEOUT=10`` on the partition gave ``SCAN FAIL (..., 10 s, vvp
 status 124)``. The capture monitor caught the edge at the second fall of
 ``scan_en``, one shift after the first, where the free divider held a one.
+The same clamp fault on stand-in B failed in the same way, and left the
+query with no result rows.
 
 7 Open and not run
 ==================
 
 No check has run on the final netlist of the top, which is not yet
-written, nor on the partition's new hand-off netlist. The top stand-ins
-are placed databases whose chains were stitched by the project's stitch
-script in the simulation build folder, without clock tree or routing
-buffers. Every run is zero-delay, with flops switching 20 ps after their
-edge. A top shift or capture run takes about 30 minutes, with up to four
-runs side by side. The partition shift run was repeated with a second seed
-(54 s, pass); every top run used seed 1 and stand-in A's shift run seed 5.
-The reset check applies both resets together from one unknown start, and
-does not stagger them or repeat the run within a transfer. The capture
-check is run on the top only.
+written, nor on the partition's new hand-off netlist. The stand-ins have
+no clock tree, hold buffers or routing repair. Every run is zero-delay,
+with flops switching 20 ps after their edge and the ``lite_clk`` divider at
+once. A top shift or capture run takes 26 to 31 minutes with up to four
+runs side by side. Every top run used seed 1 but stand-in A's shift run
+(seed 5). The reset check applies both resets together from one unknown
+start, and does not stagger them or repeat the run within a transfer. The
+capture check runs on the top only, and one pattern only.
