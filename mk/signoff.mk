@@ -36,7 +36,7 @@ top-signoff: $(BUILD)/gj_top/final.gds
 signoff:
 	$(MAKE) --no-print-directory part-handoff part-picture
 	$(MAKE) --no-print-directory part-signoff
-	$(MAKE) --no-print-directory top-handoff top-picture
+	$(MAKE) --no-print-directory NUM_CORES=8 TOP_CORES=8 top-handoff top-picture
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory sim-checks
 	$(MAKE) --no-print-directory check-phys

@@ -32,6 +32,8 @@ failed in each run.
           ECO rounds, bench without checks in
           test mode
    7      as run 6, pending list emptied        none: SIGNOFF PASS
+   8      run 7's sources rebuilt from an       none: SIGNOFF PASS
+          empty build folder
    =====  ====================================  =======================================================
 
 2 Run 1
@@ -210,4 +212,37 @@ The worst setup path is now ``in_valid`` to the ``in_ready`` register
 (13.2 ps at FF), 0.8 ps short of the partition's 14 ps repair target, which
 is the specification's own margin for flat timing and not a sign-off limit.
 Flat timing with the top is a separate run.
+
+9 Run 8, a rebuild
+==================
+
+The build folder was lost between runs 7 and 8, so ``make part-handoff``
+rebuilt the partition from the same committed sources, with four threads up
+to the tree and eight from there. Every stage through global route gave
+run 7's figures. Detailed routing did not: it ended at -3 ps against -4 ps,
+the first ECO round left the ``in_valid`` to ``in_ready`` path at -8 ps
+where run 7's had left nothing, and the second round closed it. The router
+and the ECO's reroute are therefore not exactly repeatable at a pinned
+thread count, and a rebuild can need the second round.
+
+.. table:: Run 7 against run 8
+
+   ===========================  ==================  ==================
+   figure                       run 7               run 8
+   ===========================  ==================  ==================
+   route WNS (flow, SS)         -4 ps               -3 ps
+   ECO round 1, setup and hold  0 ps, 13 ps         -8 ps, 14 ps
+   ECO round 2, setup and hold  0 ps, 13 ps         0 ps, 14 ps
+   sign-off setup WNS           +9.2 ps             +7.1 ps
+   sign-off hold WNS, FF        13.2 ps             13.9 ps
+   cell area                    3464.4 um2          3464.6 um2
+   verdict                      SIGNOFF PASS        SIGNOFF PASS
+   ===========================  ==================  ==================
+
+Run 8 passed 28 checks, ``record`` among them against the figures of run 7
+in ``runs/signoff.csv``. FF hold is 13.9 ps, still 0.1 ps short of the
+partition's 14 ps target. On the same database the own checks gave
+utilization 55.1%, SLVT 22.6% of cells, all four chains of 1,030 and 1,031
+flops passing the shift simulation from a random start (136 s), and port
+register skew 32.6 ps at SS and 16.7 ps at FF against 45.5 ps.
 

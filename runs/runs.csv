@@ -54,3 +54,6 @@ part_gap_straps,gj_part,route,-4.0,-4.0,10.0,0,0,3513.1,WAYS 4; SRAMs of a colum
 part_gap_straps_hold18,gj_part,eco,-15.0,-304.0,15.0,0,0,3631.2,ECO with hold repaired to 18 ps: 1606 hold buffers on the scan paths; stopped and run again at 14 ps
 part_gap_straps,gj_part,eco,0.0,0.0,13.0,0,0,3521.5,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um; ECO at 14 ps hold: 101 hold buffers, one clock skewed
 part_gap_straps,gj_part,eco2,0.0,0.0,13.0,0,0,3523.5,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um; second ECO round: 16 hold buffers
+part_rebuild,gj_part,route,-3.0,-3.0,10.0,0,0,3512.9,WAYS 4; run 7's sources rebuilt from an empty build folder; stages up to global route as run 7
+part_rebuild,gj_part,eco,-8.0,-8.0,14.0,0,0,3522.2,first ECO round left in_valid to in_ready at -8 ps
+part_rebuild,gj_part,eco2,0.0,0.0,14.0,0,0,3523.7,second ECO round; sign-off run 8: SIGNOFF PASS, setup +7.1 ps, FF hold 13.9 ps
