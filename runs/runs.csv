@@ -57,3 +57,7 @@ part_gap_straps,gj_part,eco2,0.0,0.0,13.0,0,0,3523.5,WAYS 4; SRAMs of a column 0
 part_rebuild,gj_part,route,-3.0,-3.0,10.0,0,0,3512.9,WAYS 4; run 7's sources rebuilt from an empty build folder; stages up to global route as run 7
 part_rebuild,gj_part,eco,-8.0,-8.0,14.0,0,0,3522.2,first ECO round left in_valid to in_ready at -8 ps
 part_rebuild,gj_part,eco2,0.0,0.0,14.0,0,0,3523.7,second ECO round; sign-off run 8: SIGNOFF PASS, setup +7.1 ps, FF hold 13.9 ps
+top_part_run8,gj_top,global_place,-50.4,-680.9,13.3,0.0993,,9180.9,partition views of sign-off run 8; eight threads
+top_part_run8,gj_top,detail_place,-19.3,-314.3,13.3,,,9193.9,17 m_spill_tdata bits behind the spill output head register
+top_part_run8,gj_top,stitch,-120.0,-1723.2,13.3,,,9186.8,scan_out[19] chain end drives 61 fF; SI load on the m_spill_tdata head register
+top_part_run8,gj_top,cts,-64.7,-30462.6,-250.1,,,,stage failed: hold repair stopped at 12930 buffers (RSZ-0060); queue gates 200 ps ahead of their registers; lite_clk tree 376 to 728 ps
