@@ -26,6 +26,12 @@ module gj_fifo #(
     // pop, which comes late in the cycle: a push always writes the slot at
     // the write pointer, which only advances when the slot is kept, and the
     // head loads whenever it is free.
+    //
+    // Each entry has one gate for every GATE_BITS bits. One gate for a whole
+    // entry of 112 to 260 flops put a subtree of about 210 ps behind it, so
+    // the gate was clocked that much ahead of its flops and its enable path
+    // lost that time (-64.7 ps at SS in the top's tree stage). A gate of 32
+    // flops needs about one buffer level.
     localparam SLOTS = DEPTH - 1;
     localparam POINTER_BITS = bits_for(SLOTS - 1);
     localparam COUNT_BITS = bits_for(DEPTH);
@@ -33,6 +39,8 @@ module gj_fifo #(
     localparam [31:0] DEPTH_WORD = DEPTH;
     localparam [POINTER_BITS-1:0] LAST_SLOT = LAST_SLOT_WORD[POINTER_BITS-1:0];
     localparam [COUNT_BITS-1:0] FULL = DEPTH_WORD[COUNT_BITS-1:0];
+    localparam GATE_BITS = 32;
+    localparam GATES = (WIDTH + GATE_BITS - 1) / GATE_BITS;
 
     function integer bits_for;
         input integer value;
@@ -52,7 +60,7 @@ module gj_fifo #(
     reg [POINTER_BITS-1:0] read_pointer;
     reg [COUNT_BITS-1:0]   stored;
     reg                    head_valid;
-    reg [WIDTH-1:0]        head_data;
+    wire [WIDTH-1:0]       head_data;
     reg                    ready;
 
     wire push = in_valid & ready;
@@ -93,36 +101,59 @@ module gj_fifo #(
         for (index = 0; index < SLOTS; index = index + 1) begin : g_slot
             localparam [31:0] INDEX_WORD = index;
 
-            wire             slot_clk;
-            reg  [WIDTH-1:0] data;
+            wire             slot_write_here = push & (write_pointer == INDEX_WORD[POINTER_BITS-1:0]);
+            wire [WIDTH-1:0] data;
 
-            gj_clkgate u_gate (
-                .clk         (clk),
-                .enable      (push & (write_pointer == INDEX_WORD[POINTER_BITS-1:0])),
-                .test_enable (test_mode),
-                .gclk        (slot_clk)
-            );
+            genvar part;
+            for (part = 0; part < GATES; part = part + 1) begin : g_gate
+                localparam LOW = part * GATE_BITS;
+                localparam BITS = (WIDTH - LOW < GATE_BITS) ? WIDTH - LOW : GATE_BITS;
 
-            always @(posedge slot_clk)
-                data <= in_data;
+                wire            part_clk;
+                reg  [BITS-1:0] part_data;
+
+                gj_clkgate u_gate (
+                    .clk         (clk),
+                    .enable      (slot_write_here),
+                    .test_enable (test_mode),
+                    .gclk        (part_clk)
+                );
+
+                always @(posedge part_clk)
+                    part_data <= in_data[LOW +: BITS];
+
+                assign data[LOW +: BITS] = part_data;
+            end
 
             assign slot[index] = data;
         end
     endgenerate
 
-    wire head_clk;
-
-    gj_clkgate u_head_gate (
-        .clk         (clk),
-        .enable      (head_free),
-        .test_enable (test_mode),
-        .gclk        (head_clk)
-    );
-
     // The head's clock runs only when the head is free, so its data select
     // leaves out the pop and the late out_ready drives no data mux.
-    always @(posedge head_clk)
-        head_data <= slots_empty ? in_data : slot[read_pointer];
+    wire [WIDTH-1:0] head_next = slots_empty ? in_data : slot[read_pointer];
+
+    generate
+        for (index = 0; index < GATES; index = index + 1) begin : g_head
+            localparam LOW = index * GATE_BITS;
+            localparam BITS = (WIDTH - LOW < GATE_BITS) ? WIDTH - LOW : GATE_BITS;
+
+            wire            head_clk;
+            reg  [BITS-1:0] part_data;
+
+            gj_clkgate u_head_gate (
+                .clk         (clk),
+                .enable      (head_free),
+                .test_enable (test_mode),
+                .gclk        (head_clk)
+            );
+
+            always @(posedge head_clk)
+                part_data <= head_next[LOW +: BITS];
+
+            assign head_data[LOW +: BITS] = part_data;
+        end
+    endgenerate
 
     assign in_ready = ready;
     assign out_valid = head_valid;
