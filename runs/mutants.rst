@@ -12,47 +12,63 @@ The sign-off's mutant check of the top (``signoff run signoff/gj_top.toml
 passed with three survivors. Two of them now make a testbench run fail. The third
 changes no signal for any input of the partition and is left as a survivor.
 
+The queue entries were later clocked through one gate for every 32 flops, which
+changed the draw. The check (``signoff run signoff/gj_top.toml --only mutants``)
+then passed with 29 of 30 and a new survivor, a gate whose clock pin sees an
+inverted clk. A clock gate check in the testbench now catches it (section 5).
+The draw is seeded, so the unreachable survivor keeps its mutant and is now
+numbered 103.
+
 1 Result
 ========
 
-The survivors of the first run and their outcome are listed below.
+The survivors and their outcome are listed below.
 
 .. table:: Survivors
 
-   ======  =======  ================================================  ===========================================
-   number  draw     mutant                                            outcome
-   ======  =======  ================================================  ===========================================
-   0       all      ``rtl/gj_fifo.v:73``, reset of ``stored`` lost    caught by ``test=backpressure``, passes 5
-                    in ``u_xbar.g_part[1].u_queue``                   and 6 (section 2)
-   92      control  ``rtl/gj_power.v:139``, ``~test_mode`` stuck at   caught by ``test=power``, passes 3 and 4
-                    0 in ``clamp_reg & ~test_mode``                   (section 3)
-   102     control  ``rtl/gj_part_way.v:50``, ``~clear_now`` stuck    unreachable, survives (section 4)
-                    at 1 in ``write_now`` of
-                    ``u_part3.gen_way[1].u_way``
-   ======  =======  ================================================  ===========================================
+   ========  =======  ================================================  ===========================================
+   number    draw     mutant                                            outcome
+   ========  =======  ================================================  ===========================================
+   0         all      ``rtl/gj_fifo.v:73``, reset of ``stored`` lost    caught by ``test=backpressure``, passes 5
+                      in ``u_xbar.g_part[1].u_queue``                   and 6 (section 2)
+   92        control  ``rtl/gj_power.v:139``, ``~test_mode`` stuck at   caught by ``test=power``, passes 3 and 4
+                      0 in ``clamp_reg & ~test_mode``                   (section 3)
+   102, 103  control  ``rtl/gj_part_way.v:50``, ``~clear_now`` stuck    unreachable, survives (section 4)
+                      at 1 in ``write_now`` of
+                      ``u_part3.gen_way[1].u_way``
+   13        all      ``rtl/gj_clkgate.v:12``, clk inverted at pin      caught by the clock gate check in any run
+                      ``CLK`` of ``u_result.u_output.g_slot[0]``        (section 5)
+                      ``.g_gate[7].u_gate.u_icg``
+   ========  =======  ================================================  ===========================================
 
-The two runs of the check compare as follows. The first ran on the testbench
-before this change, the second with it.
+The runs of the check compare as follows. The first two ran before and after
+the passes of sections 2 and 3, the last two on the gated queue entries before
+and after the clock gate check.
 
-.. table:: Mutant check before and after
+.. table:: Mutant check over the runs
 
-   =======  ==============  ==============  ====
-   draw     before          after           bar
-   =======  ==============  ==============  ====
-   all      29 of 30        30 of 30        26
-   control  18 of 20        19 of 20        14
-   =======  ==============  ==============  ====
+   =======  ===========  ===========  ===========  ===========  ====
+   draw     first        passes       gated        gate check   bar
+   =======  ===========  ===========  ===========  ===========  ====
+   all      29 of 30     30 of 30     29 of 30     30 of 30     26
+   control  18 of 20     19 of 20     19 of 20     19 of 20     14
+   =======  ===========  ===========  ===========  ===========  ====
 
-The second run reported:
+The last run (``signoff run signoff/gj_top.toml --only mutants --out
+build/signoff/h_mutants``) reported:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 308 s
-           note: survivor 102 (control): rtl/gj_part_way.v:50: '~clear_now' stuck at 1, in the logic of u_part3.gen_way[1].u_way.write_now
+   PASS  mutants      2 of 2 items passed, 323 s
+           note: control: set aside by rule, without proof, and redrawn: 94. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 103 (control): rtl/gj_part_way.v:50: '~clear_now' stuck at 1, in the logic of u_part3.gen_way[1].u_way.write_now
 
-The bench still has ten runs. In the second run the ten took 2.8 s of
-simulation together (``rtl_simulation_s`` 2.771 in its report), and
-``make bench`` passes every run on the RTL.
+The bench still has ten runs. The sign-off's bench check (``signoff run
+signoff/gj_top.toml --only bench --out build/signoff/h_bench``) passes all ten
+with the clock gate check. They took 5.7 s and 6.6 s of simulation together
+in two runs of that check (``rtl_simulation_s`` 5.656 and 6.618), against
+5.0 s on the gated queue entries without the clock gate check and 2.8 s
+before the gates. The check adds a process for each of the 426 gate cells.
 
 2 Lost count reset of a crossbar queue
 ======================================
@@ -166,12 +182,55 @@ The whole bench also passes on a scratch copy of the RTL with the mutant
 applied to way 1 of ``u_part3``. The proof and the scratch copies are not
 kept in the repository.
 
-5 Not run
+5 Clock gate on an inverted clk
+===============================
+
+The mutant inverts clk at the ``CLK`` pin of one gate of the result queue, so
+that its 32 flops take their data at the falling edge of clk. The gate's
+enable comes from flops on the rising edge and is held for the whole cycle,
+so in a simulation without delays those flops take the same data half a cycle
+later, and no port shows the change.
+
+A gate may raise its output only at a rising edge of its clock input, and only
+when its enable was high before that edge. The testbench now binds a check
+module to every ``ICGx1_ASAP7_75t_R`` cell, so that it covers the RTL and the
+flattened netlists that the sign-off simulates alike. It compares each rising
+edge of the gate output with the bench clock itself and not with the gate's
+own ``CLK`` pin. An edge fails the run when clk is low, when clk did not rise
+in the same time step, or when ``ENA`` and ``SE`` were both low while clk was
+low before it. The clock generator sets the time of each rise before the edge,
+so the comparison has no race with the gate's output.
+
+On a scratch copy of the RTL in which ``gj_clkgate`` inverts clk for the one
+instance that the sign-off named, every run failed, and every printed error
+came from the check:
+
+.. code-block:: text
+
+   ERROR at 3404.310 ns (cycle 3741): gj_tb.dut.u_result.u_output.g_slot[0].g_gate[7].u_gate.u_icg.u_gate_check: gated clock rose while clk was low
+   BENCH FAIL: 2241 errors in run workload
+
+The other nine runs reported 228 to 964 errors each. ``make bench`` passes
+every run on the RTL with the check in place. Each of the three conditions
+was also shown failing once in a scratch bench that holds one gate, with its
+clock pin inverted, with a pulse on its output while clk is high, and with its
+output raised at an edge with the enable low.
+
+The sign-off's mutant check was run twice with the clock gate check, with the
+same figures. Mutant 13 was caught by ``test=power`` in the first of them and
+by ``test=reset_core`` in the second:
+
+.. code-block:: text
+
+   ERROR at 1073.800 ns (cycle 1180): gj_tb.dut.u_result.u_output.g_slot[0].g_gate[7].u_gate.u_icg.u_gate_check: gated clock rose while clk was low
+   BENCH FAIL: 737 errors in run reset_core
+
+6 Not run
 =========
 
 The sign-off's gate simulation was not run, because no top netlist had been
-built on this machine. The added passes drive only the top's ports and read
-no internal signal, but they have run on the RTL alone. Each scratch mutant
+built on this machine. The added passes and the clock gate check have run on
+the RTL and on the sign-off's mutated netlists alone. Each scratch mutant
 was applied by hand to the instance that the sign-off named, as the change
 that the sign-off described, and not taken from the sign-off's own mutated
 netlist.
