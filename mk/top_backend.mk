@@ -38,15 +38,15 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/stitch.odb $(PART_VIEWS) $(TOP_BACKEND_SDC) $(TOP
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum
 	$(call top_stage,flow/gj_top/cts.tcl,cts)
 
-$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/route.tcl FORCE
+$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/route.tcl flow/gj_top/guarded_stage.tcl FORCE
 	$(call stamp,$(TOP_CORES))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
-	$(call top_stage,flow/route.tcl,route)
+	$(call top_stage,flow/gj_top/guarded_stage.tcl,route,STAGE_SCRIPT=route.tcl)
 
-$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/eco.tcl FORCE
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/eco.tcl flow/gj_top/guarded_stage.tcl FORCE
 	$(call stamp,$(TOP_CORES))
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum
-	$(call top_stage,flow/eco.tcl,eco)
+	$(call top_stage,flow/gj_top/guarded_stage.tcl,eco,STAGE_SCRIPT=eco.tcl)
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/eco.odb $(TOP_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)

@@ -121,11 +121,13 @@ proc group_means {} {
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
-# Registers behind a clock gate arrive a gate and a subtree after those on
-# the free tree. Moving the gates to earlier taps took that time from their
-# enable paths (-168 ps at the spill output queue's head gate, against
-# -124 ps without the move), so the gates stay and the free registers that
-# miss setup get useful skew below.
+# Registers behind a clock gate arrive a gate and a subtree (about 90 ps)
+# after those on the free tree. Moving the gates to earlier taps took that
+# time from their enable paths (-168 ps at the spill output queue's head
+# gate, with a gate for a whole entry), and moving 98 gates in one pass to
+# upper tree nets made the free registers 138 ps later through the added
+# wire. The gates stay, and the free registers that miss setup get useful
+# skew below.
 lassign [group_means] gated_mean free_mean
 puts [format "registers behind clock gates %.1f ps on average, free %.1f ps" $gated_mean $free_mean]
 

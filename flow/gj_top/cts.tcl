@@ -33,11 +33,13 @@ foreach inst [sram_instances] {
 # Trees
 # ==========================================================================
 
-# The tree builder is kept from balancing by insertion delay, because it
-# took each clock gate's subtree for a macro and padded the register tree
-# with 136 delay buffers, to 700 ps at the registers and 1,050 ps at the
-# lite_clk registers. The partitions' insertion delay is allowed for by
-# hand below.
+# The tree builder is kept from balancing by insertion delay. It took each
+# clock gate's subtree for a macro and padded the free registers' tree with
+# delay buffers (181 with a gate for every 32 flops), which put the gates
+# 136 ps ahead of the free registers that launch their enables, and setup
+# repair ended at -99.4 ps on a gate enable. Without it the gated registers
+# arrive about 75 ps after the free ones and a gate about 90 ps before its
+# flops. The partitions' insertion delay is allowed for by hand below.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
@@ -180,7 +182,11 @@ for {set round 0} {$round < 2} {incr round} {
 # repaired to 14 ps, as in the partition.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 14 -verbose
+# A hold repair that reaches the buffer limit leaves the rest to the
+# routed stages and the report below, and the stage goes on.
+if {[catch {repair_timing -hold -hold_margin 14 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
 
 # ==========================================================================
 # SLVT share
