@@ -61,3 +61,8 @@ top_part_run8,gj_top,global_place,-50.4,-680.9,13.3,0.0993,,9180.9,partition vie
 top_part_run8,gj_top,detail_place,-19.3,-314.3,13.3,,,9193.9,17 m_spill_tdata bits behind the spill output head register
 top_part_run8,gj_top,stitch,-120.0,-1723.2,13.3,,,9186.8,scan_out[19] chain end drives 61 fF; SI load on the m_spill_tdata head register
 top_part_run8,gj_top,cts,-64.7,-30462.6,-250.1,,,,stage failed: hold repair stopped at 12930 buffers (RSZ-0060); queue gates 200 ps ahead of their registers; lite_clk tree 376 to 728 ps
+top_gate32,gj_top,global_place,-45.3,-332.7,12.8,0.0991,,9336.9,queue gates of 32 flops (426 gates); partition views of sign-off run 8; eight threads
+top_gate32,gj_top,detail_place,-9.6,-15.1,13.0,,,9351.9,queue gates of 32 flops
+top_gate32,gj_top,stitch,-129.1,-1437.5,13.0,,,9344.1,chain ends at the scan ports, repaired in the tree stage
+top_gate32,gj_top,cts,-91.0,-3799.0,-286.0,,,10980.0,tree without insertion delay; 24 setup endpoints; hold repair stopped at 13230 buffers (RSZ-0060); lite_clk hold figure from a session with SS and FF together
+top_gate32,gj_top,global_route,,,,34946,,,stopped at extra iteration 24 of 100 after 55 min; first-pass overflow 34946 (M2 22158, M4 11120), horizontal over the partitions and in the top strip

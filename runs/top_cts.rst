@@ -143,3 +143,126 @@ next run will try stronger and cloned queue gates, which shorten the gated
 subtrees, a lite_clk tree balanced on its own, and chains kept within one
 clock. If the gates' enables still miss, they need registering a cycle
 earlier in the RTL, with this record as the reason.
+
+5 Gates of 32 flops and a tree without insertion delay
+======================================================
+
+Section 4 called for shorter gated subtrees. The queue RTL now clocks each
+entry through one gate for every 32 flops (``rtl/gj_fifo.v``, 426 gates in
+all against 48), and the top was rebuilt from synthesis on the partition's
+views of sign-off run 8, with eight threads. Placement gave -45.3 ps at
+global placement, -9.6 ps after detailed placement and -129.1 ps after
+stitching (flow constraints, SS; the chain ends at the ports, repaired in
+the tree stage as before).
+
+Three ways of building the tree were tried on the stitched database.
+
+.. table:: Tree trials at SS, placement parasitics
+
+   ==========================================  ============  ============  ======================================
+   trial                                       gated flops   free flops    result
+   ==========================================  ============  ============  ======================================
+   builder without insertion delay, alone      560.6 ps      about 486 ps  gate subtree 78 to 169 ps, median 90
+   as above, gate subtrees replaced by ICGx4   548.2 ps      \-            subtree median 79 ps, sink slew 111 ps
+   builder with insertion delay                624.5 ps      670.6 ps      181 delay buffers; setup -99.4 ps
+   builder without insertion delay, stage      562.2 ps      487.0 ps      setup -92.6 ps, hold at buffer limit
+   ==========================================  ============  ============  ======================================
+
+Driving a gate's flops straight from a strong gate saves only 11 ps, since
+its 32 flops lie far apart, and it puts the sink slew over the 60 ps that
+sign-off allows. With insertion delay the builder padded the free tree, so
+the gates sat 136 ps ahead of the free flops that launch their enables, and
+setup repair ended at -99.4 ps on the spill output queue's head gate. An
+earlier trial on the old netlist, which moved 98 gates by hand to upper
+tree nets, made the free flops 138 ps later through the added wire. The
+stage therefore keeps the builder without insertion delay.
+
+In that stage setup repair went from -187.5 ps on 902 endpoints to
+-92.6 ps on 24 (``u_ingress/rows_seen[0]``), with no gate enable among the
+worst. Hold repair found 12,330 endpoints below 14 ps and stopped at the
+buffer limit (RSZ-0060) after 13,230 buffers, at -286.1 ps on
+``u_ctrl/u_axil/aw_addr[1]/SI``. The stage now records that stop and goes
+on, and so do routing and ECO at the top (``flow/gj_top/guarded_stage.tcl``).
+
+5.1 lite_clk in a session with several corners
+----------------------------------------------
+
+The worst hold and many setup misses on the AXI4-Lite registers are not
+real. With the SS and FF corners loaded together, the timer takes
+lite_clk's source latency, the path from port ``clk`` through the divider,
+from the other corner: a setup check at SS counts the capture edge's
+latency with FF delays, and a hold check at FF with SS delays. The same
+database and constraints with SS alone give::
+
+   u_ctrl/u_axil/rdata_reg[7]/D   setup  -80.8 ps (SS and FF)   +135.9 ps (SS alone)
+   u_ctrl/u_axil/aw_addr[1]/SI    hold  -285.7 ps (SS and FF)   -108.3 ps (SS alone)
+
+Repair in the flow sees the corners together, so it put hold buffers on
+lite_clk paths that did not need them. Sign-off times each corner in a
+session of its own.
+
+5.2 Shift
+---------
+
+In shift the lite_clk registers take port ``clk`` through the test mux,
+which skips the divider. The tree stage placed the divider for the
+functional clock, so in shift the AXI4-Lite registers arrive at about
+636 ps against about 500 ps at the registers that feed them. A shift-mode
+check of the tree-stage database (placement parasitics) finds 93 hold
+misses, all on AXI4-Lite registers, the worst -131.0 ps, and no setup
+miss. The fix is a tap of its own for the mux's clock input, chosen for the
+shift arrival; it is not in this run.
+
+6 Global route of the tree-stage database
+=========================================
+
+Routing started from the database of section 5 (79,519 cells, 71,446 nets)
+with eight threads. After 55 minutes global routing was still removing
+overflow, at its 24th of 100 extra iterations, and the run was stopped
+without a routed database.
+
+A probe of the same database, global routing with no extra iteration and
+congestion allowed (four threads, 24 s), gives the first-pass overflow::
+
+   Layer   Resource   Demand   Usage    Total overflow
+   M2      1001365    275238   27.49%   22158
+   M3      1331295    383647   28.82%     220
+   M4      1030602    249635   24.22%   11120
+   M5      1034651     96349    9.31%      24
+   M6       720831    179587   24.91%    1424
+   M7       677934      5307    0.78%       0
+   Total   5796678   1189763   20.52%   34946
+
+Its congestion report lists 10,196 edges (overflow summed on the report's
+two-dimensional edges, 16,547):
+
+.. table:: Overflow by region (first pass)
+
+   =====================  ========  ===========================
+   region                 overflow  of it on edges of capacity 0
+   =====================  ========  ===========================
+   over the partitions       8,910                        8,754
+   top strip (y > 182)       7,599                           62
+   channels and edges           38                           38
+   =====================  ========  ===========================
+
+Nearly all of it is horizontal. Over a partition the top has no horizontal
+track: the partition blocks M1 to M5, its grid blocks M6, and M7 runs
+vertically. The spill ports lie on the south edge, below the partitions,
+and the spill output queue's cells placed near them in the channels
+(``u_spill/u_output``) reach them through edges that have no capacity. The
+rest is the top strip, 96 um high above the partitions, which holds all the
+top's 62,869 placed cells, the 13,230 hold buffers of the tree stage and the
+four staging SRAMs. Its hot spot lies between x = 160 and 320 um, around the
+SRAMs. M7 stays almost unused.
+
+The top cannot be routed on this floorplan. Next steps, in order:
+
+* the south ports on tracks that reach the strip on M7 without a
+  horizontal step over a partition, and the queue cells that serve them
+  kept in the strip;
+* a taller top strip, or a lower density there, with the staging SRAMs
+  spread along it;
+* fewer hold buffers: the lite_clk artefact of section 5.1 and the chain
+  hops between gate subtrees, which stitching in the order of the clock
+  gates would keep within one subtree.
