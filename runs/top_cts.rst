@@ -248,19 +248,20 @@ two-dimensional edges, 16,547):
 
 Nearly all of it is horizontal. Over a partition the top has no horizontal
 track: the partition blocks M1 to M5, its grid blocks M6, and M7 runs
-vertically. The spill ports lie on the south edge, below the partitions,
-and the spill output queue's cells placed near them in the channels
-(``u_spill/u_output``) reach them through edges that have no capacity. The
-rest is the top strip, 96 um high above the partitions, which holds all the
+vertically. The spill ports leave south through the channels, and cells
+placed low in those channels are wired across a partition on edges that
+have no capacity: nets of ``u_spill/u_output``, for example, cross
+``u_part3`` at y = 25 to 34 um between its west channel and the east
+channel. The partition's LEF obstructs M1 to M6. The rest is the top strip, 96 um high above the partitions, which holds all the
 top's 62,869 placed cells, the 13,230 hold buffers of the tree stage and the
 four staging SRAMs. Its hot spot lies between x = 160 and 320 um, around the
 SRAMs. M7 stays almost unused.
 
 The top cannot be routed on this floorplan. Next steps, in order:
 
-* the south ports on tracks that reach the strip on M7 without a
-  horizontal step over a partition, and the queue cells that serve them
-  kept in the strip;
+* placement blockages low in the channels, so that the cells serving the
+  spill ports sit in the strip and each port's wire runs straight up its
+  channel;
 * a taller top strip, or a lower density there, with the staging SRAMs
   spread along it;
 * fewer hold buffers: the lite_clk artefact of section 5.1 and the chain
