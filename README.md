@@ -9,9 +9,10 @@ merged in later passes, and the tables drain onto a result stream at the end
 of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 1.1 GHz, with the partitions on the switchable supply VDDGJ.
 
-| partition `gj_part` | top `gj_top` |
-|---|---|
-| ![Partition gj_part after routing](runs/gj_part_layout.png) | ![Top gj_top after routing](runs/gj_top_layout.png) |
+![Partition gj_part after routing](runs/gj_part_layout.png)
+
+The partition after routing (sign-off run 8). The top has not been routed,
+so it has no layout picture yet.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, and the
@@ -21,11 +22,12 @@ Murphi and Python models are described in `doc/models.rst`.
 
 The partition is signed off: `signoff run signoff/gj_part.toml` gives
 SIGNOFF PASS (run 8, `runs/part_signoff.rst`), with GDS and hand-off views
-from `make part-handoff`. The top is not signed off. It is placed within
-the 45 ps target on the partition's final views, but its clock tree stage
-fails (`runs/top_cts.rst`), so the top has no routing, GDS or whole sign-off
-run yet. The RTL is not yet frozen, because the top's queue clock gates may
-need their enables registered a cycle earlier.
+from `make part-handoff`. The top is not signed off. With one queue clock
+gate for every 32 flops its clock tree stage now completes, at -92.6 ps of
+setup on 24 endpoints, but global routing does not converge on the present
+floorplan (`runs/top_cts.rst`, sections 5 and 6). The top therefore has no
+routing, GDS, hand-off views or whole sign-off run yet. The RTL is not
+frozen.
 
 ## Targets and results
 
@@ -49,7 +51,9 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_part scan shift simulation | every chain | 4 chains of 1,030 and 1,031 flops pass | `runs/part_signoff.rst`, run 8 |
 | gj_top placed WNS at SS, flow constraints | within 45 ps of the period | -19.3 ps | `runs/runs.csv`, top_part_run8 |
 | gj_top placed WNS at SS, capture | within 45 ps of the period | 0.0 ps | `runs/top_upright_placement.rst`, top_upright2 |
-| gj_top clock tree stage | setup and hold met | failed: setup -64.7 ps, hold repair stopped at 12,930 buffers | `runs/top_cts.rst`, section 4 |
+| gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
+| gj_top clock tree stage | setup and hold met | setup -92.6 ps on 24 endpoints; hold repair stopped at 13,230 buffers | `runs/top_cts.rst`, section 5 |
+| gj_top global route | no overflow | not converged; first-pass overflow 34,946 | `runs/top_cts.rst`, section 6 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `runs/mutants.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -85,16 +89,35 @@ Other targets:
 
 ## Open items
 
-- The top's clock tree stage fails. Queue clock gates are clocked about
-  200 ps ahead of their registers, and the lite_clk tree spreads over
-  350 ps, so setup ends at -64.7 ps at the spill output queue's gate enable
-  and hold repair in shift runs out of buffers (`runs/top_cts.rst`). Routing,
-  ECO, GDS, hand-off views and the whole sign-off run of the top wait on it,
-  as do the own checks on the top's final netlist (scan, capture, reset and
+- The top does not route. Its first global-route pass leaves an overflow
+  of 34,946, nearly all horizontal: cells low in the channels are wired
+  across partitions, whose LEF obstructs M1 to M6, and the 96 um top strip
+  is crowded around the staging SRAMs. A routing run was stopped after
+  55 minutes at its 24th extra iteration (`runs/top_cts.rst`, section 6).
+  ECO, GDS, hand-off views and the top's whole sign-off run wait on it, as
+  do the own checks on the top's final netlist (scan, capture, reset and
   isolation simulations, flat timing, drop sum, routed floorplan check and
   port skew), which have run only on stand-in netlists and scratch trees
   (`runs/own_sim_checks.rst`, `runs/own_phys_checks.rst`).
-- The RTL is not frozen. The fix of the gate enables may need an RTL change.
+- The top's tree stage ends at -92.6 ps of setup on 24 endpoints
+  (`u_ingress/rows_seen[0]` worst), and its hold repair stops at the
+  resizer's buffer limit after 13,230 buffers; the stage, routing and ECO
+  at the top go on after such a stop (`flow/gj_top/guarded_stage.tcl`).
+- With the SS and FF corners loaded together, OpenROAD's timer takes
+  lite_clk's source latency from the other corner, so the flow's repair
+  sees false setup and hold misses on the AXI4-Lite registers (-80.8 ps
+  setup and -285.7 ps hold, against +135.9 ps and -108.3 ps with SS alone;
+  `runs/top_cts.rst`, section 5.1).
+- In shift the AXI4-Lite registers are clocked through the test mux about
+  130 ps after the registers that feed them: 93 hold misses, worst
+  -131.0 ps, on the tree-stage database. The mux's clock input needs a tap
+  of its own (`runs/top_cts.rst`, section 5.2).
+- The RTL is not frozen: the top's cell count and routing may still call
+  for RTL changes. The last change gave each queue entry a clock gate for
+  every 32 flops (`rtl/gj_fifo.v`), called for by `runs/top_cts.rst`,
+  section 4.
+- The bench's clock gate check has run on the RTL and the mutants, not yet
+  on a gate-level netlist of the top (`runs/mutants.rst`).
 - The unit comes to about 160,000 placed cells against about 105,000. The
   top alone is 62,869 placed cells, most of them register queues
   (`runs/sizing.rst`).
