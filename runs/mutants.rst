@@ -15,8 +15,9 @@ changes no signal for any input of the partition and is left as a survivor.
 The queue entries were later clocked through one gate for every 32 flops, which
 changed the draw. The check (``signoff run signoff/gj_top.toml --only mutants``)
 then passed with 29 of 30 and a new survivor, a gate whose clock pin sees an
-inverted clk. A clock gate check in the testbench now catches it (section 5).
-The draw is seeded, so the unreachable survivor keeps its mutant and is now
+inverted clk. A clock gate check in the testbench caught it, but the
+sign-off's design check rejects a bench that binds into the design, so the
+check was taken out and the survivor stands (section 5). The draw is seeded, so the unreachable survivor keeps its mutant and is now
 numbered 103.
 
 1 Result
@@ -36,14 +37,15 @@ The survivors and their outcome are listed below.
    102, 103  control  ``rtl/gj_part_way.v:50``, ``~clear_now`` stuck    unreachable, survives (section 4)
                       at 1 in ``write_now`` of
                       ``u_part3.gen_way[1].u_way``
-   13        all      ``rtl/gj_clkgate.v:12``, clk inverted at pin      caught by the clock gate check in any run
-                      ``CLK`` of ``u_result.u_output.g_slot[0]``        (section 5)
+   13        all      ``rtl/gj_clkgate.v:12``, clk inverted at pin      survives; a bound check caught it but
+                      ``CLK`` of ``u_result.u_output.g_slot[0]``        breaks the bench rules (section 5)
                       ``.g_gate[7].u_gate.u_icg``
    ========  =======  ================================================  ===========================================
 
 The runs of the check compare as follows. The first two ran before and after
-the passes of sections 2 and 3, the last two on the gated queue entries before
-and after the clock gate check.
+the passes of sections 2 and 3, the last two on the gated queue entries
+without and with the clock gate check. The bench as kept is the one of the
+``gated`` column.
 
 .. table:: Mutant check over the runs
 
@@ -54,8 +56,9 @@ and after the clock gate check.
    control  18 of 20     19 of 20     19 of 20     19 of 20     14
    =======  ===========  ===========  ===========  ===========  ====
 
-The last run (``signoff run signoff/gj_top.toml --only mutants --out
-build/signoff/h_mutants``) reported:
+The run with the clock gate check (``signoff run signoff/gj_top.toml --only
+mutants --out build/signoff/h_mutants``) reported the following; the run
+without it (``--out build/signoff/s4_mutants``) reported survivor 13 as well.
 
 .. code-block:: text
 
@@ -63,12 +66,10 @@ build/signoff/h_mutants``) reported:
            note: control: set aside by rule, without proof, and redrawn: 94. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 103 (control): rtl/gj_part_way.v:50: '~clear_now' stuck at 1, in the logic of u_part3.gen_way[1].u_way.write_now
 
-The bench still has ten runs. The sign-off's bench check (``signoff run
-signoff/gj_top.toml --only bench --out build/signoff/h_bench``) passes all ten
-with the clock gate check. They took 5.7 s and 6.6 s of simulation together
-in two runs of that check (``rtl_simulation_s`` 5.656 and 6.618), against
-5.0 s on the gated queue entries without the clock gate check and 2.8 s
-before the gates. The check adds a process for each of the 426 gate cells.
+The bench still has ten runs. With the clock gate check the sign-off's bench
+check (``signoff run signoff/gj_top.toml --only bench --out
+build/signoff/h_bench``) passed all ten, in 5.7 s and 6.6 s of simulation in
+two runs, against 5.0 s without it.
 
 2 Lost count reset of a crossbar queue
 ======================================
@@ -192,45 +193,36 @@ so in a simulation without delays those flops take the same data half a cycle
 later, and no port shows the change.
 
 A gate may raise its output only at a rising edge of its clock input, and only
-when its enable was high before that edge. The testbench now binds a check
-module to every ``ICGx1_ASAP7_75t_R`` cell, so that it covers the RTL and the
-flattened netlists that the sign-off simulates alike. It compares each rising
-edge of the gate output with the bench clock itself and not with the gate's
-own ``CLK`` pin. An edge fails the run when clk is low, when clk did not rise
-in the same time step, or when ``ENA`` and ``SE`` were both low while clk was
-low before it. The clock generator sets the time of each rise before the edge,
-so the comparison has no race with the gate's output.
-
-On a scratch copy of the RTL in which ``gj_clkgate`` inverts clk for the one
-instance that the sign-off named, every run failed, and every printed error
-came from the check:
+when its enable was high before that edge. A check module bound to every
+``ICGx1_ASAP7_75t_R`` cell, comparing each rising edge of the gate output with
+the bench clock, caught the mutant in every run on a scratch copy of the RTL
+in which ``gj_clkgate`` inverts clk for the one instance that the sign-off
+named:
 
 .. code-block:: text
 
    ERROR at 3404.310 ns (cycle 3741): gj_tb.dut.u_result.u_output.g_slot[0].g_gate[7].u_gate.u_icg.u_gate_check: gated clock rose while clk was low
    BENCH FAIL: 2241 errors in run workload
 
-The other nine runs reported 228 to 964 errors each. ``make bench`` passes
-every run on the RTL with the check in place. Each of the three conditions
-was also shown failing once in a scratch bench that holds one gate, with its
-clock pin inverted, with a pulse on its output while clk is high, and with its
-output raised at an edge with the enable low.
+With it the sign-off's mutant check caught 30 of 30 (mutant 13 by
+``test=power`` in one run and by ``test=reset_core`` in another). The
+sign-off's design check, which those runs left out, then failed it::
 
-The sign-off's mutant check was run twice with the clock gate check, with the
-same figures. Mutant 13 was caught by ``test=power`` in the first of them and
-by ``test=reset_core`` in the second:
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/gj_tb.sv:199 bind ICGx1_ASAP7_75t_R
 
-.. code-block:: text
-
-   ERROR at 1073.800 ns (cycle 1180): gj_tb.dut.u_result.u_output.g_slot[0].g_gate[7].u_gate.u_icg.u_gate_check: gated clock rose while clk was low
-   BENCH FAIL: 737 errors in run reset_core
+The bench may drive and watch the top's ports only, so the bound check was
+taken out again, and mutant 13 survives. It is open. No test at the ports
+has been found for it: the flops behind the gate take the same data half a
+cycle early, and the queue never reads a slot in the cycle it writes it, so
+by this reasoning no port changes in a simulation without delays. That
+reasoning is not a proof, and none was run.
 
 6 Not run
 =========
 
 The sign-off's gate simulation was not run, because no top netlist had been
-built on this machine. The added passes and the clock gate check have run on
-the RTL and on the sign-off's mutated netlists alone. Each scratch mutant
+built on this machine. The added passes have run on the RTL and on the
+sign-off's mutated netlists alone. Each scratch mutant
 was applied by hand to the instance that the sign-off named, as the change
 that the sign-off described, and not taken from the sign-off's own mutated
 netlist.

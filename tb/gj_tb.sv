@@ -153,7 +153,6 @@ gj_top dut (
 // ==========================================================================
 
 real         period_ns;
-realtime     clk_rise_ns;
 string       test_name;
 string       case_name;
 int unsigned seed;
@@ -171,13 +170,7 @@ initial begin
       period_ns = 0.909;
   end
   clk = 1'b0;
-  clk_rise_ns = -1.0;
-  forever begin
-    #(period_ns / 2.0);
-    if (!clk && !clk_stop)
-      clk_rise_ns = $realtime;
-    clk = ~clk & !clk_stop;
-  end
+  forever #(period_ns / 2.0) clk = ~clk & !clk_stop;
 end
 
 always @(posedge clk)
@@ -192,14 +185,6 @@ function automatic void fail(input string message);
 endfunction
 
 event never;
-
-// Clock gate check
-// Bound to the kit's gate cell and not to gj_clkgate, because the mutated and
-// gate-level netlists are flattened and keep only the cells.
-bind ICGx1_ASAP7_75t_R gj_tb_gate_check u_gate_check (
-  .enable (ENA | SE),
-  .gclk   (GCLK)
-);
 
 // The caller stops here, since $finish only ends the current time step.
 task automatic finish_run;
@@ -2454,40 +2439,6 @@ initial begin : main
   endcase
   wait_cycles(20);
   finish_run();
-end
-
-endmodule
-
-// ==========================================================================
-// Clock gate check
-// ==========================================================================
-
-module gj_tb_gate_check (
-  input wire enable,
-  input wire gclk
-);
-
-bit open_enable;
-
-initial
-  open_enable = 1'b1;
-
-// Enable seen by the latch
-always @(enable or gj_tb.clk)
-  if (!gj_tb.clk)
-    open_enable = enable;
-
-// Output edges
-// Each edge is compared with the bench clock and not with the gate's own CLK
-// pin, because a fault on that pin moves the pin and the output together.
-// clk_rise_ns is set before clk rises, so the time comparison has no race.
-always @(posedge gclk) begin
-  if (gj_tb.clk !== 1'b1)
-    gj_tb.fail($sformatf("%m: gated clock rose while clk was low"));
-  else if (gj_tb.clk_rise_ns != $realtime)
-    gj_tb.fail($sformatf("%m: gated clock rose with no rising edge of clk"));
-  else if (!open_enable)
-    gj_tb.fail($sformatf("%m: gated clock rose with its enable low before the edge"));
 end
 
 endmodule

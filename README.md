@@ -54,7 +54,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
 | gj_top clock tree stage | setup and hold met | setup -92.6 ps on 24 endpoints; hold repair stopped at 13,230 buffers | `runs/top_cts.rst`, section 5 |
 | gj_top global route | no overflow | not converged; first-pass overflow 34,946 | `runs/top_cts.rst`, section 6 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `runs/mutants.rst` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `runs/mutants.rst`, gated queue entries |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
 ## Test
@@ -116,8 +116,6 @@ Other targets:
   for RTL changes. The last change gave each queue entry a clock gate for
   every 32 flops (`rtl/gj_fifo.v`), called for by `runs/top_cts.rst`,
   section 4.
-- The bench's clock gate check has run on the RTL and the mutants, not yet
-  on a gate-level netlist of the top (`runs/mutants.rst`).
 - The unit comes to about 160,000 placed cells against about 105,000. The
   top alone is 62,869 placed cells, most of them register queues
   (`runs/sizing.rst`).
@@ -128,9 +126,12 @@ Other targets:
   to close setup (`runs/part_signoff.rst`, run 8).
 - The read-back rate runs at the stream's exact peak. The cycle model loses
   up to 19 cycles in 20,000 in rare arrival patterns (`runs/readback_rate.rst`).
-- One mutant survives. It lets a way write in the cycle of a clearing
-  write, which the interface rules out and a proof on the partition confirms
-  (`runs/mutants.rst`).
+- Two mutants survive (`runs/mutants.rst`). One lets a way write in the
+  cycle of a clearing write, which the interface rules out and a proof on
+  the partition confirms. The other inverts clk at one queue clock gate, so
+  its flops load half a cycle early. A check bound to the gate cells caught
+  it, but a bench may not reach inside the design, and no test at the
+  ports has been found.
 - The flow constraints give `scan_en` a second core cycle for setup, because
   the tester changes it only during shift, whose period is 10 ns. The
   sign-off modes hold it by case analysis instead
