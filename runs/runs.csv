@@ -66,3 +66,4 @@ top_gate32,gj_top,detail_place,-9.6,-15.1,13.0,,,9351.9,queue gates of 32 flops
 top_gate32,gj_top,stitch,-129.1,-1437.5,13.0,,,9344.1,chain ends at the scan ports, repaired in the tree stage
 top_gate32,gj_top,cts,-91.0,-3799.0,-286.0,,,10980.0,tree without insertion delay; 24 setup endpoints; hold repair stopped at 13230 buffers (RSZ-0060); lite_clk hold figure from a session with SS and FF together
 top_gate32,gj_top,global_route,,,,34946,,,stopped at extra iteration 24 of 100 after 55 min; first-pass overflow 34946 (M2 22158, M4 11120), horizontal over the partitions and in the top strip
+top_channel_block,gj_top,global_place,-248.8,-34214.6,12.7,0.0986,,9391.8,trial: hard placement blockages in the channels up to y = 150 um; detailed placement then failed (DPL-0036)

@@ -257,13 +257,23 @@ top's 62,869 placed cells, the 13,230 hold buffers of the tree stage and the
 four staging SRAMs. Its hot spot lies between x = 160 and 320 um, around the
 SRAMs. M7 stays almost unused.
 
+The tree stage's buffers are not the cause. The same probe on the
+database of detailed placement, before stitching and the tree, gives a
+first-pass overflow of 33,272 (M2 22,409, M4 9,635, M6 1,133).
+
+A trial with hard placement blockages in the channels and east of the
+partitions up to y = 150 um, placed again from the scan-inserted database,
+gave -248.8 ps at global placement against -45.3 ps, and detailed placement
+then failed (DPL-0036 on ``u_spill/u_output`` cells). It was not pursued.
+
 The top cannot be routed on this floorplan. Next steps, in order:
 
-* placement blockages low in the channels, so that the cells serving the
-  spill ports sit in the strip and each port's wire runs straight up its
-  channel;
+* the spill ports' cells kept out of the lower channels without losing
+  their timing, for instance with partial blockages and buffers along each
+  channel, so that each port's wire runs straight up its channel;
 * a taller top strip, or a lower density there, with the staging SRAMs
   spread along it;
-* fewer hold buffers: the lite_clk artefact of section 5.1 and the chain
-  hops between gate subtrees, which stitching in the order of the clock
-  gates would keep within one subtree.
+* fewer hold buffers, for the tree stage's timing rather than for routing:
+  the lite_clk artefact of section 5.1 and the chain hops between gate
+  subtrees, which stitching in the order of the clock gates would keep
+  within one subtree.
