@@ -67,3 +67,8 @@ top_gate32,gj_top,stitch,-129.1,-1437.5,13.0,,,9344.1,chain ends at the scan por
 top_gate32,gj_top,cts,-91.0,-3799.0,-286.0,,,10980.0,tree without insertion delay; 24 setup endpoints; hold repair stopped at 13230 buffers (RSZ-0060); lite_clk hold figure from a session with SS and FF together
 top_gate32,gj_top,global_route,,,,34946,,,stopped at extra iteration 24 of 100 after 55 min; first-pass overflow 34946 (M2 22158, M4 11120), horizontal over the partitions and in the top strip
 top_channel_block,gj_top,global_place,-248.8,-34214.6,12.7,0.0986,,9391.8,trial: hard placement blockages in the channels up to y = 150 um; detailed placement then failed (DPL-0036)
+top_fp_t1,gj_top,detail_place,0.0,0.0,13.6,27713,,9325.9,trial: each spill stream in one channel; overflow is the first-pass global route probe
+top_fp_t2,gj_top,detail_place,0.0,0.0,13.3,47707,,9427.1,trial: t1 with the SRAM group one partition west; placed WNS -348.9
+top_fp_t3,gj_top,detail_place,0.0,0.0,14.2,30843,,9402.1,trial: t1 with the SRAM pairs over the first two channels; placed WNS -302.8
+top_fp_t4,gj_top,detail_place,0.0,0.0,13.3,12437,,9368.7,trial: t1 with soft blockages in the channels and under the SRAMs; placed WNS -132.6
+top_fp_t5,gj_top,detail_place,0.0,0.0,14.0,6649,,9580.2,trial: t4 at placement density 0.45; placed WNS -209.6; taken into the flow

@@ -277,3 +277,51 @@ The top cannot be routed on this floorplan. Next steps, in order:
   the lite_clk artefact of section 5.1 and the chain hops between gate
   subtrees, which stitching in the order of the clock gates would keep
   within one subtree.
+
+7 Floorplan trials for global routing
+=====================================
+
+Section 6 left two sources of overflow. Binning the congestion report of the
+detailed-placement probe by 20 um showed where they lie. Over the
+partitions, 170 nets had pins low in two different channels, mostly the
+read-back logic (``u_ingress/u_spill_port``) between the first two channels
+and the spill output (``u_spill/u_output``) between the last two, because
+each spill stream was split over two channels by row. In the strip, the
+overflow sat at y = 180 to 220 um and x = 220 to 300 um, the band under the
+staging SRAMs above the third partition. The crossbar queue of the fourth
+partition (``u_xbar/g_part[3].u_queue``), its clamps and the spill logic
+were packed into that band.
+
+Five trials ran from floorplan to detailed placement (four or five threads
+each, from the same netlist), each followed by the first-pass probe of
+section 6. The table below gives the results.
+
+.. table:: Floorplan trials (first-pass global-route overflow)
+
+   =====  ===========================================  =========  =========  ========
+   trial  change                                       placed     detailed   overflow
+                                                       WNS (ps)   WNS (ps)
+   =====  ===========================================  =========  =========  ========
+   base   section 6                                    -45.3      -9.6       33,272
+   t1     each spill stream in one channel             -95.0      0.0        27,713
+   t2     t1, SRAM group moved one partition west      -348.9     0.0        47,707
+   t3     t1, SRAM pairs split over the first two      -302.8     0.0        30,843
+          channels
+   t4     t1, soft blockages in the channels and       -132.6     0.0        12,437
+          under the SRAMs
+   t5     t4, placement density 0.45 instead of 0.60   -209.6     0.0         6,649
+   =====  ===========================================  =========  =========  ========
+
+Moving the SRAMs only moved the crowding. In t2 the spill logic lost its
+short way to the SRAMs, and in t3 the ingress and crossbar were packed into
+the column of the western pair. The soft blockages removed nearly all
+overflow over the partitions (338 left in t5, against 8,909), since logic
+can no longer sit low in a channel, while the port buffers still can. A
+lower density then spread the strip's logic, which is about a third of the
+strip's free area. The rest of t5's overflow lies around the staging SRAMs
+(x = 220 to 300 um), mostly on M4 (4,983 of 6,649).
+
+Trial t5 was taken into the flow (``flow/gj_top/floorplan.tcl``,
+``flow/gj_top/settings.tcl``). ``make top-handoff`` rebuilt global placement
+from those files with the same figures (-209.6 ps, TNS -17,332.1 ps,
+overflow 0.0998, 9,412.0 um2).

@@ -161,6 +161,30 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # ==========================================================================
+# Channels
+# ==========================================================================
+
+# Logic placed low in a channel is wired across the partitions beside it,
+# whose LEF leaves the top no horizontal track. Soft blockages keep the
+# placer out of the channels and out of the band under the staging SRAMs,
+# while buffers may still stand there.
+set channel_blockages 0
+set edges {}
+foreach name $partition_names {
+  set box [[dict get $partitions $name] getBBox]
+  lappend edges [microns [$box xMin]] [microns [$box xMax]]
+}
+lappend edges $width
+for {set index 1} {$index < [llength $edges] - 1} {incr index 2} {
+  set x0 [lindex $edges $index]
+  set x1 [lindex $edges [expr {$index + 1}]]
+  create_blockage -region [list $x0 0 $x1 $part_top] -soft
+  incr channel_blockages
+}
+create_blockage -region [list $group_left $part_top [expr {$group_left + $group_width}] $sram_y] -soft
+puts "soft blockages: $channel_blockages channels and the band under the staging SRAMs"
+
+# ==========================================================================
 # Rows and taps
 # ==========================================================================
 
@@ -186,40 +210,20 @@ set_io_pin_constraint -pin_names [get_ports m_result_*] -region right:1-[expr {$
 set_io_pin_constraint -pin_names [get_ports {s_axil_* axil_* pm_* scan_* test_mode}] -region top:1-[expr {$strip_right - 1}]
 
 # The spill streams leave south through the channels, where their wires can
-# be buffered, rather than over the partitions. Read-back rows take the two
-# western channels, toward the ingress, and spilled rows the third and the
-# east channel. Each channel holds about 200 pins on M5 and M7.
+# be buffered, rather than over the partitions. Each stream takes one
+# channel, so that no logic low in a channel serves two of them: read-back
+# the first channel, toward the ingress, and spilled rows the third, at the
+# east end of the staging SRAMs. A channel holds about 400 pins on M5 and
+# M7 at one track apart.
 set channels {}
 for {set index 1} {$index <= $part_count} {incr index} {
   set left [expr {$part_x0 + ($index - 1) * $part_pitch + $part_width}]
   set right [expr {$index < $part_count ? $part_x0 + $index * $part_pitch : $width}]
   lappend channels [format "bottom:%.3f-%.3f" [expr {$left + 0.5}] [expr {$right - 0.5}]]
 }
+set_io_pin_constraint -pin_names [get_ports s_spill_*] -region [lindex $channels 0]
+set_io_pin_constraint -pin_names [get_ports m_spill_*] -region [lindex $channels 2]
 
-# The second row of a beat takes a channel of its own. The first row and
-# the stream's other ports, whatever they are, take the channel nearer the
-# logic that serves them: the first channel for read-back, next to the
-# ingress, and the third for spilled rows, at the east end of the staging
-# SRAMs. Their ready inputs then have the shortest way to the queues they
-# pop.
-proc spill_ports {stream} {
-  set rows [list {} {}]
-  foreach port [get_ports ${stream}_*] {
-    set row 0
-    if {[regexp {_tdata\[(\d+)\]$} [get_full_name $port] -> bit] && $bit >= 128} {
-      set row 1
-    }
-    lset rows $row [concat [lindex $rows $row] [list $port]]
-  }
-  return $rows
-}
-lassign [spill_ports s_spill] read_first read_second
-lassign [spill_ports m_spill] write_first write_second
-set_io_pin_constraint -pin_names $read_first -region [lindex $channels 0]
-set_io_pin_constraint -pin_names $read_second -region [lindex $channels 1]
-set_io_pin_constraint -pin_names $write_first -region [lindex $channels 2]
-set_io_pin_constraint -pin_names $write_second -region [lindex $channels 3]
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 write_db $build_dir/floorplan.odb

@@ -38,7 +38,14 @@ set grid_layers   {M1 M2 M5 M6 M7 M8 M9}
 # Placement
 set slvt_target  0.22
 set slvt_swap_slack 60
-set place_density 0.60
+# The strip is about a third full, and a target density of 0.6 packed its
+# logic around the staging SRAMs into a first global-route overflow of
+# 12,437, against 6,649 at 0.45.
+set place_density 0.45
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set top_layer     M7
+
+# Repair
+set hold_margin   8
+set hold_cells    {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
