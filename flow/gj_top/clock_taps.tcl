@@ -199,5 +199,35 @@ set before [lite_mean]
 set after [retap [$divider findITerm CLK] $core_mean lite_mean]
 puts [format "lite_clk registers %.1f ps on average, was %.1f ps" $after $before]
 
+# ==========================================================================
+# Shift
+# ==========================================================================
+
+# In shift the test mux passes the core clock from its A1 pin to the
+# lite_clk tree, which put the lite_clk registers about 130 ps after the
+# core clock registers that share their chains (93 hold misses in shift).
+# A1 gets its own tap, chosen with the shift mode's case analysis.
+proc lite_shift_mean {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  set mean [lite_mean]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  return $mean
+}
+
+set test_mux ""
+foreach inst [$block getInsts] {
+  if {[string match *u_lite_mux [$inst getName]]} {
+    set test_mux $inst
+  }
+}
+if {$test_mux eq ""} {
+  utl::error FLW 78 "no lite_clk test mux"
+}
+set before [lite_shift_mean]
+set after [retap [$test_mux findITerm A1] $core_mean lite_shift_mean]
+puts [format "lite_clk registers in shift %.1f ps on average, was %.1f ps" $after $before]
+
 detailed_placement
 estimate_parasitics -placement

@@ -178,15 +178,17 @@ for {set round 0} {$round < 2} {incr round} {
 # Repair
 # ==========================================================================
 
-# Slew and load are kept a fifth under Liberty's limits and hold is
-# repaired to 14 ps, as in the partition.
+# Slew and load are kept a fifth under Liberty's limits. Hold is repaired
+# to the top's margin with the delay cells allowed, as in the routed
+# stages (guarded_stage.tcl). A hold repair that reaches the buffer limit
+# leaves the rest to the routed stages, and the stage goes on.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
-# A hold repair that reaches the buffer limit leaves the rest to the
-# routed stages and the report below, and the stage goes on.
-if {[catch {repair_timing -hold -hold_margin 14 -verbose} message]} {
+unset_dont_use [get_lib_cells $hold_cells]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
   puts "hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells $hold_cells]
 
 # ==========================================================================
 # SLVT share
