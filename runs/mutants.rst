@@ -37,9 +37,9 @@ The survivors and their outcome are listed below.
    102, 103  control  ``rtl/gj_part_way.v:50``, ``~clear_now`` stuck    unreachable, survives (section 4)
                       at 1 in ``write_now`` of
                       ``u_part3.gen_way[1].u_way``
-   13        all      ``rtl/gj_clkgate.v:12``, clk inverted at pin      survives; a bound check caught it but
-                      ``CLK`` of ``u_result.u_output.g_slot[0]``        breaks the bench rules (section 5)
-                      ``.g_gate[7].u_gate.u_icg``
+   13        all      ``rtl/gj_clkgate.v:12``, clk inverted at pin      survives; proved equal with ``test_mode``
+                      ``CLK`` of ``u_result.u_output.g_slot[0]``        low, differs only in test mode, where the
+                      ``.g_gate[7].u_gate.u_icg``                       streams are undefined (section 5)
    ========  =======  ================================================  ===========================================
 
 The runs of the check compare as follows. The first two ran before and after
@@ -187,7 +187,7 @@ kept in the repository.
 ===============================
 
 The mutant inverts clk at the ``CLK`` pin of one gate of the result queue, so
-that its 32 flops take their data at the falling edge of clk. The gate's
+that its flops take their data at the falling edge of clk. The gate's
 enable comes from flops on the rising edge and is held for the whole cycle,
 so in a simulation without delays those flops take the same data half a cycle
 later, and no port shows the change.
@@ -211,11 +211,23 @@ sign-off's design check, which those runs left out, then failed it::
    fail bench/inside: 1 places where the bench reaches inside the design: tb/gj_tb.sv:199 bind ICGx1_ASAP7_75t_R
 
 The bench may drive and watch the top's ports only, so the bound check was
-taken out again, and mutant 13 survives. It is open. No test at the ports
-has been found for it: the flops behind the gate take the same data half a
-cycle early, and the queue never reads a slot in the cycle it writes it, so
-by this reasoning no port changes in a simulation without delays. That
-reasoning is not a proof, and none was run.
+taken out again, and mutant 13 survives.
+
+A formal comparison of the original and the mutated queue then settled it
+(``make mutant13-proof``, record in ``runs/mutant13_proof.rst``). The gate
+clocks three flops, bits 226 to 224 of the queue word, which carry
+``m_result_tlast`` and the two row-valid bits. With ``test_mode`` low the two
+queues are proved equal at their ports by PDR, without a depth bound
+(151 s), and after a reset edge out of test mode they are equal again
+(76 s). With ``test_mode`` high the gates are held open, the mutated flops
+reload at every falling edge, and the solver finds a trace at the ports of
+``gj_result`` (``make mutant13-trace``). The interface specification gives
+the streams no defined value in test mode and requires a core reset after
+it, so no test written from it can catch the mutant, and it stays a
+survivor. The same setup reports a counterexample for a head gate inverted
+instead and for a gate model without its latch (``make mutant13-proof-bad``).
+The proof covers ``gj_fifo`` alone, with a gate model written from the
+Liberty statetable and without delays.
 
 6 Not run
 =========
