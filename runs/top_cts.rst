@@ -325,3 +325,72 @@ Trial t5 was taken into the flow (``flow/gj_top/floorplan.tcl``,
 ``flow/gj_top/settings.tcl``). ``make top-handoff`` rebuilt global placement
 from those files with the same figures (-209.6 ps, TNS -17,332.1 ps,
 overflow 0.0998, 9,412.0 um2).
+
+8 Tree stage and global route on the new floorplan
+===================================================
+
+``make NUM_CORES=8 TOP_CORES=8 top-handoff`` ran from the t5 placement with
+the tree stage's changes of this round: the test mux's shift input on its
+own tap, and hold repaired to 8 ps with the HB delay cells allowed
+(``flow/gj_top/guarded_stage.tcl`` explains the margin). The table compares
+the stages with section 5.
+
+.. table:: Tree stage before and after
+
+   ==============================  ==================  ==================
+   figure                          section 5           this run
+   ==============================  ==================  ==================
+   stitch WNS                      -129.1 ps           -20.0 ps
+   core clock registers, mean      561.4 ps            462.3 ps
+   lite_clk registers, func        619.7 ps            445.4 ps
+   lite_clk registers, shift       about 636 ps        460.9 ps
+   setup after repair              -92.6 ps, 24        -61.6 ps, 24
+                                   endpoints           endpoints
+   hold endpoints repaired         12,330              9,325
+   hold buffers                    13,230, stopped     8,434, completed
+                                   (RSZ-0060)
+   cells                           79,519              75,544
+   SLVT share                      20.2%               21.8%
+   stage time                      74 min              55 min
+   ==============================  ==================  ==================
+
+The worst setup path now starts at ``m_spill_tready``, whose pin lies at
+the south end of the third channel, and ends at
+``u_spill/u_output/stored[2]`` in the strip, about 190 um away::
+
+   Startpoint: m_spill_tready (input port clocked by clk)
+   Endpoint: u_spill/u_output/stored[2]$_SDFF_PP0_
+           -61.6   slack (VIOLATED)
+
+The port's 450 ps input budget leaves too little for that wire and the
+ready logic. A register stage for the ready input near the pin, or a pin
+nearer the strip, is needed; neither was tried.
+
+Global routing again did not converge. The first pass on the tree-stage
+database gives an overflow of 9,692 (M4 7,701, M2 1,462, M6 529), 45% more
+than at placement, because of the tree and hold buffers near the staging
+SRAMs. The congestion report also lists 59 edges above the SRAMs (y =
+265.6 um, x = 226 to 263 um) with a usage of 400 on a capacity of 0, all
+from two root nets of spill-word clock gates
+(``clknet_0_u_spill/g_pair[1].u_words/g_slot[0..1].g_gate[3].part_clk``),
+which carry the tree's non-default rule. The layer table does not count
+them. A probe with 30 extra iterations (four threads) had not finished
+after 45 minutes; after its 30th iteration the router disabled the rule on
+a clock net (GRT-0273) and started another 30. The stage's own run, at
+eight threads, passed its 38th extra iteration after 70 minutes and was
+stopped at the end of the session without a routed database. Detailed
+routing, ECO, GDS, hand-off views and the sign-off run of the top wait on
+it.
+
+The overflow that is left lies around the staging SRAMs, mostly on M4,
+where the SRAMs block M1 to M4 and their pins draw the spill-word logic.
+Next steps:
+
+* route the tree's root nets without the non-default rule where they
+  cross the SRAMs, or keep each gate's subtree on one side of them;
+* spread the logic in the SRAM columns and beside the SRAMs (a partial
+  blockage or a lower density there), and judge it with the first-pass
+  probe;
+* give the global route a bounded number of iterations with the rest of
+  the overflow left to the detailed router, as a fallback that is
+  recorded as such.

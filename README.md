@@ -22,12 +22,17 @@ Murphi and Python models are described in `doc/models.rst`.
 
 The partition is signed off: `signoff run signoff/gj_part.toml` gives
 SIGNOFF PASS (run 8, `runs/part_signoff.rst`), with GDS and hand-off views
-from `make part-handoff`. The top is not signed off. With one queue clock
-gate for every 32 flops its clock tree stage now completes, at -92.6 ps of
-setup on 24 endpoints, but global routing does not converge on the present
-floorplan (`runs/top_cts.rst`, sections 5 and 6). The top therefore has no
-routing, GDS, hand-off views or whole sign-off run yet. The RTL is not
-frozen.
+from `make part-handoff`. The top is not signed off. A new floorplan (each
+spill stream in one channel, soft blockages in the channels and under the
+staging SRAMs, placement density 0.45) took the first global-route overflow
+from 33,272 to 6,649 at placement, and the clock tree stage now completes
+its hold repair. Global routing still does not converge, so the top has no
+routing, GDS, hand-off views or whole sign-off run yet
+(`runs/top_cts.rst`, sections 7 and 8).
+
+The RTL is frozen at commit 60e5ad2, the last commit that changed `rtl/`.
+Any later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Targets and results
 
@@ -52,9 +57,10 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top placed WNS at SS, flow constraints | within 45 ps of the period | -19.3 ps | `runs/runs.csv`, top_part_run8 |
 | gj_top placed WNS at SS, capture | within 45 ps of the period | 0.0 ps | `runs/top_upright_placement.rst`, top_upright2 |
 | gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
-| gj_top clock tree stage | setup and hold met | setup -92.6 ps on 24 endpoints; hold repair stopped at 13,230 buffers | `runs/top_cts.rst`, section 5 |
-| gj_top global route | no overflow | not converged; first-pass overflow 34,946 | `runs/top_cts.rst`, section 6 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `runs/mutants.rst`, gated queue entries |
+| gj_top placed WNS at SS, present floorplan | within 45 ps of the period | -209.6 ps global, 0.0 ps detailed | `runs/top_cts.rst`, section 7, t5 |
+| gj_top clock tree stage | setup and hold met | setup -61.6 ps on 24 endpoints; hold repaired to 8 ps with 8,434 buffers | `runs/top_cts.rst`, section 8 |
+| gj_top global route | no overflow | not converged; first-pass overflow 9,692 after the tree (6,649 at placement) | `runs/top_cts.rst`, sections 7 and 8 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
 ## Test
@@ -77,6 +83,7 @@ Other targets:
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
+| `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
 
 ## Required tools
@@ -89,33 +96,32 @@ Other targets:
 
 ## Open items
 
-- The top does not route. Its first global-route pass leaves an overflow
-  of 34,946, nearly all horizontal: cells low in the channels are wired
-  across partitions, whose LEF obstructs M1 to M6, and the 96 um top strip
-  is crowded around the staging SRAMs. A routing run was stopped after
-  55 minutes at its 24th extra iteration (`runs/top_cts.rst`, section 6).
-  ECO, GDS, hand-off views and the top's whole sign-off run wait on it, as
-  do the own checks on the top's final netlist (scan, capture, reset and
-  isolation simulations, flat timing, drop sum, routed floorplan check and
-  port skew), which have run only on stand-in netlists and scratch trees
-  (`runs/own_sim_checks.rst`, `runs/own_phys_checks.rst`).
-- The top's tree stage ends at -92.6 ps of setup on 24 endpoints
-  (`u_ingress/rows_seen[0]` worst), and its hold repair stops at the
-  resizer's buffer limit after 13,230 buffers; the stage, routing and ECO
-  at the top go on after such a stop (`flow/gj_top/guarded_stage.tcl`).
+- The top does not route. After the tree stage the first global-route pass
+  leaves an overflow of 9,692, mostly on M4 around the staging SRAMs, and
+  the stage's run passed its 38th extra iteration without converging
+  (`runs/top_cts.rst`, section 8). Two clock-gate root nets with the tree's
+  non-default rule cross the SRAMs where the router reports a usage of 400
+  on a capacity of 0. ECO, GDS, hand-off views and the top's whole sign-off
+  run wait on the route, as do the own checks on the top's final netlist
+  (scan, capture, reset and isolation simulations, flat timing, drop sum,
+  routed floorplan check and port skew), which have run only on stand-in
+  netlists and scratch trees (`runs/own_sim_checks.rst`,
+  `runs/own_phys_checks.rst`). signoff/pending therefore holds no top row
+  yet.
+- The top's tree stage ends at -61.6 ps of setup on 24 endpoints, from
+  `m_spill_tready`, whose pin lies about 190 um from the spill output queue
+  it feeds. It needs a register stage near the pin or a nearer pin.
+- The top's synthesized netlist has 52,988 cells. The sign-off's size check
+  allows 1.5 times the 34,000 planned cells, 51,000, so it will fail by
+  about 4% (not yet run on the top).
 - With the SS and FF corners loaded together, OpenROAD's timer takes
   lite_clk's source latency from the other corner, so the flow's repair
   sees false setup and hold misses on the AXI4-Lite registers (-80.8 ps
   setup and -285.7 ps hold, against +135.9 ps and -108.3 ps with SS alone;
-  `runs/top_cts.rst`, section 5.1).
-- In shift the AXI4-Lite registers are clocked through the test mux about
-  130 ps after the registers that feed them: 93 hold misses, worst
-  -131.0 ps, on the tree-stage database. The mux's clock input needs a tap
-  of its own (`runs/top_cts.rst`, section 5.2).
-- The RTL is not frozen: the top's cell count and routing may still call
-  for RTL changes. The last change gave each queue entry a clock gate for
-  every 32 flops (`rtl/gj_fifo.v`), called for by `runs/top_cts.rst`,
-  section 4.
+  `runs/top_cts.rst`, section 5.1). The AXI4-Lite registers now sit on
+  their own taps in both functional and shift modes (445.4 and 460.9 ps
+  against a core mean of 462.3 ps, section 8), but the flow's repair still
+  reads the false misses.
 - The unit comes to about 160,000 placed cells against about 105,000. The
   top alone is 62,869 placed cells, most of them register queues
   (`runs/sizing.rst`).
@@ -128,10 +134,10 @@ Other targets:
   up to 19 cycles in 20,000 in rare arrival patterns (`runs/readback_rate.rst`).
 - Two mutants survive (`runs/mutants.rst`). One lets a way write in the
   cycle of a clearing write, which the interface rules out and a proof on
-  the partition confirms. The other inverts clk at one queue clock gate, so
-  its flops load half a cycle early. A check bound to the gate cells caught
-  it, but a bench may not reach inside the design, and no test at the
-  ports has been found.
+  the partition confirms. The other inverts clk at one queue clock gate. It
+  is proved equal at the queue's ports while `test_mode` is low, and
+  differs only in test mode, where the interface leaves the streams
+  undefined (`make mutant13-proof`, `runs/mutant13_proof.rst`).
 - The flow constraints give `scan_en` a second core cycle for setup, because
   the tester changes it only during shift, whose period is 10 ns. The
   sign-off modes hold it by case analysis instead
