@@ -74,4 +74,4 @@ top_fp_t4,gj_top,detail_place,0.0,0.0,13.3,12437,,9368.7,trial: t1 with soft blo
 top_fp_t5,gj_top,detail_place,0.0,0.0,14.0,6649,,9580.2,trial: t4 at placement density 0.45; placed WNS -209.6; taken into the flow
 top_fp_t5,gj_top,stitch,-20.0,-34.4,14.0,,,9575.3,t5 floorplan in the flow
 top_fp_t5,gj_top,cts,-61.6,-1579.0,0.0,,,11107.9,shift tap; hold to 8 ps with HB cells: 8434 hold buffers; cells 75544; SLVT 21.8%; worst setup m_spill_tready to u_spill/u_output
-top_fp_t5,gj_top,global_route,,,,9692,,,first-pass overflow 9692 (M4 7701); not converged after 38 extra iterations in 70 min; stopped at the end of the session
+top_fp_t5,gj_top,global_route,,,,9692,,,first-pass overflow 9692 (M4 7701); not converged after 60 extra iterations in 135 min; stopped at the end of the session; 7251 with the non-default rule taken off

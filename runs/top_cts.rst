@@ -377,8 +377,14 @@ which carry the tree's non-default rule. The layer table does not count
 them. A probe with 30 extra iterations (four threads) had not finished
 after 45 minutes; after its 30th iteration the router disabled the rule on
 a clock net (GRT-0273) and started another 30. The stage's own run, at
-eight threads, passed its 38th extra iteration after 70 minutes and was
-stopped at the end of the session without a routed database. Detailed
+eight threads, passed its 60th extra iteration after 135 minutes and was
+stopped at the end of the session without a routed database.
+
+A second first-pass probe took the non-default rule off all 853 nets that
+carry it, with the flow's constraints read. The edges with a usage of 400
+were gone, and the overflow fell from 9,692 to 7,251 (M4 5,419, M2 1,285,
+M6 547), still around the SRAMs. The two probes differ in one more way:
+the first read no constraints, so it found no clock nets. Detailed
 routing, ECO, GDS, hand-off views and the sign-off run of the top wait on
 it.
 
@@ -386,8 +392,8 @@ The overflow that is left lies around the staging SRAMs, mostly on M4,
 where the SRAMs block M1 to M4 and their pins draw the spill-word logic.
 Next steps:
 
-* route the tree's root nets without the non-default rule where they
-  cross the SRAMs, or keep each gate's subtree on one side of them;
+* build the tree without the non-default rule, or keep each gate's
+  subtree on one side of the SRAMs (the probe above gives 7,251);
 * spread the logic in the SRAM columns and beside the SRAMs (a partial
   blockage or a lower density there), and judge it with the first-pass
   probe;

@@ -98,10 +98,11 @@ Other targets:
 
 - The top does not route. After the tree stage the first global-route pass
   leaves an overflow of 9,692, mostly on M4 around the staging SRAMs, and
-  the stage's run passed its 38th extra iteration without converging
+  the stage's run passed its 60th extra iteration without converging
   (`runs/top_cts.rst`, section 8). Two clock-gate root nets with the tree's
   non-default rule cross the SRAMs where the router reports a usage of 400
-  on a capacity of 0. ECO, GDS, hand-off views and the top's whole sign-off
+  on a capacity of 0; with the rule taken off, the first pass gives 7,251.
+  ECO, GDS, hand-off views and the top's whole sign-off
   run wait on the route, as do the own checks on the top's final netlist
   (scan, capture, reset and isolation simulations, flat timing, drop sum,
   routed floorplan check and port skew), which have run only on stand-in
