@@ -40,6 +40,13 @@ foreach inst [sram_instances] {
 # repair ended at -99.4 ps on a gate enable. Without it the gated registers
 # arrive about 75 ps after the free ones and a gate about 90 ps before its
 # flops. The partitions' insertion delay is allowed for by hand below.
+#
+# The tree gets no non-default rule. With the rule, two clock-gate root nets
+# of the spill words crossed the staging SRAMs on 59 global-route edges at a
+# usage of 400 on a capacity of 0, and the first global-route pass gave an
+# overflow of 9,692; with the rule taken off all 853 clock nets it gave
+# 7,251 and no such edge. The global router also drops the rule by itself
+# once it fails to converge (GRT-0273).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
@@ -47,6 +54,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -no_insertion_delay \
+  -apply_ndr none \
   -repair_clock_nets
 
 # ==========================================================================
@@ -157,6 +165,12 @@ report_clock_skew -hold -digits 1
 
 source $flow_dir/gj_top/clock_taps.tcl
 source $flow_dir/gj_top/forward_clock.tcl
+
+# ==========================================================================
+# Port registers
+# ==========================================================================
+
+source $flow_dir/gj_top/port_clocks.tcl
 
 # ==========================================================================
 # Useful skew

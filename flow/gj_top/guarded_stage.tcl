@@ -1,5 +1,6 @@
 # ==========================================================================
 # guarded_stage.tcl -- a shared back-end stage with the top's hold repair
+# and global-route bound
 # ==========================================================================
 
 # The top repairs hold to its own margin with the delay cells allowed. Its
@@ -26,6 +27,43 @@ proc repair_timing {args} {
   }
   if {$hold} {
     set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
+# The staging SRAMs block M1 to M4 across 84 um of the strip's 96, so M6 is
+# the only horizontal layer over them, and every net between the strip's
+# west and east ends crosses there. M6 therefore keeps back a tenth of its
+# capacity at the top instead of a quarter. Cell pins lie on M1 and M2, so
+# the detailed router needs its reserve on the lower layers. On a placed
+# trial database, one global-route iteration left an overflow of 2,713 at a
+# quarter, 621 at 0.15 and 265 at a tenth (runs/top_route.rst).
+rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_shared
+proc set_global_routing_layer_adjustment {layers adjustment} {
+  set_global_routing_layer_adjustment_shared $layers $adjustment
+  dict for {layer value} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment_shared $layer $value
+  }
+}
+
+# Global routing of the top is bounded. On the floorplan of runs/top_cts.rst
+# section 8 it had not converged after 60 extra iterations (135 min), with
+# the overflow left around the staging SRAMs. Each global route other than
+# the start of an incremental one gets $::route_iterations extra iterations
+# and may end with overflow, which the detailed router then resolves; the
+# route log and the congestion reports give what was left, and the
+# routing check of sign-off fails on any marker the detailed router leaves.
+if {[info exists ::route_iterations]} {
+  rename global_route global_route_unbounded
+  proc global_route {args} {
+    if {[lsearch -exact $args -start_incremental] < 0} {
+      set position [lsearch -exact $args -congestion_iterations]
+      if {$position >= 0} {
+        set args [lreplace $args $position [expr {$position + 1}]]
+      }
+      lappend args -congestion_iterations $::route_iterations -allow_congestion
+      puts "global_route bounded to $::route_iterations extra iterations, congestion allowed"
+    }
+    global_route_unbounded {*}$args
   }
 }
 

@@ -45,6 +45,9 @@ set place_density 0.45
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set top_layer     M7
+# Global route (flow/gj_top/guarded_stage.tcl)
+set route_layer_adjustments {M6 0.10}
+set route_iterations 15
 
 # Repair
 set hold_margin   8
