@@ -33,7 +33,8 @@ $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.sum
 	$(call top_stage,flow/stitch_scan.tcl,stitch)
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/stitch.odb $(PART_VIEWS) $(TOP_BACKEND_SDC) $(TOP_INPUTS) \
-                   flow/gj_top/cts.tcl flow/gj_top/clock_taps.tcl flow/gj_top/forward_clock.tcl FORCE
+                   flow/gj_top/cts.tcl flow/gj_top/clock_taps.tcl flow/gj_top/forward_clock.tcl \
+                   flow/gj_top/port_clocks.tcl FORCE
 	$(call stamp)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum
 	$(call top_stage,flow/gj_top/cts.tcl,cts)

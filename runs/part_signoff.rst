@@ -246,3 +246,30 @@ utilization 55.1%, SLVT 22.6% of cells, all four chains of 1,030 and 1,031
 flops passing the shift simulation from a random start (136 s), and port
 register skew 32.6 ps at SS and 16.7 ps at FF against 45.5 ps.
 
+
+10 Run 9, a second rebuild
+==========================
+
+The build folder was lost again, and ``make NUM_CORES=8 part-handoff``
+rebuilt the partition at eight threads throughout. Global placement, the
+tree, global route and detailed route gave run 7's figures exactly. The
+first ECO round left -3.0 ps on the output queue's read select and the
+second closed it.
+
+.. table:: Runs 8 and 9
+
+   ===========================  ==================  ==================
+   figure                       run 8               run 9
+   ===========================  ==================  ==================
+   route WNS (flow, SS)         -3 ps               -4 ps
+   ECO round 1, setup and hold  -8 ps, 14 ps        -3 ps, 13 ps
+   ECO round 2, setup and hold  0 ps, 14 ps         0 ps, 13 ps
+   sign-off setup WNS           +7.1 ps             +10.3 ps
+   sign-off hold WNS, FF        13.9 ps             12.7 ps
+   cell area                    3464.6 um2          3465.4 um2
+   verdict                      SIGNOFF PASS        SIGNOFF PASS
+   ===========================  ==================  ==================
+
+Run 9 passed 28 checks, ``record`` among them. Its hand-off views feed the
+top's build of the same session. The layout picture was made again from its
+GDS.

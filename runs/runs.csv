@@ -75,3 +75,11 @@ top_fp_t5,gj_top,detail_place,0.0,0.0,14.0,6649,,9580.2,trial: t4 at placement d
 top_fp_t5,gj_top,stitch,-20.0,-34.4,14.0,,,9575.3,t5 floorplan in the flow
 top_fp_t5,gj_top,cts,-61.6,-1579.0,0.0,,,11107.9,shift tap; hold to 8 ps with HB cells: 8434 hold buffers; cells 75544; SLVT 21.8%; worst setup m_spill_tready to u_spill/u_output
 top_fp_t5,gj_top,global_route,,,,9692,,,first-pass overflow 9692 (M4 7701); not converged after 60 extra iterations in 135 min; stopped at the end of the session; 7251 with the non-default rule taken off
+part_rebuild2,gj_part,global_place,-164.4,-164.4,11.8,0.0991,,3323.2,WAYS 4; sources of run 8 rebuilt from an empty build folder at eight threads
+part_rebuild2,gj_part,cts,-16.0,-17.0,11.0,,,3504.7,as run 7
+part_rebuild2,gj_part,route,-4.0,-4.0,10.0,0,0,3513.1,as run 7
+part_rebuild2,gj_part,eco,-3.0,-28.0,13.0,0,0,3521.5,first ECO round left the output queue read select at -3 ps
+part_rebuild2,gj_part,eco2,0.0,0.0,13.0,0,0,3524.5,second ECO round; sign-off run 9: SIGNOFF PASS, setup +10.3 ps, FF hold 12.7 ps
+top_m6,gj_top,global_place,-205.8,-16651.5,14.2,0.0996,,9415.7,partition views of sign-off run 9; floorplan t5; eight threads
+top_m6,gj_top,detail_place,-1.3,-1.6,14.1,263,,9589.3,overflow is the first-pass probe with M6 keeping a tenth
+top_m6,gj_top,stitch,-19.9,-21.2,14.1,,,9584.1,

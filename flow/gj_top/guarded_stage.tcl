@@ -9,6 +9,12 @@
 # into a partition. The 14 ps of the shared scripts is the partition's
 # target.
 #
+# After global route, hold repair mends the real misses in about 100
+# iterations. It then stays on the AXI4-Lite registers, whose misses a
+# session with both corners reads falsely (README), at about 20 s an
+# iteration, so it is bounded.
+set hold_iterations 120
+
 # Hold repair that reaches the resizer's buffer limit (RSZ-0060) stops
 # with an error. The stage then goes on with the buffers it has placed,
 # and the routed checks and sign-off report what is left.
@@ -21,6 +27,7 @@ proc repair_timing {args} {
   set hold [expr {[lsearch -exact $args -hold] >= 0}]
   if {$hold} {
     unset_dont_use [get_lib_cells $::hold_cells]
+    lappend args -max_iterations $::hold_iterations
   }
   if {[catch {repair_timing_unguarded {*}$args} message]} {
     puts "repair_timing $args stopped: $message"
@@ -52,19 +59,17 @@ proc set_global_routing_layer_adjustment {layers adjustment} {
 # and may end with overflow, which the detailed router then resolves; the
 # route log and the congestion reports give what was left, and the
 # routing check of sign-off fails on any marker the detailed router leaves.
-if {[info exists ::route_iterations]} {
-  rename global_route global_route_unbounded
-  proc global_route {args} {
-    if {[lsearch -exact $args -start_incremental] < 0} {
-      set position [lsearch -exact $args -congestion_iterations]
-      if {$position >= 0} {
-        set args [lreplace $args $position [expr {$position + 1}]]
-      }
-      lappend args -congestion_iterations $::route_iterations -allow_congestion
-      puts "global_route bounded to $::route_iterations extra iterations, congestion allowed"
+rename global_route global_route_unbounded
+proc global_route {args} {
+  if {[lsearch -exact $args -start_incremental] < 0} {
+    set position [lsearch -exact $args -congestion_iterations]
+    if {$position >= 0} {
+      set args [lreplace $args $position [expr {$position + 1}]]
     }
-    global_route_unbounded {*}$args
+    lappend args -congestion_iterations $::route_iterations -allow_congestion
+    puts "global_route bounded to $::route_iterations extra iterations, congestion allowed"
   }
+  global_route_unbounded {*}$args
 }
 
 source $::env(FLOW_DIR)/$::env(STAGE_SCRIPT)
