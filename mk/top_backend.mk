@@ -49,10 +49,14 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/e
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum
 	$(call top_stage,flow/gj_top/guarded_stage.tcl,eco,STAGE_SCRIPT=eco.tcl)
 
-$(TOP_DIR)/final.sum: $(TOP_DIR)/eco.odb $(TOP_INPUTS) flow/finish.tcl FORCE
+# Finishing starts from the ECO round. TOP_FINISH_FROM=route finishes the
+# routed database as it is, for a first pass without the ECO round.
+TOP_FINISH_FROM ?= eco
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum
-	$(call top_stage,flow/finish.tcl,final,FINISH_FROM=eco)
+	$(call top_stage,flow/finish.tcl,final,FINISH_FROM=$(TOP_FINISH_FROM))
 
 # As for the partition, the technology file is written next to the DEF.
 # The partition's own GDS is merged in, and the SRAM stays an empty cell.

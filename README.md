@@ -46,14 +46,14 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
 | placed cells, all levels | about 105,000 | about 160,000 (partition 24,384 routed, top 62,869 placed) | `runs/sizing.rst`, `runs/part_signoff.rst`, `runs/top_cts.rst` |
 | gj_part placed WNS at SS | within 45 ps of the period | -12.8 ps | `runs/runs.csv`, part_gap_straps |
-| gj_part sign-off setup WNS, every mode and corner | 0 ps | +7.1 ps | `runs/part_signoff.rst`, run 8 |
-| gj_part hold at FF | repaired to 14 ps | 13.9 ps | `runs/part_signoff.rst`, run 8 |
+| gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, run 9 |
+| gj_part hold at FF | repaired to 14 ps | 12.7 ps | `runs/part_signoff.rst`, run 9 |
 | gj_part router markers, DRC, LVS, equivalence | clean | 0 markers, pass | `runs/part_signoff.rst`, run 8 |
 | gj_part static drop, ideal supplies | 0.3% | 0.16% VDD, 0.20% VSS | `runs/part_signoff.rst`, run 7 |
 | gj_part utilization | 54% | 55.1% routed | `runs/part_signoff.rst`, run 8 |
 | gj_part SLVT share | at most 25% | 22.6% routed | `runs/part_signoff.rst`, run 8 |
-| gj_part port register skew | 45.5 ps | 32.6 ps SS, 16.7 ps FF | `runs/part_signoff.rst`, run 8 |
-| gj_part scan shift simulation | every chain | 4 chains of 1,030 and 1,031 flops pass | `runs/part_signoff.rst`, run 8 |
+| gj_part port register skew | 45.5 ps | 32.8 ps SS, 16.9 ps FF | `make check-skew-part`, run 9 |
+| gj_part scan shift simulation | every chain | 4 chains of 1,030 and 1,031 flops pass | `make sim-scan-part`, run 9 |
 | gj_top placed WNS at SS, flow constraints | within 45 ps of the period | -19.3 ps | `runs/runs.csv`, top_part_run8 |
 | gj_top placed WNS at SS, capture | within 45 ps of the period | 0.0 ps | `runs/top_upright_placement.rst`, top_upright2 |
 | gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
