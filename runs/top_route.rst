@@ -177,3 +177,82 @@ committed ``flow/gj_top/cts.tcl`` from the same stitched database but at six
 threads in its own folder, was copied into the build folder with the stamp
 that make computes for it, and routing started again from there. A rebuild
 by make runs the tree stage at eight threads.
+
+5 Routing
+=========
+
+The route stage ran at eight threads from the corrected tree. Global
+routing now stopped at its bound of 15 extra iterations with an overflow
+of 1 (one M7 edge), against no convergence in 60 iterations before::
+
+   M4              1030602        253154           24.56%             0 /  0 /  0
+   M6               931695        195999           21.04%             0 /  0 /  0
+   M7               677934         17545            2.59%             0 /  1 /  1
+   Total           6007654       1320038           21.97%             0 /  1 /  1
+
+The first attempt, from the faulty tree, had not applied the bound, since
+the wrapper tested for the setting before the shared script had read the
+settings. It converged after 16 iterations all the same. Its hold repair
+then stayed on the AXI4-Lite registers at about 20 s an iteration and the
+run was stopped (section 4). The wrapper now reads the bound when
+``global_route`` is called, and limits hold repair to 120 iterations.
+
+After global route, setup repair (20 ps margin) reached -2.0 ps on 13
+endpoints and hold repair took the hold TNS from -1,967.7 to -116.7 ps in
+its 120 iterations, all of the rest on AXI4-Lite registers except a
+-9.7 ps path from ``u_reset/lite_reset``. The stage's closing timing, with
+global-route parasitics after the last incremental placement, was worse:
+
+.. table:: Route stage at SS (flow constraints, global-route parasitics)
+
+   =====================  ===============================================
+   figure                 value
+   =====================  ===============================================
+   setup WNS, TNS         -68.6 ps, -1,911 ps
+   worst setup path       ``u_spill/g_pair[0].u_words/ready`` to
+                          ``u_spill/g_pair[0].held_row[55]``
+   hold WNS (FF)          -22.0 ps, AXI4-Lite registers
+   cells                  76,352 (SLVT 19.0%)
+   =====================  ===============================================
+
+The worst paths all run through one repair buffer (``u_spill/place7841``,
+214.9 ps), whose net the last incremental global route made long. That is
+the ECO round's work, which this pass does not run.
+
+Detailed routing started about 50 minutes into the stage. Its markers fell
+quickly and then levelled off:
+
+.. table:: Detailed-route markers by iteration
+
+   =========  =======
+   iteration  markers
+   =========  =======
+   0           20,945
+   2            1,729
+   4              125
+   10              64
+   24              23
+   41              15
+   45              15
+   =========  =======
+
+The 46th iteration, the router's stubborn-tiles pass, ran for more than
+7 min, and the run was stopped at the end of the session in it, without a
+routed database. Finishing, GDS, hand-off views, the whole sign-off run and
+the own checks on the top's final netlist therefore did not run. Detailed
+routing at the top is now bounded to 45 iterations
+(``flow/gj_top/guarded_stage.tcl``); what the bound leaves fails the
+sign-off's routing check and is listed there.
+
+6 Not run
+=========
+
+* The ECO round on the routed top, and ``TOP_FINISH_FROM=route`` finishing
+  without it.
+* GDS, hand-off views, the layout picture and the whole sign-off run of the
+  top, and the own checks on its final netlist (scan, capture, reset and
+  isolation simulations, flat timing, port skew, routed floorplan check,
+  drop sum).
+* The corrected port step through a route of its own with the bounded
+  global route; its route in the trial folder was stopped in its hold
+  repair.

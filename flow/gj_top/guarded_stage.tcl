@@ -72,4 +72,19 @@ proc global_route {args} {
   global_route_unbounded {*}$args
 }
 
+# Detailed routing of the top is bounded too. The first full run took the
+# markers from 20,945 to 23 by its 24th iteration and to 15 by its 41st,
+# and then spent about 7 min on each stubborn-tiles iteration. What is left
+# after the bound stays in the route reports and fails the sign-off's
+# routing check.
+set route_end_iterations 45
+rename detailed_route detailed_route_unbounded
+proc detailed_route {args} {
+  if {[lsearch -exact $args -droute_end_iter] < 0} {
+    lappend args -droute_end_iter $::route_end_iterations
+    puts "detailed_route bounded to $::route_end_iterations iterations"
+  }
+  detailed_route_unbounded {*}$args
+}
+
 source $::env(FLOW_DIR)/$::env(STAGE_SCRIPT)

@@ -11,8 +11,8 @@ of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 
 ![Partition gj_part after routing](runs/gj_part_layout.png)
 
-The partition after routing (sign-off run 8). The top has not been routed,
-so it has no layout picture yet.
+The partition after routing (sign-off run 9). The top has not finished
+routing, so it has no layout picture yet.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, and the
@@ -21,14 +21,17 @@ Murphi and Python models are described in `doc/models.rst`.
 ## Status
 
 The partition is signed off: `signoff run signoff/gj_part.toml` gives
-SIGNOFF PASS (run 8, `runs/part_signoff.rst`), with GDS and hand-off views
-from `make part-handoff`. The top is not signed off. A new floorplan (each
-spill stream in one channel, soft blockages in the channels and under the
-staging SRAMs, placement density 0.45) took the first global-route overflow
-from 33,272 to 6,649 at placement, and the clock tree stage now completes
-its hold repair. Global routing still does not converge, so the top has no
-routing, GDS, hand-off views or whole sign-off run yet
-(`runs/top_cts.rst`, sections 7 and 8).
+SIGNOFF PASS (run 9, a rebuild from an empty build folder,
+`runs/part_signoff.rst`), with GDS and hand-off views from
+`make part-handoff`. The top is not signed off. Its global route now
+converges (overflow 1 after 15 iterations, was not converged after 60),
+because M6, the only horizontal layer over the staging SRAMs, keeps back a
+tenth of its capacity at the top instead of a quarter, and the tree carries
+no non-default rule. The tree stage brings the registers on port paths to
+within 30 ps ahead of the mean clock arrival. Detailed routing reached 15
+markers and was stopped at the end of the session in its 46th iteration, so
+the top still has no routed database, GDS, hand-off views or whole sign-off
+run (`runs/top_route.rst`).
 
 The RTL is frozen at commit 60e5ad2, the last commit that changed `rtl/`.
 Any later RTL change needs a reason from a report, a review or a failing
@@ -48,7 +51,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_part placed WNS at SS | within 45 ps of the period | -12.8 ps | `runs/runs.csv`, part_gap_straps |
 | gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, run 9 |
 | gj_part hold at FF | repaired to 14 ps | 12.7 ps | `runs/part_signoff.rst`, run 9 |
-| gj_part router markers, DRC, LVS, equivalence | clean | 0 markers, pass | `runs/part_signoff.rst`, run 8 |
+| gj_part router markers, DRC, LVS, equivalence | clean | 0 markers, pass | `runs/part_signoff.rst`, run 9 |
 | gj_part static drop, ideal supplies | 0.3% | 0.16% VDD, 0.20% VSS | `runs/part_signoff.rst`, run 7 |
 | gj_part utilization | 54% | 55.1% routed | `runs/part_signoff.rst`, run 8 |
 | gj_part SLVT share | at most 25% | 22.6% routed | `runs/part_signoff.rst`, run 8 |
@@ -58,8 +61,10 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top placed WNS at SS, capture | within 45 ps of the period | 0.0 ps | `runs/top_upright_placement.rst`, top_upright2 |
 | gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
 | gj_top placed WNS at SS, present floorplan | within 45 ps of the period | -209.6 ps global, 0.0 ps detailed | `runs/top_cts.rst`, section 7, t5 |
-| gj_top clock tree stage | setup and hold met | setup -61.6 ps on 24 endpoints; hold repaired to 8 ps with 8,434 buffers | `runs/top_cts.rst`, section 8 |
-| gj_top global route | no overflow | not converged; first-pass overflow 9,692 after the tree (6,649 at placement) | `runs/top_cts.rst`, sections 7 and 8 |
+| gj_top clock tree stage | setup and hold met | setup -31.8 ps on 14 endpoints; hold TNS -989 ps, on AXI4-Lite registers | `runs/top_route.rst`, section 4 |
+| gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
+| gj_top global route | no overflow | overflow 1 after 15 extra iterations | `runs/top_route.rst`, section 5 |
+| gj_top detailed route | no marker | 15 markers at iteration 45, stopped | `runs/top_route.rst`, section 5 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -82,6 +87,7 @@ Other targets:
 | `make model` | Murphi models (Debian package rumur) |
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
+| `make TOP_FINISH_FROM=route top-handoff` | the top finished from its routed database, without the ECO round |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
@@ -96,22 +102,27 @@ Other targets:
 
 ## Open items
 
-- The top does not route. After the tree stage the first global-route pass
-  leaves an overflow of 9,692, mostly on M4 around the staging SRAMs, and
-  the stage's run passed its 60th extra iteration without converging
-  (`runs/top_cts.rst`, section 8). Two clock-gate root nets with the tree's
-  non-default rule cross the SRAMs where the router reports a usage of 400
-  on a capacity of 0; with the rule taken off, the first pass gives 7,251.
-  ECO, GDS, hand-off views and the top's whole sign-off
+- The top has no routed database. Global routing converges, but detailed
+  routing levelled off at 15 markers and was stopped in its 46th iteration
+  (`runs/top_route.rst`, section 5). It is now bounded to 45 iterations.
+  The route stage's closing timing was -68.6 ps, through one repair buffer
+  whose net the last incremental global route made long, which the ECO
+  round has to mend. ECO, GDS, hand-off views and the top's whole sign-off
   run wait on the route, as do the own checks on the top's final netlist
   (scan, capture, reset and isolation simulations, flat timing, drop sum,
   routed floorplan check and port skew), which have run only on stand-in
   netlists and scratch trees (`runs/own_sim_checks.rst`,
   `runs/own_phys_checks.rst`). signoff/pending therefore holds no top row
   yet.
-- The top's tree stage ends at -61.6 ps of setup on 24 endpoints, from
-  `m_spill_tready`, whose pin lies about 190 um from the spill output queue
-  it feeds. It needs a register stage near the pin or a nearer pin.
+- The top's tree stage ends at -31.8 ps of setup on 14 endpoints, on the
+  enable of a spill output head gate that `m_spill_tready` reaches through
+  the queue's ready logic. Bringing the port registers to the mean took the
+  `m_spill_tready` paths to their registers from about -124 ps to -59 ps
+  before repair. The pin lies about 190 um from the queue.
+- Registers behind the deepest clock-gate subtrees reach up to +48.0 ps
+  from the mean arrival, past the 45.5 ps allowed at ports. The free tree
+  and the gated subtrees differ by 60 to 120 ps, which the port step covers
+  only on the early side.
 - The top's synthesized netlist has 52,988 cells. The sign-off's size check
   allows 1.5 times the 34,000 planned cells, 51,000, so it will fail by
   about 4% (not yet run on the top).
@@ -123,14 +134,19 @@ Other targets:
   their own taps in both functional and shift modes (445.4 and 460.9 ps
   against a core mean of 462.3 ps, section 8), but the flow's repair still
   reads the false misses.
+- The top's routing attempt started from a tree-stage database that the
+  committed `flow/gj_top/cts.tcl` made at six threads in a separate folder,
+  copied into the build folder with the stamp that make computes
+  (`runs/top_route.rst`, section 4). A rebuild by make runs that stage at
+  eight threads.
 - The unit comes to about 160,000 placed cells against about 105,000. The
   top alone is 62,869 placed cells, most of them register queues
   (`runs/sizing.rst`).
-- Partition hold at FF is 13.9 ps, 0.1 ps short of its 14 ps repair target.
+- Partition hold at FF is 12.7 ps (run 9), 1.3 ps short of its 14 ps repair target.
   This is the margin kept for flat timing, not a sign-off limit.
 - The partition's detailed routing and ECO reroute are not exactly
-  repeatable at a pinned thread count. A rebuild needed the second ECO round
-  to close setup (`runs/part_signoff.rst`, run 8).
+  repeatable at a pinned thread count. Both rebuilds needed the second ECO
+  round to close setup (`runs/part_signoff.rst`, runs 8 and 9).
 - The read-back rate runs at the stream's exact peak. The cycle model loses
   up to 19 cycles in 20,000 in rare arrival patterns (`runs/readback_rate.rst`).
 - Two mutants survive (`runs/mutants.rst`). One lets a way write in the
