@@ -85,4 +85,4 @@ top_m6,gj_top,detail_place,-1.3,-1.6,14.1,263,,9589.3,overflow is the first-pass
 top_m6,gj_top,stitch,-19.9,-21.2,14.1,,,9584.1,
 top_m6,gj_top,cts,-30.0,-211.0,-79.0,,,11139.9,tree without the non-default rule; port registers -29.9 to +48.0 ps from the mean with 136 clock buffers; hold left on AXI4-Lite registers; six threads in a trial folder
 top_m6,gj_top,global_route,-68.6,-1911.0,-22.0,1,,11209.9,M6 keeps a tenth; bounded to 15 extra iterations; worst path through one repair buffer of 214.9 ps
-top_m6,gj_top,route,,,,,15,,detailed route stopped at the end of the session in its 46th iteration with 15 markers (20945 after the first); no routed database
+top_m6,gj_top,route,,,,,15,,detailed route stopped at the end of the session in its 53rd iteration with 15 markers (20945 after the first); no routed database

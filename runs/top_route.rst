@@ -236,9 +236,9 @@ quickly and then levelled off:
    45              15
    =========  =======
 
-The 46th iteration, the router's stubborn-tiles pass, ran for more than
-7 min, and the run was stopped at the end of the session in it, without a
-routed database. Finishing, GDS, hand-off views, the whole sign-off run and
+From the 46th iteration on, the router's stubborn-tiles passes took about
+7 min each and left the 15 markers in place. The run was stopped at the end
+of the session in its 53rd iteration, without a routed database. Finishing, GDS, hand-off views, the whole sign-off run and
 the own checks on the top's final netlist therefore did not run. Detailed
 routing at the top is now bounded to 45 iterations
 (``flow/gj_top/guarded_stage.tcl``); what the bound leaves fails the

@@ -29,7 +29,7 @@ because M6, the only horizontal layer over the staging SRAMs, keeps back a
 tenth of its capacity at the top instead of a quarter, and the tree carries
 no non-default rule. The tree stage brings the registers on port paths to
 within 30 ps ahead of the mean clock arrival. Detailed routing reached 15
-markers and was stopped at the end of the session in its 46th iteration, so
+markers and was stopped at the end of the session in its 53rd iteration, so
 the top still has no routed database, GDS, hand-off views or whole sign-off
 run (`runs/top_route.rst`).
 
@@ -103,7 +103,7 @@ Other targets:
 ## Open items
 
 - The top has no routed database. Global routing converges, but detailed
-  routing levelled off at 15 markers and was stopped in its 46th iteration
+  routing levelled off at 15 markers and was stopped in its 53rd iteration
   (`runs/top_route.rst`, section 5). It is now bounded to 45 iterations.
   The route stage's closing timing was -68.6 ps, through one repair buffer
   whose net the last incremental global route made long, which the ECO
