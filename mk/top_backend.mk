@@ -39,12 +39,14 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/stitch.odb $(PART_VIEWS) $(TOP_BACKEND_SDC) $(TOP
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum
 	$(call top_stage,flow/gj_top/cts.tcl,cts)
 
-$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/route.tcl flow/gj_top/guarded_stage.tcl FORCE
+$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/route.tcl flow/gj_top/guarded_stage.tcl \
+                     flow/gj_top/pin_clearance.tcl FORCE
 	$(call stamp,$(TOP_CORES))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 	$(call top_stage,flow/gj_top/guarded_stage.tcl,route,STAGE_SCRIPT=route.tcl)
 
-$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/eco.tcl flow/gj_top/guarded_stage.tcl FORCE
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/eco.tcl flow/gj_top/guarded_stage.tcl \
+                   flow/gj_top/pin_clearance.tcl FORCE
 	$(call stamp,$(TOP_CORES))
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum
 	$(call top_stage,flow/gj_top/guarded_stage.tcl,eco,STAGE_SCRIPT=eco.tcl)

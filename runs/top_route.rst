@@ -244,6 +244,58 @@ routing at the top is now bounded to 45 iterations
 (``flow/gj_top/guarded_stage.tcl``); what the bound leaves fails the
 sign-off's routing check and is listed there.
 
+7 Pins at the ends of the M6 straps
+===================================
+
+The 15 markers that the bounded detailed route of section 5 left were all
+on M6 at the die's west edge, at y = 195.2 to 196.1 um and 200.6 to
+200.9 um: shorts, spacing and end-of-line keep-out between
+``s_tuple_tdata`` pins and the VDD and VSS straps. The first lines of that
+run's last marker report::
+
+   violation type: Short
+     srcs: net:VDD net:s_tuple_tdata[177]
+     bbox = (0.2160, 195.3280) - (0.2270, 195.3600) on Layer M6
+   violation type: Short
+     srcs: net:VSS net:s_tuple_tdata[168]
+     bbox = (0.2160, 195.9680) - (0.2750, 195.9810) on Layer M6
+
+The pins are placed with the floorplan, before the power grid, and the core
+grid's M6 straps (0.288 um wide, 5.4 um pitch) run from x = 0.216 um to
+416.664 um. A pin at x = 0 to 0.069 um in line with a strap's end leaves a
+gap of 147 nm, which takes neither a wire nor a via, so no iteration could
+clear it. A scan of the global-routed database found 19 signal pins on M6
+whose strap ended within 0.3 um of them and overlapped them within 0.1 um
+across: 17 ``s_tuple_tdata`` bits and ``rst_n`` at the west edge, and
+``m_result_tdata[4]`` at the east edge (the last routed without a marker).
+
+``flow/gj_top/pin_clearance.tcl`` now moves each such pin along its edge to
+the nearest free track of its layer that is clear of every strap of that
+layer and keeps one free track to the next pin, before the router reads
+pin access (wrapper in ``flow/gj_top/guarded_stage.tcl``). On the
+global-routed database of section 5 it moved the 19 pins by 0.7 to 3.3 um,
+and a second call found nothing to move.
+
+A trial in a scratch folder resumed detailed routing from section 5's
+global-routed database with the 19 pins moved, at six threads. Its markers
+by iteration:
+
+.. table:: Detailed-route markers, pins moved (trial)
+
+   =========  =======
+   iteration  markers
+   =========  =======
+   0           20,788
+   1            2,749
+   3              123
+   5               10
+   9                0
+   =========  =======
+
+It ended clean after 10 iterations in 29.5 min. It served only to judge the
+fix; the route stage was then run again by make from the tree-stage
+database (section 8).
+
 6 Not run
 =========
 

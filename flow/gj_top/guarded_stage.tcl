@@ -87,4 +87,14 @@ proc detailed_route {args} {
   detailed_route_unbounded {*}$args
 }
 
+# Pins that the floorplan put in line with a strap's end move to a free
+# track before the router reads pin access (pin_clearance.tcl). On a
+# routed database nothing is left to move.
+source $::env(FLOW_DIR)/gj_top/pin_clearance.tcl
+rename pin_access pin_access_shared
+proc pin_access {args} {
+  clear_pins_of_straps
+  pin_access_shared {*}$args
+}
+
 source $::env(FLOW_DIR)/$::env(STAGE_SCRIPT)
