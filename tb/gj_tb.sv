@@ -1035,13 +1035,18 @@ always @(negedge rst_n or negedge axil_rst_n) begin : lite_master_reset
   lite_forget();
 end
 
-// The master drives only just after a lite_clk edge, and first after the edge
-// that finds both reset pins high, as AXI4 requires. A change made at a clk
-// edge that is also a lite_clk edge would race the design's registers.
+// The master drives at the falling clk edge after a lite_clk edge, and first
+// after the edge that finds both reset pins high, as AXI4 requires. Inputs
+// changed in the same time step as a lite_clk edge race the design's
+// registers in a simulation without delays: on the synthesized netlist the
+// registers took the new value, and a read address that the master had seen
+// accepted was lost (runs/top_signoff.rst). Handshakes are still judged
+// from the values sampled at the clk edge that is the lite_clk edge.
 task automatic lite_align;
   do
     @(posedge axil_aclk);
   while (!rst_n || !axil_rst_n);
+  @(negedge clk);
 endtask
 
 // One lite_clk edge, or the start of a reset, which ends the transfer.
@@ -1050,6 +1055,8 @@ task automatic lite_edge(output bit aborted);
     aborted = 1;
   end else begin
     @(posedge axil_aclk or negedge rst_n or negedge axil_rst_n);
+    if (rst_n && axil_rst_n)
+      @(negedge clk);
     aborted = !rst_n || !axil_rst_n;
   end
   if (aborted)
