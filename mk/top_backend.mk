@@ -11,7 +11,7 @@ TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
 # The partition's GDS comes from the same folder as its views.
 PART_GDS := $(PART_VIEWS_DIR)/gj_part.gds
 
-.PHONY: top-stitch top-cts top-route top-eco top-final top-handoff top-picture
+.PHONY: top-stitch top-cts top-route top-eco top-drv top-final top-handoff top-picture
 
 # $(call top_stage,SCRIPT,LOG,ENVIRONMENT)
 define top_stage
@@ -51,9 +51,17 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/e
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum
 	$(call top_stage,flow/gj_top/guarded_stage.tcl,eco,STAGE_SCRIPT=eco.tcl)
 
-# Finishing starts from the ECO round. TOP_FINISH_FROM=route finishes the
-# routed database as it is, for a first pass without the ECO round.
-TOP_FINISH_FROM ?= eco
+# The slew round starts from the routed top (drv_eco.tcl says why not from
+# the ECO round).
+$(TOP_DIR)/drv.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/gj_top/drv_eco.tcl \
+                   flow/gj_top/guarded_stage.tcl flow/gj_top/pin_clearance.tcl FORCE
+	$(call stamp,$(TOP_CORES))
+$(TOP_DIR)/drv.odb: $(TOP_DIR)/drv.sum
+	$(call top_stage,flow/gj_top/guarded_stage.tcl,drv,STAGE_SCRIPT=gj_top/drv_eco.tcl)
+
+# Finishing starts from the slew round. TOP_FINISH_FROM=route finishes the
+# routed database as it is, and TOP_FINISH_FROM=eco the ECO round's.
+TOP_FINISH_FROM ?= drv
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)
@@ -101,6 +109,7 @@ top-stitch:  $(TOP_DIR)/stitch.odb
 top-cts:     $(TOP_DIR)/cts.odb
 top-route:   $(TOP_DIR)/route.odb
 top-eco:     $(TOP_DIR)/eco.odb
+top-drv:     $(TOP_DIR)/drv.odb
 top-final:   $(TOP_DIR)/final.gds
 top-handoff: $(TOP_HANDOFF_DIR)/gj_top.lef
 top-picture: runs/gj_top_layout.png

@@ -7,6 +7,11 @@
 Gate-level scan, reset and isolation runs
 ==========================================
 
+The results on the routed top of top sign-off run 1, the first run of these
+checks on the top's final netlist and database, are in
+``runs/top_signoff.rst``, section 5. The sections below record the earlier
+runs on stand-in netlists and scratch trees.
+
 1 Checks and inputs
 ===================
 

@@ -86,3 +86,7 @@ top_m6,gj_top,stitch,-19.9,-21.2,14.1,,,9584.1,
 top_m6,gj_top,cts,-30.0,-211.0,-79.0,,,11139.9,tree without the non-default rule; port registers -29.9 to +48.0 ps from the mean with 136 clock buffers; hold left on AXI4-Lite registers; six threads in a trial folder
 top_m6,gj_top,global_route,-68.6,-1911.0,-22.0,1,,11209.9,M6 keeps a tenth; bounded to 15 extra iterations; worst path through one repair buffer of 214.9 ps
 top_m6,gj_top,route,,,,,15,,detailed route stopped at the end of the session in its 53rd iteration with 15 markers (20945 after the first); no routed database
+top_pins,gj_top,global_route,-4.0,-11.0,-21.0,0,,11220.1,19 pins moved off the M6 strap ends before pin access; same tree-stage database as top_m6
+top_pins,gj_top,route,-50.9,-208.0,-19.0,0,0,11220.1,clean after 21 iterations (30.6 min); top sign-off run 1 on this database finished without ECO
+top_pins,gj_top,eco,-69.1,-955.0,-19.0,0,0,11262.0,ECO round from the route: new nets timed with wire-load models; 161 hold buffers; left out of the default path
+top_pins,gj_top,drv,-65.0,-326.0,-18.0,0,0,11235.7,slew round from the route: test_mode buffered, 152 tie cells, 75 buffers; top sign-off run 2 (partial) on this database

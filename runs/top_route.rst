@@ -296,15 +296,43 @@ It ended clean after 10 iterations in 29.5 min. It served only to judge the
 fix; the route stage was then run again by make from the tree-stage
 database (section 8).
 
-6 Not run
+8 Routing with the pins moved
+============================
+
+``make NUM_CORES=8 TOP_CORES=8 TOP_FINISH_FROM=route top-handoff`` ran the
+route stage again from the same tree-stage database (section 4), with
+``pin_clearance.tcl`` in the wrapper; it moved the same 19 pins. The stage
+took 71 min at eight threads (06:19 to 07:30):
+
+* Global route converged to overflow 0 within its 15 extra iterations.
+  After setup repair the global-route estimate read -4.0 ps of setup, and
+  hold repair (34 buffers) stopped at -20.7 ps on
+  ``u_ctrl/u_axil/beats_reg``, an AXI4-Lite register whose miss the
+  two-corner session reads falsely (README, open items).
+* Detailed routing ended clean after 21 iterations in 30.6 min: markers
+  21,739, 3,051, 1,717, 117, 42, then 30 by the seventh iteration, 1 from
+  the twelfth to the twentieth, and 0 at the 21st.
+* The stage's closing timing on its own extraction: setup -50.9 ps
+  (TNS -208 ps) at SS, hold -19 ps; the worst path is the
+  ``m_spill_tdata[207]`` output of ``runs/top_signoff.rst``, section 2.3.
+
+.. table:: Route stage with the pins moved (``runs/runs.csv``, top_pins)
+
+   =====================  ==========  ==========  =========  ========  =======
+   stage                  setup WNS   setup TNS   hold WNS   overflow  markers
+   =====================  ==========  ==========  =========  ========  =======
+   global_route           -4 ps       -11 ps      -21 ps     0
+   route                  -51 ps      -208 ps     -19 ps     0         0
+   =====================  ==========  ==========  =========  ========  =======
+
+Finishing, GDS and the hand-off views followed (07:30 to 07:35), and the
+top's first whole sign-off run (``runs/top_signoff.rst``) was made on that
+database.
+
+9 Not run
 =========
 
-* The ECO round on the routed top, and ``TOP_FINISH_FROM=route`` finishing
-  without it.
-* GDS, hand-off views, the layout picture and the whole sign-off run of the
-  top, and the own checks on its final netlist (scan, capture, reset and
-  isolation simulations, flat timing, port skew, routed floorplan check,
-  drop sum).
 * The corrected port step through a route of its own with the bounded
   global route; its route in the trial folder was stopped in its hold
-  repair.
+  repair. The route of section 8 starts from the tree-stage database of
+  section 4, made at six threads in a trial folder.

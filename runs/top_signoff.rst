@@ -1,0 +1,342 @@
+..
+   ==========================================================================
+   top_signoff.rst -- whole sign-off runs of the routed top
+   ==========================================================================
+
+=====================
+Top sign-off: results
+=====================
+
+1 Runs
+======
+
+Each run was ``signoff run signoff/gj_top.toml`` with every check, in the
+modes func, func_off, shift and capture at SS, TT and FF, on
+``build/gj_top/final.odb`` and ``final.gds`` with the partition's views and
+GDS from ``build/gj_part/handoff`` (sign-off run 9 of the partition). The
+database came from ``flow/gj_top/guarded_stage.tcl`` at eight threads.
+
+.. table:: Whole runs of the top
+
+   =====  ===========================================  ===============  ===========================================
+   run    database                                     time             failing checks
+   =====  ===========================================  ===============  ===========================================
+   1      route stage with pins moved off the straps   80 min           gatesim, electrical, slack, clocks, ir,
+          (``runs/top_route.rst`` section 7),                           record
+          finished without the ECO round
+          (``TOP_FINISH_FROM=route``), commit deeb59b
+   2      slew round on the routed database            partial, with    gatesim, electrical, slack, and see
+          (``flow/gj_top/drv_eco.tcl``), commit of      ``--only``       section 6
+          this record                                   (section 6)
+   =====  ===========================================  ===============  ===========================================
+
+Run 1 passed lock, size, structure, design, bench, equiv, crossings,
+coverage, mutants, placement, lvs, grid, power, parasitics, macros,
+corners, rtl, drc, routing, exceptions, constrained, sdc, levels and goals;
+antenna, rebuilt, frozen and faults had nothing to judge. Its main figures:
+
+.. table:: Run 1 figures
+
+   ====================================  =====================================
+   figure                                value
+   ====================================  =====================================
+   synthesized cells (size check)        52,980 (48,477 without buffers and
+                                         ties; limit 51,000)
+   placed cells, top                     66,803
+   cells at all levels                   131,305
+   utilization                           72.6% of the core with the macros
+   wire length                           756,948 um, 717,880 vias
+   router markers, DRC                   0, 0 (236 of 1,176 windows)
+   setup WNS, func SS                    -43.3 ps
+   hold WNS, func FF                     -18.6 ps
+   clock latency, port skew              419.1 ps, 82.3 ps
+   power (workload window)               197.4 mW, 165.8 mW of it in the
+                                         partitions
+   static drop, worst rail               2.53% (VSS)
+   line, branch coverage; mutants        98.0%, 98.0%; 96.7% and 95.0%
+   ====================================  =====================================
+
+2 Run 1: diagnosis
+==================
+
+2.1 gatesim
+-----------
+
+All ten runs failed on the synthesized netlist from every start, and the
+final netlist failed from the third random start only.
+
+*Synthesized netlist.* The first failure was always ``no read data from
+04 after 201 lite_clk edges``. A copy of the gate-level build with a
+monitor on the AXI4-Lite signals and on the read registers' state showed
+the cause (run ``regs``, seed 1): the bench's master dropped ``arvalid`` in
+the same time step as the ``lite_clk`` edge at which it had seen the
+address accepted, and the design's ``ar_held`` register, clocked by that
+edge, took the new value 0. The read was never issued, ``rvalid`` stayed
+low, and every later read returned the previous register. The bench drove
+the AXI4-Lite inputs with non-blocking assignments from a task that waits
+on ``axil_aclk``; in the simulator these land before the design's
+edge-triggered processes of the same time step. The equiv check (final
+against synthesized) and the rtl check (final against RTL) both passed in
+the same run, so the two netlists carry the same logic; the failure is the
+bench's race.
+
+The bench now drives the AXI4-Lite inputs at the falling ``clk`` edge
+after each ``lite_clk`` edge (``tb/gj_tb.sv``, ``lite_align`` and
+``lite_edge``), and still judges handshakes from the values sampled at the
+``clk`` edge that is the ``lite_clk`` edge. ``signoff run --only
+design,bench,gatesim`` on the same database then gave design and bench
+pass and gatesim 10 of 20: every run on the synthesized netlist passes,
+and the final netlist fails from the third start as before.
+
+*Final netlist, third start.* Each run stops at time 0 on an assertion in
+``rtl/gj_part_way.v`` line 215 (``deadline_ok``), inside the first
+partition. At the top the partition is simulated as its RTL, and its reset
+comes from the top's reset synchronizer, whose random start can read
+"out of reset" for the first cycles; the way's assertions are guarded by
+``!rst`` only and judge the random state before the reset has arrived.
+The partition's own bench drives its reset from time 0, so its runs pass.
+A fix needs the assertions guarded until a reset has been seen, which is an
+RTL change of the partition and a rebuild of both levels; it is not made.
+
+2.2 electrical
+--------------
+
+473 pins at SS over the 320 ps slew limit, in these groups (drivers read
+from the final database):
+
+.. table:: Slew misses of run 1
+
+   ===========================================  =====  ==========================
+   net and driver                               pins   worst slew at SS
+   ===========================================  =====  ==========================
+   ``test_mode``, driven by the port            433    6.19 ns (clock-gate SE)
+   nets constant under ``test_mode`` = 0        12     1.17 ns (``clamp_en``)
+   (``clamp_en``, ``part_clk_en``, ``_14_``,
+   ``u_power/_059_``)
+   ``u_spill/_4168_``, a TIEHI with 8 loads     8      0.57 ns
+   two wire buffers (BUFx16f) on the
+   ``s_spill_tdata`` inputs, a hold buffer,
+   three ``m_spill`` output nets                9      0.40 ns
+   ===========================================  =====  ==========================
+
+The flow SDC holds ``test_mode`` at 0 by case analysis. ``buffer_ports``
+leaves an input under case analysis alone and ``repair_design`` does not
+buffer a net that a port drives, so the 433-pin net never had a buffer;
+``repair_design`` also skips nets that the case analysis makes constant.
+The tie cells came from synthesis with their fanout. The last group was
+under the limit on the route stage's global-route estimates and over it
+as extracted.
+
+2.3 slack
+---------
+
+.. table:: Slack misses of run 1
+
+   ======================  =========  ======================================================
+   check                   worst      path and cause
+   ======================  =========  ======================================================
+   output setup, SS        -43.3 ps   ``g_head[3].part_data[15]`` to ``m_spill_tdata[207]``
+                                      (4 endpoints): the output buffer sits 245 um from its
+                                      pin in the south channel and drives the wire alone,
+                                      233 ps of wire delay
+   setup, SS               -34.3 ps   ``s_spill_tdata[127]`` to ``u_ingress/rows_seen[0]``
+                                      (13 endpoints): the input's wire buffer ``wire11579``
+                                      (BUFx16f) drives a long net to ``place11011``, 191 ps,
+                                      the same net as in the slew misses
+   hold, FF                -18.6 ps   ``u_reset/lite_reset`` QN to the scan input of
+                                      ``u_spill/g_pair[0].u_words/g_slot[0].g_gate[3]
+                                      .part_data[14]`` (1 to 4 endpoints): a chain hop from
+                                      a register on ``lite_clk`` to one on ``clk``, which the
+                                      flow's two-corner session times with the mixed lite_clk
+                                      latency of the README's open items
+   ======================  =========  ======================================================
+
+The same three paths set the func, func_off and capture figures; shift
+fails only on the hold path.
+
+2.4 clocks
+----------
+
+* Port skew: ``u_power/clamp_reg`` is 82.3 ps ahead of the 419.1 ps mean
+  at SS (limit 45.5 ps), and in func_off and capture one crossbar queue
+  register is 49.0 ps late. The own check ``check-skew-top`` reads the
+  same: 183 registers facing the partitions over at SS, worst 83.3 ps, and
+  the partitions' own port registers 118.2 ps late, since the partitions'
+  clock pins are driven after the partition clock gates.
+* Clock slew at TT: 19 clock pins of one gated subtree
+  (``u_spill/g_pair[0].u_words/g_slot[2].g_gate[3]``) at 109.4 ps against
+  60 ps.
+
+2.5 ir
+------
+
+Static drop with the bump sites of ``flow/gj_top/bumps.toml``: VDD 2.51%,
+VSS 2.53%, VDDGJ 2.16% (limit 2%). From the M1 voltages of the run's
+``ir/*.voltage.csv``, the worst 40 um tiles of VDD and VSS lie at x = 0 to
+80 um, y = 160 to 200 um (17.6 mV), the channel above the first partition
+and under the west end of the strip, and the rest of the core stays under
+10 mV on VDD and 14 mV on VSS. The worst VDDGJ tiles lie inside the
+partitions at y = 80 to 120 um (15.1 mV). A grid change at the top needs a
+rebuild from the power-grid stage and was not started in this round.
+
+2.6 record
+----------
+
+``runs/signoff.csv`` had no gj_top rows. Run 2 was made with ``--record``.
+
+3 The ECO round
+===============
+
+The ECO round (``flow/eco.tcl`` under ``guarded_stage.tcl``) ran on the
+routed database of run 1 at eight threads. Its setup repair reached
++2.3 ps on its own figures, but the nets it changed had no parasitics in
+that session (EST-0027, wire-load models), its hold repair put 161 buffers
+in, among them 145 ps delay cells on ``s_spill_tdata`` inputs, and after
+its full reroute the extracted setup was -69.1 ps (TNS -955 ps) against
+-50.9 ps (TNS -208 ps) for the routed database in the flow's own session.
+The round is therefore left out of the default path; ``make
+TOP_FINISH_FROM=eco`` still finishes from it.
+
+4 The slew round
+================
+
+``flow/gj_top/drv_eco.tcl`` starts from the routed database and its
+extraction, gives each tie load its own tie cell (24 TIEHI and 128 TIELO
+added), puts a buffer beside the ``test_mode`` pin for its 433 loads, frees
+``test_mode`` from its case analysis and runs ``repair_design`` twice: on
+the extracted parasitics, and after a global route of the new nets on
+global-route estimates. It changes no register or clock net and runs no
+timing repair. Every signal net is then routed again, as in the ECO round.
+It found 93 slew and 1 capacitance violations, resized 18 cells and
+inserted 75 buffers on 79 nets; with the 152 tie cells and the port buffer,
+245 cells were added or resized. Detailed routing ended clean after 13
+iterations (21,595 markers at the first). The stage took 44 min at eight
+threads (09:26 to 10:10).
+
+Two earlier forms of the round failed and are not in the script: a second
+``repair_design`` pass inside an incremental global-route window crashed
+the router (signal 11) when the window closed, twice, and a second pass on
+global-route estimates after a full global route stopped on RSZ-0074 (a
+net with routes to 2 of its 4 pins).
+
+.. table:: Slew round in the flow's session (SS and FF loaded together)
+
+   =====================  ==========  ==========  =========  =======  ==============
+   stage                  setup WNS   setup TNS   hold WNS   markers  cell area
+   =====================  ==========  ==========  =========  =======  ==============
+   drv_start (route.odb)  -66 ps      -266 ps     -19 ps              11,220.1 um2
+   drv                    -65 ps      -326 ps     -18 ps     0        11,235.7 um2
+   =====================  ==========  ==========  =========  =======  ==============
+
+The flow's session reads the routed database about 20 ps worse than
+sign-off (-66 against -43.3 ps).
+
+5 Own checks on the run 1 database
+==================================
+
+Each ran on the hand-off netlists and databases of top run 1 (the
+partition's from its sign-off run 9). Their logs were read in full.
+
+.. table:: Own checks, top run 1 database
+
+   ==========================  =======  ====================================================
+   target                      result   figures
+   ==========================  =======  ====================================================
+   ``check-routed-top``        pass     41 items: SLVT 21.7% of 66,803 cells, channels
+                                        11.664 um, 1,189 signal ports on their sides, nothing
+                                        but M8 and M9 supply wires in the keep-out, 14,278
+                                        top scan flops in 4 chains of 3,569 and 3,570
+   ``sim-scan-top``            pass     20 chains shifted from a random start (30,762 flops,
+                                        partitions' chains of 1,030 and 1,031), 2,347 s
+   ``sim-capture-top``         FAIL     ``a flop clock is not low before capture 1``;
+                                        capture 0 clocked 30,762 flops, capture 1 30,628,
+                                        0 wrong, unload 0 bits off, 2,484 s
+   ``sim-reset4-top``          pass     no control output unknown after reset, 58 s
+   ``sim-isolation``           pass     VDDGJ off, clamps hold, power-up and a query of
+                                        24 tuples return 8 correct result rows, 196 s
+   ``check-skew-top``          FAIL     SS: 183 registers facing partitions over 45.5 ps
+                                        (worst 83.3 ps), partition port registers 118.2 ps
+                                        late; FF: 59 over (53.8 ps), 78.3 ps; AXI4-Lite
+                                        registers and ``axil_aclk`` pass
+   ``flat-timing``             FAIL     SS func setup -84.5 ps (TNS -1,799.8 ps), func_off
+                                        -43.6 ps; hold -3.8 ps at SS and -18.6 ps at FF in
+                                        every mode; inside a partition setup +28.1 ps and
+                                        hold -4.8 ps at FF; 243 s at 4 sessions
+   ``check-drop-sum``          FAIL     VDDGJ 2.90%, VSS 3.42%, VDD 3.14% (limit 3%)
+   ==========================  =======  ====================================================
+
+The capture check's miss: with ``test_mode`` high and ``scan_en`` low,
+``lite_clk`` is the divider's output, and with this load pattern the
+divider toggled at the first pulse, so the 134 registers on ``lite_clk``
+took the first pulse and had their clock high before the second. On the
+stand-in netlist of ``runs/own_sim_checks.rst`` the divider held at the
+first pulse and the check passed. Every register took its D at the pulse
+it saw, so the miss is in what the check requires of a divided clock in
+capture mode, or in the divider's behaviour there; neither is changed.
+
+The worst flat setup path runs from ``u_part0/gen_way[0].u_way/slot_valid``
+out of the partition, through ``g_part[0].u_clamp`` and a 99.8 ps
+``rebuffer`` stage, to the top's ``idle`` register. The partition's clock
+arrives at 483.7 ps, after the top's partition clock gate (331.5 ps) and
+the partition's own tree; the top's view of the partition gave this path
+no miss.
+
+6 Run 2 (partial) and own checks on the slew round's database
+=============================================================
+
+``make NUM_CORES=8 TOP_CORES=8 top-handoff top-picture`` finished the slew
+round's database (10:10 to 10:15). Run 2 was ``signoff run
+signoff/gj_top.toml --only
+equiv,structure,gatesim,placement,lvs,electrical,slack,clocks,parasitics,power,ir,corners,macros,grid``
+into ``build/signoff/gj_top_run2``. drc, routing, the constraint audits
+(exceptions, constrained, sdc), design, bench, coverage, mutants, size,
+crossings, rtl, levels, goals and record were not repeated; drc and
+routing alone took 35 and 58 min in run 1.
+
+.. table:: Run 2 against run 1
+
+   ===============  ==========================================  ==========================================
+   check            run 1 (routed database)                     run 2 (slew round)
+   ===============  ==========================================  ==========================================
+   equiv, lvs,      pass                                        pass
+   structure,
+   placement,
+   grid, macros,
+   parasitics,
+   corners
+   gatesim          synthesized 0 of 10 (bench race, fixed),    synthesized 10 of 10; final fails from
+                    final fails from seed 3                     seeds 1 and 3 on the same assertion
+   electrical       473 pins over at SS, worst 6.19 ns          7 pins over at SS, worst 365.1 ps
+                                                                (``place10894/A``); 1 at TT, 328.7 ps
+   slack            output setup -43.3 ps (4), setup -34.3 ps   output setup -42.2 ps (3), setup -46.1 ps
+                    (13), hold -18.6 ps at FF                   (10, ``s_spill_tdata[255]`` to
+                                                                ``u_ingress/rows_seen[0]``), hold -18.5 ps
+                                                                at FF (9 endpoints)
+   clocks, power,   see section 2                               not finished when this record was written
+   ir
+   ===============  ==========================================  ==========================================
+
+The slew round cleared the ``test_mode``, constant-net and tie misses. The
+seven pins left are six inputs of placement buffers (``place*``) and one
+output buffer, 7 to 45 ps over once routed; the round sized new nets from
+Steiner estimates. Their nets were not traced further.
+
+.. table:: Own checks on the slew round's database
+
+   ==========================  =======  ====================================================
+   target                      result   figures
+   ==========================  =======  ====================================================
+   ``check-routed-top``        pass     SLVT 21.7% of 67,020 cells, channels 11.664 um
+   ``sim-scan-top``            pass     20 chains, 1,949 s
+   ``sim-capture-top``         FAIL     the same clock check as in run 1, 1,997 s
+   ``sim-reset4-top``          pass     57 s
+   ``sim-isolation``           pass     160 s
+   ``check-skew-top``          FAIL     SS: 205 registers over (83.5 ps), partition port
+                                        registers 117.2 ps; FF: 59 over (53.2 ps), 77.7 ps
+   ``flat-timing``             FAIL     SS func setup -76.1 ps (TNS -1,838.7 ps), func_off
+                                        -46.0 ps; hold -3.8 ps at SS, -18.5 ps at FF;
+                                        inside a partition hold -2.9 ps at FF; 520 s
+   ==========================  =======  ====================================================
+
+``check-drop-sum`` reads the drop of the last whole run and was not run
+again.

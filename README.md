@@ -11,8 +11,12 @@ of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 
 ![Partition gj_part after routing](runs/gj_part_layout.png)
 
-The partition after routing (sign-off run 9). The top has not finished
-routing, so it has no layout picture yet.
+The partition after routing (sign-off run 9).
+
+![Top gj_top after routing](runs/gj_top_layout.png)
+
+The top after routing, with the four partitions' GDS merged in (top
+sign-off run 1). The staging SRAMs are empty cells in the kit's GDS.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, and the
@@ -23,15 +27,17 @@ Murphi and Python models are described in `doc/models.rst`.
 The partition is signed off: `signoff run signoff/gj_part.toml` gives
 SIGNOFF PASS (run 9, a rebuild from an empty build folder,
 `runs/part_signoff.rst`), with GDS and hand-off views from
-`make part-handoff`. The top is not signed off. Its global route now
-converges (overflow 1 after 15 iterations, was not converged after 60),
-because M6, the only horizontal layer over the staging SRAMs, keeps back a
-tenth of its capacity at the top instead of a quarter, and the tree carries
-no non-default rule. The tree stage brings the registers on port paths to
-within 30 ps ahead of the mean clock arrival. Detailed routing reached 15
-markers and was stopped at the end of the session in its 53rd iteration, so
-the top still has no routed database, GDS, hand-off views or whole sign-off
-run (`runs/top_route.rst`).
+`make part-handoff`. The top is routed clean (0 router markers, DRC and
+LVS pass) and has GDS and hand-off views, but it is not signed off. Its
+first whole sign-off run (top run 1, `runs/top_signoff.rst`) gave SIGNOFF
+FAIL: 24 checks passed, and gatesim, electrical, slack, clocks, ir and
+record failed. Every miss stands in `signoff/pending` with its figure.
+The worst are the unbuffered `test_mode` net (6.2 ns of slew), -43.3 ps
+of setup on four `m_spill_tdata` outputs, -18.6 ps of hold on one scan
+hop, port registers up to 82.3 ps from the mean clock arrival and a static
+drop of 2.53% against 2%. The own checks on the same database add a flat
+setup miss of -84.5 ps on a path out of a partition and a capture
+simulation that fails its own clock check (section Open items).
 
 The RTL is frozen at commit 60e5ad2, the last commit that changed `rtl/`.
 Any later RTL change needs a reason from a report, a review or a failing
@@ -47,7 +53,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | pass 1 rate, tuples per 1,000 cycles | 2,000 | 2,464 | testbench `test=workload`, CI step signoff-function |
 | read-back rate, rows per 1,000 cycles | 2,000 | 2,000 | testbench `test=workload` |
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
-| placed cells, all levels | about 105,000 | about 160,000 (partition 24,384 routed, top 62,869 placed) | `runs/sizing.rst`, `runs/part_signoff.rst`, `runs/top_cts.rst` |
+| placed cells, all levels | about 105,000 | 131,305 counted by sign-off (top 66,803 placed cells with the partitions' four copies) | `runs/sizing.rst`, `runs/top_signoff.rst`, top run 1 |
 | gj_part placed WNS at SS | within 45 ps of the period | -12.8 ps | `runs/runs.csv`, part_gap_straps |
 | gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, run 9 |
 | gj_part hold at FF | repaired to 14 ps | 12.7 ps | `runs/part_signoff.rst`, run 9 |
@@ -63,8 +69,19 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top placed WNS at SS, present floorplan | within 45 ps of the period | -209.6 ps global, 0.0 ps detailed | `runs/top_cts.rst`, section 7, t5 |
 | gj_top clock tree stage | setup and hold met | setup -31.8 ps on 14 endpoints; hold TNS -989 ps, on AXI4-Lite registers | `runs/top_route.rst`, section 4 |
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
-| gj_top global route | no overflow | overflow 1 after 15 extra iterations | `runs/top_route.rst`, section 5 |
-| gj_top detailed route | no marker | 15 markers at iteration 45, stopped | `runs/top_route.rst`, section 5 |
+| gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
+| gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC 0 on 236 of 1,176 windows; LVS, equiv and rtl pass | `runs/top_signoff.rst`, top run 1 |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | -43.3 ps (run 1, SS, `m_spill_tdata` outputs); -46.1 ps (run 2, `s_spill_tdata` inputs) | `runs/top_signoff.rst`, top runs 1 and 2 |
+| gj_top sign-off hold WNS | 0 ps | -18.6 ps (FF, one scan hop) | `runs/top_signoff.rst`, top run 1 |
+| gj_top slew, electrical | 320 ps | 6.19 ns on the `test_mode` net, 473 pins over (run 1); 365.1 ps, 7 pins over after the slew round (run 2) | `runs/top_signoff.rst`, top runs 1 and 2 |
+| gj_top port registers from the mean arrival | 45.5 ps | 82.3 ps (sign-off); 83.3 ps and partition port registers 118.2 ps (`make check-skew-top`) | `runs/top_signoff.rst`, top run 1 |
+| gj_top static drop | 2% | VDD 2.51%, VSS 2.53%, VDDGJ 2.16% | `runs/top_signoff.rst`, top run 1 |
+| static drop of both levels x 1.25 | under 3% | VDD 3.14%, VSS 3.42%, VDDGJ 2.90% | `make check-drop-sum`, top run 1 |
+| flat timing, every mode, SS and FF | 0 ps | setup -84.5 ps (SS func), hold -18.6 ps (FF), inside a partition -4.8 ps (FF) | `make flat-timing`, top run 1 database |
+| gj_top gate-level simulation (gatesim) | every run | synthesized netlist 0 of 10 in run 1, 10 of 10 with the corrected bench; final netlist fails from one of four starts | `runs/top_signoff.rst`, section 2.1 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | shift pass (20 chains), capture FAIL, reset pass, isolation pass | `make sim-checks` targets, top run 1 database |
+| gj_top power, workload window | - | 197.4 mW (165.8 mW in the partitions) | `runs/top_signoff.rst`, top run 1 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -87,7 +104,7 @@ Other targets:
 | `make model` | Murphi models (Debian package rumur) |
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
-| `make TOP_FINISH_FROM=route top-handoff` | the top finished from its routed database, without the ECO round |
+| `make TOP_FINISH_FROM=route top-handoff` | the top finished from its routed database, without the slew round (`TOP_FINISH_FROM=eco`: from the ECO round) |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
@@ -102,18 +119,50 @@ Other targets:
 
 ## Open items
 
-- The top has no routed database. Global routing converges, but detailed
-  routing levelled off at 15 markers and was stopped in its 53rd iteration
-  (`runs/top_route.rst`, section 5). It is now bounded to 45 iterations.
-  The route stage's closing timing was -68.6 ps, through one repair buffer
-  whose net the last incremental global route made long, which the ECO
-  round has to mend. ECO, GDS, hand-off views and the top's whole sign-off
-  run wait on the route, as do the own checks on the top's final netlist
-  (scan, capture, reset and isolation simulations, flat timing, drop sum,
-  routed floorplan check and port skew), which have run only on stand-in
-  netlists and scratch trees (`runs/own_sim_checks.rst`,
-  `runs/own_phys_checks.rst`). signoff/pending therefore holds no top row
-  yet.
+- The top is not signed off. Every miss of top run 1 stands in
+  `signoff/pending` and is diagnosed in `runs/top_signoff.rst`, section 2.
+  The slew misses come from nets that the flow's `repair_design` never
+  saw: the `test_mode` port net (no buffer, since the flow SDC holds it by
+  case analysis), nets that the case analysis makes constant, and tie cells
+  with up to 8 loads. A slew round on the routed top
+  (`flow/gj_top/drv_eco.tcl`, now the default path to the finished top)
+  buffers them and took the misses from 473 pins to 7 (worst 365.1 ps
+  against 320 ps) in the partial sign-off run 2; setup moved from -43.3 to
+  -46.1 ps. The whole sign-off run has not been repeated on that database:
+  run 2 covered equiv, structure, gatesim, placement, lvs, grid, macros,
+  parasitics, electrical, slack and corners (section 6 of the record).
+- Timing at the top: -43.3 ps on four `m_spill_tdata` outputs (an output
+  buffer 245 um from its pin), -34.3 ps from `s_spill_tdata` through a
+  wire buffer, and -18.6 ps of hold on the scan hop from
+  `u_reset/lite_reset` (lite_clk) to a register on clk. Flat timing across
+  the hierarchy reads worse than sign-off on the partitions' views:
+  -84.5 ps from a partition's way register to the top's `idle` register
+  (the partition's clock arrives 483 ps after the root), and -4.8 ps of
+  hold inside a partition at FF.
+- The ECO round at the top made setup worse (-69.1 ps against the routed
+  database's -50.9 ps in the flow's session): its repair timed new nets
+  with wire-load models, and its hold repair put 145 ps delay cells on
+  `s_spill_tdata` inputs (`runs/top_signoff.rst`, section 3). It is left
+  out of the default path.
+- gatesim on the top's final netlist fails from one of its four starts, at
+  time 0, on an assertion inside a partition whose reset has not yet come
+  through the top's synchronizer. The partition's assertions need a guard
+  until a reset has been seen; that RTL change and the rebuild of both
+  levels are not made.
+- `make sim-capture-top` fails on the top's final netlist: before the
+  second capture pulse the 134 registers on `lite_clk` have their clock
+  high, because the divider toggled at the first pulse with this load
+  pattern. Every register captured its D and the unload matched
+  (`capture 1: 30628 of 30762 flops clocked, 0 wrong`). Whether the check
+  or the divider's behaviour in capture mode is to change is open.
+- Static drop: VDD 2.51% and VSS 2.53% at the top, peaking in the channel
+  above the first partition, and the sum of both levels times 1.25 is
+  3.14% (VDD) and 3.42% (VSS) against 3% (`make check-drop-sum`). A grid
+  change needs a rebuild from the top's power-grid stage.
+- Port registers: 82.3 ps from the mean clock arrival in sign-off, and
+  the own check finds 183 registers facing the partitions over 45.5 ps and
+  the partitions' port registers 118.2 ps late, since the partitions'
+  clock pins hang after the top's partition clock gates.
 - The top's tree stage ends at -31.8 ps of setup on 14 endpoints, on the
   enable of a spill output head gate that `m_spill_tready` reaches through
   the queue's ready logic. Bringing the port registers to the mean took the
@@ -123,9 +172,8 @@ Other targets:
   from the mean arrival, past the 45.5 ps allowed at ports. The free tree
   and the gated subtrees differ by 60 to 120 ps, which the port step covers
   only on the early side.
-- The top's synthesized netlist has 52,988 cells. The sign-off's size check
-  allows 1.5 times the 34,000 planned cells, 51,000, so it will fail by
-  about 4% (not yet run on the top).
+- The top's synthesized netlist has 52,980 cells; sign-off's size check
+  counts 48,477 without buffers and ties, under its 51,000 (top run 1).
 - With the SS and FF corners loaded together, OpenROAD's timer takes
   lite_clk's source latency from the other corner, so the flow's repair
   sees false setup and hold misses on the AXI4-Lite registers (-80.8 ps
