@@ -50,9 +50,18 @@ module gj_part_outq #(
       entry[write_index] <= push_data;
   end
 
+`ifndef SYNTHESIS
+  // The check judges the state only once a reset has been seen (see
+  // gj_part_way.v).
+  reg reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!(push && !put));
   end
+`endif
 
 endmodule

@@ -210,8 +210,17 @@ module gj_part_way (
       end
   end
 
+`ifndef SYNTHESIS
+  // The checks judge the state only once a reset has been seen. At the top
+  // the reset comes through a synchronizer, whose random start state can
+  // read "out of reset" for the first cycles, before any reset has arrived.
+  reg reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (deadline_ok);
       assert (!(insert && new_count > 3'd3));
       assert (!(slot_valid[1] && slot_set[7:0] == slot_set[15:8]));
@@ -219,5 +228,6 @@ module gj_part_way (
       assert (!(slot_valid[2] && slot_set[15:8] == slot_set[23:16]));
     end
   end
+`endif
 
 endmodule

@@ -2019,8 +2019,15 @@ task automatic check_scan_clocks;
   clk_stop = 0;
 
   // capture
+  // In a netlist the shift also loads the reset synchronizer and the
+  // divider's reset history, and a reset state loaded there holds the
+  // divider for one or more of the first pulses until the synchronizer has
+  // taken the deasserted reset. The check starts after four pulses.
+  repeat (4)
+    @(posedge clk);
+  #(period_ns * 0.25);
   misses   = 0;
-  previous = 1'b0;
+  previous = axil_aclk;
   lite_rises = 0;
   repeat (20) begin
     @(posedge clk);
