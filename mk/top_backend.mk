@@ -11,7 +11,7 @@ TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
 # The partition's GDS comes from the same folder as its views.
 PART_GDS := $(PART_VIEWS_DIR)/gj_part.gds
 
-.PHONY: top-stitch top-cts top-route top-eco top-drv top-final top-handoff top-picture
+.PHONY: top-stitch top-cts top-route top-eco top-drv top-fix top-final top-handoff top-picture
 
 # $(call top_stage,SCRIPT,LOG,ENVIRONMENT)
 define top_stage
@@ -59,9 +59,17 @@ $(TOP_DIR)/drv.sum: $(TOP_DIR)/route.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/g
 $(TOP_DIR)/drv.odb: $(TOP_DIR)/drv.sum
 	$(call top_stage,flow/gj_top/guarded_stage.tcl,drv,STAGE_SCRIPT=gj_top/drv_eco.tcl)
 
-# Finishing starts from the slew round. TOP_FINISH_FROM=route finishes the
-# routed database as it is, and TOP_FINISH_FROM=eco the ECO round's.
-TOP_FINISH_FROM ?= drv
+# The fix round starts from the slew round (fix_eco.tcl says what it mends).
+$(TOP_DIR)/fix.sum: $(TOP_DIR)/drv.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/gj_top/fix_eco.tcl \
+                   flow/gj_top/guarded_stage.tcl flow/gj_top/pin_clearance.tcl FORCE
+	$(call stamp,$(TOP_CORES))
+$(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.sum
+	$(call top_stage,flow/gj_top/guarded_stage.tcl,fix,STAGE_SCRIPT=gj_top/fix_eco.tcl)
+
+# Finishing starts from the fix round. TOP_FINISH_FROM=drv finishes the
+# slew round's database, TOP_FINISH_FROM=route the routed database as it
+# is, and TOP_FINISH_FROM=eco the ECO round's.
+TOP_FINISH_FROM ?= fix
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)
@@ -110,6 +118,7 @@ top-cts:     $(TOP_DIR)/cts.odb
 top-route:   $(TOP_DIR)/route.odb
 top-eco:     $(TOP_DIR)/eco.odb
 top-drv:     $(TOP_DIR)/drv.odb
+top-fix:     $(TOP_DIR)/fix.odb
 top-final:   $(TOP_DIR)/final.gds
 top-handoff: $(TOP_HANDOFF_DIR)/gj_top.lef
 top-picture: runs/gj_top_layout.png

@@ -1,0 +1,352 @@
+# ==========================================================================
+# fix_eco.tcl -- slack, slew and clock fixes on the slew round's top
+# ==========================================================================
+
+# The slew round's database (drv.odb) left these misses at sign-off: input
+# paths from s_spill_tdata and a few output paths to m_spill_tdata short of
+# setup, five wire buffers (BUFx2) that the round sized from Steiner
+# estimates driving 150 um nets over the slew limit, a handful of hold
+# misses at FF, one register that faces a partition 82 ps ahead of the
+# mean clock arrival, and one gated subtree whose leaf wires break the
+# clock slew limit. Each edit below is chosen from the extracted
+# parasitics of drv.odb, changes only the cells named in the log, and
+# leaves every other cell where it is.
+
+source $::env(FLOW_DIR)/backend.tcl
+
+read_corners
+read_db $build_dir/drv.odb
+set_wire_parasitics
+read_built_constraints
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
+set report_dir $build_dir/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/drv.spef
+}
+record_stage fix_start 0
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+proc instance_centre {name} {
+  set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
+               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
+}
+
+proc cell_name {name suffix} {
+  return [string map {/ _ [ _ ] _ $ _ . _} $name]_$suffix
+}
+
+proc violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# ==========================================================================
+# Clock arrivals
+# ==========================================================================
+
+# Registers on port paths must keep within 45.5 ps of their mean clock
+# arrival, the partitions' ports counted. Two groups miss that at SS:
+# u_power/clamp_reg, which sits on the free tree 82 ps ahead of the mean,
+# and the queue registers behind clkbuf_leaf_37_clk, which hangs on a long
+# wire and arrives 48 ps late. The early register gets BUFx2 stages on its
+# own clock pin until it is at most clock_lead ps ahead of the mean of the
+# registers on the top's own port paths, as port_clocks.tcl does at the
+# tree stage. The tree buffer that drives the long wire is made larger if
+# that brings the late register's clock earlier.
+set clock_lead 25
+set early_registers {u_power/clamp_reg$_SDFF_PP1_}
+set late_register {u_xbar/g_part[2].u_queue/g_slot[5].g_gate[1].part_data[1]$_DFF_P_}
+
+set mode_ports [get_ports scan_en]
+set_case_analysis 0 $mode_ports
+set port_registers [dict create]
+foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max 1e6] {
+  set end [$path pin]
+  set start [get_property $path startpoint]
+  if {[$end is_top_level_port] && ![$start is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+  } elseif {[$start is_top_level_port] && ![$end is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
+  }
+}
+unset_case_analysis $mode_ports
+
+set lite_pins {}
+foreach pin [sta::all_registers -clock lite_clk -clock_pins] {
+  lappend lite_pins [get_full_name $pin]
+}
+set arrivals {}
+foreach register [dict keys $port_registers] {
+  set pin [get_pins -quiet $register/CLK]
+  if {$pin ne "" && [get_full_name $pin] ni $lite_pins &&
+      ![string match ICG* [get_property [get_cells $register] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "registers on port paths: %d, mean arrival %.1f ps" [llength $arrivals] $port_mean]
+
+set clock_stages 0
+foreach register $early_registers {
+  set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+  set stage 0
+  while {$stage < 8 && $arrival < $port_mean - $clock_lead} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $register/CLK] \
+      -location [instance_centre $register] \
+      -buffer_name [cell_name $register clock_fix_$stage] -net_name [cell_name $register clock_net_$stage]
+    incr stage
+    incr clock_stages
+    set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+  }
+  puts [format "clock of %s delayed by %d stages, now %+.1f ps from the mean" $register $stage \
+    [expr {$arrival - $port_mean}]]
+}
+
+set late_pin [get_pins $late_register/CLK]
+set late_before [get_property $late_pin arrival_max_rise]
+foreach buffer {clkbuf_5_30_0_clk clkbuf_leaf_37_clk} {
+  set master [get_property [get_cells $buffer] ref_name]
+  set arrival [get_property $late_pin arrival_max_rise]
+  replace_cell $buffer BUFx16f_ASAP7_75t_L
+  if {[get_property $late_pin arrival_max_rise] > $arrival - 2} {
+    replace_cell $buffer $master
+  } else {
+    puts "tree buffer $buffer: $master -> BUFx16f_ASAP7_75t_L"
+  }
+}
+puts [format "late register %s: %+.1f ps from the mean, was %+.1f ps" $late_register \
+  [expr {[get_property $late_pin arrival_max_rise] - $port_mean}] [expr {$late_before - $port_mean}]]
+puts "clock delay stages added: $clock_stages"
+
+# ==========================================================================
+# Clock slew
+# ==========================================================================
+
+# Sinks whose clock slew at SS is over clock_slew ps get a leaf buffer of
+# their own, placed among them. The slow leaves hang on long wires, and
+# the limit is 60 ps at TT.
+set clock_slew 55
+set slow_sinks [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_slew} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set leaf_buffers 0
+dict for {net pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [instance_centre [get_full_name [get_cells -of_objects $pin]]] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  puts [format "leaf %s: %d slow sinks of %d, buffer at (%.1f, %.1f)" $net [llength $pins] \
+    [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] $x $y]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name [cell_name $net leaf_fix] -net_name [cell_name $net leaf]
+  incr leaf_buffers
+}
+puts "leaf buffers added: $leaf_buffers"
+
+# ==========================================================================
+# Data slew
+# ==========================================================================
+
+# A buffer that drives a cell pin over the slew limit less a 20 ps margin
+# is made a BUFx12f of its own threshold voltage. Resizing keeps the net
+# and its extracted parasitics. Ports are left to the output repeaters.
+set_max_transition 300 [current_design]
+set resized 0
+foreach pin_name [violators -max_slew] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin direction] eq "output"} {
+    set driver [get_cells -of_objects $pin]
+  } else {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  }
+  set master [get_property $driver ref_name]
+  if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] && $drive < 12} {
+    puts "slew at $pin_name: [get_full_name $driver] $master -> BUFx12f_ASAP7_75t_$vt"
+    replace_cell [get_full_name $driver] BUFx12f_ASAP7_75t_$vt
+    incr resized
+  }
+}
+puts "drivers resized for slew: $resized"
+report_check_types -max_slew -max_capacitance -violators
+
+# ==========================================================================
+# Long output wires
+# ==========================================================================
+
+# An output port still short of setup_target ps whose buffer sits far
+# from its pin gets a repeater halfway along the wire.
+set setup_target 25
+set repeaters 0
+foreach path [find_timing_paths -path_delay max -scenes SS -to [all_outputs] -slack_max $setup_target \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set port [get_full_name [$path pin]]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [instance_centre [[$iterm getInst] getName]] driver_x driver_y
+    }
+  }
+  set length [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]
+  puts [format "output %s: %.1f um from its buffer" $port $length]
+  if {$length > 100} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$net getName] \
+      -location [list [expr {($port_x + $driver_x) / 2}] [expr {($port_y + $driver_y) / 2}]] \
+      -buffer_name [cell_name $port repeater] -net_name [cell_name $port far]
+    incr repeaters
+  }
+}
+puts "output repeaters added: $repeaters"
+
+# ==========================================================================
+# Hold
+# ==========================================================================
+
+# Each register input short of hold_target ps at FF, with setup to spare,
+# gets delay cells beside it. The AXI4-Lite registers are left out,
+# because a session with both corners gives lite_clk the slow latency up
+# to its divider at FF too and shows hold misses there that sign-off, one
+# corner at a time, does not. Partition pins are left out too: a delay
+# cell placed for one was routed across the partition on M6 and shorted
+# with its blockage, and sign-off's own view passes them.
+set hold_target 3
+set hold_cells_added 0
+unset_dont_use [get_lib_cells $hold_cells]
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_target \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [$path pin]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set register [get_full_name [get_cells -of_objects $pin]]
+  if {[get_property [get_cells $register] ref_name] in $hard_blocks || "$register/CLK" in $lite_pins} {
+    continue
+  }
+  lappend hold_pins [get_full_name $pin]
+}
+foreach pin_name $hold_pins {
+  set register [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set pin [get_pins $pin_name]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $hold_target || $setup < 100} {
+      break
+    }
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -location [instance_centre $register] \
+      -buffer_name [cell_name $pin_name hold_fix_$stage] -net_name [cell_name $pin_name hold_net_$stage]
+    incr hold_cells_added
+  }
+  puts [format "hold at %s: %.1f ps after %d cells, setup %.1f ps" $pin_name \
+    [get_property [get_pins $pin_name] slack_min] $stage [get_property [get_pins $pin_name] slack_max]]
+}
+set_dont_use [get_lib_cells $hold_cells]
+puts "hold cells added: $hold_cells_added"
+
+report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1
+record_stage fix_edits 0
+
+# ==========================================================================
+# Placement of the changes
+# ==========================================================================
+
+# Only new and resized cells move. The others are locked around the
+# legalisation and placed again after it.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "cells added or resized: [llength $changed]"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Every signal wire is taken off and the nets are routed again along the
+# new guides, as in drv_eco.tcl. Routing only the nets of the changed cells
+# stopped the detailed router with DRT-1231 (a scan enable pin without an
+# access point) on a net that no edit had touched.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_fix.rpt
+
+set rewired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "nets routed again: $rewired"
+
+detailed_route -output_drc $report_dir/fix_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+set markers 0
+if {[file exists $report_dir/fix_drc.rpt]} {
+  set report [open $report_dir/fix_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+set antenna_nets [check_antennas -report_file $report_dir/antenna_fix.rpt]
+puts "router markers $markers, antenna nets $antenna_nets"
+
+check_supplies
+write_db $build_dir/fix.odb
+
+extract_routed $build_dir/fix.spef
+report_check_types -max_slew -max_capacitance -violators -format end
+report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1
+record_stage fix 0 $markers
+
+if {![design_is_routed]} {
+  utl::error FLW 91 "unrouted nets remain after the fix round"
+}
+if {$markers > 0 || $antenna_nets > 0} {
+  utl::warn FLW 92 "$markers router markers and $antenna_nets antenna nets remain, see $report_dir"
+}
