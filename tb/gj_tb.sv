@@ -762,7 +762,9 @@ always @(posedge clk) begin : quiet_check
       fail($sformatf("m_spill_tvalid %0d, m_result_tvalid %0d at clk edge %0d of the core reset",
                      m_spill_tvalid, m_result_tvalid, rst_low_edges + 1));
   end
-  if (armed && pm_off_ack) begin
+  // pm_off_ack comes from a register that the core reset clears, so in the
+  // reset's first four edges it is as unknown as the streams.
+  if (armed && pm_off_ack && !core_reset_starting()) begin
     if (s_tuple_tready || s_spill_tready)
       fail($sformatf("an input stream is ready while pm_off_ack is high%s", rst_n ? "" : ", in a core reset"));
     if (m_spill_tvalid || m_result_tvalid)
