@@ -34,6 +34,9 @@ failed in each run.
    7      as run 6, pending list emptied        none: SIGNOFF PASS
    8      run 7's sources rebuilt from an       none: SIGNOFF PASS
           empty build folder
+   9      second rebuild                        none: SIGNOFF PASS
+   10     run 9's layout, assertion guard in    none: SIGNOFF PASS
+          the RTL (commit 49dae46)
    =====  ====================================  =======================================================
 
 2 Run 1
@@ -273,3 +276,40 @@ second closed it.
 Run 9 passed 28 checks, ``record`` among them. Its hand-off views feed the
 top's build of the same session. The layout picture was made again from its
 GDS.
+
+
+11 Run 10, the assertion guard
+==============================
+
+Commit 49dae46 guards the way's and the output queue's assertions until a
+reset has been seen, inside ``ifndef SYNTHESIS``, because the top's
+gate-level runs stopped on them at time 0 (``runs/top_signoff.rst``,
+section 2.1). Synthesis reads the RTL with ``SYNTHESIS`` defined and its
+assertions ignored, so the logic is unchanged, but Yosys does not give the
+same netlist for the new text: a trial synthesis of the guarded RTL came
+to 8,439.0 um2 against 8,470.3 um2, while the unchanged RTL gave the
+committed netlist byte for byte. The partition was therefore not rebuilt.
+Run 10 is ``signoff run signoff/gj_part.toml --record`` on run 9's
+database, GDS and synthesized netlist with the new RTL, and its rtl check
+proves the final netlist against it.
+
+.. table:: Runs 9 and 10
+
+   ===========================  ==================  ==================
+   figure                       run 9               run 10
+   ===========================  ==================  ==================
+   RTL                          60e5ad2             49dae46
+   sign-off setup WNS           +10.3 ps            +10.3 ps
+   sign-off hold WNS, FF        12.7 ps             12.7 ps
+   rtl, equiv, bench, gatesim   pass                pass
+   verdict                      SIGNOFF PASS        SIGNOFF PASS
+   ===========================  ==================  ==================
+
+Run 10 passed 27 checks. ``record`` wrote the partition's figures to
+``runs/signoff.csv`` in place of run 8's and compared nothing. The build
+folder's synthesis stamp now holds the new RTL, so the next ``make`` of
+either level synthesizes the partition again and rebuilds both levels from
+there. The top's fix round and finish for top run 4 were made with ``make
+-o build/gj_part/synth.sum``, which keeps the partition's stages as they
+are.
+

@@ -90,3 +90,4 @@ top_pins,gj_top,global_route,-4.0,-11.0,-21.0,0,,11220.1,19 pins moved off the M
 top_pins,gj_top,route,-50.9,-208.0,-19.0,0,0,11220.1,clean after 21 iterations (30.6 min); top sign-off run 1 on this database finished without ECO
 top_pins,gj_top,eco,-69.1,-955.0,-19.0,0,0,11262.0,ECO round from the route: new nets timed with wire-load models; 161 hold buffers; left out of the default path
 top_pins,gj_top,drv,-65.0,-326.0,-18.0,0,0,11235.7,slew round from the route: test_mode buffered, 152 tie cells, 75 buffers; top sign-off run 2 (partial) on this database
+top_pins,gj_top,fix,-26.0,-103.0,-14.0,0,0,11243.9,fix round from the slew round: clamp_reg clock stages, leaf buffers, 8 wire buffers resized, 12 output repeaters, 20 delay cells, full reroute clean after 21 iterations; top sign-off run 4 on this database

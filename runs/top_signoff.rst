@@ -10,11 +10,12 @@ Top sign-off: results
 1 Runs
 ======
 
-Each run was ``signoff run signoff/gj_top.toml`` with every check, in the
-modes func, func_off, shift and capture at SS, TT and FF, on
+Each run was ``signoff run signoff/gj_top.toml`` with every check unless
+noted, in the modes func, func_off, shift and capture at SS, TT and FF, on
 ``build/gj_top/final.odb`` and ``final.gds`` with the partition's views and
-GDS from ``build/gj_part/handoff`` (sign-off run 9 of the partition). The
-database came from ``flow/gj_top/guarded_stage.tcl`` at eight threads.
+GDS from ``build/gj_part/handoff`` (sign-off run 9 of the partition, and
+run 10 for top run 4). The database came from
+``flow/gj_top/guarded_stage.tcl`` at eight threads.
 
 .. table:: Whole runs of the top
 
@@ -26,8 +27,16 @@ database came from ``flow/gj_top/guarded_stage.tcl`` at eight threads.
           finished without the ECO round
           (``TOP_FINISH_FROM=route``), commit deeb59b
    2      slew round on the routed database            partial, with    gatesim, electrical, slack, and see
-          (``flow/gj_top/drv_eco.tcl``), commit of      ``--only``       section 6
-          this record                                   (section 6)
+          (``flow/gj_top/drv_eco.tcl``), commit         ``--only``       section 6
+          77bc13d                                      (section 6)
+   3      as run 2, whole, ``--record``                 88 min           gatesim, electrical, slack, clocks, ir,
+                                                                        record (section 7)
+   4      fix round on the slew round's database        94 min           gatesim, slack, clocks; electrical and
+                                                                        ir open (section 11)
+          (``flow/gj_top/fix_eco.tcl``, section 10),
+          RTL 49dae46, ``--record``
+   4b     as run 4, ``--only bench,gatesim`` with the   6 min            none
+          bench of commit 5327e15
    =====  ===========================================  ===============  ===========================================
 
 Run 1 passed lock, size, structure, design, bench, equiv, crossings,
@@ -312,8 +321,10 @@ routing alone took 35 and 58 min in run 1.
                     (13), hold -18.6 ps at FF                   (10, ``s_spill_tdata[255]`` to
                                                                 ``u_ingress/rows_seen[0]``), hold -18.5 ps
                                                                 at FF (9 endpoints)
-   clocks, power,   see section 2                               not finished when this record was written
-   ir
+   clocks           port skew 82.3 ps, clock slew 109.4 ps at   port skew 82.1 ps, clock slew 110.2 ps at
+                    TT on 19 pins                               TT on 20 pins
+   power            pass                                        pass
+   ir               VDD 2.51%, VSS 2.53%, VDDGJ 2.16%           VDD 2.51%, VSS 2.53%, VDDGJ 2.16%
    ===============  ==========================================  ==========================================
 
 The slew round cleared the ``test_mode``, constant-net and tie misses. The
@@ -340,3 +351,226 @@ Steiner estimates. Their nets were not traced further.
 
 ``check-drop-sum`` reads the drop of the last whole run and was not run
 again.
+
+
+7 Run 3, whole, on the slew round's database
+============================================
+
+Run 3 was ``signoff run signoff/gj_top.toml -j 8 --record`` on the slew
+round's finished database, every check, in 88 min at eight cores. It wrote
+the top's first 17 rows to ``runs/signoff.csv``. Its figures for slack,
+electrical, clocks and ir equal those of run 2 (section 6), and it gave:
+
+.. table:: Run 3 verdict
+
+   =========================  ===============================================================
+   result                     checks
+   =========================  ===============================================================
+   pass (24)                  lock, size, design, bench, equiv, structure, coverage,
+                              crossings, placement, lvs, grid, mutants, power, macros,
+                              parasitics, corners, drc, rtl, routing, exceptions, constrained,
+                              sdc, levels, goals
+   open, in signoff/pending   gatesim (10 of 20), electrical, slack, clocks, ir
+   fail                       record: its pending row had nothing left to hold once the run
+                              wrote the rows
+   =========================  ===============================================================
+
+8 The assertion guard
+=====================
+
+The final netlist's gate-level runs stopped at time 0 on the partition's
+assertions in every run so far (section 2.1). Commit 49dae46 guards them
+until a reset has been seen, inside ``ifndef SYNTHESIS``, so the
+synthesized logic is unchanged. The layouts were not rebuilt for it. The
+partition was signed off again on its run 9 database with the new RTL
+(``runs/part_signoff.rst``, run 10).
+
+With the guard in place, ``signoff run --only bench,gatesim`` on the slew
+round's database (a separate output folder) showed one more miss:
+``reset_core`` from the third start, ``axil_aclk rose 10 times in 20 clk
+cycles of capture, with 1 cycles out of step``. In the netlist the bench's
+eight shift cycles also load the core reset synchronizer and the divider's
+reset history (``rtl/gj_clkdiv.v``), and a reset state loaded there holds
+the divider for one or more of the first capture pulses. A first
+correction that let only the first pulse hold failed again on the same
+start (12 rises in 24 cycles, one out of step). The bench now begins its
+capture check after four pulses, by which time the synchronizer has taken
+the deasserted reset, and then gatesim passed 20 of 20 on the same
+database. The RTL bench run is unchanged in outcome.
+
+9 Static drop, cause
+====================
+
+The worst VDD and VSS points of every run lie at one place: the cell rows
+just above the first partition, at y = 182.5 and 182.8 um, between x = 0
+and 97 um. The partition's grid ends 1 um above each partition (its top
+edge at 182.016 um), and the core's M5 straps above the partitions start at
+y = 183.088 um, so the rails of these rows meet the grid only in the
+channels between partitions. The M2 vias of that VDD rail lie at x =
+97.65, 103.05, 200.25, 205.65, 302.8, 308.2, 410.8 and 416.2 um. The
+partition clock gate ``g_part[0].u_part_cg/u_icg`` and the registers at
+x = 45 to 67 um draw about 10 uA along 48 um of 18 nm rail, which accounts
+for 13.6 mV on VDD and 13.8 mV on VSS of the 17.6 and 17.7 mV read.
+Elsewhere the worst points are 10.0 mV on VDD and 13.9 mV on VSS (the
+latter at the centre of ``u_part1``).
+
+Three bump arrangements that keep the specification's rules (eight sites
+over each partition, four of them VDDGJ, seven VDD sites on the strip,
+none over the keep-out) were run through ``signoff run --only power,ir``
+on run 2's database:
+
+.. table:: Bump arrangements against the static drop
+
+   ================================  ============  =================  =======  =======  =======
+   arrangement                       origin (um)   strip sites        VDD      VSS      VDDGJ
+   ================================  ============  =================  =======  =======  =======
+   as built (``bumps.tcl``)          (28.0, 15.5)  checkerboard       2.51%    2.53%    2.16%
+   lower origin                      (28.0, 9.0)   checkerboard       2.52%    2.53%    2.25%
+   lower strip row VDD               (28.0, 15.5)  lower VDD, upper   2.32%    2.82%    2.16%
+                                                   VSS
+   as above, VDDGJ and VSS swapped   (28.0, 15.5)  lower VDD, upper   2.32%    2.81%    2.13%
+   over the partitions                             VSS
+   ================================  ============  =================  =======  =======  =======
+
+No arrangement brings a rail under 2%, since the drop along the rail row
+comes after the grid. The committed bump plan is unchanged. The fix is in
+the layout: keep cells out of the rows that lie in the partitions' grid
+margin, or reach those rails from M5, both of which need the top to be
+built again from its floorplan. VDDGJ peaks at the partitions' centres and
+depends on the origin alone; the present origin was the best of those
+tried.
+
+
+10 The fix round
+================
+
+``flow/gj_top/fix_eco.tcl`` (``make top-fix``) starts from the slew
+round's database and its extraction and mends the misses of run 3 that
+the layout allows. Each edit is chosen in the session from the extracted
+parasitics, and only new and resized cells are legalized. It made these
+edits:
+
+.. table:: Edits of the fix round
+
+   ================================  =====  ===========================================================
+   edit                              cells  effect in the flow's session (SS)
+   ================================  =====  ===========================================================
+   BUFx2 stages on the clock of      5      from 101.9 ps ahead of the mean of the 1,377 registers on
+   ``u_power/clamp_reg``                    port paths to 11.1 ps ahead
+   ``clkbuf_leaf_37_clk`` BUFx8 to   1      the late queue register from +38.2 to +29.5 ps
+   BUFx16f
+   leaf buffers for clock sinks      6      slow sinks of six leaf nets, four of them in
+   over 55 ps of slew at SS                 ``u_spill/g_pair[*].u_words``, on a buffer of their own
+   wire buffers BUFx2 to BUFx12f     8      the ``s_spill_tdata`` wire buffers and one output buffer
+                                            that drove slew misses
+   repeaters on output nets over     12     ``m_spill_tdata`` outputs short of 25 ps whose buffer lies
+   100 um                                   215 to 288 um from the pin
+   HB2 delay cells                   20     register inputs short of 3 ps of hold at FF with over
+                                            80 ps of setup; AXI4-Lite registers and partition pins
+                                            left out
+   ================================  =====  ===========================================================
+
+Every signal net was then routed again. Routing only the nets of the
+changed cells stopped the router with DRT-1231 on a scan enable pin that
+no edit had touched, and a first full run left 53 to 66 markers from the
+13th iteration on, all on two nets into ``u_part2``'s scan inputs whose
+delay cells had been placed at the partition's centre and were routed
+across it on M6. The partition pins were then left out of the hold edits,
+and the route ended clean after 21 iterations. The stage took 48 min at
+eight threads.
+
+.. table:: Fix round in the flow's session (SS and FF loaded together)
+
+   =====================  ==========  ==========  =========  =======  ==============
+   stage                  setup WNS   setup TNS   hold WNS   markers  cell area
+   =====================  ==========  ==========  =========  =======  ==============
+   fix_start (drv.odb)    -65 ps      -326 ps     -18 ps              11,235.7 um2
+   fix (routed)           -26 ps      -103 ps     -14 ps     0        11,243.9 um2
+   =====================  ==========  ==========  =========  =======  ==============
+
+The routed session's hold figure is on the AXI4-Lite registers, which it
+reads falsely (README, open items). Its slew report, against a limit set
+20 ps under sign-off's, lists the partitions' reset pins (``u_part3/rst``
+386.9 ps) and two output buffers, which the reroute lengthened.
+
+
+11 Run 4, whole, on the fix round's database
+============================================
+
+Run 4 was ``signoff run signoff/gj_top.toml -j 10 --record`` on the fix
+round's finished database (``make -o build/gj_part/synth.sum
+top-handoff``), with the RTL of commit 49dae46 and the partition's run 10
+behind it, in 94 min. It passed 24 checks (those of run 3 but record,
+which wrote the figures and compared nothing) and gave SIGNOFF FAIL.
+
+.. table:: Runs 3 and 4
+
+   =========================  ====================================  ====================================
+   item                       run 3 (slew round)                    run 4 (fix round)
+   =========================  ====================================  ====================================
+   setup, SS                  -46.1 ps, 10 endpoints from           -22.3 ps, 10 endpoints into
+                              ``s_spill_tdata``                     ``u_spill/g_pair[1].held_row``
+   output setup, SS           -42.2 ps, 3 ``m_spill_tdata``         -3.3 ps, ``m_spill_tdata[67]``
+   hold, FF                   -18.5 ps, 9 endpoints, every mode     -5.7 ps, 2 endpoints, shift only
+   slew, SS                   7 pins, worst 365.1 ps                2 pins, worst 386.6 ps
+   port skew, SS              82.1 ps (``u_power/clamp_reg``)       45.7 ps (limit 45.5 ps)
+   clock slew, TT             110.2 ps on 20 pins                   49.6 ps, pass
+   gatesim                    10 of 20 (assertion at time 0)        11 of 20 (bench, see below);
+                                                                    20 of 20 in run 4b
+   static drop, worst rail    2.53% (VSS)                           2.53% (VSS)
+   power, workload window     197.4 mW                              197.5 mW
+   router markers, DRC, LVS   0, 0, pass                            0, 0, pass
+   =========================  ====================================  ====================================
+
+The remaining misses and their causes:
+
+* Setup. The worst path runs from ``g_out[0].u_queue/g_head[3]`` through a
+  BUFx2 wire buffer of the slew round (``wire22028``) that drives 29.7 fF
+  with 149 ps of slew, 95 ps into the next stage. The fix round resized only
+  the wire buffers with slew misses, and this one has none.
+* Output setup. The reroute lengthened the net of ``m_spill_tdata[67]``,
+  which had no miss in run 3.
+* Hold. Only shift mode misses, on two AXI4-Lite address registers fed by
+  ``s_axil_araddr``. One of the six leaf buffers of the fix round took four
+  ``lite_clk`` sinks, which made their clock later.
+* Slew. ``output945`` and ``output920`` drive output nets that the reroute
+  lengthened.
+* Port skew. One queue register behind a gated subtree is 0.25 ps over.
+
+gatesim failed nine final-netlist runs from the third start, all at
+``ERROR at 3.185 ns (cycle 3): an output stream is valid while pm_off_ack
+is high, in a core reset``. The fix round's cells changed the random start
+state that the third seed gives, and the bench judged ``pm_off_ack``, a
+register that the core reset clears, at the fourth edge of the initial
+reset, while its other core-reset checks wait for the fifth. Commit
+5327e15 gives this check the same four edges, and ``signoff run --only
+bench,gatesim`` on the same database (run 4b) then passed bench and 20 of
+20 gatesim runs.
+
+.. table:: Own checks on the fix round's database
+
+   ==========================  =======  ====================================================
+   target                      result   figures
+   ==========================  =======  ====================================================
+   ``check-routed-top``        pass     41 items: SLVT 21.7% of 67,063 cells, channels
+                                        11.664 um, every scan flop in 4 chains
+   ``check-skew-top``          FAIL     SS: 188 registers facing partitions over 45.5 ps
+                                        (worst 83.5 ps at ``u_power/count[1]``), partition
+                                        port registers 117.4 ps late; FF: 61 over, 77.8 ps;
+                                        AXI4-Lite registers and ``axil_aclk`` pass
+   ``flat-timing``             FAIL     SS setup -78.4 ps (func, capture), -22.3 ps
+                                        (func_off); hold 14.7 ps at SS, 1.3 ps at FF; inside
+                                        a partition setup +45.5 ps, hold 12.7 ps at FF; 596 s
+   ``check-drop-sum``          FAIL     VSS 3.42%, VDD 3.14% (limit 3%), from run 4
+   ``sim-scan-top``            pass     20 chains from a random start, 2,276 s
+   ``sim-capture-top``         FAIL     the same clock check as in run 1, 0 wrong, 2,407 s
+   ``sim-reset4-top``          pass     60 s
+   ``sim-isolation``           pass     VDDGJ off, power-up and a query of 24 tuples,
+                                        8 result rows, 189 s
+   ==========================  =======  ====================================================
+
+A further round could resize every slew-round wire buffer that drives a
+long net, put the AXI4-Lite sinks back on their own leaf, and size the two
+output buffers, but each full reroute moves other nets, as this one moved
+``m_spill_tdata[67]`` and the two output nets. It was not started.
+

@@ -25,23 +25,36 @@ Murphi and Python models are described in `doc/models.rst`.
 ## Status
 
 The partition is signed off: `signoff run signoff/gj_part.toml` gives
-SIGNOFF PASS (run 9, a rebuild from an empty build folder,
-`runs/part_signoff.rst`), with GDS and hand-off views from
-`make part-handoff`. The top is routed clean (0 router markers, DRC and
-LVS pass) and has GDS and hand-off views, but it is not signed off. Its
-first whole sign-off run (top run 1, `runs/top_signoff.rst`) gave SIGNOFF
-FAIL: 24 checks passed, and gatesim, electrical, slack, clocks, ir and
-record failed. Every miss stands in `signoff/pending` with its figure.
-The worst are the unbuffered `test_mode` net (6.2 ns of slew), -43.3 ps
-of setup on four `m_spill_tdata` outputs, -18.6 ps of hold on one scan
-hop, port registers up to 82.3 ps from the mean clock arrival and a static
-drop of 2.53% against 2%. The own checks on the same database add a flat
-setup miss of -84.5 ps on a path out of a partition and a capture
-simulation that fails its own clock check (section Open items).
+SIGNOFF PASS (run 9, a rebuild from an empty build folder, and run 10 on
+the same database with the present RTL, `runs/part_signoff.rst`), with GDS
+and hand-off views from `make part-handoff`. The top is routed clean
+(0 router markers, DRC and LVS pass) and has GDS and hand-off views, but
+it is not signed off. Its latest whole sign-off run (top run 4,
+`runs/top_signoff.rst`, on the database of the fix round
+`flow/gj_top/fix_eco.tcl`) leaves these misses, each in `signoff/pending`
+with its figure: setup -22.3 ps at SS on 10 endpoints into
+`u_spill/g_pair[1].held_row`, -3.3 ps on one `m_spill_tdata` output, hold
+-5.7 ps at FF in shift mode on two AXI4-Lite address inputs, two output
+buffers at 386.6 and 346.1 ps of slew against 320 ps, and a static drop of
+2.53% against 2%. gatesim failed in that run on a bench check that judged
+`pm_off_ack` in the first edges of the initial reset; with the corrected
+bench it passes 20 of 20 on the same database (run 4b). One port register
+sits 45.7 ps from the mean clock arrival against 45.5 ps. The own checks on
+the same database add a flat setup miss of -78.4 ps on a path out of a
+partition and a capture simulation that fails its own clock check (section
+Open items).
 
-The RTL is frozen at commit 60e5ad2, the last commit that changed `rtl/`.
-Any later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL is frozen at commit 49dae46, the last commit that changed `rtl/`.
+Its only change since 60e5ad2 guards the partition's assertions until a
+reset has been seen, inside `ifndef SYNTHESIS`, because the top's
+gate-level runs stopped on them at time 0 (top runs 1 to 3). The layouts
+of both levels were built from the RTL of 60e5ad2 and were not rebuilt for
+the guard: sign-off's rtl check proves each level's final netlist against
+the new text (partition run 10, top run 4). Yosys gives a different, though
+equivalent, partition netlist for the new text, so the next `make` of
+either level starts again from the partition's synthesis. Any later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Targets and results
 
@@ -53,9 +66,9 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | pass 1 rate, tuples per 1,000 cycles | 2,000 | 2,464 | testbench `test=workload`, CI step signoff-function |
 | read-back rate, rows per 1,000 cycles | 2,000 | 2,000 | testbench `test=workload` |
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
-| placed cells, all levels | about 105,000 | 131,305 counted by sign-off (top 66,803 placed cells with the partitions' four copies) | `runs/sizing.rst`, `runs/top_signoff.rst`, top run 1 |
+| placed cells, all levels | about 105,000 | 131,305 counted by sign-off (top 67,063 placed cells with the partitions' four copies) | `runs/sizing.rst`, `runs/top_signoff.rst`, top run 4 |
 | gj_part placed WNS at SS | within 45 ps of the period | -12.8 ps | `runs/runs.csv`, part_gap_straps |
-| gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, run 9 |
+| gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, runs 9 and 10 |
 | gj_part hold at FF | repaired to 14 ps | 12.7 ps | `runs/part_signoff.rst`, run 9 |
 | gj_part router markers, DRC, LVS, equivalence | clean | 0 markers, pass | `runs/part_signoff.rst`, run 9 |
 | gj_part static drop, ideal supplies | 0.3% | 0.16% VDD, 0.20% VSS | `runs/part_signoff.rst`, run 7 |
@@ -71,17 +84,18 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC 0 on 236 of 1,176 windows; LVS, equiv and rtl pass | `runs/top_signoff.rst`, top run 1 |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | -43.3 ps (run 1, SS, `m_spill_tdata` outputs); -46.1 ps (run 2, `s_spill_tdata` inputs) | `runs/top_signoff.rst`, top runs 1 and 2 |
-| gj_top sign-off hold WNS | 0 ps | -18.6 ps (FF, one scan hop) | `runs/top_signoff.rst`, top run 1 |
-| gj_top slew, electrical | 320 ps | 6.19 ns on the `test_mode` net, 473 pins over (run 1); 365.1 ps, 7 pins over after the slew round (run 2) | `runs/top_signoff.rst`, top runs 1 and 2 |
-| gj_top port registers from the mean arrival | 45.5 ps | 82.3 ps (sign-off); 83.3 ps and partition port registers 118.2 ps (`make check-skew-top`) | `runs/top_signoff.rst`, top run 1 |
-| gj_top static drop | 2% | VDD 2.51%, VSS 2.53%, VDDGJ 2.16% | `runs/top_signoff.rst`, top run 1 |
-| static drop of both levels x 1.25 | under 3% | VDD 3.14%, VSS 3.42%, VDDGJ 2.90% | `make check-drop-sum`, top run 1 |
-| flat timing, every mode, SS and FF | 0 ps | setup -84.5 ps (SS func), hold -18.6 ps (FF), inside a partition -4.8 ps (FF) | `make flat-timing`, top run 1 database |
-| gj_top gate-level simulation (gatesim) | every run | synthesized netlist 0 of 10 in run 1, 10 of 10 with the corrected bench; final netlist fails from one of four starts | `runs/top_signoff.rst`, section 2.1 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | shift pass (20 chains), capture FAIL, reset pass, isolation pass | `make sim-checks` targets, top run 1 database |
-| gj_top power, workload window | - | 197.4 mW (165.8 mW in the partitions) | `runs/top_signoff.rst`, top run 1 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC 0; LVS, equiv and rtl pass | `runs/top_signoff.rst`, top run 4 |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | -22.3 ps (SS, 10 endpoints into `u_spill/g_pair[1].held_row`); outputs -3.3 ps | `runs/top_signoff.rst`, top run 4 |
+| gj_top sign-off hold WNS | 0 ps | -5.7 ps (FF, shift mode, 2 AXI4-Lite address inputs); met in func, func_off and capture | `runs/top_signoff.rst`, top run 4 |
+| gj_top slew, electrical | 320 ps | 386.6 ps, 2 pins over (run 4); 7 pins in run 3, 473 in run 1 | `runs/top_signoff.rst`, top runs 1, 3 and 4 |
+| gj_top port registers from the mean arrival | 45.5 ps | 45.7 ps (sign-off); 83.5 ps and partition port registers 117.4 ps (`make check-skew-top`) | `runs/top_signoff.rst`, top run 4 |
+| gj_top clock slew at TT | 60 ps | 49.6 ps | `runs/top_signoff.rst`, top run 4 |
+| gj_top static drop | 2% | VDD 2.51%, VSS 2.53%, VDDGJ 2.16% | `runs/top_signoff.rst`, top run 4 |
+| static drop of both levels x 1.25 | under 3% | VDD 3.14%, VSS 3.42%, VDDGJ 2.90% | `make check-drop-sum`, top run 4 |
+| flat timing, every mode, SS and FF | 0 ps | setup -78.4 ps (SS func), hold +1.3 ps (FF), inside a partition hold +12.7 ps (FF) | `make flat-timing`, top run 4 database |
+| gj_top gate-level simulation (gatesim) | every run | 20 of 20 (run 4b, corrected bench); 11 of 20 in run 4 | `runs/top_signoff.rst`, sections 8 and 11 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | shift pass (20 chains), capture FAIL (own clock check), reset pass, isolation pass | `make sim-checks` targets, top run 4 database |
+| gj_top power, workload window | - | 197.5 mW | `runs/top_signoff.rst`, top run 4 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -104,7 +118,7 @@ Other targets:
 | `make model` | Murphi models (Debian package rumur) |
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
-| `make TOP_FINISH_FROM=route top-handoff` | the top finished from its routed database, without the slew round (`TOP_FINISH_FROM=eco`: from the ECO round) |
+| `make TOP_FINISH_FROM=drv top-handoff` | the top finished from the slew round, without the fix round (`TOP_FINISH_FROM=route`: from the routed database, `TOP_FINISH_FROM=eco`: from the ECO round) |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
@@ -119,50 +133,56 @@ Other targets:
 
 ## Open items
 
-- The top is not signed off. Every miss of top run 1 stands in
-  `signoff/pending` and is diagnosed in `runs/top_signoff.rst`, section 2.
-  The slew misses come from nets that the flow's `repair_design` never
-  saw: the `test_mode` port net (no buffer, since the flow SDC holds it by
-  case analysis), nets that the case analysis makes constant, and tie cells
-  with up to 8 loads. A slew round on the routed top
-  (`flow/gj_top/drv_eco.tcl`, now the default path to the finished top)
-  buffers them and took the misses from 473 pins to 7 (worst 365.1 ps
-  against 320 ps) in the partial sign-off run 2; setup moved from -43.3 to
-  -46.1 ps. The whole sign-off run has not been repeated on that database:
-  run 2 covered equiv, structure, gatesim, placement, lvs, grid, macros,
-  parasitics, electrical, slack and corners (section 6 of the record).
-- Timing at the top: -43.3 ps on four `m_spill_tdata` outputs (an output
-  buffer 245 um from its pin), -34.3 ps from `s_spill_tdata` through a
-  wire buffer, and -18.6 ps of hold on the scan hop from
-  `u_reset/lite_reset` (lite_clk) to a register on clk. Flat timing across
-  the hierarchy reads worse than sign-off on the partitions' views:
-  -84.5 ps from a partition's way register to the top's `idle` register
-  (the partition's clock arrives 483 ps after the root), and -4.8 ps of
-  hold inside a partition at FF.
+- The top is not signed off. Every miss of top run 4 stands in
+  `signoff/pending` and is diagnosed in `runs/top_signoff.rst`, section 11.
+  Two rounds on the routed top got it there: the slew round
+  (`flow/gj_top/drv_eco.tcl`) buffered `test_mode`, the nets it holds
+  constant and the tie cells (473 slew misses to 7), and the fix round
+  (`flow/gj_top/fix_eco.tcl`, the default finish) delayed `u_power/clamp_reg`'s
+  clock, split slow clock leaves, resized wire buffers, put repeaters on long
+  `m_spill_tdata` nets and delay cells on hold misses. Each round routes
+  every signal net again, which moves nets that were not edited.
+- Timing at the top (run 4): -22.3 ps of setup into
+  `u_spill/g_pair[1].held_row` through a slew-round BUFx2 wire buffer that
+  drives 29.7 fF, -3.3 ps on `m_spill_tdata[67]`, -5.7 ps of hold in shift
+  mode on two AXI4-Lite address inputs (a fix-round leaf buffer made four
+  `lite_clk` sinks later), two output buffers at 386.6 and 346.1 ps of slew,
+  and one port register 0.25 ps over the 45.5 ps skew limit. Flat timing
+  across the hierarchy reads worse than sign-off on the partitions' views:
+  -78.4 ps from a partition's way register to the top's `idle` register
+  (the partition's clock arrives about 480 ps after the root). Hold is met
+  flat, 1.3 ps at FF.
 - The ECO round at the top made setup worse (-69.1 ps against the routed
   database's -50.9 ps in the flow's session): its repair timed new nets
   with wire-load models, and its hold repair put 145 ps delay cells on
   `s_spill_tdata` inputs (`runs/top_signoff.rst`, section 3). It is left
   out of the default path.
-- gatesim on the top's final netlist fails from one of its four starts, at
-  time 0, on an assertion inside a partition whose reset has not yet come
-  through the top's synchronizer. The partition's assertions need a guard
-  until a reset has been seen; that RTL change and the rebuild of both
-  levels are not made.
 - `make sim-capture-top` fails on the top's final netlist: before the
   second capture pulse the 134 registers on `lite_clk` have their clock
   high, because the divider toggled at the first pulse with this load
   pattern. Every register captured its D and the unload matched
-  (`capture 1: 30628 of 30762 flops clocked, 0 wrong`). Whether the check
-  or the divider's behaviour in capture mode is to change is open.
-- Static drop: VDD 2.51% and VSS 2.53% at the top, peaking in the channel
-  above the first partition, and the sum of both levels times 1.25 is
-  3.14% (VDD) and 3.42% (VSS) against 3% (`make check-drop-sum`). A grid
-  change needs a rebuild from the top's power-grid stage.
-- Port registers: 82.3 ps from the mean clock arrival in sign-off, and
-  the own check finds 183 registers facing the partitions over 45.5 ps and
-  the partitions' port registers 118.2 ps late, since the partitions'
-  clock pins hang after the top's partition clock gates.
+  (`capture 1: 30628 of 30762 flops clocked, 0 wrong`). In capture mode the
+  divider runs unless the loaded state of the core reset synchronizer and
+  of its own reset history holds it (`rtl/gj_clkdiv.v`), so whether it
+  toggles at the first pulse depends on the pattern. Whether the check or
+  the divider's behaviour in capture mode is to change is open. The
+  testbench's own capture check was loosened for the same reason to start
+  after four pulses (`runs/top_signoff.rst`, section 8).
+- Static drop: VDD 2.51% and VSS 2.53% at the top against 2%, and the sum
+  of both levels times 1.25 is 3.14% (VDD) and 3.42% (VSS) against 3%
+  (`make check-drop-sum`). Both peaks lie on the two cell rows inside the
+  partitions' 1 um grid margin above the first partition, whose rails meet
+  the grid only in the channels between partitions, 48 um from the
+  partition clock gate and registers that load them (`runs/top_signoff.rst`,
+  section 9). Three other bump arrangements within the specification's
+  rules did not bring any rail under 2%. The fix is to keep cells out of
+  those rows or reach them from M5, which needs the top built again from
+  its floorplan. VDDGJ (2.16%) peaks at the partitions' centres.
+- Port registers: the own check finds 188 registers facing the partitions
+  over 45.5 ps at SS (worst 83.5 ps) and the partitions' port registers
+  117.4 ps late, since the partitions' clock pins hang after the top's
+  partition clock gates (top run 4 database). Sign-off counts 1,378 port
+  registers and finds one over.
 - The top's tree stage ends at -31.8 ps of setup on 14 endpoints, on the
   enable of a spill output head gate that `m_spill_tready` reaches through
   the queue's ready logic. Bringing the port registers to the mean took the
