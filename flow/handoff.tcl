@@ -28,9 +28,13 @@ read_db $build_dir/final.odb
 if {$corner eq "SS"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $handoff_dir/$level.spef
-} else {
-  read_spef $handoff_dir/$level.spef
 }
+
+# extract_parasitics leaves the timer without wires here too, so every
+# corner reads the SPEF back. The SS models were written without it until
+# this was found, with the partition's clock-to-output arcs 141 ps short
+# (sts_busy 368 ps against 509 ps) and its tree 40 ps short.
+read_spef $handoff_dir/$level.spef
 
 # ==========================================================================
 # Constraints
