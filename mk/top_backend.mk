@@ -11,7 +11,7 @@ TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
 # The partition's GDS comes from the same folder as its views.
 PART_GDS := $(PART_VIEWS_DIR)/gj_part.gds
 
-.PHONY: top-stitch top-cts top-route top-eco top-drv top-fix top-final top-handoff top-picture
+.PHONY: top-stitch top-cts top-route top-eco top-drv top-fix top-vt top-final top-handoff top-picture
 
 # $(call top_stage,SCRIPT,LOG,ENVIRONMENT)
 define top_stage
@@ -66,10 +66,39 @@ $(TOP_DIR)/fix.sum: $(TOP_DIR)/drv.odb $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/gj_
 $(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.sum
 	$(call top_stage,flow/gj_top/guarded_stage.tcl,fix,STAGE_SCRIPT=gj_top/fix_eco.tcl)
 
-# Finishing starts from the fix round. TOP_FINISH_FROM=drv finishes the
-# slew round's database, TOP_FINISH_FROM=route the routed database as it
-# is, and TOP_FINISH_FROM=eco the ECO round's.
-TOP_FINISH_FROM ?= fix
+# The threshold-voltage round swaps cells of the fix round's top for their
+# twins of another threshold voltage, which share the layout, so nothing
+# is placed or routed again (vt_eco.tcl). Setup is judged at SS with the
+# partition's views and then flat, hold at FF in the shift, func and
+# capture modes.
+VT_INPUTS := flow/gj_top/vt_eco.tcl flow/gj_top/flat_swaps.tcl flow/gj_top/slow_paths.tcl \
+             checks/phys/flat_timing.tcl $(wildcard constraints/gj_top_*.sdc constraints/gj_derate.sdc) \
+             $(PART_VIEWS_DIR)/gj_part.v $(PART_VIEWS_DIR)/gj_part.spef
+
+$(TOP_DIR)/vt.sum: $(TOP_DIR)/fix.odb $(PART_VIEWS) $(TOP_INPUTS) $(VT_INPUTS) FORCE
+	$(call stamp)
+$(TOP_DIR)/vt.odb: $(TOP_DIR)/vt.sum
+	$(call top_stage,flow/gj_top/vt_eco.tcl,vt_setup,ECO_STEP=setup CORNER=SS MODE=func ECO_FROM=fix ECO_TO=vt_setup)
+	@echo "== gj_top vt_flat"
+	@mkdir -p $(TOP_DIR)/vt_flat
+	@CORNER=SS MODE=func RESULT=$(TOP_DIR)/vt_flat/SS_func.result FLOW_HOME=$(FLOW_HOME) \
+	  PART_NETLIST=$(abspath $(PART_VIEWS_DIR))/gj_part.v PART_SPEF=$(abspath $(PART_VIEWS_DIR))/gj_part.spef \
+	  TOP_NETLIST=$(TOP_DIR)/vt_setup.v TOP_SPEF=$(TOP_DIR)/fix.spef SDC_DIR=$(CURDIR)/constraints \
+	  CHECKS_DIR=$(CURDIR)/checks/phys FLOW_DIR=$(CURDIR)/flow SWAP_FILE=$(TOP_DIR)/vt_swaps.txt \
+	  sta -no_init -no_splash -exit flow/gj_top/flat_swaps.tcl > $(TOP_DIR)/vt_flat.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/vt_flat.log; echo "gj_top vt_flat failed, see $(TOP_DIR)/vt_flat.log"; exit 1; }
+	@grep -h "^flat " $(TOP_DIR)/vt_flat.log
+	$(call top_stage,flow/gj_top/vt_eco.tcl,vt_hold_shift,ECO_STEP=hold CORNER=FF MODE=shift ECO_FROM=vt_setup ECO_TO=vt_shift)
+	$(call top_stage,flow/gj_top/vt_eco.tcl,vt_hold_func,ECO_STEP=hold CORNER=FF MODE=func ECO_FROM=vt_shift ECO_TO=vt_func)
+	$(call top_stage,flow/gj_top/vt_eco.tcl,vt_hold_capture,ECO_STEP=hold CORNER=FF MODE=capture ECO_FROM=vt_func ECO_TO=vt)
+	$(call top_stage,flow/gj_top/vt_eco.tcl,vt_report,ECO_STEP=report CORNER=SS MODE=func ECO_FROM=vt)
+	@grep -h "^vt_eco\|^flat " $(TOP_DIR)/vt_*.log
+
+# Finishing starts from the threshold-voltage round. TOP_FINISH_FROM=fix
+# finishes the fix round's database, TOP_FINISH_FROM=drv the slew round's,
+# TOP_FINISH_FROM=route the routed database as it is, and
+# TOP_FINISH_FROM=eco the ECO round's.
+TOP_FINISH_FROM ?= vt
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)
@@ -119,6 +148,7 @@ top-route:   $(TOP_DIR)/route.odb
 top-eco:     $(TOP_DIR)/eco.odb
 top-drv:     $(TOP_DIR)/drv.odb
 top-fix:     $(TOP_DIR)/fix.odb
+top-vt:      $(TOP_DIR)/vt.odb
 top-final:   $(TOP_DIR)/final.gds
 top-handoff: $(TOP_HANDOFF_DIR)/gj_top.lef
 top-picture: runs/gj_top_layout.png

@@ -106,6 +106,11 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 
+# A flow script that only needs the loaded design stops here.
+if {[info exists ::flat_load_only]} {
+  return
+}
+
 # ==========================================================================
 # Slack
 # ==========================================================================
