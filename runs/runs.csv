@@ -91,3 +91,4 @@ top_pins,gj_top,route,-50.9,-208.0,-19.0,0,0,11220.1,clean after 21 iterations (
 top_pins,gj_top,eco,-69.1,-955.0,-19.0,0,0,11262.0,ECO round from the route: new nets timed with wire-load models; 161 hold buffers; left out of the default path
 top_pins,gj_top,drv,-65.0,-326.0,-18.0,0,0,11235.7,slew round from the route: test_mode buffered, 152 tie cells, 75 buffers; top sign-off run 2 (partial) on this database
 top_pins,gj_top,fix,-26.0,-103.0,-14.0,0,0,11243.9,fix round from the slew round: clamp_reg clock stages, leaf buffers, 8 wire buffers resized, 12 output repeaters, 20 delay cells, full reroute clean after 21 iterations; top sign-off run 4 on this database
+top_pins,gj_top,vt,-128.0,,0.3,0,0,11243.9,threshold-voltage round from the fix round with partition views with wires: 165 cells to SLVT (slew, port skew, setup by views and flat) and 90 to RVT (AXI4-Lite hold in shift); setup from -132.2 ps in single-corner SS func; top sign-off runs 6 and 7 on this database

@@ -24,11 +24,11 @@ gj_top,core_area_um2,115589
 gj_top,die_area_um2,116159
 gj_top,excepted_endpoints,33
 gj_top,exceptions,15
-gj_top,hold_slack_ns,-0.005717
+gj_top,hold_slack_ns,-0.003351
 gj_top,max_delays_ns,0.909
 gj_top,period_ns,0.909
-gj_top,power_mw,197.457
-gj_top,setup_slack_ns,-0.022341
+gj_top,power_mw,197.476
+gj_top,setup_slack_ns,-0.128021
 gj_top,synth_cells,52980
 gj_top,timed_endpoints,120313
 gj_top,wire_length_um,756299

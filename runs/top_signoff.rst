@@ -37,6 +37,13 @@ run 10 for top run 4). The database came from
           RTL 49dae46, ``--record``
    4b     as run 4, ``--only bench,gatesim`` with the   6 min            none
           bench of commit 5327e15
+   5      as run 4, whole, ``--record``, bench of       96 min           none; electrical, slack, clocks and ir
+          5327e15                                                       open (section 12)
+   6      threshold-voltage round (section 14),         95 min           clocks (a pending row with nothing
+          partition views with wires (section 13),                      under it); electrical, slack and ir
+          ``--record``                                                  open (section 15)
+   7      as run 6, with that row removed,             91 min           none; electrical, slack and ir open
+          ``-j 10 --record``                                            (SIGNOFF OPEN, section 15)
    =====  ===========================================  ===============  ===========================================
 
 Run 1 passed lock, size, structure, design, bench, equiv, crossings,
@@ -574,3 +581,178 @@ long net, put the AXI4-Lite sinks back on their own leaf, and size the two
 output buffers, but each full reroute moves other nets, as this one moved
 ``m_spill_tdata[67]`` and the two output nets. It was not started.
 
+
+
+12 Run 5, whole, on the fix round's database
+============================================
+
+Run 5 was ``signoff run signoff/gj_top.toml -j 6 --record`` on the same
+database, views and RTL as run 4, with the bench of commit 5327e15. It took
+96 min and gave SIGNOFF OPEN: 25 checks passed, and every miss of ir,
+slack, clocks and electrical stood on ``signoff/pending``. Its figures equal
+run 4's (setup -22.3 ps, output setup -3.3 ps, hold -5.7 ps in shift mode,
+two slew pins, port skew 45.7 ps, drop 2.53%), and gatesim passed 20 of 20.
+
+The partition's views were written again at 21:10 and 21:15 while the run's
+clock and constraint checks were still going (section 13). The timing
+sessions behind slack, electrical and clocks had read the earlier views at
+their start.
+
+13 The partition's SS view had no wires
+=======================================
+
+Flat timing read the path from ``u_part0/gen_way[0].u_way/slot_valid[0]``
+to the top's ``idle`` register 103 ps worse than the top's own session,
+which times the partition by its view. In the view at SS,
+``clk`` to ``sts_busy`` took 368.3 ps, while the partition's routed
+database gives 509.5 ps from the same SDC. The SS session of
+``flow/handoff.tcl`` extracted the parasitics, wrote the SPEF and then
+wrote the model without reading it back, because ``extract_parasitics``
+does not annotate the timer, so the SS model had no wire delays. The TT
+and FF sessions read the SPEF and were right. Reading port budgets against
+the ideal clock instead of the mean register arrival changed nothing
+(509.5 ps either way), so the reference pin was not a cause.
+
+.. table:: Partition SS view before and after
+
+   ===============================  ============  ============
+   item                             without wires with wires
+   ===============================  ============  ============
+   ``clk`` to ``sts_busy``, fall    368.3 ps      509.5 ps
+   ``in_count[30]`` hold            17.1 ps       61.8 ps
+   ``in_count[30]`` capacitance     0.51 fF       1.02 fF
+   min, max clock tree path         91.1, 144.0   137.7, 195.6
+   ===============================  ============  ============
+
+Every SS figure of the top at a partition pin so far came from the view
+without wires: sign-off's setup on paths out of the partitions was read
+about 140 ps too early, and the top's tree (``clock_taps.tcl``) put the
+partition clock pins about 49 ps too late, since it aimed at the middle of
+the clock tree paths (117.6 ps against 166.7 ps). The top's own SS view had
+the same fault. ``flow/handoff.tcl`` now reads the SPEF in every corner.
+The partition's views were written again (``make part-handoff``); its
+database and sign-off (run 10) are unchanged, because the partition's
+sign-off does not read its own views.
+
+With the corrected view, the top's SS setup in func mode on the fix
+round's database reads -132.2 ps on 18 endpoints, all on paths out of the
+partitions into the top's ``idle`` register, the result stream's gates and
+the crossbar queues. Flat timing reads -78.4 ps on the same paths, since
+the view's arc is the worst of all the partition's paths to that pin.
+
+14 Threshold-voltage round
+==========================
+
+``flow/gj_top/vt_eco.tcl`` (``make top-vt``, now the default finish) swaps
+cells of the fix round's database for twins of another threshold voltage.
+In ASAP7 a cell's LVT, RVT and SLVT layouts differ only in the implant
+layers, so no cell or wire moves and the fix round's extraction stays
+valid. Each session loads one corner and one sign-off mode, and
+``flow/gj_top/flat_swaps.tcl`` times the two netlists flat.
+
+.. table:: Swaps of the threshold-voltage round
+
+   ==============================  =====  ===========  ===============================================
+   step                            cells  to           reason
+   ==============================  =====  ===========  ===============================================
+   slew, SS func                   4      SLVT         drivers over 300 ps (``output945``,
+                                                       ``output920``, the partition reset driver
+                                                       ``u_power/_061_`` and one wire buffer)
+   port skew, SS func              1      SLVT         leaf buffer of the latest port register,
+                                                       ``g_slot[2].g_gate[3].part_data[0]``, 3.3 ps
+                                                       earlier
+   setup, SS func, views           71     SLVT         largest stage on each path under +15 ps with
+                                                       at least 25 ps of hold at SS
+   setup, SS func, flat            89     SLVT         the same rule on the top's cells of flat paths
+   hold, FF shift                  90     RVT          cells of AXI4-Lite input paths
+   hold, FF func and capture       0                   no SLVT swap on a path under +3 ps
+   ==============================  =====  ===========  ===============================================
+
+The round brings view-based setup at SS from -132.2 to -128.0 ps and flat
+setup from -78.4 to -74.2 ps. On the worst paths the partition's own stages
+and the clamps are already SLVT, so swaps at the top cannot close them.
+In func_off, where the partitions are off, setup is met (+13.4 ps in run
+6, against -22.3 ps in run 5). SLVT rises from 14,542 to 14,707 cells
+(21.9%, ``make check-routed-top``).
+
+OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+shift and capture mode the round's sessions leave the gated registers
+without a clock and take a port reference about 35 ps earlier than
+sign-off's. They read 55 hold misses in shift mode against sign-off's two,
+and four in capture mode against none. Only AXI4-Lite input paths, whose
+budget leaves half the lite_clk period, were slowed; sign-off judges the
+rest.
+
+15 Runs 6 and 7 on the threshold-voltage round's database
+========================================================
+
+``make top-handoff`` finished the round's database (``vt.odb``) with the
+corrected hand-off, and run 6 was ``signoff run signoff/gj_top.toml -j 8
+--record``. It passed 25 checks. Its one failed item was the pending row
+for port skew, under which nothing failed any more, so the row was removed
+and run 7 repeated the whole run on the same database with ``-j 10``. Run 7 gave SIGNOFF OPEN: 26 checks passed, and ir, slack
+and electrical were open with every miss on ``signoff/pending``, at the
+figures of run 6.
+
+.. table:: Runs 5 and 6
+
+   ==========================  =====================================  =========================================
+   item                        run 5 (fix round, view without wires)  run 6 (threshold-voltage round, views
+                                                                      with wires)
+   ==========================  =====================================  =========================================
+   setup, SS                   -22.3 ps, 10 endpoints into            -128.0 ps, 17 endpoints from
+                               ``u_spill/g_pair[1].held_row``         ``u_part0/sts_busy``
+   setup, SS, func_off         -22.3 ps                               +13.4 ps
+   output setup, SS            -3.3 ps, ``m_spill_tdata[67]``         -32.8 ps, ``u_part3/scan_out[3]`` to
+                                                                      ``scan_out[15]``
+   hold, FF                    -5.7 ps, shift, 2 endpoints            -3.4 ps, shift, ``ar_addr[6]``; +0.35 ps
+                                                                      in func and capture
+   slew, SS                    2 pins, 386.6 ps                       1 pin, ``output945/Y`` 328.6 ps
+   port skew, SS               45.7 ps (limit 45.5 ps)                42.4 ps
+   clock slew, TT              49.6 ps                                49.6 ps
+   static drop, worst rail     2.53% (VSS)                            2.53% (VSS)
+   gatesim                     20 of 20                               20 of 20
+   power, workload window      197.5 mW                               197.5 mW
+   router markers, DRC, LVS    0, 0, pass                             0, 0, pass
+   ==========================  =====================================  =========================================
+
+The setup and output misses of run 6 all start at a partition output and
+are new only in the reading: the fix round's database has them too once
+the view has wires (section 13). The partition's clock pins sit after the
+top's partition clock gates at about 332 ps at SS, and the partition's
+port registers follow 138 to 196 ps later, 122 ps after the top's mean
+on average (``make check-skew-top``). Swaps at the top gained 4.2 ps on those
+paths. Closing them needs the top's tree built again with the partitions'
+clock gates on an earlier tap, and flat timing should lead that work,
+because the view gives each output pin the worst of the partition's paths
+to it.
+
+The hold miss in shift mode lies on an AXI4-Lite address input whose cells
+are all RVT now, and the slew miss on a BUFx2 output buffer that drives
+58 fF. Both need a cell of another size, and with it placement and routing
+of those nets again.
+
+.. table:: Own checks on the threshold-voltage round's database
+
+   ==========================  =======  ====================================================
+   target                      result   figures
+   ==========================  =======  ====================================================
+   ``check-routed-top``        pass     SLVT 21.9% of 67,063 cells, channels 11.664 um,
+                                        every scan flop in 4 chains
+   ``check-skew-top``          FAIL     SS: 188 registers facing partitions over 45.5 ps
+                                        (worst 83.5 ps), partition port registers 135.8 ps
+                                        late; FF: 61 over, 77.8 ps; AXI4-Lite registers and
+                                        ``axil_aclk`` pass
+   ``flat-timing``             FAIL     SS setup -74.2 ps (func, capture; TNS -908.6 ps,
+                                        was -1,599.2 ps), +13.3 ps (func_off); hold 14.7 ps
+                                        at SS, 1.3 ps at FF; 605 s
+   ``check-drop-sum``          FAIL     VSS 3.42%, VDD 3.14% (limit 3%), from run 6
+   ``sim-scan-top``            pass     20 chains from a random start, 2,400 s
+   ``sim-capture-top``         FAIL     the same clock check as in run 1, 0 wrong, 2,256 s
+   ``sim-reset4-top``          pass     62 s
+   ``sim-isolation``           pass     VDDGJ off, power-up and a query of 24 tuples,
+                                        8 result rows, 192 s
+   ==========================  =======  ====================================================
+
+``check-skew-top`` reads the partitions' insertion from their views, so
+its partition figure moved with the corrected view (117.4 to 135.8 ps).

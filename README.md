@@ -15,8 +15,9 @@ The partition after routing (sign-off run 9).
 
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The top after routing, with the four partitions' GDS merged in (top
-sign-off run 1). The staging SRAMs are empty cells in the kit's GDS.
+The top after routing, with the four partitions' GDS merged in (the
+database of top sign-off runs 6 and 7; the picture is unchanged since run
+1, because the later rounds moved few cells). The staging SRAMs are empty cells in the kit's GDS.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, and the
@@ -29,20 +30,25 @@ SIGNOFF PASS (run 9, a rebuild from an empty build folder, and run 10 on
 the same database with the present RTL, `runs/part_signoff.rst`), with GDS
 and hand-off views from `make part-handoff`. The top is routed clean
 (0 router markers, DRC and LVS pass) and has GDS and hand-off views, but
-it is not signed off. Its latest whole sign-off run (top run 4,
-`runs/top_signoff.rst`, on the database of the fix round
-`flow/gj_top/fix_eco.tcl`) leaves these misses, each in `signoff/pending`
-with its figure: setup -22.3 ps at SS on 10 endpoints into
-`u_spill/g_pair[1].held_row`, -3.3 ps on one `m_spill_tdata` output, hold
--5.7 ps at FF in shift mode on two AXI4-Lite address inputs, two output
-buffers at 386.6 and 346.1 ps of slew against 320 ps, and a static drop of
-2.53% against 2%. gatesim failed in that run on a bench check that judged
-`pm_off_ack` in the first edges of the initial reset; with the corrected
-bench it passes 20 of 20 on the same database (run 4b). One port register
-sits 45.7 ps from the mean clock arrival against 45.5 ps. The own checks on
-the same database add a flat setup miss of -78.4 ps on a path out of a
-partition and a capture simulation that fails its own clock check (section
-Open items).
+it is not signed off. Its latest whole sign-off run (top run 7,
+`runs/top_signoff.rst`, on the database of the threshold-voltage round
+`flow/gj_top/vt_eco.tcl`) gives SIGNOFF OPEN: 26 checks pass, and every
+miss of ir, slack and electrical stands in `signoff/pending` with its
+figure. Setup misses by 128.0 ps at SS on 17
+paths out of the partitions, and one partition scan output misses its
+port budget by 32.8 ps. Hold misses by 3.4 ps at FF in shift mode on one
+AXI4-Lite address input, one output buffer has 328.6 ps of slew against
+320 ps, and the static drop is 2.53% against 2%.
+
+Until run 5 the partition's SS timing view had no wire delays, because its
+hand-off session did not read back the SPEF that it extracted
+(`runs/top_signoff.rst`, section 13). That view made paths out of the
+partitions look about 140 ps faster at the top, and the top's clock tree
+was balanced to its short clock tree paths. With the corrected views the
+partitions' clocks reach their port registers about 120 ps after the
+top's mean arrival, so the top's tree needs to be built again. Flat
+timing across both netlists (`make flat-timing`) reads -74.2 ps on the same
+paths and meets hold.
 
 The RTL is frozen at commit 49dae46, the last commit that changed `rtl/`.
 Its only change since 60e5ad2 guards the partition's assertions until a
@@ -66,7 +72,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | pass 1 rate, tuples per 1,000 cycles | 2,000 | 2,464 | testbench `test=workload`, CI step signoff-function |
 | read-back rate, rows per 1,000 cycles | 2,000 | 2,000 | testbench `test=workload` |
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
-| placed cells, all levels | about 105,000 | 131,305 counted by sign-off (top 67,063 placed cells with the partitions' four copies) | `runs/sizing.rst`, `runs/top_signoff.rst`, top run 4 |
+| placed cells, all levels | about 105,000 | 131,305 counted by sign-off (top 67,063 placed cells with the partitions' four copies) | `runs/sizing.rst`, `runs/top_signoff.rst`, top run 6 |
 | gj_part placed WNS at SS | within 45 ps of the period | -12.8 ps | `runs/runs.csv`, part_gap_straps |
 | gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, runs 9 and 10 |
 | gj_part hold at FF | repaired to 14 ps | 12.7 ps | `runs/part_signoff.rst`, run 9 |
@@ -84,18 +90,18 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC 0; LVS, equiv and rtl pass | `runs/top_signoff.rst`, top run 4 |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | -22.3 ps (SS, 10 endpoints into `u_spill/g_pair[1].held_row`); outputs -3.3 ps | `runs/top_signoff.rst`, top run 4 |
-| gj_top sign-off hold WNS | 0 ps | -5.7 ps (FF, shift mode, 2 AXI4-Lite address inputs); met in func, func_off and capture | `runs/top_signoff.rst`, top run 4 |
-| gj_top slew, electrical | 320 ps | 386.6 ps, 2 pins over (run 4); 7 pins in run 3, 473 in run 1 | `runs/top_signoff.rst`, top runs 1, 3 and 4 |
-| gj_top port registers from the mean arrival | 45.5 ps | 45.7 ps (sign-off); 83.5 ps and partition port registers 117.4 ps (`make check-skew-top`) | `runs/top_signoff.rst`, top run 4 |
-| gj_top clock slew at TT | 60 ps | 49.6 ps | `runs/top_signoff.rst`, top run 4 |
-| gj_top static drop | 2% | VDD 2.51%, VSS 2.53%, VDDGJ 2.16% | `runs/top_signoff.rst`, top run 4 |
-| static drop of both levels x 1.25 | under 3% | VDD 3.14%, VSS 3.42%, VDDGJ 2.90% | `make check-drop-sum`, top run 4 |
-| flat timing, every mode, SS and FF | 0 ps | setup -78.4 ps (SS func), hold +1.3 ps (FF), inside a partition hold +12.7 ps (FF) | `make flat-timing`, top run 4 database |
-| gj_top gate-level simulation (gatesim) | every run | 20 of 20 (run 4b, corrected bench); 11 of 20 in run 4 | `runs/top_signoff.rst`, sections 8 and 11 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | shift pass (20 chains), capture FAIL (own clock check), reset pass, isolation pass | `make sim-checks` targets, top run 4 database |
-| gj_top power, workload window | - | 197.5 mW | `runs/top_signoff.rst`, top run 4 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC 0; LVS, equiv and rtl pass | `runs/top_signoff.rst`, top run 6 |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | -128.0 ps (SS, 17 endpoints from `u_part0/sts_busy`, partition views with wires); outputs -32.8 ps (`scan_out[15]`); func_off +13.4 ps | `runs/top_signoff.rst`, top run 6 |
+| gj_top sign-off hold WNS | 0 ps | -3.4 ps (FF, shift mode, `s_axil_araddr[6]`); +0.35 ps in func and capture | `runs/top_signoff.rst`, top run 6 |
+| gj_top slew, electrical | 320 ps | 328.6 ps, 1 pin over (run 6); 2 pins in run 4, 7 in run 3, 473 in run 1 | `runs/top_signoff.rst`, top runs 1, 3, 4 and 6 |
+| gj_top port registers from the mean arrival | 45.5 ps | 42.4 ps (sign-off); 83.5 ps and partition port registers 135.8 ps (`make check-skew-top`) | `runs/top_signoff.rst`, top run 6 |
+| gj_top clock slew at TT | 60 ps | 49.6 ps | `runs/top_signoff.rst`, top run 6 |
+| gj_top static drop | 2% | VDD 2.51%, VSS 2.53%, VDDGJ 2.16% | `runs/top_signoff.rst`, top run 6 |
+| static drop of both levels x 1.25 | under 3% | VDD 3.14%, VSS 3.42%, VDDGJ 2.90% | `make check-drop-sum`, top run 6 |
+| flat timing, every mode, SS and FF | 0 ps | setup -74.2 ps (SS func), hold +1.3 ps (FF), inside a partition hold +12.7 ps (FF) | `make flat-timing`, top run 6 database |
+| gj_top gate-level simulation (gatesim) | every run | 20 of 20 (runs 5 and 6) | `runs/top_signoff.rst`, sections 12 and 15 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | shift pass (20 chains), capture FAIL (own clock check), reset pass, isolation pass | `make sim-checks` targets, top run 6 database |
+| gj_top power, workload window | - | 197.5 mW | `runs/top_signoff.rst`, top run 6 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -118,7 +124,8 @@ Other targets:
 | `make model` | Murphi models (Debian package rumur) |
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
-| `make TOP_FINISH_FROM=drv top-handoff` | the top finished from the slew round, without the fix round (`TOP_FINISH_FROM=route`: from the routed database, `TOP_FINISH_FROM=eco`: from the ECO round) |
+| `make top-vt` | the threshold-voltage round on the fix round's database (the default finish) |
+| `make TOP_FINISH_FROM=fix top-handoff` | the top finished from the fix round, without the threshold-voltage round (`drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
@@ -133,25 +140,43 @@ Other targets:
 
 ## Open items
 
-- The top is not signed off. Every miss of top run 4 stands in
-  `signoff/pending` and is diagnosed in `runs/top_signoff.rst`, section 11.
-  Two rounds on the routed top got it there: the slew round
+- The top is not signed off. Every miss of top runs 6 and 7 stands in
+  `signoff/pending` and is diagnosed in `runs/top_signoff.rst`, section 15.
+  Three rounds on the routed top got it there: the slew round
   (`flow/gj_top/drv_eco.tcl`) buffered `test_mode`, the nets it holds
-  constant and the tie cells (473 slew misses to 7), and the fix round
-  (`flow/gj_top/fix_eco.tcl`, the default finish) delayed `u_power/clamp_reg`'s
-  clock, split slow clock leaves, resized wire buffers, put repeaters on long
-  `m_spill_tdata` nets and delay cells on hold misses. Each round routes
-  every signal net again, which moves nets that were not edited.
-- Timing at the top (run 4): -22.3 ps of setup into
-  `u_spill/g_pair[1].held_row` through a slew-round BUFx2 wire buffer that
-  drives 29.7 fF, -3.3 ps on `m_spill_tdata[67]`, -5.7 ps of hold in shift
-  mode on two AXI4-Lite address inputs (a fix-round leaf buffer made four
-  `lite_clk` sinks later), two output buffers at 386.6 and 346.1 ps of slew,
-  and one port register 0.25 ps over the 45.5 ps skew limit. Flat timing
-  across the hierarchy reads worse than sign-off on the partitions' views:
-  -78.4 ps from a partition's way register to the top's `idle` register
-  (the partition's clock arrives about 480 ps after the root). Hold is met
-  flat, 1.3 ps at FF.
+  constant and the tie cells (473 slew misses to 7), the fix round
+  (`flow/gj_top/fix_eco.tcl`) delayed `u_power/clamp_reg`'s clock, split
+  slow clock leaves, resized wire buffers, put repeaters on long
+  `m_spill_tdata` nets and delay cells on hold misses, and the
+  threshold-voltage round (`flow/gj_top/vt_eco.tcl`, the default finish)
+  swapped 255 cells for twins of another threshold voltage without moving
+  a wire. The first two rounds route every signal net again, which moves
+  nets that were not edited.
+- Timing out of the partitions (run 6): -128.0 ps of setup at SS on 17
+  paths from `u_part0/sts_busy` into the result stream's gates and `idle`,
+  and -32.8 ps from `u_part3/scan_out[3]` to `scan_out[15]`. Until run 5
+  the partition's SS view had no wire delays and hid these misses
+  (`runs/top_signoff.rst`, section 13), and the top's tree was balanced to
+  that view's short clock tree paths, so the partitions' port registers
+  now clock 122 ps after the top's mean. The top's clock tree has to be
+  built again with the partitions' clock gates on an earlier tap. Flat
+  timing reads -74.2 ps on these paths, since the view gives each output
+  the worst of the partition's paths to it.
+- Hold misses by 3.4 ps at FF in shift mode from `s_axil_araddr[6]` to
+  `u_ctrl/u_axil/ar_addr[6]`, whose cells are all RVT now, and
+  `output945` (BUFx2, SLVT) has 328.6 ps of slew into 58 fF. Both need a
+  cell of another size. Hold in func and capture mode is met with 0.35 ps
+  at FF on `scan_in[8]` into `u_part2`, and flat hold at FF with 1.3 ps.
+- The threshold-voltage round's FF sessions in shift and capture mode read
+  55 and 4 hold misses where sign-off reads one and none. OpenSTA passes no
+  rising edge through a clock gate whose SE is held at 1, so those
+  sessions leave the gated registers unclocked and take an earlier port
+  reference. Only AXI4-Lite input paths were slowed there
+  (`runs/top_signoff.rst`, section 14).
+- The partition's views were written again with wires after the top was
+  built on the old ones, and the top's stamps see the new views, so the
+  next `make` of the top starts again at its clock tree stage (the
+  partition itself starts again at synthesis, see the RTL freeze above).
 - The ECO round at the top made setup worse (-69.1 ps against the routed
   database's -50.9 ps in the flow's session): its repair timed new nets
   with wire-load models, and its hold repair put 145 ps delay cells on
@@ -180,9 +205,9 @@ Other targets:
   its floorplan. VDDGJ (2.16%) peaks at the partitions' centres.
 - Port registers: the own check finds 188 registers facing the partitions
   over 45.5 ps at SS (worst 83.5 ps) and the partitions' port registers
-  117.4 ps late, since the partitions' clock pins hang after the top's
-  partition clock gates (top run 4 database). Sign-off counts 1,378 port
-  registers and finds one over.
+  135.8 ps late, since the partitions' clock pins hang after the top's
+  partition clock gates (top run 6 database). Sign-off counts 1,378 port
+  registers and finds none over (42.4 ps).
 - The top's tree stage ends at -31.8 ps of setup on 14 endpoints, on the
   enable of a spill output head gate that `m_spill_tready` reaches through
   the queue's ready logic. Bringing the port registers to the mean took the
