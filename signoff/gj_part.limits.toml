@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 2.5    # estimate for each SRAM
+
+# Outline at RTL freeze: 92.448 x 181.44 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16775

@@ -96,3 +96,8 @@ min = 2000
 [[goal]]
 figure = "bench_pass2_rows_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: 416.88 x 278.64 um, four partitions and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 116160
