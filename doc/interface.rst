@@ -319,6 +319,29 @@ partition clears all 256 sets, which takes 256 cycles with ``in_ready`` low.
 leave on ``out_`` with ``out_kind`` = 1. ``sts_busy`` stays high until the
 last of them has been taken.
 
+Every output of the partition is driven by a register, through at most a
+buffer. The output queue's head register holds the oldest row and counts as
+one of its 8 entries. ``sts_busy`` is loaded with the next state of the flags
+that it covers, so it is high in the same cycles as their OR. The following
+table gives the register behind each output, named as in the RTL.
+
+.. table:: Output registers of gj_part
+
+   ================  =============================  =====  =================================
+   output            register                       reset  loaded
+   ================  =============================  =====  =================================
+   ``in_ready``      ``in_ready``                   0      every cycle
+   ``out_valid``     ``u_outq.valid``               0      every cycle
+   ``out_key``       ``u_outq.head[31:0]``          none   when free and a row is waiting
+   ``out_count``     ``u_outq.head[63:32]``         none   when free and a row is waiting
+   ``out_sum``       ``u_outq.head[111:64]``        none   when free and a row is waiting
+   ``out_sub``       ``u_outq.head[113:112]``       none   when free and a row is waiting
+   ``out_level``     ``u_outq.head[115:114]``       none   when free and a row is waiting
+   ``out_kind``      ``u_outq.head[116]``           none   when free and a row is waiting
+   ``sts_busy``      ``sts_busy``                   1      every cycle
+   ``scan_out``      last flop of its chain         none   in shift, tied to 0 in the RTL
+   ================  =============================  =====  =================================
+
 5 Registers
 ===========
 

@@ -30,7 +30,7 @@ module gj_part #(
   output [1:0]   out_level,
 
   input          ctl_drain,
-  output         sts_busy,
+  output reg     sts_busy,
 
   // verilator lint_off UNUSEDSIGNAL
   input  [3:0]   scan_in,
@@ -124,6 +124,7 @@ module gj_part #(
   wire [WAYS*ROW-1:0] read_rows;
   wire [WAYS-1:0]     way_force_free;
   wire [WAYS-1:0]     way_pending;
+  wire [WAYS-1:0]     way_pending_next;
   wire [WAYS-1:0]     way_push;
 
   wire              accept;
@@ -135,6 +136,7 @@ module gj_part #(
 
   wire [3:0]        queue_count;
   wire [3:0]        queue_count_next;
+  wire              queue_valid_next;
 
   assign accept = in_valid & in_ready;
 
@@ -325,7 +327,8 @@ module gj_part #(
         .newest_sum    (newest_sum[g*48 +: 48]),
         .read_row      (read_rows[g*ROW +: ROW]),
         .force_free    (way_force_free[g]),
-        .pending       (way_pending[g])
+        .pending       (way_pending[g]),
+        .pending_next  (way_pending_next[g])
       );
     end
   endgenerate
@@ -429,6 +432,7 @@ module gj_part #(
     .pop        (out_ready),
     .head       (queue_head),
     .valid      (out_valid),
+    .valid_next (queue_valid_next),
     .count      (queue_count),
     .count_next (queue_count_next)
   );
@@ -458,7 +462,34 @@ module gj_part #(
       in_ready <= ready_next;
   end
 
-  assign sts_busy = (state != S_IDLE) | drain_pending | p1_valid | p2_valid | p3_valid |
-                    p4_valid | (|way_pending) | out_valid;
+  // sts_busy is loaded with the next state of every flag it covers, so it
+  // matches their OR in every cycle. It resets high because the table is
+  // cleared after the reset.
+  wire busy_next = (state_next != S_IDLE) | drain_pending_next | accept | p1_valid | p2_valid |
+                   p3_valid | (|way_pending_next) | queue_valid_next;
+
+  always @(posedge clk) begin
+    if (rst)
+      sts_busy <= 1'b1;
+    else
+      sts_busy <= busy_next;
+  end
+
+`ifndef SYNTHESIS
+  // The check judges the state only once a reset has been seen (see
+  // gj_part_way.v).
+  wire busy_now = (state != S_IDLE) | drain_pending | p1_valid | p2_valid | p3_valid |
+                  p4_valid | (|way_pending) | out_valid;
+
+  reg reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen)
+      assert (sts_busy == busy_now);
+  end
+`endif
 
 endmodule

@@ -27,7 +27,8 @@ module gj_part_way (
   output reg [112:0] read_row,
 
   output             force_free,
-  output             pending
+  output             pending,
+  output             pending_next
 );
 
   // A row is held in 113 bits: key 31:0, count 63:32, sum 111:64 and valid
@@ -159,8 +160,9 @@ module gj_part_way (
         late = 1'b1;
   end
 
-  assign force_free = late;
-  assign pending    = slot_valid[0];
+  assign force_free   = late;
+  assign pending      = slot_valid[0];
+  assign pending_next = (new_count != 3'd0);
 
   // --------------------------------------------------------------------------
   // Newest row of the lookup set
