@@ -164,10 +164,11 @@ ports are timed against ``lite_clk`` at that arrival. An outside master on its
 own divider could run in the other phase, so the forwarded clock is the only
 one that it may use.
 
-The divider is kept out of the scan chains and held at zero while ``scan_en``
-is high. In mode shift a test mux passes ``clk``. Both inputs of the mux are
-then low whenever ``scan_en`` changes with the clock stopped, so no spurious
-``lite_clk`` edge occurs between shift and capture.
+The divider is held at zero while ``scan_en`` is high. In mode shift a test
+mux passes ``clk``. Both inputs of the mux are then low whenever ``scan_en``
+changes with the clock stopped, so no spurious ``lite_clk`` edge occurs
+between shift and capture. The ``lite_clk`` waveform in capture is given in
+section 10.
 
 7 Resets
 ========
@@ -189,7 +190,8 @@ asynchronous one. The resets are listed below.
 Both port resets are asynchronous at the port and pass a two-stage
 synchronizer on ``clk``, which never stops. Four cycles cover the
 synchronizer's two stages and a sampling edge with a cycle to spare. The core
-reset holds the divider, so ``lite_clk`` stops. The AXI4-Lite reset is
+reset holds the divider from its fourth cycle, also while ``test_mode`` is
+high, so ``lite_clk`` stops. The AXI4-Lite reset is
 therefore held until ``lite_clk`` has given two edges after both resets end,
 and an AXI4-Lite reset that falls inside a core reset is still applied. The
 divider restarts in a fixed phase when the core reset ends.
@@ -233,13 +235,36 @@ scan flops cannot break the partition chains.
 10 Test
 =======
 
-Every functional register is a scan flop. Each partition has four chains and
-the top four, so the top has 20 chain ports. No chain crosses the domain
-boundary, and a partition's ``scan_out`` passes its clamp. Chains are stitched
-by placement. Mode capture launches and captures on the core clock for
-launch-on-capture transition test, as described by the transition fault model
-(Waicukauski et al., Transition fault simulation, ITC 1986, section on the
-two-pattern test).
+Every functional register is a scan flop, except the divider register
+(``u_lite_div``) and the three-stage history of the core reset that times the
+divider hold (``rst_history``). Both are kept out of the chains and cleared
+while ``scan_en`` is high. Each partition has four chains and the top four, so
+the top has 20 chain ports. No chain crosses the domain boundary, and a
+partition's ``scan_out`` passes its clamp. Chains are stitched by placement.
+
+Mode capture launches and captures on the core clock for launch-on-capture
+transition test, as described by the transition fault model (Waicukauski et
+al., Transition fault simulation, ITC 1986, section on the two-pattern test).
+A capture gives four ``clk`` pulses with ``scan_en`` low. The divider leaves
+shift at zero, and the hold cannot act before the fourth pulse because the
+reset history starts cleared, so the ``lite_clk`` waveform below does not
+depend on the loaded pattern.
+
+.. table:: ``lite_clk`` in capture
+
+   =====  ============  =============  ============================================
+   pulse  ``lite_clk``  divider after  paths captured across the clocks
+   =====  ============  =============  ============================================
+   1      rises         1              none
+   2      falls         0              ``lite_clk`` to ``clk``, launched at pulse 1
+   3      rises         1              ``clk`` to ``lite_clk``, launched at pulse 2
+   4      falls         0              ``lite_clk`` to ``clk``, launched at pulse 3
+   =====  ============  =============  ============================================
+
+``clk`` to ``clk`` paths are captured at every pulse after the first, and
+``lite_clk`` to ``lite_clk`` paths launched at pulse 1 are captured at pulse 3.
+The capture mode therefore keeps the functional definition of ``lite_clk``,
+``clk`` divided by two.
 
 11 Floorplan
 ============

@@ -72,6 +72,13 @@ foreach inst [$block getInsts] {
 if {$plain > 0} {
   utl::error FLW 31 "$plain registers cannot join a scan chain"
 }
+# A renamed register would leave its pattern unmatched and slip back into
+# the chains without notice.
+foreach pattern $scan_exclude {
+  if {[llength [lsearch -all -glob $kept $pattern]] == 0} {
+    utl::error FLW 33 "no flop matches the scan exclusion $pattern"
+  }
+}
 if {$swapped == 0} {
   utl::error FLW 32 "no flop was swapped"
 }

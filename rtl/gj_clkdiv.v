@@ -27,8 +27,14 @@ module gj_clkdiv (
     // lite_clk runs on for three cycles of a core reset, so the AXI4-Lite
     // registers take lite_rst at one edge and no ready stays high while the
     // clock is stopped. The hold ends with rst, so the restart phase is fixed.
+    // The history is kept out of the scan chains and cleared while scan_en
+    // is high, so the hold cannot act in the first three capture pulses
+    // whatever pattern was loaded.
     always @(posedge clk) begin
-        rst_history <= {rst_history[1:0], rst};
+        if (scan_en)
+            rst_history <= 3'b000;
+        else
+            rst_history <= {rst_history[1:0], rst};
     end
 
     assign divider_hold = rst & rst_history[2];

@@ -23,7 +23,7 @@ set pin_sides {
 }
 
 # Scan
-set scan_exclude    {*u_lite_div*}
+set scan_exclude    {*u_lite_div* *u_clkdiv/rst_history*}
 set scan_no_end     {*stage1$_DFF_P_}
 set scan_chains     4
 set scan_first_port 16
