@@ -65,6 +65,7 @@
       "+test=reset_core",
       "+test=reset_min",
       "+test=regs",
+      "+test=testmode_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

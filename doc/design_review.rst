@@ -11,9 +11,11 @@ The plan of the groupjoin unit was reviewed before design work by working
 concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, clocks, power and the design's own
 hazards. Thirteen faults were shown, each with a failing case, and a second
-reading of the plan gave four more (DR-14 to DR-17). Every one was fixed in
-the plan, and the specification (doc/plan.rst, doc/interface.rst) carries the
-fix.
+reading of the plan gave four more (DR-14 to DR-17). The revision made after
+the first full pass of both levels was reviewed in the same way, with the
+built design beside the plan, and gave five more (DR-18 to DR-22). Every one
+was fixed in the plan, and the specification (doc/plan.rst, doc/interface.rst)
+carries the fix.
 
 1 Findings
 ==========
@@ -98,6 +100,42 @@ covers it.
           ``m_spill_tlast`` marks every burst, and
           never ends for an empty one, which sends
           no beat
+   DR-18  A divider hold gated off by               medium    The hold stays in test mode. Only the           Testbench run ``test=testmode_reset``: six
+          ``test_mode`` lets the divider run                  divider's reset history leaves the chains, and  core resets of 4 to 9 cycles in test mode,
+          through a core reset given in test mode.            it is cleared while ``scan_en`` is high         ``test_mode`` falling 10 to 350 cycles
+          When ``test_mode`` falls with no further                                                            after each, the restart phase, writes and
+          reset, the pass sequencer's copy of the                                                             reads of ``READ_BEATS``, CONFIG and CTRL,
+          ``lite_clk`` phase is inverted in about                                                             and a pass
+          half of the exits, and every AXI4-Lite
+          read returns the previous read's data
+   DR-19  With two capture pulses ``lite_clk``      medium    A capture gives four ``clk`` pulses.            Scan capture simulation
+          rises at the first and falls at the                 ``lite_clk`` rises at the first and third,      ``sim-capture-top``: every flop's clock
+          second, so no path into ``lite_clk``                and the divider ends at zero                    and D at each pulse, ``lite_clk`` rising
+          registers is captured at speed                                                                      at pulses 1 and 3 and low after, from a
+                                                                                                              load with the core reset asserted; the
+                                                                                                              testbench's capture check in
+                                                                                                              ``test=reset_core``
+   DR-20  ``out_`` comes from an 8-to-1 mux on      medium    The output queue has a head register, which     Partition unit bench ``test=queue_full``
+          the output queue's read index and                   counts as one of its eight entries in the       (queue held full, exactly eight rows
+          ``out_valid`` from a count compare,                 credit rule of ``in_ready``                     taken, ``in_ready`` low and ``out_``
+          582.7 ps at SS in an earlier partition                                                              unchanged while held, no row lost or
+          trial, later than the ``sts_busy`` arc                                                              repeated) and ``test=backpressure``; the
+          that the revision removes                                                                           workload run's rates; top sign-off setup
+                                                                                                              on paths out of the partitions
+   DR-21  Routing only the changed nets stopped     medium    Every ECO round extracts and times the whole    Each ECO round's record, with its
+          on DRT-1231 at an untouched scan enable             design again, and routes incrementally only     extraction and timing after the round
+          net, and incremental global routing                 where the router completes it
+          crashed twice, so a round held to
+          incremental routing stalls. A new
+          buffer also changes its neighbours'
+          coupling
+   DR-22  The revision gave about 160,000 cells     low       The size is stated as a departure from the      The specification's size section, and the
+          as if no requirement moved, and                     scope's estimate with its accounting by unit,   tree stage's record with its hold buffer
+          expected the new clock tree to remove               and hold repair acts only on real misses        count and causes
+          the hold buffers, whose recorded causes
+          (two-corner sessions, ``clk`` to
+          ``lite_clk`` arrival in shift, one
+          AXI4-Lite SI pin) it does not touch
    =====  ========================================  ========  ==============================================  ==========================================
 
 2 Status

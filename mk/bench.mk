@@ -15,7 +15,8 @@ PERIOD_NS  ?= 0.909
 # own models, read in place.
 
 # One entry per run, as the sign-off configuration lists them
-BENCH_RUNS := workload spill backpressure group_gaps power reset_core reset_min regs random_1 random_2
+BENCH_RUNS := workload spill backpressure group_gaps power reset_core reset_min regs testmode_reset \
+              random_1 random_2
 
 bench_args = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1))
 
@@ -55,7 +56,9 @@ bench: $(BENCH_BIN)
 
 # Partition unit bench. A run that starts with '!' is a bad input and must fail.
 PART_UNIT_RUNS := +test=random +test=gaps +test=reset +test=stream +test=alternate +test=rate \
-                  +test=backpressure '!+test=random +inject=1' '!+test=backpressure +force_held'
+                  +test=backpressure +test=queue_full +test=drain_race \
+                  '!+test=random +inject=1' '!+test=backpressure +force_held' \
+                  '!+test=queue_full +force_held' '!+test=drain_race +busy_gap'
 
 .PHONY: part-unit
 part-unit:

@@ -544,6 +544,7 @@ int          spill_wait;
 bit          spill_open;
 int          in_gap_pct;
 int          in_gap_max;
+int          last_gap;
 bit          in_done;
 int          in_beats;
 int          in_items;
@@ -602,6 +603,8 @@ always @(posedge clk) begin : tuple_driver
     tuple_next += 1;
     if (tuple_next < tuple_stop)
       tuple_wait = next_gap(RNG_TUPLE, tuple_next);
+    if (tuple_next == tuple_stop - 1)
+      tuple_wait += last_gap;
   end
   if (noise) begin
   end else if (!rst_n) begin
@@ -652,6 +655,8 @@ always @(posedge clk) begin : spill_driver
     spill_next += 1;
     if (spill_next < spill_stop)
       spill_wait = next_gap(RNG_SPILL, spill_next);
+    if (spill_next == spill_stop - 1)
+      spill_wait += last_gap;
   end
   if (spill_next >= spill_stop && spill_queue_first.size() > 0) begin
     spill_next = spill_queue_first.pop_front();
@@ -856,10 +861,11 @@ always @(negedge clk) begin : output_edges
 
   // lite_clk restart phase. The first reset of eight cycles or more sets
   // the reference, because the divider may still run through the first
-  // cycles of a reset.
+  // cycles of a reset. A reset given in test mode restarts it in the same
+  // phase, unless scan_en is high.
   if (phase_due && !rst_n)
     phase_due = 0;
-  if (phase_due && (test_mode || scan_en))
+  if (phase_due && scan_en)
     phase_due = 0;
   if (phase_due && phase_first < 0 && axil_aclk && !lite_level) begin
     phase_first = cycle - rst_high_edge;
@@ -1577,6 +1583,7 @@ task automatic all_ready;
   result_ready_pct = 100;
   spill_hold       = 0;
   in_gap_pct       = 0;
+  last_gap         = 0;
   lite_delay_max   = 0;
 endtask
 
@@ -1748,12 +1755,17 @@ task automatic test_backpressure;
   run_pass(6);
 endtask
 
-// One group at every spacing, exact totals
+// One group at every spacing, exact totals. The last beat of each pass is
+// held back, so that its rows reach partitions that have gone idle just as
+// their crossbar queues empty, and the drain must wait for them.
 task automatic test_group_gaps;
   start_up(16);
   all_ready();
-  for (int number = 0; number < case_passes; number++)
+  for (int number = 0; number < case_passes; number++) begin
+    last_gap = 3 + 5 * number;
+    $display("pass %0d: last beat held back %0d cycles", number, last_gap);
     run_pass(number);
+  end
 endtask
 
 // Power-off during a pass, START while off and during power-up, a query
@@ -1988,9 +2000,8 @@ always @(posedge axil_aclk)
 // lite_clk in shift and capture. The divider is held while scan_en is high,
 // so axil_aclk must not rise when scan_en falls with clk stopped low.
 task automatic check_scan_clocks;
-  int  misses;
-  bit  level;
-  bit  previous;
+  int       misses;
+  reg [7:0] levels;
 
   // shift
   test_enter();
@@ -2021,27 +2032,35 @@ task automatic check_scan_clocks;
   clk_stop = 0;
 
   // capture
-  // In a netlist the shift also loads the reset synchronizer and the
-  // divider's reset history, and a reset state loaded there holds the
-  // divider for one or more of the first pulses until the synchronizer has
-  // taken the deasserted reset. The check starts after four pulses.
-  repeat (4)
-    @(posedge clk);
-  #(period_ns * 0.25);
-  misses   = 0;
-  previous = axil_aclk;
-  lite_rises = 0;
-  repeat (20) begin
+  // Four pulses from the stopped clock. lite_clk rises at the first and
+  // third and falls at the second and fourth, whatever the shift loaded,
+  // and stays low after the last. It is sampled in both halves of each
+  // pulse.
+  levels = 8'd0;
+  repeat (4) begin
     @(posedge clk);
     #(period_ns * 0.25);
-    level = axil_aclk;
-    if (level == previous)
-      misses += 1;
-    previous = level;
+    levels = {levels[6:0], axil_aclk};
+    @(negedge clk);
+    #(period_ns * 0.25);
+    levels = {levels[6:0], axil_aclk};
   end
-  if (misses != 0 || lite_rises != 10)
-    fail($sformatf("axil_aclk rose %0d times in 20 clk cycles of capture, with %0d cycles out of step",
-                   lite_rises, misses));
+  clk_stop = 1;
+  #(period_ns * 2);
+  $display("capture: axil_aclk %b over four pulses, %0d rises", levels, lite_rises);
+  if (levels !== 8'b1100_1100 || lite_rises != 2 || axil_aclk !== 1'b0)
+    fail($sformatf("axil_aclk over capture pulses 1 to 4 was %b with %0d rises and %b after, expected 11001100, 2 and 0",
+                   levels, lite_rises, axil_aclk));
+
+  // scan_en rises and falls again with clk stopped
+  scan_en = 1'b1;
+  #(period_ns * 2);
+  scan_en = 1'b0;
+  #(period_ns * 2);
+  if (lite_rises != 2 || axil_aclk)
+    fail("axil_aclk rose as scan_en changed with clk stopped after the capture");
+  clk_stop = 0;
+  off_edge();
   test_mode = 1'b0;
   $display("scan clocking: shift, clock stop and capture checked");
 endtask
@@ -2136,6 +2155,45 @@ task automatic test_reset_min;
     all_ready();
     run_pass(busy + 1);
     reg_expect(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG after a minimum reset");
+  end
+endtask
+
+// Core resets given in test mode, with test_mode falling after each and no
+// other reset. The divider is held and restarts in its fixed phase, so
+// register reads return their own data and a pass runs. Without a shift the
+// reset leaves a defined state, so the bench judges the unit again from the
+// end of the reset, the restart phase included.
+task automatic test_testmode_reset;
+  reg [31:0] first;
+  reg [31:0] second;
+  start_up(16);
+  all_ready();
+  for (int round = 0; round < 6; round++) begin
+    test_enter();
+    wait_cycles(random_below(RNG_MAIN, 4));
+    core_reset(4 + round);
+    armed = 1;
+    wait_cycles((round % 2) ? 350 : 10 + random_below(RNG_MAIN, 20));
+    off_edge();
+    test_mode = 1'b0;
+    $display("round %0d: core reset of %0d cycles in test mode, test_mode fell %0d cycles after it",
+             round, 4 + round, cycle - rst_high_edge);
+
+    // reads that would return the previous read's data
+    first  = 32'h0001_0000 * (round + 1) + random_below(RNG_MAIN, 65536);
+    second = ~first;
+    first_access_write(REG_READ_BEATS, first);
+    reg_expect(REG_READ_BEATS, first, 32'hFFFF_FFFF, "READ_BEATS after a reset in test mode");
+    reg_expect(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG after a reset in test mode");
+    reg_expect(REG_READ_BEATS, first, 32'hFFFF_FFFF, "READ_BEATS read again after CONFIG");
+    reg_write_resp(REG_READ_BEATS, second, 4'h3, RESP_OKAY);
+    reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a reset in test mode");
+    reg_expect(REG_READ_BEATS, {first[31:16], second[15:0]}, 32'hFFFF_FFFF,
+               "READ_BEATS after a write of its low bytes");
+    reg_expect(REG_IN_COUNT, 0, 32'hFFFF_FFFF, "IN_COUNT after a reset in test mode");
+
+    wait_powered();
+    run_pass(0);
   end
 endtask
 
@@ -2431,6 +2489,10 @@ initial begin : main
   for (int stream = 0; stream < 8; stream++)
     rng_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (stream + 1);
   case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
+
+  // The test mode run uses the short first pass of the reset_min case
+  if (test_name == "testmode_reset")
+    case_name = "reset_min";
   $display("run %s, seed %0d, clk period %0.3f ns, WAYS %0d", test_name, seed, period_ns, WAYS);
   load_case(case_name);
 
@@ -2442,16 +2504,17 @@ initial begin : main
   join_none
 
   case (test_name)
-    "workload":     test_workload();
-    "spill":        test_spill();
-    "backpressure": test_backpressure();
-    "group_gaps":   test_group_gaps();
-    "power":        test_power();
-    "reset_core":   test_reset_core();
-    "reset_min":    test_reset_min();
-    "regs":         test_regs();
-    "random":       test_random();
-    default:        stop_run($sformatf("unknown test %s", test_name));
+    "workload":       test_workload();
+    "spill":          test_spill();
+    "backpressure":   test_backpressure();
+    "group_gaps":     test_group_gaps();
+    "power":          test_power();
+    "reset_core":     test_reset_core();
+    "reset_min":      test_reset_min();
+    "regs":           test_regs();
+    "testmode_reset": test_testmode_reset();
+    "random":         test_random();
+    default:          stop_run($sformatf("unknown test %s", test_name));
   endcase
   wait_cycles(20);
   finish_run();

@@ -11,15 +11,19 @@ module scan_capture_tb;
 
     localparam real SHIFT_PERIOD = 10.0;
     localparam real CORE_PERIOD  = 0.909;
-    localparam      CAPTURES     = 2;
+    localparam      CAPTURES     = 4;
 
     // scan_en falls twice with one shift between, so that a divider that
     // is not held meets one of the falls holding a one.
     reg [CHAIN_COUNT-1:0] sent [0:LONGEST];
     reg [CHAIN_COUNT-1:0] next_sent [0:LONGEST];
+    reg [CHAIN_COUNT-1:0] chosen [0:LONGEST];
+    reg [CHAIN_COUNT-1:0] chosen_bit [0:LONGEST];
     reg [FLOP_COUNT-1:0]  loaded;
     reg [FLOP_COUNT-1:0]  held;
     reg [FLOP_COUNT-1:0]  expected_next;
+    reg [FLOP_COUNT-1:0]  clock_before;
+    reg [FLOP_COUNT-1:0]  on_lite;
     reg [FLOP_COUNT-1:0]  rose;
     reg [FLOP_COUNT-1:0]  captured;
 
@@ -32,10 +36,15 @@ module scan_capture_tb;
     integer errors;
     integer wrong;
     integer lite_edges;
+    integer capture_edges;
+    integer reset_flops;
     reg     expected;
+    reg     want_rise;
+    reg     want_qn;
     reg     scan_window;
     reg [31:0] draw;
     realtime last_clk_rise;
+    string  name;
 
     task fail(input string text);
         begin
@@ -74,6 +83,8 @@ module scan_capture_tb;
         begin
             for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
                 draw = $random(sim_start.seed);
+                if (chosen[cycle_index][chain])
+                    draw[16] = chosen_bit[cycle_index][chain];
                 next_sent[cycle_index][chain] = draw[16];
                 scan_in[chain_port[chain]] = draw[16];
             end
@@ -114,6 +125,49 @@ module scan_capture_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Reset state in the pattern
+    // ----------------------------------------------------------------------
+
+    // The core reset synchronizer and hold are loaded asserted, any divider
+    // flop left on a chain is loaded with a one, and rst_n stays low through
+    // the capture. A divider hold that followed the loaded state would then
+    // stop lite_clk at the first pulse. Every other bit is random.
+    function integer starts_with(input string text, input string prefix);
+        begin
+            starts_with = text.len() >= prefix.len() && text.substr(0, prefix.len() - 1) == prefix;
+        end
+    endfunction
+
+    task choose_reset_state;
+        begin
+            reset_flops = 0;
+            for (cycle = 0; cycle <= LONGEST; cycle = cycle + 1) begin
+                chosen[cycle] = 0;
+                chosen_bit[cycle] = 0;
+            end
+            for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1)
+                for (position = 0; position < chain_length[chain]; position = position + 1) begin
+                    index = chain_first[chain] + position;
+                    name = $sformatf("%0s", flop_name(index));
+                    want_qn = 1'bx;
+                    if (starts_with(name, "u_reset/core_hold") || starts_with(name, "u_clkdiv/"))
+                        want_qn = 1'b0;
+                    else if (starts_with(name, "u_reset/u_core_sync/"))
+                        want_qn = 1'b1;
+                    if (want_qn !== 1'bx) begin
+                        cycle = LONGEST + 1 - chain_length[chain] + position;
+                        chosen[cycle][chain] = 1'b1;
+                        chosen_bit[cycle][chain] = want_qn ^ chain_parity[chain] ^ flop_parity[index];
+                        reset_flops = reset_flops + 1;
+                        $display("reset state: %0s loaded with Q = %b", name, !want_qn);
+                    end
+                end
+            if (reset_flops == 0)
+                fail("no core reset flop found on the chains");
+        end
+    endtask
+
+    // ----------------------------------------------------------------------
     // Sequence
     // ----------------------------------------------------------------------
 
@@ -128,6 +182,8 @@ module scan_capture_tb;
         scan_in = 0;
         #0.002;
         hold_functional_inputs;
+        rst_n = 1'b0;
+        choose_reset_state;
         #4;
 
         // Load
@@ -163,30 +219,61 @@ module scan_capture_tb;
         end
 
         // Launch and capture at the core clock
-        for (pulse = 0; pulse < CAPTURES; pulse = pulse + 1) begin
+        // lite_clk rises at the first and third pulses and falls at the
+        // second and fourth. Every flop takes the first and third, and the
+        // flops whose clock is still high before the second pulse are those
+        // on lite_clk, which must miss the second and fourth.
+        capture_edges = lite_edges;
+        on_lite = 0;
+        for (pulse = 1; pulse <= CAPTURES; pulse = pulse + 1) begin
+            want_rise = pulse % 2;
             sample_flops;
             held = flop_qn;
             expected_next = flop_next;
-            if (flop_clk !== {FLOP_COUNT{1'b0}})
-                fail($sformatf("a flop clock is not low before capture %0d", pulse));
+            clock_before = flop_clk;
+            if (want_rise && clock_before !== {FLOP_COUNT{1'b0}})
+                fail($sformatf("a flop clock is not low before pulse %0d", pulse));
+            if (pulse == 2) begin
+                on_lite = clock_before;
+                if (on_lite === {FLOP_COUNT{1'b0}} || on_lite === {FLOP_COUNT{1'b1}} || ^on_lite === 1'bx)
+                    fail($sformatf("%0d flop clocks high before pulse 2, expected those on lite_clk",
+                                   $countones(clock_before)));
+            end
+            if (pulse == 4 && clock_before !== on_lite)
+                fail("the flop clocks high before pulse 4 are not those high before pulse 2");
             clk = 1'b1;
             scan_window = 1'b0;
             #0.1;
+            if (lite_clk_probe !== want_rise)
+                fail($sformatf("lite_clk is %b after pulse %0d, expected %b", lite_clk_probe, pulse, want_rise));
             sample_flops;
-            rose = flop_clk;
             wrong = 0;
             for (index = 0; index < FLOP_COUNT; index = index + 1) begin
-                if (rose[index] !== 1'b0 && rose[index] !== 1'b1)
+                rose[index] = !clock_before[index] && flop_clk[index];
+                if (clock_before[index] === 1'bx || flop_clk[index] === 1'bx)
+                    wrong = wrong + 1;
+                else if (rose[index] !== (want_rise || !on_lite[index]))
                     wrong = wrong + 1;
                 else if (flop_qn[index] !== (rose[index] ? expected_next[index] : held[index]))
                     wrong = wrong + 1;
             end
-            $display("capture %0d: %0d of %0d flops clocked, %0d wrong", pulse, $countones(rose), FLOP_COUNT, wrong);
+            $display("capture pulse %0d: %0d of %0d flops clocked, lite_clk %b, %0d wrong",
+                     pulse, $countones(rose), FLOP_COUNT, lite_clk_probe, wrong);
             if (wrong != 0)
-                fail($sformatf("%0d flops did not capture their D at capture %0d", wrong, pulse));
+                fail($sformatf("%0d flops missed their clock or their D at pulse %0d", wrong, pulse));
             #(CORE_PERIOD / 2 - 0.1) clk = 1'b0;
             #(CORE_PERIOD / 2);
         end
+
+        // Divider back at zero
+        sample_flops;
+        capture_edges = lite_edges - capture_edges;
+        $display("capture: lite_clk rose %0d times, %0d flops on lite_clk", capture_edges, $countones(on_lite));
+        if (capture_edges != 2)
+            fail($sformatf("lite_clk rose %0d times in the capture, expected 2", capture_edges));
+        if (lite_clk_probe !== 1'b0 || flop_clk !== {FLOP_COUNT{1'b0}})
+            fail("lite_clk or a flop clock is not low after the fourth pulse");
+
         // Every flop and input was known before the first pulse, so an X
         // after capture can only come from an SRAM's read data, which the
         // model makes X after a cycle without a read. Such flops are listed,

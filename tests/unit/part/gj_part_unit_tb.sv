@@ -113,11 +113,13 @@ module gj_part_unit_tb;
   longint covered = 0;
   longint stalls = 0;
   longint last_request = -1;
+  longint last_activity = -1;
   int     errors = 0;
   int     inject = 0;
   bit     force_ready = 0;
   bit     hold_out = 0;
   bit     force_held = 0;
+  bit     busy_gap = 0;
 
   task automatic fail(input string text);
     errors = errors + 1;
@@ -199,11 +201,25 @@ module gj_part_unit_tb;
   // Checkers, on the falling edge where every register has settled
   // --------------------------------------------------------------------------
 
-  bit     clearing = 1'b0;
+  bit       clearing = 1'b0;
+  bit       out_stalled = 1'b0;
+  out_row_t out_offer;
 
   always @(negedge clk) begin
     cycle_count <= cycle_count + 1;
+
+    // A row offered and not taken stays on out_ until it is
+    if (!rst && out_stalled) begin
+      if (!out_valid)
+        fail("out_valid fell before the row was taken");
+      else if ({out_kind, out_level, out_sub, out_sum, out_count, out_key} != out_offer)
+        fail($sformatf("out_ row changed from key %h to key %h while out_ready was low",
+                       out_offer.key, out_key));
+    end
+
     out_ready = !hold_out && ($urandom % 100) < ready_pct;
+    out_stalled = !rst && out_valid && !out_ready;
+    out_offer   = {out_kind, out_level, out_sub, out_sum, out_count, out_key};
     if (!rst) begin
       // Writes into the SRAMs. A write may carry several lookups of one
       // set, the newest of which gives the word.
@@ -235,6 +251,7 @@ module gj_part_unit_tb;
               fail($sformatf("way %0d write %0d cycles after its lookup was accepted",
                              w, cycle_count - expect_write[w][newest].accepted));
             writes++;
+            last_activity = cycle_count;
             for (int i = newest; i >= 0; i--)
               if (expect_write[w][i].set == pin_addr[w*8 +: 8]) begin
                 expect_write[w].delete(i);
@@ -253,6 +270,7 @@ module gj_part_unit_tb;
       if (out_valid && out_ready) begin
         out_row_t row;
         taken++;
+        last_activity = cycle_count;
         if (expect_out.size() == 0) begin
           fail($sformatf("unexpected row key %h kind %0d", out_key, out_kind));
         end else begin
@@ -265,13 +283,19 @@ module gj_part_unit_tb;
       end
 
       // Status
+      // sts_busy is high whenever a lookup is inside, from the cycle after
+      // it is accepted until its write or its row on out_, and low from the
+      // second cycle after the last of them when no clear or drain runs.
       begin
         int waiting;
         waiting = expect_out.size();
         for (int w = 0; w < WAYS; w++)
           waiting += expect_write[w].size();
         if (!sts_busy && waiting != 0 && last_request != cycle_count)
-          fail("sts_busy low with work pending");
+          fail($sformatf("sts_busy low with %0d lookups or rows inside", waiting));
+        if (sts_busy && waiting == 0 && !clearing &&
+            cycle_count - last_activity >= 2 && cycle_count - last_request >= 2)
+          fail("sts_busy high with nothing inside");
       end
     end
   end
@@ -294,8 +318,8 @@ module gj_part_unit_tb;
     offer_now(key, count, sum);
   endtask
 
-  // The same from a falling edge
-  task automatic offer_now(input logic [31:0] key, input logic [31:0] count, input logic [47:0] sum);
+  // Drive in_ for a key, from a falling edge
+  task automatic present(input logic [31:0] key, input logic [31:0] count, input logic [47:0] sum);
     in_valid = 1'b1;
     in_key   = key;
     in_count = count;
@@ -304,6 +328,11 @@ module gj_part_unit_tb;
     in_sub   = 2'(key >> 3);
     in_way   = 3'((key >> 3) % 4 % WAYS);
     in_level = 2'(key >> 5);
+  endtask
+
+  // The same from a falling edge
+  task automatic offer_now(input logic [31:0] key, input logic [31:0] count, input logic [47:0] sum);
+    present(key, count, sum);
     if (!in_ready)
       stalls++;
     while (!in_ready) begin
@@ -464,6 +493,76 @@ module gj_part_unit_tb;
     return (spread == 0) ? 32'd5 : 32'($urandom % (4 * WAYS));
   endfunction
 
+  // Output queue held full
+  // Spills of new keys to the full sets 0 to 3 are offered on every cycle
+  // while out_ready is held low. The queue takes exactly its eight entries,
+  // then in_ready stays low until the hold ends.
+  task automatic hold_full(input int cycles, inout int next_key);
+    int taken_in;
+    int refused;
+    wait_quiet();
+    hold_out  = 1'b1;
+    out_ready = 1'b0;
+    taken_in  = 0;
+    refused   = 0;
+    if (force_held)
+      force dut.in_ready = 1'b1;
+    for (int n = 0; n < cycles; n++) begin
+      present(32'(next_key), 32'd1, 48'(next_key));
+      if (in_ready) begin
+        model_lookup(in_key, in_count, in_sum, in_set, in_way, in_sub, in_level);
+        accepted++;
+        taken_in++;
+        next_key += 4;
+        if (taken_in > 8)
+          fail($sformatf("in_ready high with %0d spilled rows held in the output queue", taken_in - 1));
+      end else begin
+        refused++;
+      end
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    if (force_held)
+      release dut.in_ready;
+    if (!out_valid)
+      fail("out_valid low at the end of a hold with spilled rows queued");
+    $display("held %0d cycles: %0d rows taken in, %0d offers refused", cycles, taken_in, refused);
+    if (taken_in != 8)
+      fail($sformatf("the output queue took %0d spilled rows while held, expected 8", taken_in));
+    hold_out = 1'b0;
+  endtask
+
+  // A lookup into an idle partition, and ctl_drain in the first cycle
+  // that sts_busy is seen low, as early as the top may give it
+  task automatic race_drain(input logic [31:0] key, input logic [31:0] count, input logic [47:0] sum);
+    int guard;
+    wait_quiet();
+    idle($urandom % 3);
+    offer(key, count, sum);
+    if (busy_gap) begin
+      force dut.sts_busy = 1'b0;
+      @(negedge clk);
+      #0.1;
+      release dut.sts_busy;
+    end
+    guard = 0;
+    @(negedge clk);
+    while (sts_busy && guard < 100) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (sts_busy)
+      fail("sts_busy still high 100 cycles after a lookup into an idle partition");
+    model_drain();
+    last_request = cycle_count;
+    clearing  = 1'b1;
+    ctl_drain = 1'b1;
+    @(negedge clk);
+    ctl_drain = 1'b0;
+    wait_quiet();
+    clearing = 1'b0;
+  endtask
+
   // Watchdog
   initial begin
     #2000000;
@@ -478,6 +577,7 @@ module gj_part_unit_tb;
     void'($value$plusargs("inject=%d", inject));
     force_ready = $test$plusargs("force_ready");
     force_held  = $test$plusargs("force_held");
+    busy_gap    = $test$plusargs("busy_gap");
     void'($urandom(seed));
     model_clear();
     reset_dut(16);
@@ -576,6 +676,33 @@ module gj_part_unit_tb;
           refused_total += refused;
         end
         $display("FIGURE refused_while_held %0d", refused_total);
+      end
+      "queue_full": begin
+        // Output queue full of spilled rows and held well past the point
+        // where in_ready must fall, then released
+        int next_key;
+        set_pool = 4;
+        for (int k = 0; k < 4 * WAYS; k++)
+          offer(32'(k), 32'd1, 48'(k));
+        next_key = 1000;
+        for (int round = 0; round < 4; round++) begin
+          ready_pct = (round < 2) ? 100 : 30;
+          hold_full(20 + 30 * round, next_key);
+          if (round % 2)
+            random_traffic(40);
+        end
+        ready_pct = 100;
+      end
+      "drain_race": begin
+        // A few lookups of one set, then a last one that hits, inserts or
+        // spills, each followed by a drain
+        set_pool = 1;
+        key_pool = 2 * WAYS;
+        gap_max = 1;
+        for (int n = 0; n < 60; n++) begin
+          random_traffic(n % (WAYS + 3));
+          race_drain(32'($urandom % key_pool), 32'd1 + 32'(n % 3), 48'(n) - 48'd30);
+        end
       end
       "alternate": begin
         // A lookup every other cycle never sees in_ready low
