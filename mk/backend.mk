@@ -85,15 +85,28 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb
 # Hand-off views
 # ==========================================================================
 
-# One session a corner. The SS session extracts the SPEF that the others read.
+# One session a corner. The SS session extracts the SPEF that the others
+# read. The kit has one set of extraction rules, so every corner's SPEF is
+# a link to that file.
 HANDOFF_DIR := $(BACKEND_DIR)/handoff
+PART_MODES  := func shift capture
 
 $(HANDOFF_DIR)/gj_part.lef: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.gds $(BACKEND_SDC) $(BACKEND_INPUTS) flow/handoff.tcl
 	$(call backend_stage,flow/handoff.tcl,handoff_ss,CORNER=SS)
 	$(call backend_stage,flow/handoff.tcl,handoff_tt,CORNER=TT)
 	$(call backend_stage,flow/handoff.tcl,handoff_ff,CORNER=FF)
+	@for corner in SS TT FF; do ln -sf gj_part.spef $(HANDOFF_DIR)/gj_part.$$corner.spef; done
 	@cp $(BACKEND_DIR)/final.gds $(HANDOFF_DIR)/gj_part.gds
-	@cp $(BACKEND_SDC) $(HANDOFF_DIR)/gj_part.sdc
+
+# Each sign-off mode's SDC, written flat on the routed partition
+$(HANDOFF_DIR)/gj_part.%.sdc: constraints/gj_part_%.sdc $(HANDOFF_DIR)/gj_part.lef constraints/gj_part_ports.sdc \
+                              constraints/gj_derate.sdc $(BACKEND_INPUTS) flow/handoff_sdc.tcl
+	$(call backend_stage,flow/handoff_sdc.tcl,handoff_$*,MODE=$* SDC_FILE=$(CURDIR)/$<)
+
+$(HANDOFF_DIR)/gj_part.upf: upf/gj_part.upf $(HANDOFF_DIR)/gj_part.lef
+	@cp $< $@
+
+part-handoff: $(foreach mode,$(PART_MODES),$(HANDOFF_DIR)/gj_part.$(mode).sdc) $(HANDOFF_DIR)/gj_part.upf
 
 # The committed picture of the routed partition is made here.
 runs/gj_part_layout.png: $(BACKEND_DIR)/final.gds flow/layout_picture.py
