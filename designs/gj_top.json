@@ -66,6 +66,7 @@
       "+test=reset_min",
       "+test=regs",
       "+test=testmode_reset",
+      "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -449,6 +449,9 @@ reset ends as one that ends with ``pm_off_req`` low. START does not clear
 STATUS.DONE.
 
 While ``test_mode`` is high the clamps are off, the partition inputs are not
-parked and the partition clocks run. The streams, registers and tables then
-hold no defined value, and a core reset must follow test mode before the unit
-is used again.
+parked and the partition clocks run. After scan shift or capture the streams,
+registers and tables hold no defined value, so a core reset of at least the
+minimum length must be given with ``scan_en`` low before the unit is used
+again. That reset may be given while ``test_mode`` is still high, and
+``test_mode`` may then fall without another reset, because the divider hold
+acts in test mode too and ``lite_clk`` restarts in its fixed phase.

@@ -16,9 +16,13 @@ PERIOD_NS  ?= 0.909
 
 # One entry per run, as the sign-off configuration lists them
 BENCH_RUNS := workload spill backpressure group_gaps power reset_core reset_min regs testmode_reset \
-              random_1 random_2
+              reset_phase random_1 random_2
 
-bench_args = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1))
+# reset_phase starts from random register contents, drawn by the Verilator
+# runtime.
+BENCH_ARGS_reset_phase := +test=reset_phase +verilator+rand+reset+2 +verilator+seed+5
+
+bench_args = $(or $(BENCH_ARGS_$(1)),$(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)))
 
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \

@@ -911,7 +911,13 @@ bit lite_r_stalled;
 reg [1:0]  lite_b_offer;
 reg [33:0] lite_r_offer;
 int lite_delay_max;
+int lite_delay_min;
 int lite_write_order;
+int lite_aw_count;
+int lite_w_count;
+int lite_b_count;
+int lite_ar_count;
+int lite_r_count;
 int lite_accept_edge;
 int unsigned lite_read_edge;
 bit lite_read_status;
@@ -1010,6 +1016,13 @@ always @(posedge axil_aclk) begin : lite_monitor
       lite_w_open += 1;
     if (ar_shake)
       lite_r_open += 1;
+
+    // handshake counts, read where a reset cuts a transfer
+    lite_aw_count += int'(aw_shake);
+    lite_w_count  += int'(w_shake);
+    lite_ar_count += int'(ar_shake);
+    lite_b_count  += int'(lite_bvalid && lite_bready);
+    lite_r_count  += int'(lite_rvalid && lite_rready);
     lite_b_stalled = lite_edges_after >= 4 && lite_bvalid && !lite_bready;
     lite_r_stalled = lite_edges_after >= 4 && lite_rvalid && !lite_rready;
     lite_b_offer   = lite_bresp;
@@ -1126,7 +1139,7 @@ task automatic lite_write_body(input [7:0] addr, input [31:0] data, input [3:0] 
   end
 
   // response
-  repeat (random_below(RNG_LITE, lite_delay_max + 1)) begin
+  repeat (lite_delay_min + random_below(RNG_LITE, lite_delay_max - lite_delay_min + 1)) begin
     lite_edge(aborted);
     if (aborted)
       return;
@@ -1171,7 +1184,7 @@ task automatic lite_read_body(input [7:0] addr, output [31:0] data, output [1:0]
     end
   end while (!(lite_arvalid && lite_arready));
   s_axil_arvalid <= 1'b0;
-  repeat (random_below(RNG_LITE, lite_delay_max + 1)) begin
+  repeat (lite_delay_min + random_below(RNG_LITE, lite_delay_max - lite_delay_min + 1)) begin
     lite_edge(aborted);
     if (aborted)
       return;
@@ -2197,6 +2210,236 @@ task automatic test_testmode_reset;
   end
 endtask
 
+localparam integer CUT_OFFSETS  = 18;
+localparam integer CUT_VARIANTS = 5;
+
+// A reset of the minimum length, pins falling together. Kind 0 is the core
+// reset, 1 the AXI4-Lite reset and 2 both.
+task automatic pulse_reset(input int kind);
+  if (kind != 1)
+    rst_n = 1'b0;
+  if (kind != 0)
+    axil_rst_n = 1'b0;
+  #(period_ns * 4);
+  if (kind != 1)
+    abandon_pass();
+  rst_n      = 1'b1;
+  axil_rst_n = 1'b1;
+endtask
+
+function automatic string reset_kind_name(input int kind);
+  return (kind == 0) ? "core" : (kind == 1) ? "AXI4-Lite" : "both";
+endfunction
+
+// The run starts from random register contents (+verilator+rand+reset+2).
+// A core reset alone of minimum length must leave a working unit, with the
+// AXI4-Lite reset never asserted.
+task automatic random_start_core_reset;
+  reg [31:0] data;
+  rst_n      = 1'b1;
+  axil_rst_n = 1'b1;
+  wait_cycles(20 + random_below(RNG_MAIN, 40));
+  off_edge();
+  rst_n = 1'b0;
+  #(period_ns * 4);
+  armed = 1;
+  rst_n = 1'b1;
+  $display("random start: core reset alone of 4 cycles");
+  first_access_read(REG_READ_BEATS, data);
+  if (data != 0)
+    fail($sformatf("READ_BEATS reads %h after a core reset from a random start", data));
+  reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a core reset from a random start");
+  reg_expect(REG_STATUS, 0, STATUS_STICKY | STATUS_BUSY, "STATUS after a core reset from a random start");
+  wait_powered();
+  all_ready();
+  run_pass(0);
+endtask
+
+// One minimum-length reset falling in a given clk cycle of an AXI4-Lite
+// transfer. Variants 0 to 2 write READ_BEATS: AW and W together, W late
+// with bready two edges late, and AW late. Variants 3 and 4 read CONFIG
+// with rready at once and two edges late. Offset n puts the fall just
+// before the (n+1)th clk edge after the master drives the transfer, so
+// even and odd offsets fall in the two halves of a lite_clk cycle.
+task automatic cut_transfer(input int kind, input int variant, input int offset);
+  reg [31:0] data;
+  reg [31:0] old_value;
+  reg [31:0] new_value;
+  reg [1:0]  resp;
+  bit        ok;
+  int        aw_before;
+  int        w_before;
+  int        b_before;
+  int        ar_before;
+  int        r_before;
+  bit        issued;
+  bit        answered;
+  string     what;
+  string     stage;
+
+  old_value = {8'h5A, 8'(offset), 8'(variant), 8'(kind)};
+  new_value = ~old_value;
+  what      = (variant < 3) ? $sformatf("write %0d", variant) : $sformatf("read %0d", variant);
+  reg_write(REG_READ_BEATS, old_value);
+  lite_delay_min = (variant == 1 || variant == 4) ? 2 : 0;
+  lite_delay_max = lite_delay_min;
+  aw_before = lite_aw_count;
+  w_before  = lite_w_count;
+  b_before  = lite_b_count;
+  ar_before = lite_ar_count;
+  r_before  = lite_r_count;
+
+  // The transfer and the reset start from the same lite_clk edge.
+  fork
+    begin
+      if (variant < 3) begin
+        lite_write_order = variant;
+        lite_write(REG_READ_BEATS, new_value, 4'hF, resp, ok);
+      end else begin
+        lite_read(REG_CONFIG, data, resp, ok);
+      end
+    end
+    begin
+      @(posedge axil_aclk);
+      @(negedge clk);
+      #(period_ns * (offset + 0.1 + 0.3 * random_below(RNG_MAIN, 100) / 100.0));
+      stage = "";
+      if (lite_aw_count > aw_before)
+        stage = {stage, " AW"};
+      if (lite_w_count > w_before)
+        stage = {stage, " W"};
+      if (lite_ar_count > ar_before)
+        stage = {stage, " AR"};
+      if (lite_b_count > b_before || lite_r_count > r_before)
+        stage = {stage, " response"};
+      else if ((variant < 3) ? lite_bvalid : lite_rvalid)
+        stage = {stage, " response offered"};
+      issued   = lite_aw_count > aw_before && lite_w_count > w_before;
+      answered = lite_b_count > b_before || lite_r_count > r_before;
+      pulse_reset(kind);
+    end
+  join
+  lite_delay_min = 0;
+  lite_delay_max = 0;
+  $display("%s reset at clk %0d of %s, taken before it:%s", reset_kind_name(kind), offset, what,
+           (stage == "") ? " none" : stage);
+
+  // First access, a read of READ_BEATS. A write answered before the reset
+  // has landed, one not taken has not, and one taken but not answered may
+  // go either way. The core reset clears the register. A read that returns
+  // CONFIG here is the cut read's data.
+  first_access_read(REG_READ_BEATS, data);
+  if (kind != 1) begin
+    if (data != 0)
+      fail($sformatf("READ_BEATS reads %h after a %s reset at clk %0d of %s, expected 0",
+                     data, reset_kind_name(kind), offset, what));
+  end else if (variant < 3 && answered) begin
+    if (data != new_value)
+      fail($sformatf("READ_BEATS reads %h after an AXI4-Lite reset at clk %0d of %s, answered before it: expected %h",
+                     data, offset, what, new_value));
+  end else if (variant < 3 && issued) begin
+    if (data != new_value && data != old_value)
+      fail($sformatf("READ_BEATS reads %h after an AXI4-Lite reset at clk %0d of %s, expected %h or %h",
+                     data, offset, what, old_value, new_value));
+  end else if (data != old_value) begin
+    fail($sformatf("READ_BEATS reads %h after an AXI4-Lite reset at clk %0d of %s, expected %h",
+                   data, offset, what, old_value));
+  end
+
+  // A write after the reset lands once, and nothing else moved
+  reg_write(REG_READ_BEATS, new_value ^ 32'h00FF_0000);
+  reg_expect(REG_READ_BEATS, new_value ^ 32'h00FF_0000, 32'hFFFF_FFFF, "READ_BEATS written after the reset");
+  reg_expect(REG_STATUS, 0, STATUS_STICKY | STATUS_BUSY, "STATUS after a reset in a transfer");
+  reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a reset in a transfer");
+endtask
+
+// START written back to back from the fall of pm_off_req. Every START is
+// rejected until STATUS.POWERED rises, and the first one accepted runs a
+// pass whose beats were offered through the whole power-up. A beat taken
+// before that START shows in IN_COUNT, which the START clears.
+task automatic start_through_power_up(input int number);
+  reg [31:0]   status;
+  int          starts;
+  int unsigned ack_fall;
+  off_edge();
+  pm_off_req = 1'b1;
+  wait_ack(1, 2000, "a power-off request when idle");
+  wait_cycles(30);
+  pass_prepare(number);
+  arm_input(number);
+  off_edge();
+  pm_off_req = 1'b0;
+  starts = 0;
+  while (pm_off_ack) begin
+    reg_write(REG_CTRL, 32'h1);
+    starts += 1;
+    if (starts > 200)
+      stop_run("pm_off_ack still high after 200 START writes");
+  end
+  ack_fall = last_edge;
+  reg_read(REG_STATUS, status);
+  if (!status[0]) begin
+    reg_write(REG_CTRL, 32'h1);
+    starts += 1;
+  end
+  $display("power-up: %0d START writes, the last within %0d cycles of pm_off_ack falling",
+           starts, cycle - ack_fall);
+  expect_rejected = 1;
+  pass_end();
+  expect_rejected = 0;
+endtask
+
+// pm_off_req falls in the fourth cycle of a core reset given in the off
+// state. pm_off_ack must fall within three clk edges, inside the reset,
+// and the reset then ends as one with the request low.
+task automatic request_fall_in_reset(input int number);
+  int ack_edge;
+  off_edge();
+  pm_off_req = 1'b1;
+  wait_ack(1, 2000, "a power-off request when idle");
+  wait_cycles(20);
+  off_edge();
+  rst_n = 1'b0;
+  #(period_ns * 3);
+  pm_off_req = 1'b0;
+  ack_edge = -1;
+  for (int edge_count = 1; edge_count <= 9; edge_count++) begin
+    @(negedge clk);
+    if (!pm_off_ack && ack_edge < 0)
+      ack_edge = edge_count;
+  end
+  abandon_pass();
+  rst_n = 1'b1;
+  $display("pm_off_req fell in a core reset: pm_off_ack fell at clk edge %0d after it", ack_edge);
+  if (ack_edge < 0 || ack_edge > 3)
+    fail($sformatf("pm_off_ack fell at clk edge %0d after pm_off_req fell in a core reset, expected 1 to 3",
+                   ack_edge));
+  wait_powered();
+  all_ready();
+  run_pass(number);
+endtask
+
+// Random start, then minimum resets of each kind in every clk cycle of
+// AXI4-Lite writes and reads, then the partition reset of a power-up and
+// a request falling inside a core reset
+task automatic test_reset_phase;
+  random_start_core_reset();
+
+  // The restart phase of lite_clk is taken from this reset, and every
+  // later core reset must give the same one.
+  core_reset(8);
+  wait_powered();
+  for (int offset = 0; offset < CUT_OFFSETS; offset++)
+    for (int variant = 0; variant < CUT_VARIANTS; variant++)
+      for (int kind = 0; kind < 3; kind++)
+        cut_transfer(kind, variant, offset);
+  wait_powered();
+  all_ready();
+  run_pass(2);
+  start_through_power_up(0);
+  request_fall_in_reset(4);
+endtask
+
 function automatic [7:0] bad_address(input int index);
   case (index)
     0:       return 8'h44;
@@ -2458,6 +2701,12 @@ initial begin : main
   lite_accept_edge   = 0;
   lite_read_status   = 0;
   lite_rises         = 0;
+  lite_delay_min     = 0;
+  lite_aw_count      = 0;
+  lite_w_count       = 0;
+  lite_b_count       = 0;
+  lite_ar_count      = 0;
+  lite_r_count       = 0;
   clk_stop           = 0;
   rst_sampled        = 0;
   req_sampled        = 0;
@@ -2490,8 +2739,8 @@ initial begin : main
     rng_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (stream + 1);
   case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
 
-  // The test mode run uses the short first pass of the reset_min case
-  if (test_name == "testmode_reset")
+  // The test mode and reset phase runs use short passes of the reset_min case
+  if (test_name == "testmode_reset" || test_name == "reset_phase")
     case_name = "reset_min";
   $display("run %s, seed %0d, clk period %0.3f ns, WAYS %0d", test_name, seed, period_ns, WAYS);
   load_case(case_name);
@@ -2513,6 +2762,7 @@ initial begin : main
     "reset_min":      test_reset_min();
     "regs":           test_regs();
     "testmode_reset": test_testmode_reset();
+    "reset_phase":    test_reset_phase();
     "random":         test_random();
     default:          stop_run($sformatf("unknown test %s", test_name));
   endcase
