@@ -17,6 +17,7 @@ read_built_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
 set report_dir $build_dir/reports
+file mkdir $report_dir
 set block [ord::get_db_block]
 
 extract_routed $build_dir/$eco_from.spef
@@ -35,6 +36,9 @@ foreach corner {SS FF} {
 }
 if {$setup_worst >= 0 && $hold_worst >= $hold_target} {
   puts [format "nothing to repair: setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
+  set record [open $report_dir/${eco_to}_rerouted.txt w]
+  puts $record "# nets routed again in the $eco_to round: none, nothing was edited"
+  close $record
   write_db $build_dir/$eco_to.odb
   file copy -force $build_dir/$eco_from.spef $build_dir/$eco_to.spef
   record_stage $eco_to 0 0
@@ -97,9 +101,24 @@ global_connect
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_${eco_to}.rpt
 
+# Nets on the pins of added or resized cells
+set edited [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set edited [$net getName] 1
+    }
+  }
+}
+
 # The router broke the connectivity of untouched nets when it kept the old
-# wires around new cells, so every signal wire is taken off and the nets are
-# routed again along the new guides.
+# wires around new cells, and an incremental route stopped on an untouched
+# net without pin access (DRT-1231), so every signal wire is taken off and
+# the nets are routed again along the new guides. The round's record lists
+# each net with its reason.
+set record [open $report_dir/${eco_to}_rerouted.txt w]
+puts $record "# nets routed again in the $eco_to round, with the reason"
 set rewired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -109,9 +128,12 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rewired
+    set reason [expr {[dict exists $edited [$net getName]] ? "edited" : "untouched, whole reroute"}]
+    puts $record "[$net getName]\t$reason"
   }
 }
-puts "nets routed again: $rewired"
+close $record
+puts "nets routed again: $rewired, of them [dict size $edited] on edited cells (${eco_to}_rerouted.txt)"
 
 # ==========================================================================
 # Detailed route

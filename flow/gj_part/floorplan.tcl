@@ -54,7 +54,13 @@ set height [expr {$height_step * ceil(($column_count * $sram_height + ($column_c
 set tap_area [expr {($height / 0.27) * 4 * 0.108 * 0.27}]
 set width [expr {($cell_area + $sram_area + $tap_area) / ($utilization * ($height - 1.08)) + 0.432}]
 set width [expr {$width_step * round($width / $width_step)}]
-puts [format "outline %.3f x %.3f um, cells %.1f um2, SRAMs %.1f um2" $width $height $cell_area $sram_area]
+if {$width > $frozen_width} {
+  utl::error FLW 76 [format "the netlist needs %.3f um at %.0f%% utilization, over the frozen width of %.3f um" \
+    $width [expr {100 * $utilization}] $frozen_width]
+}
+set width $frozen_width
+puts [format "outline %.3f x %.3f um, cells %.1f um2, SRAMs %.1f um2, utilization %.1f%%" $width $height \
+  $cell_area $sram_area [expr {100 * ($cell_area + $sram_area + $tap_area) / (($width - 0.432) * ($height - 1.08))}]]
 
 # Two rows are kept free at the south and north edges, so that the outer
 # rails get their vias inside the die, and four sites at the west and east

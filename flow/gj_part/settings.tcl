@@ -6,6 +6,11 @@ set hard_blocks {}
 
 # Floorplan
 set utilization   0.54
+# The outline froze with the RTL at 92.448 x 181.44 um. The top's 1.5 to 1
+# outline needs a partition at least that wide to hold the upright staging
+# SRAMs above the partitions with channels of at most 12 um, so a netlist
+# of less area keeps the frozen width at a lower utilization.
+set frozen_width  92.448
 set utilization_allowance 3.0
 set keepout_fraction 0
 set sram_facing   column
