@@ -32,7 +32,8 @@ $(TOP_DIR)/stitch.sum: $(TOP_DIR)/detail_place.odb $(TOP_BACKEND_SDC) $(TOP_INPU
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.sum
 	$(call top_stage,flow/stitch_scan.tcl,stitch)
 
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/stitch.odb $(PART_VIEWS) $(TOP_BACKEND_SDC) $(TOP_INPUTS) \
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/stitch.odb $(PART_VIEWS) $(PART_VIEWS_DIR)/gj_part.clock_insertion \
+                   $(TOP_BACKEND_SDC) $(TOP_INPUTS) \
                    flow/gj_top/cts.tcl flow/gj_top/clock_taps.tcl flow/gj_top/forward_clock.tcl \
                    flow/gj_top/port_clocks.tcl FORCE
 	$(call stamp)
@@ -125,13 +126,27 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_GDS)
 # Hand-off views
 # ==========================================================================
 
-# One session a corner. The SS session extracts the SPEF that the others read.
-$(TOP_HANDOFF_DIR)/gj_top.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_BACKEND_SDC) $(TOP_INPUTS) flow/handoff.tcl
+# One session a corner, as for the partition. Each session reads the
+# partition's timing model of its corner.
+TOP_MODES := func func_off shift capture
+
+$(TOP_HANDOFF_DIR)/gj_top.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(PART_VIEWS) $(TOP_BACKEND_SDC) $(TOP_INPUTS) \
+                               flow/handoff.tcl
 	$(call top_stage,flow/handoff.tcl,handoff_ss,CORNER=SS)
 	$(call top_stage,flow/handoff.tcl,handoff_tt,CORNER=TT)
 	$(call top_stage,flow/handoff.tcl,handoff_ff,CORNER=FF)
+	@for corner in SS TT FF; do ln -sf gj_top.spef $(TOP_HANDOFF_DIR)/gj_top.$$corner.spef; done
 	@cp $(TOP_DIR)/final.gds $(TOP_HANDOFF_DIR)/gj_top.gds
-	@cp $(TOP_BACKEND_SDC) $(TOP_HANDOFF_DIR)/gj_top.sdc
+
+# Each sign-off mode's SDC, written flat on the routed top
+$(TOP_HANDOFF_DIR)/gj_top.%.sdc: constraints/gj_top_%.sdc $(TOP_HANDOFF_DIR)/gj_top.lef constraints/gj_top_clocks.sdc \
+                                 constraints/gj_top_ports.sdc constraints/gj_derate.sdc $(TOP_INPUTS) flow/handoff_sdc.tcl
+	$(call top_stage,flow/handoff_sdc.tcl,handoff_$*,MODE=$* SDC_FILE=$(CURDIR)/$<)
+
+$(TOP_HANDOFF_DIR)/gj_top.upf: upf/gj_top.upf $(TOP_HANDOFF_DIR)/gj_top.lef
+	@cp $< $@
+
+top-handoff: $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF_DIR)/gj_top.$(mode).sdc) $(TOP_HANDOFF_DIR)/gj_top.upf
 
 # The committed picture of the routed top is made here.
 runs/gj_top_layout.png: $(TOP_DIR)/final.gds flow/layout_picture.py

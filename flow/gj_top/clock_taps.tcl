@@ -41,7 +41,7 @@ proc core_tree_nets {} {
 # returns the arrival it is judged by) nearest to target. Nets are tried
 # in the order of their driver's arrival against the arrival the pin needs,
 # which is its present one less the excess, with 0.3 ps for each um of
-# distance, and the best four are tried.
+# distance, and the best eight are tried.
 proc retap {iterm target measure} {
   global dbu
   estimate_parasitics -placement
@@ -57,7 +57,7 @@ proc retap {iterm target measure} {
   }
   set best [$iterm getNet]
   set best_error [expr {abs($now - $target)}]
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
     set net [lindex $entry 1]
     $iterm disconnect
     $iterm connect $net
@@ -142,8 +142,11 @@ puts [format "core clock registers %.1f ps on average" $core_mean]
 # Partitions
 # ==========================================================================
 
-# The insertion delay of the view is taken as the middle of its shortest
-# and longest clock tree paths at SS.
+# The partition's port registers must meet the top's mean arrival, so the
+# insertion delay is their mean clock arrival inside the partition at SS
+# with wires, which the partition's hand-off writes next to its views. The
+# middle of the view's shortest and longest tree paths, used before, put
+# them 40 ps or more late.
 set view [lindex [block_views SS.lib] 0]
 set liberty [open $view]
 set text [read $liberty]
@@ -152,8 +155,20 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
     ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> longest]} {
   utl::error FLW 75 "no clock tree paths in $view"
 }
-set insertion [expr {($shortest + $longest) / 2}]
-puts [format "partition insertion delay %.1f ps (%.1f to %.1f)" $insertion $shortest $longest]
+set insertion_file [lindex [block_views clock_insertion] 0]
+set insertion ""
+set source [open $insertion_file]
+foreach line [split [read $source] \n] {
+  if {[regexp {^port_registers\s+mean\s+([0-9.]+)} $line -> insertion]} {
+    break
+  }
+}
+close $source
+if {$insertion eq ""} {
+  utl::error FLW 79 "no port register mean in $insertion_file"
+}
+puts [format "partition insertion delay %.1f ps at its port registers, tree paths %.1f to %.1f ps" \
+  $insertion $shortest $longest]
 
 # Each partition's clock gate becomes a strong one, stands next to the
 # partition's clock pin and takes its clock from an early tap.
@@ -161,6 +176,9 @@ proc partition_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+# A gate moved onto an upper net of the tree loads it with the wire to the
+# partition, which makes the whole tree later (35 ps in a trial), so the
+# mean is taken again and the gates are tapped once more.
 foreach part [get_cells u_part*] {
   set name [get_full_name $part]
   set clock_pin [[$block findInst $name] findITerm clk]
@@ -172,11 +190,30 @@ foreach part [get_cells u_part*] {
   lassign [$clock_pin getAvgXY] ok x y
   $gate setLocation [expr {$x - 2000}] [expr {$y + 1000}]
   $gate setPlacementStatus PLACED
-
-  set before [partition_arrival $name/clk]
-  set after [retap [$gate findITerm CLK] [expr {$core_mean - $insertion}] [list partition_arrival $name/clk]]
-  puts [format "%s/clk %.1f ps, was %.1f ps, target %.1f ps" $name $after $before [expr {$core_mean - $insertion}]]
 }
+
+for {set round 0} {$round < 2} {incr round} {
+  set core_pins {}
+  foreach {pin behind_gate} [core_registers] {
+    lappend core_pins $pin
+  }
+  set core_mean [mean_arrival $core_pins]
+  set target [expr {$core_mean - $insertion}]
+  foreach part [get_cells u_part*] {
+    set name [get_full_name $part]
+    set gate [[net_driver [[[$block findInst $name] findITerm clk] getNet]] getInst]
+    set before [partition_arrival $name/clk]
+    set after [retap [$gate findITerm CLK] $target [list partition_arrival $name/clk]]
+    puts [format "round %d: %s/clk %.1f ps, was %.1f ps, target %.1f ps from a mean of %.1f ps" \
+      $round $name $after $before $target $core_mean]
+  }
+}
+set core_pins {}
+foreach {pin behind_gate} [core_registers] {
+  lappend core_pins $pin
+}
+set core_mean [mean_arrival $core_pins]
+puts [format "core clock registers %.1f ps on average after the partition taps" $core_mean]
 
 # ==========================================================================
 # Divider

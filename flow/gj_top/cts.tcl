@@ -198,11 +198,56 @@ for {set round 0} {$round < 2} {incr round} {
 # leaves the rest to the routed stages, and the stage goes on.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
+
+# Hold endpoints under the margin at FF, by launch and capture clock and by
+# the pin they end on
+proc hold_groups {title} {
+  global hold_margin
+  set groups [dict create]
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max [expr {$hold_margin * 1e-3}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    set launch [expr {$launch eq "" ? "port" : [get_name $launch]}]
+    set capture [expr {$capture eq "" ? "port" : [get_name $capture]}]
+    set pin [get_property [$path pin] lib_pin_name]
+    set kind [expr {$pin eq "SI" ? "scan input" : ($pin eq "D" ? "data input" : "other")}]
+    dict incr groups "$launch to $capture, $kind"
+  }
+  puts "hold endpoints under $hold_margin ps at FF, $title"
+  dict for {group count} $groups {
+    puts [format "  %-42s %6d" $group $count]
+  }
+}
+
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# With both corners loaded, the FF scene takes lite_clk's latency up to its
+# divider from SS, which puts the lite_clk registers late at FF and makes
+# hold from clk to lite_clk look harder than it is one corner at a time,
+# as sign-off times it. Those misses are false and must not drive repair,
+# so the exception holds in this session only. The routed stages time hold
+# one corner a session.
+hold_groups "before repair"
+set_false_path -hold -from [get_clocks clk] -to [get_clocks lite_clk]
+hold_groups "that drive repair"
+
+set hold_cells_before [hold_cell_count]
 unset_dont_use [get_lib_cells $hold_cells]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells $hold_cells]
+puts "hold buffers of the tree stage: [expr {[hold_cell_count] - $hold_cells_before}]"
+hold_groups "after repair"
 
 # ==========================================================================
 # SLVT share

@@ -2,15 +2,12 @@
 # fix_eco.tcl -- slack, slew and clock fixes on the slew round's top
 # ==========================================================================
 
-# The slew round's database (drv.odb) left these misses at sign-off: input
-# paths from s_spill_tdata and a few output paths to m_spill_tdata short of
-# setup, five wire buffers (BUFx2) that the round sized from Steiner
-# estimates driving 150 um nets over the slew limit, a handful of hold
-# misses at FF, one register that faces a partition 82 ps ahead of the
-# mean clock arrival, and one gated subtree whose leaf wires break the
-# clock slew limit. Each edit below is chosen from the extracted
-# parasitics of drv.odb, changes only the cells named in the log, and
-# leaves every other cell where it is.
+# The slew round's database (drv.odb) leaves a few kinds of miss that its
+# repair cannot see: port and partition-facing registers outside the clock
+# window, clock leaves whose wires break the clock slew limit, buffers sized
+# from Steiner estimates that drive long routed nets over the slew limit,
+# long output wires, and hold at FF. Each edit below is chosen from the
+# extracted parasitics of drv.odb, and every other cell stays where it is.
 
 source $::env(FLOW_DIR)/backend.tcl
 
@@ -60,18 +57,14 @@ proc violators {check} {
 # Clock arrivals
 # ==========================================================================
 
-# Registers on port paths must keep within 45.5 ps of their mean clock
-# arrival, the partitions' ports counted. Two groups miss that at SS:
-# u_power/clamp_reg, which sits on the free tree 82 ps ahead of the mean,
-# and the queue registers behind clkbuf_leaf_37_clk, which hangs on a long
-# wire and arrives 48 ps late. The early register gets BUFx2 stages on its
-# own clock pin until it is at most clock_lead ps ahead of the mean of the
-# registers on the top's own port paths, as port_clocks.tcl does at the
-# tree stage. The tree buffer that drives the long wire is made larger if
-# that brings the late register's clock earlier.
+# Registers on port paths, the partitions' ports counted, must keep within
+# 45.5 ps of their mean clock arrival. An early one gets BUFx2 stages on
+# its own clock pin until it is at most clock_lead ps ahead of the mean of
+# the registers on the top's own port paths, as port_clocks.tcl does at
+# the tree stage. For a late one, the tree buffer that drives its leaf and
+# the one above are made larger where that brings its clock earlier.
 set clock_lead 25
-set early_registers {u_power/clamp_reg$_SDFF_PP1_}
-set late_register {u_xbar/g_part[2].u_queue/g_slot[5].g_gate[1].part_data[1]$_DFF_P_}
+set clock_lag 40
 
 set mode_ports [get_ports scan_en]
 set_case_analysis 0 $mode_ports
@@ -87,25 +80,39 @@ foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 100
   }
 }
 unset_case_analysis $mode_ports
+foreach cell [get_fanin -to [get_pins -filter "direction == input" {u_part*/in_* u_part*/ctl_*}] \
+                -flat -startpoints_only -only_cells] {
+  dict set port_registers [get_full_name $cell] 1
+}
+foreach cell [get_fanout -from [get_pins -filter "direction == output" {u_part*/out_* u_part*/sts_*}] \
+                -flat -endpoints_only -only_cells] {
+  dict set port_registers [get_full_name $cell] 1
+}
 
 set lite_pins {}
 foreach pin [sta::all_registers -clock lite_clk -clock_pins] {
   lappend lite_pins [get_full_name $pin]
 }
 set arrivals {}
+set port_pins {}
 foreach register [dict keys $port_registers] {
   set pin [get_pins -quiet $register/CLK]
   if {$pin ne "" && [get_full_name $pin] ni $lite_pins &&
       ![string match ICG* [get_property [get_cells $register] ref_name]]} {
     lappend arrivals [get_property $pin arrival_max_rise]
+    lappend port_pins $pin
   }
 }
 set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "registers on port paths: %d, mean arrival %.1f ps" [llength $arrivals] $port_mean]
 
 set clock_stages 0
-foreach register $early_registers {
-  set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+foreach pin $port_pins {
+  set register [get_full_name [get_cells -of_objects $pin]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $port_mean - $clock_lead} {
+    continue
+  }
   set stage 0
   while {$stage < 8 && $arrival < $port_mean - $clock_lead} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $register/CLK] \
@@ -118,22 +125,34 @@ foreach register $early_registers {
   puts [format "clock of %s delayed by %d stages, now %+.1f ps from the mean" $register $stage \
     [expr {$arrival - $port_mean}]]
 }
-
-set late_pin [get_pins $late_register/CLK]
-set late_before [get_property $late_pin arrival_max_rise]
-foreach buffer {clkbuf_5_30_0_clk clkbuf_leaf_37_clk} {
-  set master [get_property [get_cells $buffer] ref_name]
-  set arrival [get_property $late_pin arrival_max_rise]
-  replace_cell $buffer BUFx16f_ASAP7_75t_L
-  if {[get_property $late_pin arrival_max_rise] > $arrival - 2} {
-    replace_cell $buffer $master
-  } else {
-    puts "tree buffer $buffer: $master -> BUFx16f_ASAP7_75t_L"
-  }
-}
-puts [format "late register %s: %+.1f ps from the mean, was %+.1f ps" $late_register \
-  [expr {[get_property $late_pin arrival_max_rise] - $port_mean}] [expr {$late_before - $port_mean}]]
 puts "clock delay stages added: $clock_stages"
+
+set resized_tree 0
+foreach pin $port_pins {
+  if {[get_property $pin arrival_max_rise] <= $port_mean + $clock_lag} {
+    continue
+  }
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/A]] \
+                -filter "direction == output"]]
+  foreach buffer [list $leaf $parent] {
+    set master [get_property $buffer ref_name]
+    if {![string match BUF* $master] || $master eq "BUFx16f_ASAP7_75t_L"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    replace_cell [get_full_name $buffer] BUFx16f_ASAP7_75t_L
+    if {[get_property $pin arrival_max_rise] > $arrival - 2} {
+      replace_cell [get_full_name $buffer] $master
+    } else {
+      puts "tree buffer [get_full_name $buffer]: $master -> BUFx16f_ASAP7_75t_L"
+      incr resized_tree
+    }
+  }
+  puts [format "late register %s: %+.1f ps from the mean" [get_full_name [get_cells -of_objects $pin]] \
+    [expr {[get_property $pin arrival_max_rise] - $port_mean}]]
+}
+puts "tree buffers resized: $resized_tree"
 
 # ==========================================================================
 # Clock slew

@@ -73,6 +73,68 @@ foreach register [port_registers] {
 }
 puts "core registers on port paths: [llength $port_clock_pins]"
 
+# Registers that face the partitions take the same window, since the
+# partitions' port registers are brought to the mean arrival.
+set facing_cells {}
+foreach cell [get_fanin -to [get_pins -filter "direction == input" {u_part*/in_* u_part*/ctl_*}] \
+                -flat -startpoints_only -only_cells] {
+  lappend facing_cells $cell
+}
+foreach cell [get_fanout -from [get_pins -filter "direction == output" {u_part*/out_* u_part*/sts_*}] \
+                -flat -endpoints_only -only_cells] {
+  lappend facing_cells $cell
+}
+set facing_pins {}
+foreach cell $facing_cells {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin ne "" && [get_full_name $pin] ni $lite_pins &&
+      ![string match ICG* [get_name [get_property $cell liberty_cell]]]} {
+    lappend facing_pins $pin
+  }
+}
+set facing_pins [lsort -unique $facing_pins]
+puts "core registers facing the partitions: [llength $facing_pins]"
+foreach pin $facing_pins {
+  if {$pin ni $port_clock_pins} {
+    lappend port_clock_pins $pin
+  }
+}
+
+# A facing register behind a clock gate can be late by the gate and its
+# subtree. Its gate moves to the tap that brings the gate's facing
+# registers to the mean.
+set port_clock_lag 35
+set core_mean [mean_arrival $core_pins]
+set late_gates [dict create]
+foreach pin $facing_pins {
+  if {[get_property $pin arrival_max_rise] <= $core_mean + $port_clock_lag} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict lappend late_gates [[$driver getInst] getName] $pin
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+dict for {gate pins} $late_gates {
+  set gate_clock [[$block findInst $gate] findITerm CLK]
+  set before [mean_arrival $pins]
+  set after [retap $gate_clock $core_mean [list mean_arrival $pins]]
+  puts [format "clock gate %s: %d facing registers %.1f ps on average, was %.1f ps, mean %.1f ps" \
+    $gate [llength $pins] $after $before $core_mean]
+}
+
 set port_clock_buffers 0
 for {set round 0} {$round < $port_clock_rounds} {incr round} {
   set core_mean [mean_arrival $core_pins]

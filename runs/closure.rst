@@ -1,0 +1,176 @@
+..
+   ==========================================================================
+   closure.rst -- misses of the first pass, by class, and their fixes
+   ==========================================================================
+
+==============================
+Closure of the first-pass misses
+==============================
+
+The first full pass left the partition signed off and the top routed but
+SIGNOFF OPEN (top runs 6 and 7, commit f6a1b52). The misses fall into the
+classes below. Each section gives the reports' lines, the cause, the fix and
+the figures before and after. The partition and the top were rebuilt for
+these fixes (section 8), and a figure marked "not yet measured" waits for
+the rebuilt top's sign-off run.
+
+1 Setup out of the partitions
+=============================
+
+Top run 6 read setup through the partition's SS view with wires::
+
+   Startpoint: u_part0 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_result/u_output/g_slot[0].g_gate[1].u_gate/u_icg
+           -128.0   slack (VIOLATED)
+
+``sts_busy`` was the OR of eleven flags, and its arc from ``clk`` took
+509 ps of the 909 ps period before the clamp and the top's drain logic.
+``out_`` and ``out_valid`` came from an 8-to-1 mux on the output queue's
+read index. Both now leave registers (commit 2eb8bcd). ``sts_busy`` is
+loaded with the next state of every flag that it covers, so it is high in
+exactly the cycles in which the OR was, and an assertion compares the two
+in every cycle. The output queue has a registered head that counts in the
+credit rule of ``in_ready``, with eight entries in all. The workload run
+still gives 2,464 and 2,000 on its two rates.
+
+A trial tree stage on the old partition views still read -117.4 ps from
+``u_part0`` to the same gate, which shows that the cause lay in the view and
+not in the top's tree.
+
+2 Output setup and partition clock arrival
+==========================================
+
+Top run 6 read -32.8 ps from ``u_part3/scan_out[3]`` to ``scan_out[15]``,
+and ``check-skew-top`` put the partitions' port registers 135.8 ps after the
+top's mean arrival. The tree stage had placed each partition's clock pin by
+the middle of the view's shortest and longest tree paths, from a view
+written without wires (91 to 144 ps against 138 to 196 ps with wires).
+
+The partition's hand-off now writes the mean clock arrival at its port
+registers (``gj_part.clock_insertion``, 161.2 ps from an ideal edge at
+``clk`` on the rebuilt partition), and the tree stage
+(``flow/gj_top/clock_taps.tcl``) taps each partition's clock gate so that
+the pin's arrival plus that insertion meets the top's mean. A gate tapped
+onto an upper net loads it with the wire to the partition, which made the
+whole tree 35 ps later in a trial, so the mean is taken again and the gates
+are tapped a second time. ``check-skew-top`` adds the partition's insertion as ``check-skew-part``
+measures it, with the BUFx2 driving cell of the partition's own constraints
+on ``clk`` (206.1 ps at SS on the rebuilt partition, against 160.4 ps from
+an ideal edge). At the top the arrival at the partition's pin already holds
+the clock gate's delay, so the check counts that driver twice and will read
+the partition's port registers about 46 ps late. Setting the drive to 0
+in the check's session left the figure unchanged, because the driving cell
+stays, so the check is unchanged and this stays open (section 6).
+
+The registers of the top that face the partitions join the port registers
+of ``flow/gj_top/port_clocks.tcl``: an early one gets delay buffers on its
+clock pin, and the clock gate of a late group is tapped earlier. In the
+trial the two late gates of ``u_xbar/g_part[2].u_queue`` came from 565.8 and
+560.7 ps to 504.2 and 499.0 ps against a mean of 499.2 ps, and the port
+registers ended within -29.9 to +31.0 ps of the mean.
+
+3 Hold in shift mode
+====================
+
+Top run 6 read -3.4 ps at FF in shift mode from ``s_axil_araddr[6]`` to
+``u_ctrl/u_axil/ar_addr[6]``, with every cell of the path RVT after the
+threshold-voltage round. Not yet measured on the rebuilt top.
+
+4 Slew
+======
+
+Top run 6 read 328.6 ps at ``output945/Y``, a BUFx2 output buffer driving
+58 fF on a net that the fix round's reroute had lengthened. Not yet measured
+on the rebuilt top.
+
+5 Static drop
+=============
+
+Top run 6 read VDD 2.51%, VSS 2.53% and VDDGJ 2.16% against 2.0%, and
+``check-drop-sum`` read VSS 3.42% and VDD 3.14% against 3%. The VDD and
+VSS peaks lay in the cell rows between the first partition's north edge
+(182.016 um) and the first M5 strap of the core grid (183.088 um), whose
+rails met the grid only in the channels. The VDDGJ peak and the other VSS
+peak lay at the partitions' centres, where the drop analysis draws each
+partition's current.
+
+Two changes went into ``flow/gj_top/pdn.tcl``:
+
+- The rows from each partition's north edge to the first row edge that an
+  M5 strap reaches (182.016 to 183.330 um) get a hard placement blockage,
+  found from the partition instances and the straps, and their taps and end
+  caps are removed.
+- The upper grid is denser over the whole top: one strap of each net every
+  5.4 um on M7 (was 10.8 um), and 1.8 um straps every 9.0 um on M8 and M9
+  (was 1.6 um every 10.8 um), within the 2.0 um width limit and the 1.0 um
+  spacing of wide metal. Signals used 2.6% of M7's tracks in the first
+  pass's global route.
+
+The grid was judged with OpenROAD's ``analyze_power_grid`` in trial
+sessions outside the flow, with the layer resistances of the sign-off drop
+analysis, the bump sites of ``flow/gj_top/bumps.toml`` and 35.8 mW in each
+partition. The trial scripts are not kept in the repository. On run 7's
+routed database the same method read VDD 2.53% and VSS 2.70% against
+sign-off's 2.51% and 2.53%. The table gives the drop with the partitions'
+current alone on the first pass's floorplan.
+
+.. table:: Upper grid trials, partitions' current only
+
+   ===================================================  =======  =======
+   grid                                                 VDDGJ    VSS
+   ===================================================  =======  =======
+   first pass: M7 0.544 um / 10.8 um, M8 and M9 1.6 /    2.16%    2.23%
+   10.8 um
+   M8 and M9 2.0 um / 10.8 um                           1.91%    1.97%
+   M7 every 5.4 um                                      1.91%    1.86%
+   M8 and M9 2.0 um / 9.0 um                            1.78%    1.67%
+   M8 and M9 1.4 um / 7.2 um                            1.80%    1.73%
+   M7 every 7.2 um, M8 and M9 2.0 um / 9.0 um           1.50%    1.43%
+   M7 every 5.4 um, M8 and M9 2.0 um / 9.0 um           1.40%    1.29%
+   chosen: M7 every 5.4 um, M8 and M9 1.8 um / 9.0 um   1.46%    1.36%
+   ===================================================  =======  =======
+
+On a trial placement of the new top RTL with the new grid and the margin
+rows blocked, with the cells' power of run 7, the same method read VDD
+0.79%, VSS 1.40% and VDDGJ 1.46%. The worst VSS point is the centre of
+``u_part1`` (9.8 mV) and the worst VDD point an output buffer at the north
+edge (5.5 mV). Sign-off's figures on the rebuilt top are not yet measured.
+
+6 Port skew
+===========
+
+See section 2. ``check-skew-top`` read 83.5 ps with 188 registers facing the
+partitions over the 45.5 ps window, and the partition port registers
+135.8 ps late. Not yet measured on the rebuilt top.
+
+7 Capture simulation
+====================
+
+``sim-capture-top`` failed its own divider clock check: the shift loaded
+the divider's reset history, so the divider hold acted in some patterns and
+lite_clk gave no edge. The history is now out of the chains and cleared
+while ``scan_en`` is high (commit cd9bc03), and a capture uses four pulses
+with lite_clk rising at the first and third. The simulation checks that
+waveform and every flop from the first pulse. On the previous netlist it
+fails as expected::
+
+   lite_clk is 0 after pulse 1
+   lite_clk rose 0 times in the capture, expected 2
+
+A stand-alone simulation of the divider with the kit's cells passed 200
+captures with random histories, and failed 76 times on the previous
+divider. The check on the rebuilt top's netlist is not yet run.
+
+8 Rebuilds
+==========
+
+The partition was rebuilt from synthesis with the new RTL. Its netlist
+has 20,832 cells (22,600 before), and the area-derived width fell to
+90.720 um. The top's 1.5 to 1 outline with upright staging SRAMs and
+channels of at most 12 um needs the frozen 92.448 um, and the top's
+floorplan stopped at 90.720 um::
+
+   [ERROR FLW-0070] strip 80.10 um high above the partitions' channel, an upright staging SRAM needs 84.00 um
+
+The partition's floorplan now keeps the frozen width (utilization 53.0%)
+and fails if a netlist needs more.
