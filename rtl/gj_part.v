@@ -106,6 +106,10 @@ module gj_part #(
   reg  [31:0]       p5_count;
   reg  [47:0]       p5_sum;
 
+  // Synthesis keeps the state's encoding, so that the netlist's registers
+  // match the RTL's by name in the sign-off's RTL comparison. Recoded to one
+  // hot, the state left in_ready and sts_busy unproved there.
+  (* fsm_encoding = "none" *)
   reg  [2:0]        state;
   reg  [2:0]        state_next;
   reg  [8:0]        clear_count;
