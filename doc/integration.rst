@@ -123,8 +123,8 @@ sizes below are read from the routed databases.
    ===========  ==================  ================  =======================================
    level        outline             core              note
    ===========  ==================  ================  =======================================
-   ``gj_part``  92.448 x 181.44 um  0.216 um and      the width follows the synthesized area
-                                    0.54 um inside    at 54% utilization
+   ``gj_part``  92.448 x 181.44 um  0.216 um and      the outline frozen with the RTL, 53.0%
+                                    0.54 um inside    utilization
    ``gj_top``   416.88 x 278.64 um  0.216 um and      1.5 times as wide as high
                                     0.54 um inside
    ===========  ==================  ================  =======================================
@@ -474,3 +474,17 @@ The 126 constant outputs of ``gj_top`` are driven by tie cells through a
 buffer and have no arc. They are the fixed bits of ``m_result_tdata`` and
 ``m_spill_tdata`` and bit 0 of each AXI4-Lite response, listed in
 ``signoff/gj_top.toml``.
+
+Every clock-to-output arc of both levels' models holds only the late
+arrival of its launching register, and its hold side takes that arrival
+too. Against flat timing of the routed top at SS (netlist, SPEF and SDC of
+top run 6's database), hold slack on ``m_result_tvalid``, ``m_spill_tvalid``
+and ``s_tuple_tready`` read 25.6 to 43.4 ps larger in the model, and setup
+slack 1.9 to 13.0 ps smaller. Hold at the chip's inputs that these outputs
+reach must therefore be checked with ``L.v``, ``L.spef`` and the mode SDC,
+not with the models. Input checks agreed exactly.
+
+A trial that defines ``lite_clk`` on ``axil_aclk`` as well in the model
+sessions, and shifts the AXI4-Lite arcs by the arrival at that port, gave
+input checks equal to flat timing and the same output behaviour as above.
+It rewrites the writer's result by script and is not part of the flow.

@@ -98,13 +98,51 @@ cycles with ``in_ready`` low.
 3 Size
 ======
 
-``WAYS`` sets the size. The partition placed at 24,465 cells with four
-ways and 20,395 with three, and the top synthesized at 43,000 to 50,000
-cells without the partitions. Three ways come nearest 105,000 placed cells in
-all, but a three-way partition is 72.576 um wide, and four of them leave a
-strip 30.1 um high at the top's 1.5 to 1 outline, against 53.4 um for the
-staging SRAM rows. ``WAYS`` is therefore 4, with 20 SRAMs and about 134,000
-cells in all. The runs are recorded in ``runs/sizing.rst``.
+``WAYS`` sets the size and is 4, with 20 SRAMs. The scope's figure of
+about 105,000 placed cells was an estimate, and the built unit departs from
+it: it comes to about 155,000 placed cells without taps and fill. Three
+ways would come nearer the estimate, but a three-way partition is 72.576 um
+wide, and four of them leave a strip 30.1 um high at the top's 1.5 to 1
+outline against the 84 um of an upright staging SRAM (``runs/sizing.rst``).
+Nothing is added to or removed from the function to move the count.
+
+The partition's outline froze with the RTL at 92.448 x 181.44 um. The top
+needs partitions at least that wide to hold the staging SRAMs above them
+with channels of at most 12 um, so the partition keeps that width at 53.0%
+utilization since its outputs were registered.
+
+The table gives the cells by unit, without taps and fill. The partition's
+figures come from its routed database and the top's from its placed
+database, before the clock tree and hold repair add about 11,000 cells
+(8,533 hold buffers in a trial tree stage, section 9 of
+``runs/closure.rst`` gives their causes).
+
+.. table:: Cells by unit
+
+   ===============================  ============  ===============================================
+   unit                             placed cells  contents
+   ===============================  ============  ===============================================
+   partition ways (4)               13,034        row slots, write buffers and forwarding
+   partition output queue           4,196         eight rows of 117 bits
+   partition top level              5,313         pipeline registers, control, buffers
+   partition, all                   22,543        synthesized 20,832
+   four partitions                  90,172
+   top crossbar (``u_xbar``)        22,942        four partition queues of eight 125-bit rows
+   top spill (``u_spill``)          13,992        staging queues and the spill sequencer
+   top control (``u_ctrl``)         3,751         pass sequencer and AXI4-Lite
+   top ingress and hash             3,408         lane queues of eight rows
+   top output queues (``g_out``)    2,856         two-row queue at each partition output
+   top result emitter               2,755
+   top clamps, power, reset         1,300
+   top level buffers                3,533         port and repair buffers at placement
+   top, placed                      54,537        synthesized 52,936
+   unit, placed                     about 144,700
+   unit, with the top's tree and    about 155,000
+   hold buffers
+   ===============================  ============  ===============================================
+
+The top's register queues set its size: about 13,900 flip-flops whose
+depths follow from the read-back rate (``runs/readback_rate.rst``).
 
 4 Throughput and latency
 ========================

@@ -174,3 +174,34 @@ floorplan stopped at 90.720 um::
 
 The partition's floorplan now keeps the frozen width (utilization 53.0%)
 and fails if a netlist needs more.
+
+9 Hold buffers of the tree stage
+================================
+
+The first pass's tree stage inserted 8,434 hold buffers. Its hold repair
+ran in a session with both corners loaded, where the FF scene takes
+lite_clk's latency up to its divider from SS, so hold from ``clk`` to
+``lite_clk`` looked harder than sign-off finds it one corner at a time.
+The tree stage (``flow/gj_top/cts.tcl``) now leaves those paths out of its
+repair with a session-only exception and records its hold endpoints by
+launch and capture clock and by the pin that they end on. A trial tree
+stage on the new floorplan, with the old partition views, gave:
+
+.. table:: Hold endpoints under 8 ps at FF in a trial tree stage
+
+   ========================  ============  ======  ========
+   launch to capture         scan input    data    other
+   ========================  ============  ======  ========
+   clk to clk                1,536         1,677   3
+   lite_clk to clk           18            40      0
+   clk to lite_clk (left)    18            46      75
+   ========================  ============  ======  ========
+
+Repair inserted 8,533 buffers for the 3,274 endpoints that drive it, and
+none was left under 8 ps. The clk to clk misses are real at FF: the
+registers behind clock gates arrive about 76 ps after those on the free
+tree (472.9 against 396.7 ps at SS in the trial), because the tree is
+built without insertion-delay balancing (``flow/gj_top/cts.tcl`` says
+why), and short paths from free to gated registers, most of them scan
+paths, lose that much hold. The count is therefore a cause of the tree's
+structure, not of the two-corner session.
