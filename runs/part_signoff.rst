@@ -313,3 +313,32 @@ there. The top's fix round and finish for top run 4 were made with ``make
 -o build/gj_part/synth.sum``, which keeps the partition's stages as they
 are.
 
+
+12 Rebuild for the registered outputs
+=====================================
+
+The partition was rebuilt from synthesis for the registered ``sts_busy``
+and output queue head (commit 2eb8bcd), with ``make NUM_CORES=8
+part-handoff`` from the changed RTL.
+
+The first rebuild's floorplan took its width from the synthesized area,
+which the registered head had reduced (20,832 cells against 22,600), and
+came to 90.720 um. Sign-off run 11 on it was stopped, because the top's
+floorplan then failed: at 1.5 to 1 with 12 um channels the strip above the
+partitions was 80.1 um high, under the 84 um of an upright staging SRAM.
+The floorplan now keeps the width frozen with the RTL, 92.448 um, at 53.0%
+utilization (``flow/gj_part/floorplan.tcl``).
+
+Sign-off run 12 on the 92.448 um rebuild failed one check::
+
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 2 of 4129 registers' next states differ from the RTL: in_ready, sts_busy
+
+With ``sts_busy`` registered, the state register no longer reached a port,
+so Yosys extracted it as a state machine and recoded it one hot
+(``state[0]`` to ``state[4]``), and the RTL comparison could not pair the
+registers that ``in_ready`` and ``sts_busy`` are computed from. Every other
+check passed, among them equiv, gatesim (20 of 20), drc, lvs and the timing
+checks (setup +17.7 ps, hold 13.4 ps). The state register now carries
+``fsm_encoding = "none"`` (commit 922b57d), and a trial synthesis keeps
+``state[2:0]``. The partition was rebuilt again from synthesis.

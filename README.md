@@ -20,47 +20,53 @@ database of top sign-off runs 6 and 7; the picture is unchanged since run
 1, because the later rounds moved few cells). The staging SRAMs are empty cells in the kit's GDS.
 
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the plan's review is `doc/design_review.rst`, and the
-Murphi and Python models are described in `doc/models.rst`.
+`doc/interface.rst`, the plan's review is `doc/design_review.rst`, the
+test plan is `doc/test_plan.rst`, the integration datasheet is
+`doc/integration.rst`, and the Murphi and Python models are described in
+`doc/models.rst`.
 
 ## Status
 
-The partition is signed off: `signoff run signoff/gj_part.toml` gives
-SIGNOFF PASS (run 9, a rebuild from an empty build folder, and run 10 on
-the same database with the present RTL, `runs/part_signoff.rst`), with GDS
-and hand-off views from `make part-handoff`. The top is routed clean
-(0 router markers, DRC and LVS pass) and has GDS and hand-off views, but
-it is not signed off. Its latest whole sign-off run (top run 7,
-`runs/top_signoff.rst`, on the database of the threshold-voltage round
-`flow/gj_top/vt_eco.tcl`) gives SIGNOFF OPEN: 26 checks pass, and every
-miss of ir, slack and electrical stands in `signoff/pending` with its
-figure. Setup misses by 128.0 ps at SS on 17
-paths out of the partitions, and one partition scan output misses its
-port budget by 32.8 ps. Hold misses by 3.4 ps at FF in shift mode on one
-AXI4-Lite address input, one output buffer has 328.6 ps of slew against
-320 ps, and the static drop is 2.53% against 2%.
+The first full pass left the partition signed off and the top routed
+clean but SIGNOFF OPEN (top runs 6 and 7 at f6a1b52, `runs/top_signoff.rst`):
+setup -128.0 ps at SS out of the partitions, a scan output 32.8 ps over its
+budget, hold -3.4 ps in shift mode, one slew pin at 328.6 ps and a static
+drop of 2.53% against 2%. This revision fixes each class at its cause
+(`runs/closure.rst`):
 
-Until run 5 the partition's SS timing view had no wire delays, because its
-hand-off session did not read back the SPEF that it extracted
-(`runs/top_signoff.rst`, section 13). That view made paths out of the
-partitions look about 140 ps faster at the top, and the top's clock tree
-was balanced to its short clock tree paths. With the corrected views the
-partitions' clocks reach their port registers about 120 ps after the
-top's mean arrival, so the top's tree needs to be built again. Flat
-timing across both netlists (`make flat-timing`) reads -74.2 ps on the same
-paths and meets hold.
+- Every partition output now leaves a register: `sts_busy` is loaded with
+  the next state of the flags it covers, and the output queue has a
+  registered head counted in `in_ready`'s credit rule.
+- The divider's reset history is out of the scan chains and cleared while
+  `scan_en` is high, so a capture gives four pulses with lite_clk rising at
+  the first and third whatever the loaded pattern.
+- The top's tree taps each partition's clock gate by the partition's port
+  register insertion from its hand-off, and holds the top's registers that
+  face the partitions to the port window.
+- The top keeps cells out of the rows in the partitions' grid margin and
+  has a denser upper grid (M7 every 5.4 um, M8 and M9 1.8 um every 9.0 um).
 
-The RTL is frozen at commit 49dae46, the last commit that changed `rtl/`.
-Its only change since 60e5ad2 guards the partition's assertions until a
-reset has been seen, inside `ifndef SYNTHESIS`, because the top's
-gate-level runs stopped on them at time 0 (top runs 1 to 3). The layouts
-of both levels were built from the RTL of 60e5ad2 and were not rebuilt for
-the guard: sign-off's rtl check proves each level's final netlist against
-the new text (partition run 10, top run 4). Yosys gives a different, though
-equivalent, partition netlist for the new text, so the next `make` of
-either level starts again from the partition's synthesis. Any later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+The partition was rebuilt from synthesis with the new RTL and its frozen
+outline (`runs/part_signoff.rst`, section 12). The top is being rebuilt
+from its floorplan on the new partition's views and is not signed off. Its
+figures in the table below are those of the first pass, on the previous
+RTL, until the rebuilt top's sign-off run replaces them.
+
+The RTL is frozen at commit 922b57d. The freeze was reopened for three
+changes, each for a report: the registered partition outputs (2eb8bcd, top
+run 6's setup report and review DR-20), the divider in capture (cd9bc03,
+the failing `sim-capture-top` and reviews DR-18 and DR-19), and the
+partition's state register kept in its encoding by synthesis (922b57d,
+partition run 12's rtl check). Any later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+The unit comes to about 155,000 placed cells with 20 SRAMs, against the
+scope's estimate of about 105,000 (four partitions of 22,543 cells and a
+top of about 65,000 with its tree). The specification's size section
+(`doc/plan.rst`, section 3) gives the accounting by unit. Most of the top is
+register queues whose depths follow from the read-back rate, and three
+ways cannot hold the top's floorplan. Nothing was added or removed to move
+the count.
 
 ## Targets and results
 
@@ -72,7 +78,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | pass 1 rate, tuples per 1,000 cycles | 2,000 | 2,464 | testbench `test=workload`, CI step signoff-function |
 | read-back rate, rows per 1,000 cycles | 2,000 | 2,000 | testbench `test=workload` |
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
-| placed cells, all levels | about 105,000 | 131,305 counted by sign-off (top 67,063 placed cells with the partitions' four copies) | `runs/sizing.rst`, `runs/top_signoff.rst`, top run 6 |
+| placed cells, all levels | about 105,000 (estimate) | about 155,000: partition 22,543 placed (x4), top 54,537 placed before its tree and about 65,000 with it | `doc/plan.rst` section 3, rebuild of 922b57d |
 | gj_part placed WNS at SS | within 45 ps of the period | -12.8 ps | `runs/runs.csv`, part_gap_straps |
 | gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, runs 9 and 10 |
 | gj_part hold at FF | repaired to 14 ps | 12.7 ps | `runs/part_signoff.rst`, run 9 |
@@ -124,6 +130,7 @@ Other targets:
 | `make model` | Murphi models (Debian package rumur) |
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
+| `make handoff` | both levels' hand-off views, each read back by a tool that uses it (`doc/integration.rst`) |
 | `make top-vt` | the threshold-voltage round on the fix round's database (the default finish) |
 | `make TOP_FINISH_FROM=fix top-handoff` | the top finished from the fix round, without the threshold-voltage round (`drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
@@ -140,106 +147,42 @@ Other targets:
 
 ## Open items
 
-- The top is not signed off. Every miss of top runs 6 and 7 stands in
-  `signoff/pending` and is diagnosed in `runs/top_signoff.rst`, section 15.
-  Three rounds on the routed top got it there: the slew round
-  (`flow/gj_top/drv_eco.tcl`) buffered `test_mode`, the nets it holds
-  constant and the tie cells (473 slew misses to 7), the fix round
-  (`flow/gj_top/fix_eco.tcl`) delayed `u_power/clamp_reg`'s clock, split
-  slow clock leaves, resized wire buffers, put repeaters on long
-  `m_spill_tdata` nets and delay cells on hold misses, and the
-  threshold-voltage round (`flow/gj_top/vt_eco.tcl`, the default finish)
-  swapped 255 cells for twins of another threshold voltage without moving
-  a wire. The first two rounds route every signal net again, which moves
-  nets that were not edited.
-- Timing out of the partitions (run 6): -128.0 ps of setup at SS on 17
-  paths from `u_part0/sts_busy` into the result stream's gates and `idle`,
-  and -32.8 ps from `u_part3/scan_out[3]` to `scan_out[15]`. Until run 5
-  the partition's SS view had no wire delays and hid these misses
-  (`runs/top_signoff.rst`, section 13), and the top's tree was balanced to
-  that view's short clock tree paths, so the partitions' port registers
-  now clock 122 ps after the top's mean. The top's clock tree has to be
-  built again with the partitions' clock gates on an earlier tap. Flat
-  timing reads -74.2 ps on these paths, since the view gives each output
-  the worst of the partition's paths to it.
-- Hold misses by 3.4 ps at FF in shift mode from `s_axil_araddr[6]` to
-  `u_ctrl/u_axil/ar_addr[6]`, whose cells are all RVT now, and
-  `output945` (BUFx2, SLVT) has 328.6 ps of slew into 58 fF. Both need a
-  cell of another size. Hold in func and capture mode is met with 0.35 ps
-  at FF on `scan_in[8]` into `u_part2`, and flat hold at FF with 1.3 ps.
-- The threshold-voltage round's FF sessions in shift and capture mode read
-  55 and 4 hold misses where sign-off reads one and none. OpenSTA passes no
-  rising edge through a clock gate whose SE is held at 1, so those
-  sessions leave the gated registers unclocked and take an earlier port
-  reference. Only AXI4-Lite input paths were slowed there
-  (`runs/top_signoff.rst`, section 14).
-- The partition's views were written again with wires after the top was
-  built on the old ones, and the top's stamps see the new views, so the
-  next `make` of the top starts again at its clock tree stage (the
-  partition itself starts again at synthesis, see the RTL freeze above).
-- The ECO round at the top made setup worse (-69.1 ps against the routed
-  database's -50.9 ps in the flow's session): its repair timed new nets
-  with wire-load models, and its hold repair put 145 ps delay cells on
-  `s_spill_tdata` inputs (`runs/top_signoff.rst`, section 3). It is left
-  out of the default path.
-- `make sim-capture-top` fails on the top's final netlist: before the
-  second capture pulse the 134 registers on `lite_clk` have their clock
-  high, because the divider toggled at the first pulse with this load
-  pattern. Every register captured its D and the unload matched
-  (`capture 1: 30628 of 30762 flops clocked, 0 wrong`). In capture mode the
-  divider runs unless the loaded state of the core reset synchronizer and
-  of its own reset history holds it (`rtl/gj_clkdiv.v`), so whether it
-  toggles at the first pulse depends on the pattern. Whether the check or
-  the divider's behaviour in capture mode is to change is open. The
-  testbench's own capture check was loosened for the same reason to start
-  after four pulses (`runs/top_signoff.rst`, section 8).
-- Static drop: VDD 2.51% and VSS 2.53% at the top against 2%, and the sum
-  of both levels times 1.25 is 3.14% (VDD) and 3.42% (VSS) against 3%
-  (`make check-drop-sum`). Both peaks lie on the two cell rows inside the
-  partitions' 1 um grid margin above the first partition, whose rails meet
-  the grid only in the channels between partitions, 48 um from the
-  partition clock gate and registers that load them (`runs/top_signoff.rst`,
-  section 9). Three other bump arrangements within the specification's
-  rules did not bring any rail under 2%. The fix is to keep cells out of
-  those rows or reach them from M5, which needs the top built again from
-  its floorplan. VDDGJ (2.16%) peaks at the partitions' centres.
-- Port registers: the own check finds 188 registers facing the partitions
-  over 45.5 ps at SS (worst 83.5 ps) and the partitions' port registers
-  135.8 ps late, since the partitions' clock pins hang after the top's
-  partition clock gates (top run 6 database). Sign-off counts 1,378 port
-  registers and finds none over (42.4 ps).
-- The top's tree stage ends at -31.8 ps of setup on 14 endpoints, on the
-  enable of a spill output head gate that `m_spill_tready` reaches through
-  the queue's ready logic. Bringing the port registers to the mean took the
-  `m_spill_tready` paths to their registers from about -124 ps to -59 ps
-  before repair. The pin lies about 190 um from the queue.
-- Registers behind the deepest clock-gate subtrees reach up to +48.0 ps
-  from the mean arrival, past the 45.5 ps allowed at ports. The free tree
-  and the gated subtrees differ by 60 to 120 ps, which the port step covers
-  only on the early side.
-- The top's synthesized netlist has 52,980 cells; sign-off's size check
-  counts 48,477 without buffers and ties, under its 51,000 (top run 1).
-- With the SS and FF corners loaded together, OpenROAD's timer takes
-  lite_clk's source latency from the other corner, so the flow's repair
-  sees false setup and hold misses on the AXI4-Lite registers (-80.8 ps
-  setup and -285.7 ps hold, against +135.9 ps and -108.3 ps with SS alone;
-  `runs/top_cts.rst`, section 5.1). The AXI4-Lite registers now sit on
-  their own taps in both functional and shift modes (445.4 and 460.9 ps
-  against a core mean of 462.3 ps, section 8), but the flow's repair still
-  reads the false misses.
-- The top's routing attempt started from a tree-stage database that the
-  committed `flow/gj_top/cts.tcl` made at six threads in a separate folder,
-  copied into the build folder with the stamp that make computes
-  (`runs/top_route.rst`, section 4). A rebuild by make runs that stage at
-  eight threads.
-- The unit comes to about 160,000 placed cells against about 105,000. The
-  top alone is 62,869 placed cells, most of them register queues
-  (`runs/sizing.rst`).
-- Partition hold at FF is 12.7 ps (run 9), 1.3 ps short of its 14 ps repair target.
-  This is the margin kept for flat timing, not a sign-off limit.
+- The top is not signed off. It is being rebuilt from its floorplan on the
+  new partition's views, and the figures of the first pass stand in the
+  table and in `signoff/pending` until its sign-off run replaces them. The
+  slew, fix and threshold-voltage rounds (`flow/gj_top/drv_eco.tcl`,
+  `fix_eco.tcl`, `vt_eco.tcl`) were written for the first pass's misses.
+  The fix round no longer names first-pass cells, but none of the three has
+  run on the rebuilt top. The first two route every signal net again, which
+  moves nets that were not edited.
+- `make check-skew-top` adds the partition's insertion as `check-skew-part`
+  measures it, with the BUFx2 driving cell of the partition's constraints
+  on `clk` (206.1 ps at SS), although the top's arrival at the partition's
+  pin already holds its clock gate's delay. The tree stage uses the
+  insertion from an ideal edge (160.4 ps, from the partition's hand-off),
+  so the check will read the partition's port registers about 46 ps late.
+  Setting the drive to 0 in the check's session left the figure unchanged,
+  and the check has not been changed.
+- The top's timing models have no AXI4-Lite arcs, because `lite_clk` is
+  generated inside the block, so `make handoff` fails at the top's
+  read-back. The models' clock-to-output arcs are up to 43 ps optimistic for
+  hold at both levels against flat timing (`doc/integration.rst`,
+  section 10).
+- The tree stage's hold repair inserted 8,533 buffers in a trial, for 3,274
+  clk to clk endpoints that are real at FF: registers behind clock gates
+  arrive about 76 ps after the free ones, and short paths from free to
+  gated registers, most of them scan paths, lose that much
+  (`runs/closure.rst`, section 9).
+- At the top a single missed cycle of `sts_busy` does not show in the
+  bench's results: the drain waits two cycles after every handoff and four
+  idle cycles. The RTL's assertion and the partition unit bench's
+  `drain_race` case catch it.
+- One random start catches a register without its reset only if that
+  start sets the register (`STATUS.OVERFLOW` passes with the seed that
+  `reset_phase` uses; `doc/test_plan.rst`, section 6). The bench holds 12
+  runs, the sign-off tool's limit, so further cases go inside existing runs.
 - The partition's detailed routing and ECO reroute are not exactly
-  repeatable at a pinned thread count. Both rebuilds needed the second ECO
-  round to close setup (`runs/part_signoff.rst`, runs 8 and 9).
+  repeatable at a pinned thread count.
 - The read-back rate runs at the stream's exact peak. The cycle model loses
   up to 19 cycles in 20,000 in rare arrival patterns (`runs/readback_rate.rst`).
 - Two mutants survive (`runs/mutants.rst`). One lets a way write in the
@@ -248,6 +191,9 @@ Other targets:
   is proved equal at the queue's ports while `test_mode` is low, and
   differs only in test mode, where the interface leaves the streams
   undefined (`make mutant13-proof`, `runs/mutant13_proof.rst`).
+- The threshold-voltage round's FF sessions in shift and capture mode take
+  an earlier port reference than sign-off, because OpenSTA passes no
+  rising edge through a clock gate whose SE is held at 1.
 - The flow constraints give `scan_en` a second core cycle for setup, because
   the tester changes it only during shift, whose period is 10 ns. The
   sign-off modes hold it by case analysis instead
