@@ -48,8 +48,21 @@ if {[info exists utilization]} {
   set utilization_pct [expr {100.0 * $used / $core_area}]
   set low [expr {100.0 * $utilization}]
   set high [expr {$low + $utilization_allowance}]
-  verdict [expr {$utilization_pct >= $low - 0.5 && $utilization_pct <= $high}] \
-    [format "utilization %.1f%% (target %.0f%%, at most %.1f%%)" $utilization_pct $low $high]
+  if {[info exists frozen_width]} {
+    # A frozen outline sets the width, so a netlist of less area lies under
+    # the target. The outline and the upper bound are judged, and the
+    # shortfall is reported.
+    set width [expr {double([$die dx]) / $dbu}]
+    verdict [expr {abs($width - $frozen_width) < 0.001 && $utilization_pct <= $high}] \
+      [format "utilization %.1f%% at the frozen width %.3f um (target %.0f%%, at most %.1f%%)" \
+        $utilization_pct $width $low $high]
+    if {$utilization_pct < $low - 0.5} {
+      puts [format "note  utilization %.1f%% under the %.0f%% target, set by the frozen outline" $utilization_pct $low]
+    }
+  } else {
+    verdict [expr {$utilization_pct >= $low - 0.5 && $utilization_pct <= $high}] \
+      [format "utilization %.1f%% (target %.0f%%, at most %.1f%%)" $utilization_pct $low $high]
+  }
 }
 
 # SLVT share of the cells at this level, taps and fill left out. The

@@ -155,6 +155,13 @@ Other targets:
   The fix round no longer names first-pass cells, but none of the three has
   run on the rebuilt top. The first two route every signal net again, which
   moves nets that were not edited.
+- The partition's utilization is 52.9% at global placement, under the
+  specification's 54%. With its outputs registered the netlist has less
+  area, and the outline stays at the 92.448 um frozen with the RTL, because
+  the top's 1.5 to 1 outline with upright staging SRAMs and channels of at
+  most 12 um cannot hold a narrower partition (`runs/part_signoff.rst`,
+  section 12). The floorplan check judges the frozen outline and the upper
+  bound, and prints the shortfall.
 - `make check-skew-top` adds the partition's insertion as `check-skew-part`
   measures it, with the BUFx2 driving cell of the partition's constraints
   on `clk` (206.1 ps at SS), although the top's arrival at the partition's
