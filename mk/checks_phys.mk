@@ -87,23 +87,24 @@ SKEW_TOP_DB    ?= $(BUILD)/gj_top/final.odb
 SKEW_TOP_SPEF  ?= $(TOP_HANDOFF)/gj_top.spef
 SKEW_VIEWS_DIR ?= $(PART_HANDOFF)
 
-# $(call port_skew,LEVEL,DATABASE,SPEF,BUILD_DIR)
+# $(call port_skew,LEVEL,DATABASE,SPEF,BUILD_DIR,SUFFIX,ENVIRONMENT)
 define port_skew
 	@mkdir -p $(SKEW_DIR)
 	@for corner in $(SKEW_CORNERS); do \
-	  echo "== $(1) port skew $$corner"; \
-	  LEVEL=$(1) BUILD_DIR=$(4) FLOW_DIR=$(CURDIR)/flow NUM_CORES=1 CORNER=$$corner \
+	  echo "== $(1) port skew $${corner}$(5)"; \
+	  LEVEL=$(1) BUILD_DIR=$(4) FLOW_DIR=$(CURDIR)/flow NUM_CORES=1 CORNER=$$corner $(6) \
 	    CHECK_DB=$(abspath $(2)) CHECK_SPEF=$(if $(filter none,$(3)),none,$(abspath $(3))) \
 	    BLOCK_VIEWS_DIR=$(abspath $(SKEW_VIEWS_DIR)) SDC_DIR=$(abspath $(CHECK_SDC_DIR)) \
-	    RESULT=$(abspath $(SKEW_DIR))/$(1)_$$corner.result PART_RESULT=$(abspath $(SKEW_DIR))/gj_part_$$corner.result \
-	    openroad -exit -no_splash -threads 1 checks/phys/port_skew.tcl > $(SKEW_DIR)/$(1)_$$corner.log 2>&1; \
-	  status=$$?; grep -E "^(pass|FAIL|note|clk at)|ERROR" $(SKEW_DIR)/$(1)_$$corner.log; \
+	    RESULT=$(abspath $(SKEW_DIR))/$(1)_$${corner}$(5).result PART_RESULT=$(abspath $(SKEW_DIR))/gj_part_$${corner}_ideal.result \
+	    openroad -exit -no_splash -threads 1 checks/phys/port_skew.tcl > $(SKEW_DIR)/$(1)_$${corner}$(5).log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|note|clk at)|ERROR" $(SKEW_DIR)/$(1)_$${corner}$(5).log; \
 	  test $$status -eq 0 || failed=1; \
 	done; test -z "$$failed"
 endef
 
 check-skew-part:
 	$(call port_skew,gj_part,$(SKEW_PART_DB),$(SKEW_PART_SPEF),$(PART_DIR))
+	$(call port_skew,gj_part,$(SKEW_PART_DB),$(SKEW_PART_SPEF),$(PART_DIR),_ideal,IDEAL_CLOCK=1)
 
 check-skew-top:
 	$(call port_skew,gj_top,$(SKEW_TOP_DB),$(SKEW_TOP_SPEF),$(TOP_DIR))

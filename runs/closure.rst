@@ -47,20 +47,20 @@ the middle of the view's shortest and longest tree paths, from a view
 written without wires (91 to 144 ps against 138 to 196 ps with wires).
 
 The partition's hand-off now writes the mean clock arrival at its port
-registers (``gj_part.clock_insertion``, 161.2 ps from an ideal edge at
+registers (``gj_part.clock_insertion``, 160.5 ps from an ideal edge at
 ``clk`` on the rebuilt partition), and the tree stage
 (``flow/gj_top/clock_taps.tcl``) taps each partition's clock gate so that
 the pin's arrival plus that insertion meets the top's mean. A gate tapped
 onto an upper net loads it with the wire to the partition, which made the
 whole tree 35 ps later in a trial, so the mean is taken again and the gates
-are tapped a second time. ``check-skew-top`` adds the partition's insertion as ``check-skew-part``
-measures it, with the BUFx2 driving cell of the partition's own constraints
-on ``clk`` (206.1 ps at SS on the rebuilt partition, against 160.4 ps from
-an ideal edge). At the top the arrival at the partition's pin already holds
-the clock gate's delay, so the check counts that driver twice and will read
-the partition's port registers about 46 ps late. Setting the drive to 0
-in the check's session left the figure unchanged, because the driving cell
-stays, so the check is unchanged and this stays open (section 6).
+are tapped a second time. ``check-skew-top`` added the partition's insertion as ``check-skew-part``
+measured it, with the BUFx2 driving cell of the partition's own constraints
+on ``clk`` (207.0 ps at SS on the rebuilt partition), although the top's
+arrival at the pin already holds the clock gate's delay, so it counted that
+driver twice. Setting the drive to 0 in the check's session left the figure
+unchanged, because the driving cell stays. ``check-skew-part`` now runs a
+second time with the constraints read without their driving cells
+(160.5 ps at SS, 103.1 ps at FF), and the top's check adds that.
 
 The registers of the top that face the partitions join the port registers
 of ``flow/gj_top/port_clocks.tcl``: an early one gets delay buffers on its

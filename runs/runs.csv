@@ -92,3 +92,10 @@ top_pins,gj_top,eco,-69.1,-955.0,-19.0,0,0,11262.0,ECO round from the route: new
 top_pins,gj_top,drv,-65.0,-326.0,-18.0,0,0,11235.7,slew round from the route: test_mode buffered, 152 tie cells, 75 buffers; top sign-off run 2 (partial) on this database
 top_pins,gj_top,fix,-26.0,-103.0,-14.0,0,0,11243.9,fix round from the slew round: clamp_reg clock stages, leaf buffers, 8 wire buffers resized, 12 output repeaters, 20 delay cells, full reroute clean after 21 iterations; top sign-off run 4 on this database
 top_pins,gj_top,vt,-128.0,,0.3,0,0,11243.9,threshold-voltage round from the fix round with partition views with wires: 165 cells to SLVT (slew, port skew, setup by views and flat) and 90 to RVT (AXI4-Lite hold in shift); setup from -132.2 ps in single-corner SS func; top sign-off runs 6 and 7 on this database
+part_rev1,gj_part,global_place,-191.0,-191.0,11.5,0.0997,,3156.4,registered outputs (922b57d); frozen outline 92.448 um at 53.0%; eight threads
+part_rev1,gj_part,detail_place,-2.9,-2.9,11.5,,,3157.7,
+part_rev1,gj_part,cts,-11.0,-11.0,13.0,,,3326.4,
+part_rev1,gj_part,global_route,-17.0,-17.0,13.0,0,,3331.0,
+part_rev1,gj_part,route,0.0,0.0,11.0,0,0,3331.0,
+part_rev1,gj_part,eco,-6.0,-6.0,13.0,0,0,3339.8,
+part_rev1,gj_part,eco2,0.0,0.0,13.0,0,0,3342.2,second ECO round; hold 13 ps against the 14 ps target; sign-off run 13

@@ -59,6 +59,17 @@ if {$spef eq "none"} {
   }
 }
 
+# The top drives a partition's clk pin from a clock gate beside it, and
+# its own arrival at the pin holds that gate's delay. The partition's
+# insertion for the top is therefore measured in a second run from an
+# ideal edge at clk, with the constraints read without their driving cells.
+set ideal [expr {[info exists ::env(IDEAL_CLOCK)] && $::env(IDEAL_CLOCK)}]
+if {$ideal} {
+  rename set_driving_cell set_driving_cell_ignored
+  proc set_driving_cell {args} {}
+  puts "note  constraints read without driving cells"
+}
+
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(SDC_DIR)/${level}_func.sdc
 read_constraints
@@ -173,7 +184,8 @@ if {$level eq "gj_part"} {
 # ==========================================================================
 
 # A partition's port registers are clocked at the arrival at its clk pin
-# plus its own insertion, from the partition's run of this script.
+# plus its own insertion, from the partition's run of this script with an
+# ideal clock edge.
 if {$level eq "gj_top"} {
   set part_result $::env(PART_RESULT)
   set part_insertion ""

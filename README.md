@@ -162,14 +162,12 @@ Other targets:
   most 12 um cannot hold a narrower partition (`runs/part_signoff.rst`,
   section 12). The floorplan check judges the frozen outline and the upper
   bound, and prints the shortfall.
-- `make check-skew-top` adds the partition's insertion as `check-skew-part`
-  measures it, with the BUFx2 driving cell of the partition's constraints
-  on `clk` (206.1 ps at SS), although the top's arrival at the partition's
-  pin already holds its clock gate's delay. The tree stage uses the
-  insertion from an ideal edge (160.4 ps, from the partition's hand-off),
-  so the check will read the partition's port registers about 46 ps late.
-  Setting the drive to 0 in the check's session left the figure unchanged,
-  and the check has not been changed.
+- `make check-skew-top` now adds the partition's insertion from an ideal
+  edge at `clk` (160.5 ps at SS, a second run of `check-skew-part` that
+  reads the constraints without their driving cells), because the top's
+  arrival at the partition's pin already holds its clock gate's delay. It
+  had added the insertion with the BUFx2 driving cell (207.0 ps). The check
+  has not yet run on the rebuilt top.
 - The top's timing models have no AXI4-Lite arcs, because `lite_clk` is
   generated inside the block, so `make handoff` fails at the top's
   read-back. The models' clock-to-output arcs are up to 43 ps optimistic for
