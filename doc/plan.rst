@@ -108,8 +108,9 @@ Nothing is added to or removed from the function to move the count.
 
 The partition's outline froze with the RTL at 92.448 x 181.44 um. The top
 needs partitions at least that wide to hold the staging SRAMs above them
-with channels of at most 12 um, so the partition keeps that width at 53.0%
-utilization since its outputs were registered.
+with channels of at most 12 um, so the partition keeps that width since its
+outputs were registered: 52.9% utilization at global placement and 54.0%
+routed.
 
 The table gives the cells by unit, without taps and fill. The partition's
 figures come from its routed database and the top's from its placed
@@ -122,11 +123,11 @@ database, before the clock tree and hold repair add about 11,000 cells
    ===============================  ============  ===============================================
    unit                             placed cells  contents
    ===============================  ============  ===============================================
-   partition ways (4)               13,034        row slots, write buffers and forwarding
-   partition output queue           4,196         eight rows of 117 bits
-   partition top level              5,313         pipeline registers, control, buffers
-   partition, all                   22,543        synthesized 20,832
-   four partitions                  90,172
+   partition ways (4)               13,006        row slots, write buffers and forwarding
+   partition output queue           4,208         eight rows of 117 bits
+   partition top level              5,274         pipeline registers, control, buffers
+   partition, all                   22,488        synthesized 20,722
+   four partitions                  89,952
    top crossbar (``u_xbar``)        22,942        four partition queues of eight 125-bit rows
    top spill (``u_spill``)          13,992        staging queues and the spill sequencer
    top control (``u_ctrl``)         3,751         pass sequencer and AXI4-Lite
@@ -136,7 +137,7 @@ database, before the clock tree and hold repair add about 11,000 cells
    top clamps, power, reset         1,300
    top level buffers                3,533         port and repair buffers at placement
    top, placed                      54,537        synthesized 52,936
-   unit, placed                     about 144,700
+   unit, placed                     about 144,500
    unit, with the top's tree and    about 155,000
    hold buffers
    ===============================  ============  ===============================================

@@ -342,3 +342,33 @@ check passed, among them equiv, gatesim (20 of 20), drc, lvs and the timing
 checks (setup +17.7 ps, hold 13.4 ps). The state register now carries
 ``fsm_encoding = "none"`` (commit 922b57d), and a trial synthesis keeps
 ``state[2:0]``. The partition was rebuilt again from synthesis.
+
+Run 13 is ``signoff run signoff/gj_part.toml -j 4 --record`` on the third
+rebuild, from ``make NUM_CORES=8 part-handoff`` at 922b57d. It gives
+SIGNOFF PASS with 28 checks passed. The second ECO round left hold at FF
+at 13.4 ps, 0.6 ps short of the 14 ps repair target, on a write data pin
+of an SRAM.
+
+.. table:: Run 10 and the rebuild
+
+   ===========================  ==================  ==================
+   figure                       run 10              run 13
+   ===========================  ==================  ==================
+   RTL                          49dae46             922b57d
+   outline                      92.448 x 181.44 um  92.448 x 181.44 um
+   synthesized cells            22,596              20,722
+   cell area                    3,465.4 um2         3,283.1 um2
+   sign-off setup WNS           +10.3 ps            +19.0 ps
+   sign-off hold WNS, FF        12.7 ps             13.4 ps
+   power                        35.8 mW             35.5 mW
+   mutants, control             30 of 30, 19 of 20  30 of 30, 15 of 20
+   verdict                      SIGNOFF PASS        SIGNOFF PASS
+   ===========================  ==================  ==================
+
+The own checks on the same database pass: the routed floorplan check
+(utilization 54.0%, SLVT 22.4%), port skew (40.2 ps at SS, 21.3 ps at FF,
+and 160.5 and 103.1 ps of insertion from an ideal edge), the scan shift
+simulation (four chains of 1,031 and 1,032 flops) and the four-state reset
+simulation. The five control mutants that survive (92, 102, 103, 105 and
+107) are new draws on the new netlist: one removes the output queue's
+reset, four force slot 2 of a way's write buffer.

@@ -11,12 +11,12 @@ of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 
 ![Partition gj_part after routing](runs/gj_part_layout.png)
 
-The partition after routing (sign-off run 9).
+The partition after routing (sign-off run 13).
 
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The top after routing, with the four partitions' GDS merged in (the
-database of top sign-off runs 6 and 7; the picture is unchanged since run
+The top of the first pass after routing, with the four partitions' GDS merged in (the
+database of top sign-off runs 6 and 7, before the rebuild; the picture is unchanged since run
 1, because the later rounds moved few cells). The staging SRAMs are empty cells in the kit's GDS.
 
 The specification is `doc/plan.rst`, the ports and registers are in
@@ -47,7 +47,8 @@ drop of 2.53% against 2%. This revision fixes each class at its cause
   has a denser upper grid (M7 every 5.4 um, M8 and M9 1.8 um every 9.0 um).
 
 The partition was rebuilt from synthesis with the new RTL and its frozen
-outline (`runs/part_signoff.rst`, section 12). The top is being rebuilt
+outline, and `signoff run signoff/gj_part.toml` gives SIGNOFF PASS on it
+(run 13, setup +19.0 ps, hold 13.4 ps, `runs/part_signoff.rst`, section 12). The top is being rebuilt
 from its floorplan on the new partition's views and is not signed off. Its
 figures in the table below are those of the first pass, on the previous
 RTL, until the rebuilt top's sign-off run replaces them.
@@ -61,7 +62,7 @@ partition run 12's rtl check). Any later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 The unit comes to about 155,000 placed cells with 20 SRAMs, against the
-scope's estimate of about 105,000 (four partitions of 22,543 cells and a
+scope's estimate of about 105,000 (four partitions of 22,488 cells and a
 top of about 65,000 with its tree). The specification's size section
 (`doc/plan.rst`, section 3) gives the accounting by unit. Most of the top is
 register queues whose depths follow from the read-back rate, and three
@@ -78,16 +79,16 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | pass 1 rate, tuples per 1,000 cycles | 2,000 | 2,464 | testbench `test=workload`, CI step signoff-function |
 | read-back rate, rows per 1,000 cycles | 2,000 | 2,000 | testbench `test=workload` |
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
-| placed cells, all levels | about 105,000 (estimate) | about 155,000: partition 22,543 placed (x4), top 54,537 placed before its tree and about 65,000 with it | `doc/plan.rst` section 3, rebuild of 922b57d |
-| gj_part placed WNS at SS | within 45 ps of the period | -12.8 ps | `runs/runs.csv`, part_gap_straps |
-| gj_part sign-off setup WNS, every mode and corner | 0 ps | +10.3 ps | `runs/part_signoff.rst`, runs 9 and 10 |
-| gj_part hold at FF | repaired to 14 ps | 12.7 ps | `runs/part_signoff.rst`, run 9 |
-| gj_part router markers, DRC, LVS, equivalence | clean | 0 markers, pass | `runs/part_signoff.rst`, run 9 |
-| gj_part static drop, ideal supplies | 0.3% | 0.16% VDD, 0.20% VSS | `runs/part_signoff.rst`, run 7 |
-| gj_part utilization | 54% | 55.1% routed | `runs/part_signoff.rst`, run 8 |
-| gj_part SLVT share | at most 25% | 22.6% routed | `runs/part_signoff.rst`, run 8 |
-| gj_part port register skew | 45.5 ps | 32.8 ps SS, 16.9 ps FF | `make check-skew-part`, run 9 |
-| gj_part scan shift simulation | every chain | 4 chains of 1,030 and 1,031 flops pass | `make sim-scan-part`, run 9 |
+| placed cells, all levels | about 105,000 (estimate) | about 155,000: partition 22,488 routed (x4), top 54,537 placed before its tree and about 65,000 with it | `doc/plan.rst` section 3, partition run 13 database, top rebuild |
+| gj_part placed WNS at SS | within 45 ps of the period | -2.9 ps | `runs/runs.csv`, part_rev1 |
+| gj_part sign-off setup WNS, every mode and corner | 0 ps | +19.0 ps | `runs/part_signoff.rst`, run 13 |
+| gj_part hold at FF | repaired to 14 ps | 13.4 ps | `runs/part_signoff.rst`, run 13 |
+| gj_part router markers, DRC, LVS, equivalence, rtl | clean | 0 markers, pass | `runs/part_signoff.rst`, run 13 |
+| gj_part static drop, ideal supplies | 0.3% | 0.15% VDD, 0.17% VSS | `runs/part_signoff.rst`, run 13 |
+| gj_part utilization | 54% | 52.9% at global placement, 54.0% routed (frozen outline) | `make check-routed-part`, run 13 database |
+| gj_part SLVT share | at most 25% | 22.4% routed | `make check-routed-part`, run 13 database |
+| gj_part port register skew | 45.5 ps | 40.2 ps SS, 21.3 ps FF | `make check-skew-part`, run 13 database |
+| gj_part scan shift simulation | every chain | 4 chains of 1,031 and 1,032 flops pass | `make sim-scan-part`, run 13 database |
 | gj_top placed WNS at SS, flow constraints | within 45 ps of the period | -19.3 ps | `runs/runs.csv`, top_part_run8 |
 | gj_top placed WNS at SS, capture | within 45 ps of the period | 0.0 ps | `runs/top_upright_placement.rst`, top_upright2 |
 | gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
@@ -156,7 +157,7 @@ Other targets:
   run on the rebuilt top. The first two route every signal net again, which
   moves nets that were not edited.
 - The partition's utilization is 52.9% at global placement, under the
-  specification's 54%. With its outputs registered the netlist has less
+  specification's 54%, and 54.0% routed. With its outputs registered the netlist has less
   area, and the outline stays at the 92.448 um frozen with the RTL, because
   the top's 1.5 to 1 outline with upright staging SRAMs and channels of at
   most 12 um cannot hold a narrower partition (`runs/part_signoff.rst`,
