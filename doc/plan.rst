@@ -115,7 +115,7 @@ routed.
 The table gives the cells by unit, without taps and fill. The partition's
 figures come from its routed database and the top's from its placed
 database, before the clock tree and hold repair add about 11,000 cells
-(8,533 hold buffers in a trial tree stage, section 9 of
+(8,673 hold buffers at the tree stage, section 9 of
 ``runs/closure.rst`` gives their causes).
 
 .. table:: Cells by unit

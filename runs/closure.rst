@@ -184,23 +184,30 @@ lite_clk's latency up to its divider from SS, so hold from ``clk`` to
 ``lite_clk`` looked harder than sign-off finds it one corner at a time.
 The tree stage (``flow/gj_top/cts.tcl``) now leaves those paths out of its
 repair with a session-only exception and records its hold endpoints by
-launch and capture clock and by the pin that they end on. A trial tree
-stage on the new floorplan, with the old partition views, gave:
+launch and capture clock and by the pin that they end on. The rebuilt
+top's tree stage (``make NUM_CORES=8 TOP_CORES=8 top-route`` at 0b8fc4f,
+on the views of partition run 13) gave:
 
-.. table:: Hold endpoints under 8 ps at FF in a trial tree stage
+.. table:: Hold endpoints under 8 ps at FF at the tree stage
 
-   ========================  ============  ======  ========
-   launch to capture         scan input    data    other
-   ========================  ============  ======  ========
-   clk to clk                1,536         1,677   3
-   lite_clk to clk           18            40      0
-   clk to lite_clk (left)    18            46      75
-   ========================  ============  ======  ========
+   ==========================  ============  ======  ========
+   launch to capture           scan input    data    other
+   ==========================  ============  ======  ========
+   clk to clk                  1,485         1,649   42
+   lite_clk to clk             14            23      0
+   lite_clk to lite_clk        0             1       0
+   clk to lite_clk (left out)  15            46      8
+   ==========================  ============  ======  ========
 
-Repair inserted 8,533 buffers for the 3,274 endpoints that drive it, and
-none was left under 8 ps. The clk to clk misses are real at FF: the
+Repair inserted 8,673 buffers for the 3,214 endpoints that drive it, and
+none was left under 8 ps. The stage ended at -22.2 ps of setup (TNS
+-77 ps) from ``m_spill_tready`` to the spill output's head gates, and
++2 ps of hold at FF in the flow's session. A trial tree stage on the
+earlier partition views had given 8,533 buffers for 3,274 endpoints.
+
+The clk to clk misses are real at FF: the
 registers behind clock gates arrive about 76 ps after those on the free
-tree (472.9 against 396.7 ps at SS in the trial), because the tree is
+tree (473.5 against 398.3 ps at SS), because the tree is
 built without insertion-delay balancing (``flow/gj_top/cts.tcl`` says
 why), and short paths from free to gated registers, most of them scan
 paths, lose that much hold. The count is therefore a cause of the tree's

@@ -99,3 +99,7 @@ part_rev1,gj_part,global_route,-17.0,-17.0,13.0,0,,3331.0,
 part_rev1,gj_part,route,0.0,0.0,11.0,0,0,3331.0,
 part_rev1,gj_part,eco,-6.0,-6.0,13.0,0,0,3339.8,
 part_rev1,gj_part,eco2,0.0,0.0,13.0,0,0,3342.2,second ECO round; hold 13 ps against the 14 ps target; sign-off run 13
+top_rev1,gj_top,global_place,-215.1,-18001.6,14.8,0.0982,,9387.9,top RTL of cd9bc03; margin rows blocked; M7 every 5.4 um and M8/M9 1.8 um every 9.0 um; the netlist is the same with every partition view of the rebuild, so placement was not repeated
+top_rev1,gj_top,detail_place,-2.7,-2.7,14.7,,,9536.9,
+top_rev1,gj_top,stitch,-28.1,-440.2,14.7,,,9532.0,
+top_rev1,gj_top,cts,-22.2,-77.0,2.0,,,11094.3,rebuilt top on partition run 13's views; partition clock pins 315.9 to 345.4 ps for a mean of 501.6 ps; 8673 hold buffers for 3214 clk and lite_clk to clk endpoints; port registers -29.7 to +38.1 ps from the mean

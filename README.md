@@ -48,8 +48,10 @@ drop of 2.53% against 2%. This revision fixes each class at its cause
 
 The partition was rebuilt from synthesis with the new RTL and its frozen
 outline, and `signoff run signoff/gj_part.toml` gives SIGNOFF PASS on it
-(run 13, setup +19.0 ps, hold 13.4 ps, `runs/part_signoff.rst`, section 12). The top is being rebuilt
-from its floorplan on the new partition's views and is not signed off. Its
+(run 13, setup +19.0 ps, hold 13.4 ps, `runs/part_signoff.rst`, section 12). The top was rebuilt
+from its floorplan and its tree stage ran on the new partition's views
+(setup -22.2 ps, `runs/runs.csv`, top_rev1). Its routing and the rounds
+after it are still to run, and it is not signed off. Its
 figures in the table below are those of the first pass, on the previous
 RTL, until the rebuilt top's sign-off run replaces them.
 
@@ -174,8 +176,8 @@ Other targets:
   read-back. The models' clock-to-output arcs are up to 43 ps optimistic for
   hold at both levels against flat timing (`doc/integration.rst`,
   section 10).
-- The tree stage's hold repair inserted 8,533 buffers in a trial, for 3,274
-  clk to clk endpoints that are real at FF: registers behind clock gates
+- The rebuilt top's tree stage inserted 8,673 hold buffers for 3,214
+  endpoints, nearly all clk to clk and real at FF: registers behind clock gates
   arrive about 76 ps after the free ones, and short paths from free to
   gated registers, most of them scan paths, lose that much
   (`runs/closure.rst`, section 9).
