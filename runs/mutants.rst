@@ -238,3 +238,38 @@ sign-off's mutated netlists alone. Each scratch mutant
 was applied by hand to the instance that the sign-off named, as the change
 that the sign-off described, and not taken from the sign-off's own mutated
 netlist.
+
+7 Partition run 13
+==================
+
+Partition sign-off run 13 drew its mutants on the rebuilt partition's
+netlist and caught 30 of 30 and 15 of 20 control mutants (the limit is
+70%). The five control survivors were applied one at a time to a copy of
+the RTL, each as the sign-off's mutated netlist has it, and all 12 bench
+runs passed on each, so the bench lets them through. Counters added to the
+copy showed why, and no case was added.
+
+.. table:: Control survivors of partition run 13
+
+   ======  ===========================================  ==============================================
+   number  mutant                                       why no stimulus at the ports shows it
+   ======  ===========================================  ==============================================
+   92      ``rtl/gj_part_outq.v:45``, the reset of      differs only at the first reset edge, where the
+           the output queue's ``valid`` removed         clamp parks ``out_ready`` and holds the outputs
+   102     ``rtl/gj_part_way.v:82``, ``remaining ==     writes slot 2 only when it ends up empty
+           s`` stuck at 1 in slot 2
+   103,    ``rtl/gj_part_way.v:86``, slot 2's           slot 2 is valid for one cycle at a time and is
+   107     ``from_push`` stuck at 1 (ways 1 and 0)      read only when valid (``slot_valid[2]`` never
+                                                        stayed set in any of the 12 runs)
+   105     ``rtl/gj_part_way.v:94``, slot 2's row       as 103
+           loaded in every cycle
+   ======  ===========================================  ==============================================
+
+A row queued in a way's write buffer has at most two cycles left before its
+deadline, and rows accepted in different cycles have different deadlines,
+so with three rows queued slot 0 is written in the same cycle and slot 2
+moves to slot 1 or is loaded again at the next edge. These are reasons from
+the RTL and the counters, not proofs. Mutant 92 could be shown only with
+``out_ready`` high during a partition reset, which the top never gives and
+the sign-off's bench of the partition, which runs through the top, cannot
+give.
