@@ -193,7 +193,11 @@ Other targets:
   repeatable at a pinned thread count.
 - The read-back rate runs at the stream's exact peak. The cycle model loses
   up to 19 cycles in 20,000 in rare arrival patterns (`runs/readback_rate.rst`).
-- Two mutants survive (`runs/mutants.rst`). One lets a way write in the
+- Partition run 13 caught 15 of 20 control mutants (limit 70%). The five
+  survivors pass every bench run, and counters on an RTL copy show why no
+  stimulus at the ports reaches them (`runs/mutants.rst`, section 7). These
+  are reasons, not proofs.
+- Two mutants of the top's draw survive (`runs/mutants.rst`). One lets a way write in the
   cycle of a clearing write, which the interface rules out and a proof on
   the partition confirms. The other inverts clk at one queue clock gate. It
   is proved equal at the queue's ports while `test_mode` is low, and
