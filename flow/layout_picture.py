@@ -14,20 +14,21 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
-# Cell interiors and the rails on M1 and M2 would cover the picture, so
-# only the top cell's wires on M3 to M6 (GDS layers 30 to 60, datatype 0)
-# are shown.
+# Each instance of the top cell is drawn as its outline, so that cells,
+# SRAMs and partitions show with the channels and keep-out between them.
+# Wires and the grid would cover that, and only the top cell's M5 wires
+# (GDS layer 50, datatype 0) are drawn, as a thin outline.
 view.max_hier_levels = 1
-view.set_config("cell-box-visible", "false")
-colors = {30: 0xd04040, 40: 0x40b040, 50: 0x4070e0, 60: 0x909090}
+view.set_config("cell-box-visible", "true")
+view.set_config("cell-box-color", "#e0c060")
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current()
-    props.visible = props.source_layer in colors and props.source_datatype == 0
+    props.visible = props.source_layer == 50 and props.source_datatype == 0
     if props.visible:
-        props.fill_color = colors[props.source_layer]
-        props.frame_color = colors[props.source_layer]
-        props.dither_pattern = 0
+        props.fill_color = 0x3050a0
+        props.frame_color = 0x3050a0
+        props.dither_pattern = 1
     view.set_layer_properties(layers, props)
     layers.next()
 
