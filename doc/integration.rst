@@ -412,15 +412,15 @@ The figures below rest on estimates and not on a characterized view.
 9 Status
 ========
 
-The partition is signed off. Sign-off runs 9 and 10 of ``gj_part`` give
-SIGNOFF PASS on the database of the present views. The top is not signed off.
-Its last whole run, top run 7, gives SIGNOFF OPEN with the figures of top run
-6, and every miss stands in ``signoff/pending``. No pending row starts with
-``tool:``, so no item rests on a fault of the sign-off command.
-
-The partition is now being built again from RTL whose outputs all leave
-registers, and the top on the new partition's views. Every figure below
-will be replaced by the next sign-off runs of both levels.
+The partition is signed off. It was rebuilt from RTL whose outputs all
+leave registers, and sign-off run 13 of ``gj_part`` gives SIGNOFF PASS on
+the database of the present views (setup +19.0 ps, hold 13.4 ps at FF). The
+top is not signed off. It is being rebuilt on those views, and its last
+whole run, top run 7 on the previous RTL, gives SIGNOFF OPEN with the
+figures of top run 6. Every miss of that run stands in ``signoff/pending``.
+No pending row starts with ``tool:``, so no item rests on a fault of the
+sign-off command. The ``gj_top`` figures below will be replaced by the
+rebuilt top's sign-off run.
 
 The items that are not signed off are listed below with their figures.
 
@@ -447,15 +447,15 @@ The items that are not signed off are listed below with their figures.
                                                                                               database
    ``gj_top`` timing models           no arcs for the AXI4-Lite interface,      read-back     top run 6
                                       read-back fails (section 10)              passes        database
-   ``gj_part`` hold at FF             12.7 ps, a margin for flat timing and     14 ps target  partition
-                                      not a sign-off limit                                    run 9
+   ``gj_part`` hold at FF             13.4 ps, a margin for flat timing and     14 ps target  partition
+                                      not a sign-off limit                                    run 13
    =================================  ========================================  ============  ============
 
 The causes and the work that follows are recorded in ``runs/top_signoff.rst``
 section 15 and in the README. The README's other open items concern the
 flow and the size, such as routing that does not repeat exactly at a pinned
 thread count, false AXI4-Lite misses in the flow's two-corner sessions, and
-about 160,000 placed cells against the scope's estimate of 105,000. None of
+about 155,000 placed cells against the scope's estimate of 105,000. None of
 them is a sign-off miss.
 
 10 Limits of the views
