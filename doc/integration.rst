@@ -102,8 +102,9 @@ of the tool that reads a view. The checks are listed below.
    SPEF         OpenROAD   read onto the netlist, and every driver without parasitics loads
                            nothing
    SDC          OpenROAD   read onto the netlist with no warning, and defines a clock
-   Liberty      OpenROAD   pins equal to the abstract's, every arc from an input, an arc to
-                           every output that a tie cell does not hold, no infinite value
+   Liberty      OpenROAD   pins equal to the abstract's, every arc from an input or from a
+                           forwarded clock output that a clock input drives, an arc to every
+                           output that a tie cell does not hold, no infinite value
    GDS          KLayout    one top cell of the level's name inside the abstract's outline, four
                            ``gj_part`` in the top, no empty cell but the SRAM, shapes on every
                            metal of the level
@@ -461,14 +462,23 @@ them is a sign-off miss.
 10 Limits of the views
 ======================
 
-The top's timing models have no arcs for the AXI4-Lite interface. OpenSTA's
-model writer makes arcs only from clocks defined at ports, and ``lite_clk``
-is generated inside the block, so the ``s_axil_`` inputs have no setup or
-hold check and 39 ``s_axil_`` outputs no arc. ``axil_aclk`` has arcs from
-itself only. One of three TT models written from the same database held
-infinite values in one of these arcs, so the writer's result there does not
-repeat. The read-back of ``gj_top`` fails on these models. Until they are mended the
-AXI4-Lite interface is timed from ``gj_top.v``, its SPEF and the mode SDC.
+OpenSTA's model writer makes arcs only from clocks defined at ports, and
+``lite_clk`` is generated inside the block at the test mux. Left alone, it
+gives the ``s_axil_`` inputs no setup or hold check and 39 ``s_axil_``
+outputs no arc, and ``axil_aclk`` has arcs from itself only. The model
+sessions of ``flow/handoff.tcl`` therefore define ``lite_clk`` on the
+``axil_aclk`` port as well, where the outside AXI4-Lite master takes it, so
+that the writer relates every AXI4-Lite arc to that pin. The writer still
+counts those arcs from the ``clk`` edge, so the script moves each by the
+port's arrival (late for setup and clock-to-output, early for hold, with the
+common early-to-late spread at the test mux credited), and merges the
+port's two arcs from itself into one rising-edge arc from ``clk``. The
+arcs hold for the load that the SDC puts on ``axil_aclk``. In a trial on top
+run 6's database, before this was in the flow, every AXI4-Lite input check
+of the SS model equalled flat timing, and the outputs behaved as described
+below. One of three TT models written earlier from one database held
+infinite values in the port's arc from itself; the merge drops that table,
+and the read-back fails on any infinite value that is left.
 
 The 126 constant outputs of ``gj_top`` are driven by tie cells through a
 buffer and have no arc. They are the fixed bits of ``m_result_tdata`` and
@@ -480,11 +490,8 @@ arrival of its launching register, and its hold side takes that arrival
 too. Against flat timing of the routed top at SS (netlist, SPEF and SDC of
 top run 6's database), hold slack on ``m_result_tvalid``, ``m_spill_tvalid``
 and ``s_tuple_tready`` read 25.6 to 43.4 ps larger in the model, and setup
-slack 1.9 to 13.0 ps smaller. Hold at the chip's inputs that these outputs
+slack 1.9 to 13.0 ps smaller. In the trial of the AXI4-Lite arcs above, the
+AXI4-Lite outputs read 17.0 to 40.3 ps more hold slack in the model than
+flat, and 12.8 to 15.3 ps less setup slack. Hold at the chip's inputs that these outputs
 reach must therefore be checked with ``L.v``, ``L.spef`` and the mode SDC,
 not with the models. Input checks agreed exactly.
-
-A trial that defines ``lite_clk`` on ``axil_aclk`` as well in the model
-sessions, and shifts the AXI4-Lite arcs by the arrival at that port, gave
-input checks equal to flat timing and the same output behaviour as above.
-It rewrites the writer's result by script and is not part of the flow.

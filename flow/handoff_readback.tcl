@@ -228,10 +228,14 @@ proc constant_output {name} {
 
 # Every bit pin of the model must be a signal pin of the abstract, every
 # output that is not constant must end an arc, and every arc must start at
-# an input.
+# an input or at a forwarded clock.
 foreach corner $view_corners {
   set lib_file [view $corner.lib]
-  set complaints [complaints_of {read_liberty $lib_file}]
+
+  # OpenSTA warns of every arc from an output and still times it. Such arcs
+  # are checked below, where only a forwarded clock may start them.
+  set complaints [lsearch -all -inline -not -regexp [complaints_of {read_liberty $lib_file}] \
+                    {STA-1212\].*timing group from output port}]
   if {[llength $complaints] > 0} {
     fault $lib_file "[lindex $complaints 0] (the first of [llength $complaints] warnings and errors)"
     continue
@@ -259,14 +263,36 @@ foreach corner $view_corners {
     continue
   }
 
+  # An output may start arcs only as a forwarded clock, which a clock input
+  # drives through a clock-to-output arc, and never an arc to itself.
   set arc_sets [$cell timing_arc_sets]
   set ends {}
+  set clocked {}
+  set starts {}
   set self_arcs 0
   foreach arc_set $arc_sets {
     set from [$arc_set from]
-    lappend ends [get_name [$arc_set to]]
-    if {$from ne "NULL" && [get_property $from direction] eq "output"} {
-      incr self_arcs
+    set to [$arc_set to]
+    lappend ends [get_name $to]
+    if {$from eq "NULL"} {
+      continue
+    }
+    if {[get_property $from direction] eq "output"} {
+      lappend starts [get_name $from]
+      if {[get_name $from] eq [get_name $to]} {
+        incr self_arcs
+      }
+    } elseif {[get_property $from is_clock] && [$arc_set role] eq "Reg Clk to Q"} {
+      lappend clocked [get_name $to]
+    }
+  }
+  set forwarded {}
+  set unclocked {}
+  foreach output [lsort -unique $starts] {
+    if {$output in $clocked} {
+      lappend forwarded $output
+    } else {
+      lappend unclocked $output
     }
   }
   set constants 0
@@ -292,8 +318,11 @@ foreach corner $view_corners {
   if {[llength $untimed] > 0} {
     lappend problems "outputs without an arc: [llength $untimed] ([lindex $untimed 0] first)"
   }
+  if {[llength $unclocked] > 0} {
+    lappend problems "arcs from an output that no clock drives: [llength $unclocked] ([lindex $unclocked 0] first)"
+  }
   if {$self_arcs > 0} {
-    lappend problems "arc sets from an output: $self_arcs"
+    lappend problems "arc sets from an output to itself: $self_arcs"
   }
   if {$infinite > 0} {
     lappend problems "tables with an infinite value: $infinite"
@@ -303,7 +332,8 @@ foreach corner $view_corners {
     continue
   }
   set constant_note [expr {$constants > 0 ? ", $constants constant outputs without one" : ""}]
-  report_view $lib_file "cell $level, pins as the abstract, [llength $arc_sets] arc sets from inputs,\
+  set forward_note [expr {[llength $forwarded] > 0 ? ", arcs also from the forwarded clock [join $forwarded ", "]" : ""}]
+  report_view $lib_file "cell $level, pins as the abstract, [llength $arc_sets] arc sets from inputs$forward_note,\
     an arc to every output$constant_note"
 }
 

@@ -171,10 +171,12 @@ Other targets:
   arrival at the partition's pin already holds its clock gate's delay. It
   had added the insertion with the BUFx2 driving cell (207.0 ps). The check
   has not yet run on the rebuilt top.
-- The top's timing models have no AXI4-Lite arcs, because `lite_clk` is
-  generated inside the block, so `make handoff` fails at the top's
-  read-back. The models' clock-to-output arcs are up to 43 ps optimistic for
-  hold at both levels against flat timing (`doc/integration.rst`,
+- The model writer makes no AXI4-Lite arcs, because `lite_clk` is
+  generated inside the block. The model sessions now define it on
+  `axil_aclk` as well and shift those arcs by the port's arrival
+  (`flow/handoff.tcl`); `make handoff` has not yet run with this on the
+  rebuilt top. The models' clock-to-output arcs are up to 43 ps optimistic
+  for hold at both levels against flat timing (`doc/integration.rst`,
   section 10).
 - The rebuilt top's tree stage inserted 8,673 hold buffers for 3,214
   endpoints, nearly all clk to clk and real at FF: registers behind clock gates
