@@ -212,3 +212,44 @@ built without insertion-delay balancing (``flow/gj_top/cts.tcl`` says
 why), and short paths from free to gated registers, most of them scan
 paths, lose that much hold. The count is therefore a cause of the tree's
 structure, not of the two-corner session.
+
+10 Setup into the spill output's head gates
+============================================
+
+The rebuilt top's tree stage and its global route (``runs/runs.csv``,
+top_rev1) ended on the same endpoints: the enables of the spill output's
+head clock gates, from ``m_spill_tready``. A session on the tree-stage
+database with placement parasitics at SS read::
+
+   Startpoint: m_spill_tready (input port clocked by clk)
+   Endpoint: u_spill/u_output/g_head[2].u_head_gate/u_icg
+    450.0  955.7 ^ input external delay
+     40.8  996.5 ^ m_spill_tready (in)
+     28.7 1025.2 ^ wire11838/Y (BUFx12f_ASAP7_75t_SL)
+     83.6 1108.9 ^ wire6938/Y (BUFx12f_ASAP7_75t_SL)
+     34.1 1142.9 ^ u_spill/place10661/Y (BUFx12f_ASAP7_75t_SL)
+    ...
+    -64.1 1157.8   library setup time
+          -40.1   slack (VIOLATED)
+
+The pin is on the south edge at x = 305.3 um, at the foot of the channel
+between the third and fourth partition, and the spill output's logic is in
+the strip at y = 217 to 241 um, so 146 ps of the path is the wire up the
+channel and its buffers. The input budget of 450 ps counts from the port
+registers' mean clock arrival (about 488 ps), while the head gates, a tree
+level above the registers that they clock, take the clock at about 340 ps,
+and the RVT clock gate's enable needs 57 to 64 ps of setup at SS. Five head
+gates and eleven other endpoints were under 0 ps, 276 ps of TNS in all.
+
+The route stage's setup repair on global-route parasitics could not move
+the worst path (-39.5 ps throughout), since every cell on it except the
+clock gate is already SLVT and the gates are outside its reach
+(``ICG*`` is barred from repair). The threshold-voltage round
+(``flow/gj_top/vt_eco.tcl``) now gives a clock gate whose enable is short
+of its 15 ps setup target the gate's SLVT twin, whose enable setup at SS is
+33.6 ps against 57.2 ps (ICGx1, smallest slews). The SLVT gate also passes
+the clock about 7 to 15 ps sooner, which moves the registers behind it
+earlier by as much; the round's setup loop, its hold steps and sign-off
+time that. Tried on the first-pass fix database, the step swapped four
+crossbar head gates whose enables were under 15 ps. Its effect on the
+rebuilt top is not yet measured.
