@@ -161,11 +161,24 @@ puts "tree buffers resized: $resized_tree"
 # Sinks whose clock slew at SS is over clock_slew ps get a leaf buffer of
 # their own, placed among them. The slow leaves hang on long wires, and
 # the limit is 60 ps at TT.
+#
+# A partition's clock pin is left alone. Its clock gate was tapped for the
+# partition's insertion, so a buffer would make its registers late, and
+# the centre of a partition is no place for one: placed there, the buffer
+# was legalised beside the partition and its nets crossed the partition
+# on M6 and M7, where the router left 114 markers against the partition's
+# blockage and the supply vias (fix round on the rebuilt top). Its slew is
+# printed, and sign-off's clock check judges it at TT.
 set clock_slew 55
 set slow_sinks [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew > $clock_slew} {
+    set sink [get_cells -of_objects $pin]
+    if {[get_property $sink ref_name] in $hard_blocks} {
+      puts [format "clock pin %s of a partition: slew %.1f ps at SS, left alone" [get_full_name $pin] $slew]
+      continue
+    }
     dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
