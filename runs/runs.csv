@@ -105,3 +105,5 @@ top_rev1,gj_top,stitch,-28.1,-440.2,14.7,,,9532.0,
 top_rev1,gj_top,cts,-22.2,-77.0,2.0,,,11094.3,rebuilt top on partition run 13's views; partition clock pins 315.9 to 345.4 ps for a mean of 501.6 ps; 8673 hold buffers for 3214 clk and lite_clk to clk endpoints; port registers -29.7 to +38.1 ps from the mean
 top_rev1,gj_top,global_route,-40.0,-429.0,-173.0,27,,11182.1,overflow 27 (M6 25; M5 2) left by the 15-iteration bound; setup repair held at -39.5 ps (m_spill_tready to the spill head gates); hold figure is the two-corner session's false AXI4-Lite misses
 top_rev1,gj_top,route,-67.0,-414.0,-155.0,,0,11182.1,detailed route clean after 19 iterations in 59.8 min; the last markers were in the south-edge pin field of m_spill at x = 303.4 to 303.8 um; worst setup m_spill_tdata[215] (244.5 ps on the output buffer's wire to the south edge)
+top_rev1,gj_top,drv,-111.0,-1820.0,-151.0,0,0,11197.4,slew round from the route: 152 tie cells, 80 buffers, 36 resized; every net routed again, clean after 7 iterations; worst setup s_spill_tvalid through a BUFx2 that repair_design put on a long net (181.8 ps), which the fix round resizes; hold figure is the two-corner session's false AXI4-Lite misses
+top_rev1,gj_top,fix,,,,,114,,first fix round stopped in its 10th detailed-route iteration with 114 markers: leaf buffers for two partition clock pins placed at the partitions' centres and legalised beside them; their nets crossed the partitions on M6 and M7; partition clock pins now left out (0a70de9)
