@@ -49,11 +49,15 @@ drop of 2.53% against 2%. This revision fixes each class at its cause
 The partition was rebuilt from synthesis with the new RTL and its frozen
 outline, and `signoff run signoff/gj_part.toml` gives SIGNOFF PASS on it
 (run 13, setup +19.0 ps, hold 13.4 ps, `runs/part_signoff.rst`, section 12). The top was rebuilt
-from its floorplan and its tree stage ran on the new partition's views
-(setup -22.2 ps, `runs/runs.csv`, top_rev1). Its routing and the rounds
-after it are still to run, and it is not signed off. Its
-figures in the table below are those of the first pass, on the previous
-RTL, until the rebuilt top's sign-off run replaces them.
+from its floorplan on the new partition's views. Its tree stage ended at
+setup -22.2 ps, its global route left an overflow of 27 within its bound,
+detailed routing was clean after 19 iterations (setup -67.0 ps on an
+output wire to the south edge), and the slew round routed every net again
+clean (`runs/runs.csv`, top_rev1). The fix round, the threshold-voltage
+round, finishing and the top's sign-off run are still to run on it, so the
+top is not signed off. Its figures in the table below are those of the
+first pass, on the previous RTL, until the rebuilt top's sign-off run
+replaces them.
 
 The RTL is frozen at commit 922b57d. The freeze was reopened for three
 changes, each for a report: the registered partition outputs (2eb8bcd, top
@@ -150,14 +154,24 @@ Other targets:
 
 ## Open items
 
-- The top is not signed off. It is being rebuilt from its floorplan on the
-  new partition's views, and the figures of the first pass stand in the
-  table and in `signoff/pending` until its sign-off run replaces them. The
-  slew, fix and threshold-voltage rounds (`flow/gj_top/drv_eco.tcl`,
-  `fix_eco.tcl`, `vt_eco.tcl`) were written for the first pass's misses.
-  The fix round no longer names first-pass cells, but none of the three has
-  run on the rebuilt top. The first two route every signal net again, which
-  moves nets that were not edited.
+- The top is not signed off. It was rebuilt from its floorplan on the new
+  partition's views and routed, and its slew round ran (`runs/runs.csv`,
+  top_rev1); the figures of the first pass stand in the table and in
+  `signoff/pending` until its sign-off run replaces them. The fix round's
+  first run on it was stopped: it put leaf buffers for two partition clock
+  pins at the partitions' centres, and their nets crossed the partitions
+  (0a70de9 leaves those pins out). The slew and fix rounds route every
+  signal net again, which moves nets that were not edited and costs about
+  an hour each at eight threads.
+- The spill buses' pins fill every M5 track of the channels at the south
+  edge. Each detailed route of the top spends most of its time in a few
+  tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
+  thread, before they come clean (19 iterations in the route stage).
+- `m_spill_tready` reaches the spill output's head clock gates from the
+  south edge, 190 um away, and the gates take the clock a tree level
+  before the port registers; those enables missed setup by up to 40 ps at
+  global route. The threshold-voltage round now gives such a gate its SLVT
+  twin (`runs/closure.rst`, section 10); its effect is not yet measured.
 - The partition's utilization is 52.9% at global placement, under the
   specification's 54%, and 54.0% routed. With its outputs registered the netlist has less
   area, and the outline stays at the 92.448 um frozen with the RTL, because
