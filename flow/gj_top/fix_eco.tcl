@@ -54,6 +54,49 @@ proc violators {check} {
 }
 
 # ==========================================================================
+# Clock gate enables
+# ==========================================================================
+
+# A clock gate whose enable is short of gate_setup_target ps at SS takes
+# its SLVT twin. The enables of the spill input's slot gates and the spill
+# output's head gates come from s_spill_tvalid and m_spill_tready, whose
+# pins are on the south edge 150 to 190 um from the gates, and the gates
+# take the clock a tree level before the registers behind them, so those
+# paths have the least time of any at the top. At SS the enable's setup
+# time of ICGx1 is 57.2 ps in RVT and 33.6 ps in SLVT at the smallest
+# slews. The SLVT gate also passes the clock 7 to 15 ps sooner, so the
+# registers behind it launch earlier; the swap is made here, ahead of the
+# clock window and the hold repair below, which see the new arrivals. Made
+# in the threshold-voltage round instead, it left scan paths from the
+# spill output's head registers 14 ps short of hold at SS.
+set gate_setup_target 15
+set gates {}
+foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $gate_setup_target] {
+  set end [$path pin]
+  if {[$end is_top_level_port]} {
+    continue
+  }
+  set gate [get_cells -of_objects $end]
+  set master [get_property $gate ref_name]
+  if {[string match ICG*_ASAP7_75t_\[LR\] $master] && [get_property $end lib_pin_name] eq "ENA"} {
+    lappend gates [list [get_full_name $gate] $master [get_property $path slack]]
+  }
+}
+set gates_swapped 0
+foreach item [lsort -unique -index 0 $gates] {
+  lassign $item gate master slack
+  regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL twin
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    continue
+  }
+  replace_cell [get_cells $gate] $twin
+  puts [format "clock gate %s: %s -> %s (enable setup %.1f ps)" $gate $master $twin $slack]
+  incr gates_swapped
+}
+puts "clock gates swapped to SLVT: $gates_swapped"
+
+# ==========================================================================
 # Clock arrivals
 # ==========================================================================
 
@@ -259,6 +302,99 @@ foreach path [find_timing_paths -path_delay max -scenes SS -to [all_outputs] -sl
   }
 }
 puts "output repeaters added: $repeaters"
+
+# ==========================================================================
+# Long wires on slow paths
+# ==========================================================================
+
+# A wire on a path short of setup_target whose delay at SS is over
+# long_wire ps gets a repeater for the load on the path, halfway between
+# its driver and that load. The spill inputs climb the channels between
+# partitions from the south edge, and on the rebuilt top the slew round
+# left 145 um of one such wire undriven (150.2 ps from u_ingress/wire21867
+# to u_ingress/place11293 on s_spill_tvalid, setup -60 ps). A halfway
+# point inside a partition or an SRAM moves to the macro's nearest edge
+# that lies inside the die.
+set long_wire 60
+sta::redirect_string_begin
+report_checks -path_delay max -scenes SS -slack_max $setup_target -group_path_count 200 \
+  -endpoint_path_count 1 -fields {input_pins} -format full -digits 1
+set text [sta::redirect_string_end]
+set long_loads [dict create]
+set data 0
+set driver ""
+foreach line [split $text \n] {
+  if {[regexp {^Startpoint:} $line]} {
+    set data 0
+    set driver ""
+  } elseif {[regexp {input external delay|clock network delay} $line]} {
+    set data 1
+  } elseif {[regexp {data arrival time} $line]} {
+    set data 0
+  } elseif {$data && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> delay name master]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # a port
+      set driver $name
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $name
+    } elseif {$delay > $long_wire && $driver ne "" && ![dict exists $long_loads $name]} {
+      dict set long_loads $name [list $driver $delay]
+    }
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                              [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+proc point_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [instance_centre [get_full_name [get_cells -of_objects $pin]]]
+  }
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
+               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
+}
+set die [$block getDieArea]
+set die_x0 [expr {double([$die xMin]) / $dbu}]
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set die_x1 [expr {double([$die xMax]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+set wire_repeaters 0
+dict for {load item} $long_loads {
+  lassign $item driver delay
+  lassign [point_of $driver] driver_x driver_y
+  lassign [point_of $load] load_x load_y
+  set x [expr {($driver_x + $load_x) / 2}]
+  set y [expr {($driver_y + $load_y) / 2}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
+                      [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
+      foreach move [lsort -real -index 0 $moves] {
+        lassign $move distance new_x new_y
+        if {$new_x > $die_x0 && $new_x < $die_x1 && $new_y > $die_y0 && $new_y < $die_y1} {
+          set x $new_x
+          set y $new_y
+          break
+        }
+      }
+    }
+  }
+  puts [format "long wire %s to %s: %.1f ps, repeater at (%.1f, %.1f)" $driver $load $delay $x $y]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $load] -location [list $x $y] \
+    -buffer_name [cell_name $load wire_fix] -net_name [cell_name $load wire]
+  incr wire_repeaters
+}
+puts "wire repeaters added: $wire_repeaters"
 
 # ==========================================================================
 # Hold

@@ -139,37 +139,6 @@ if {$step eq "setup"} {
   set setup_target 15
   set hold_floor 25
 
-  # Clock gate enables
-  # A clock gate whose enable is short of setup_target takes its SLVT twin.
-  # The enables of the spill output's head gates come from m_spill_tready,
-  # whose pin is on the south edge about 190 um from the gates, and the
-  # gates sit a tree level above the registers that they clock, so those
-  # paths have the least time of any at the top. At SS the enable's setup
-  # time of ICGx1 is 57.2 ps in RVT and 33.6 ps in SLVT at the smallest
-  # slews, and the gated clock leaves the SLVT gate about 7 to 15 ps
-  # sooner. The registers behind a swapped gate then launch and capture
-  # that much earlier, which the setup loop below, the hold steps and
-  # sign-off time.
-  # The gates are listed before any swap, since path objects do not
-  # survive one.
-  set gates {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max $setup_target] {
-    set end [$path pin]
-    if {[$end is_top_level_port]} {
-      continue
-    }
-    set gate [get_cells -of_objects $end]
-    if {[string match ICG* [master_of $gate]] && [get_property $end lib_pin_name] eq "ENA"} {
-      lappend gates [list [get_full_name $gate] [get_property $path slack]]
-    }
-  }
-  foreach item $gates {
-    lassign $item gate slack
-    swap $gate SL [format "enable setup %.1f ps" $slack]
-  }
-  puts [format "clock gate enables: setup now %.1f ps" [worst max]]
-
   # Setup
   # On each path short of setup_target, the slowest cell with a faster twin
   # takes it, unless the cell carries a short path as well.
