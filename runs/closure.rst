@@ -244,12 +244,45 @@ gates and eleven other endpoints were under 0 ps, 276 ps of TNS in all.
 The route stage's setup repair on global-route parasitics could not move
 the worst path (-39.5 ps throughout), since every cell on it except the
 clock gate is already SLVT and the gates are outside its reach
-(``ICG*`` is barred from repair). The threshold-voltage round
-(``flow/gj_top/vt_eco.tcl``) now gives a clock gate whose enable is short
-of its 15 ps setup target the gate's SLVT twin, whose enable setup at SS is
-33.6 ps against 57.2 ps (ICGx1, smallest slews). The SLVT gate also passes
-the clock about 7 to 15 ps sooner, which moves the registers behind it
-earlier by as much; the round's setup loop, its hold steps and sign-off
-time that. Tried on the first-pass fix database, the step swapped four
-crossbar head gates whose enables were under 15 ps. Its effect on the
-rebuilt top is not yet measured.
+(``ICG*`` is barred from repair).
+
+A clock gate whose enable is short of 15 ps of setup now takes its SLVT
+twin, whose enable setup at SS is 33.6 ps against 57.2 ps (ICGx1, smallest
+slews). The SLVT gate also passes the clock about 7 to 15 ps sooner, which
+moves the registers behind it earlier by as much.
+
+The step first ran in the threshold-voltage round (a082aa7). On the rebuilt
+top's fix database it swapped the eight slot gates of the spill input
+(``u_ingress/u_spill_port``, enables from ``s_spill_tvalid`` at -41.6 to
+-60.8 ps) and the five head gates of the spill output (7.1 to 14.7 ps), and
+setup at SS went from -65.4 to -60.0 ps. The worst paths were then the
+``s_spill_tvalid`` wire of section 11. But the head registers now launched
+earlier, and scan paths from them into the output queue's slots, whose
+leaf the fix round had made later for clock slew, read -14.0 ps of hold at
+SS; that round places and routes nothing, so it could not mend them. The
+swap therefore moved into the fix round (38b4a5f), ahead of its clock
+window and hold repair, which see the new arrivals.
+
+11 Long wires on input paths
+============================
+
+After the threshold-voltage round the worst setup paths at SS ran from
+``s_spill_tvalid``::
+
+   450.0  919.2 v input external delay
+     9.1  928.3 v s_spill_tvalid (in)
+    19.3  947.6 v input286/Y (BUFx12f_ASAP7_75t_SL)
+    27.1  974.7 v u_ingress/wire11429/Y (BUFx16f_ASAP7_75t_SL)
+    25.5 1000.2 v u_ingress/wire21867/Y (BUFx12f_ASAP7_75t_SL)
+   150.2 1150.4 v u_ingress/place11293/Y (BUFx12f_ASAP7_75t_SL)
+   ...
+   -60.0   slack (VIOLATED)
+
+The pin is at x = 101.2 um on the south edge, in the channel between the
+first two partitions. The slew round's repair had buffered the wire up to
+y = 64.8 um, and the last buffer drove the 145 um to y = 209.8 um alone.
+The fix round now gives each wire over 60 ps on a path short of setup a
+repeater halfway to its load, moved to the nearest edge of any macro that
+the halfway point falls in (38b4a5f). On the fix database the step found
+eight such wires, among them this one (repeater at (104.1, 137.4) um, in
+the channel).

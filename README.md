@@ -167,11 +167,14 @@ Other targets:
   edge. Each detailed route of the top spends most of its time in a few
   tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
   thread, before they come clean (19 iterations in the route stage).
-- `m_spill_tready` reaches the spill output's head clock gates from the
-  south edge, 190 um away, and the gates take the clock a tree level
-  before the port registers; those enables missed setup by up to 40 ps at
-  global route. The threshold-voltage round now gives such a gate its SLVT
-  twin (`runs/closure.rst`, section 10); its effect is not yet measured.
+- `m_spill_tready` and `s_spill_tvalid` reach clock gate enables from the
+  south edge, 150 to 190 um away, and the gates take the clock a tree level
+  before the port registers; those enables missed setup by up to 61 ps.
+  Swapping such a gate for its SLVT twin in the threshold-voltage round
+  helped setup but left scan paths 14 ps short of hold, so the swap now runs
+  in the fix round ahead of its hold repair, together with repeaters on
+  long wires of slow paths (`runs/closure.rst`, sections 10 and 11). The
+  fix round with both has not yet run in the flow.
 - The partition's utilization is 52.9% at global placement, under the
   specification's 54%, and 54.0% routed. With its outputs registered the netlist has less
   area, and the outline stays at the 92.448 um frozen with the RTL, because
