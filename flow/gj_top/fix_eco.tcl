@@ -462,10 +462,79 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells added or resized: [llength $changed]"
+
+# The rows above each partition, up to the first M5 strap, are blocked at
+# the grid stage and lose their taps across the partition's width
+# (flow/gj_top/pdn.tcl). Their short segments in the channels have no tap
+# either, and the repair of the earlier stages had legalised cells there:
+# sign-off's placement check found output924 105.5 um from a tap on the
+# rebuilt top. For this legalisation each blocked band runs across the
+# whole core, and the cells in it are freed to move out.
+set core [$block getCoreArea]
+set partition_tops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    lappend partition_tops [[$inst getBBox] yMax]
+  }
+}
+set bands {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box yMin] in $partition_tops} {
+    lappend bands [list [$box yMin] [$box yMax]]
+  }
+}
+set bands [lsort -unique $bands]
+if {[llength $bands] == 0} {
+  utl::error FLW 96 "no margin row blockage above a partition"
+}
+set band_blockages {}
+foreach band $bands {
+  lassign $band y0 y1
+  lappend band_blockages [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] $y1]
+}
+set freed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach band $bands {
+    lassign $band y0 y1
+    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+      puts "cell [$inst getName] ($master) in the margin rows at ([expr {[$box xMin] / double($dbu)}],\
+        [expr {[$box yMin] / double($dbu)}]) um moves out"
+      incr freed
+      break
+    }
+  }
+}
+puts "cells freed from the margin rows: $freed"
+
 detailed_placement
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach band $bands {
+    lassign $band y0 y1
+    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+      utl::error FLW 97 "[$inst getName] is still in the margin rows after legalisation"
+    }
   }
 }
 check_placement -verbose
