@@ -1,0 +1,116 @@
+.. ==========================================================================
+   top_rebuild.rst -- the rebuilt top from its route to its first finish
+   ==========================================================================
+
+The rebuilt top from its route to its first finish
+===================================================
+
+The top was rebuilt from its floorplan on partition run 13's views, and
+its tree stage ran at 0b8fc4f (``runs/closure.rst``, section 9). This
+record follows it from the route stage to the first finished database and
+the checks made on it. Every stage ran by ``make NUM_CORES=8 TOP_CORES=8``
+in ``build/``. The run table is ``runs/runs.csv``, rows top_rev1.
+
+1 Stages
+========
+
+.. table:: Stages at SS with the flow constraints (two-corner sessions)
+
+   ==========================  ==========  ==========  ================================
+   stage (commit of its        setup WNS   setup TNS   notes
+   script)
+   ==========================  ==========  ==========  ================================
+   global route (0b8fc4f)      -40 ps      -429 ps     overflow 27 left by the bound
+   detailed route (0b8fc4f)    -67 ps      -414 ps     clean after 19 iterations, 60 min
+   slew round (0b8fc4f)        -111 ps     -1,820 ps   every net routed again, clean
+                                                       after 7 iterations
+   fix round (0a70de9)         -70 ps      -912 ps     clean after 7 iterations
+   threshold-voltage round     -59.6 ps    --          16 endpoints; single-corner
+   (a082aa7)                                           session, func mode
+   ==========================  ==========  ==========  ================================
+
+The hold figures of these sessions (-150 to -173 ps) are the false
+AXI4-Lite misses of sessions with both corners loaded (``runs/closure.rst``,
+section 9), and are left out of the table.
+
+The first fix round, at 0a70de9's parent, put leaf buffers for the clock
+pins of ``u_part0`` and ``u_part2`` at the partitions' centres. They were
+legalised beside the partitions, and their nets crossed them on M6 and M7:
+the router held 114 markers after ten iterations, against the partitions'
+blockage and the supply vias, and the round was stopped. A partition's
+clock pin now gets no leaf buffer (0a70de9); their slews were 55.9 and
+55.2 ps at SS, against a limit of 60 ps at TT.
+
+The threshold-voltage round swapped 150 cells, among them the thirteen
+clock gates of ``runs/closure.rst``, section 10. Its hold steps in their
+own single-corner sessions ended at -38.7 ps at FF in shift mode (55
+endpoints), -16.9 ps in func and -13.3 ps in capture, and its report at SS
+read -14.0 ps of hold on a scan path from a spill output head register
+(section 10 of ``runs/closure.rst`` gives the cause).
+
+2 Own checks on the finished database
+=====================================
+
+The database was finished from the threshold-voltage round (final stage,
+GDS and hand-off views made at 4ff7105).
+
+``make flat-timing`` (both netlists, each with its SPEF, one session per
+corner and mode, 585 s):
+
+.. table:: Flat timing
+
+   ======  =========  =========  =========  =========  ===========  ==========
+   corner  mode       setup WNS  setup TNS  hold WNS   part setup   part hold
+   ======  =========  =========  =========  =========  ===========  ==========
+   SS      func       -48.5 ps   -268.2 ps  -14.0 ps   40.3 ps      35.1 ps
+   SS      func_off   -58.0 ps   -395.9 ps  -14.0 ps   off          off
+   SS      shift      661.9 ps   0          -14.0 ps   5,519.3 ps   35.1 ps
+   SS      capture    -48.5 ps   -268.2 ps  -14.0 ps   40.3 ps      35.1 ps
+   FF      func       94.4 ps    0          -16.9 ps   261.9 ps     13.5 ps
+   FF      func_off   89.2 ps    0          -16.9 ps   off          off
+   FF      shift      760.8 ps   0          -16.9 ps   5,716.2 ps   13.5 ps
+   FF      capture    94.4 ps    0          -16.9 ps   261.9 ps     13.5 ps
+   ======  =========  =========  =========  =========  ===========  ==========
+
+``make check-skew-top``:
+
+.. table:: Port registers against the mean clock arrival
+
+   ============================  ==========================  ==========================
+   group (limit)                 SS                          FF
+   ============================  ==========================  ==========================
+   registers facing partitions   FAIL: 79.2 ps at            45.2 ps at
+   (45.5 ps)                     ``u_power/powered_reg``,    ``u_power/powered_reg``
+                                 53 of 1,527 over
+   partition port registers      30.7 ps (``u_part3``)       24.8 ps
+   (45.5 ps)
+   AXI4-Lite registers (90.9)    7.8 ps                      6.6 ps
+   ``axil_aclk`` (90.9)          14.5 ps                     8.8 ps
+   ============================  ==========================  ==========================
+
+The partitions' port registers are now within 30.7 ps of the top's mean,
+against 135.8 ps late in the first pass. The registers facing the
+partitions are not: the fix round's clock window takes its arrivals from a
+session with both corners loaded and did not find ``u_power/powered_reg``
+early, while this check, one corner a session, puts it 79.2 ps before the
+mean at SS. The cause of the difference is not yet found.
+
+3 Sign-off
+==========
+
+The whole sign-off run on this database (``signoff run signoff/gj_top.toml
+-j 7 --record``) had, by the time of writing, failed one check:
+placement, with ``output924`` 105.46 um from a tap. That buffer, and seven
+other cells, lay in the rows above a partition, where the grid stage
+blocks the rows and removes the taps across the partition's width but not
+in the short segments in the channels; the repair of the route stage had
+legalised them there. The fix round now moves such cells out (48533e9).
+
+4 Next round
+============
+
+The fix round at 48533e9 carries the clock gate swap ahead of its clock
+window and hold repair, repeaters on long wires of slow paths
+(``runs/closure.rst``, section 11) and the margin rows. It is running from
+the slew round's database; the threshold-voltage round, finishing and a
+sign-off run follow it.

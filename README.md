@@ -53,9 +53,14 @@ from its floorplan on the new partition's views. Its tree stage ended at
 setup -22.2 ps, its global route left an overflow of 27 within its bound,
 detailed routing was clean after 19 iterations (setup -67.0 ps on an
 output wire to the south edge), and the slew round routed every net again
-clean (`runs/runs.csv`, top_rev1). The fix round, the threshold-voltage
-round, finishing and the top's sign-off run are still to run on it, so the
-top is not signed off. Its figures in the table below are those of the
+clean (`runs/runs.csv`, top_rev1). A first fix round, threshold-voltage
+round and finish followed (`runs/top_rebuild.rst`): flat timing read setup
+-58.0 ps and hold -16.9 ps, the partitions' port registers came within
+30.7 ps of the top's mean (135.8 ps late in the first pass), 53 of the
+top's registers facing the partitions were outside the window at SS, and
+sign-off's placement check failed on cells in the rows above a partition.
+The fix round has been changed for each of these causes and is running
+again, so the top is not signed off. Its figures in the table below are those of the
 first pass, on the previous RTL, until the rebuilt top's sign-off run
 replaces them.
 
