@@ -90,10 +90,15 @@ corner and mode, 585 s):
 
 The partitions' port registers are now within 30.7 ps of the top's mean,
 against 135.8 ps late in the first pass. The registers facing the
-partitions are not: the fix round's clock window takes its arrivals from a
-session with both corners loaded and did not find ``u_power/powered_reg``
-early, while this check, one corner a session, puts it 79.2 ps before the
-mean at SS. The cause of the difference is not yet found.
+partitions are not. ``u_power/powered_reg`` sits on a free leaf of the tree
+(380.7 ps late arrival at SS against a mean of 434.9 ps), like the other
+registers outside clock gates, which arrive about 76 ps before the gated
+ones (``runs/closure.rst``, section 9). The fix round's clock window did
+not act on it: a probe in the round's own kind of session, on the slew
+round's database, found the register in neither the structural fan-in of
+the partitions' ``in_`` and ``ctl_`` pins nor the fan-out of their ``out_``
+and ``sts_`` pins, while this check counts it among the registers facing
+the partitions. Why the two sessions' traces differ is not yet found.
 
 3 Sign-off
 ==========
