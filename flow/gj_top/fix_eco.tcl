@@ -400,8 +400,11 @@ puts "wire repeaters added: $wire_repeaters"
 # Hold
 # ==========================================================================
 
-# Each register input short of hold_target ps at FF, with setup to spare,
-# gets delay cells beside it. The AXI4-Lite registers are left out,
+# Each register input short of hold_target ps at FF or SS, with setup to
+# spare, gets delay cells beside it. SS counts too: on the rebuilt top a
+# scan path from a spill output head register into a slot register whose
+# leaf the clock slew step made later read -13.9 ps of hold at SS, with
+# 111 ps between the two clocks. The AXI4-Lite registers are left out,
 # because a session with both corners gives lite_clk the slow latency up
 # to its divider at FF too and shows hold misses there that sign-off, one
 # corner at a time, does not. Partition pins are left out too: a delay
@@ -411,7 +414,7 @@ set hold_target 3
 set hold_cells_added 0
 unset_dont_use [get_lib_cells $hold_cells]
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_target \
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
                 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [$path pin]
   if {[$pin is_top_level_port]} {
