@@ -416,12 +416,10 @@ The figures below rest on estimates and not on a characterized view.
 The partition is signed off. It was rebuilt from RTL whose outputs all
 leave registers, and sign-off run 13 of ``gj_part`` gives SIGNOFF PASS on
 the database of the present views (setup +19.0 ps, hold 13.4 ps at FF). The
-top is not signed off. It is being rebuilt on those views, and its last
-whole run, top run 7 on the previous RTL, gives SIGNOFF OPEN with the
-figures of top run 6. Every miss of that run stands in ``signoff/pending``.
-No pending row starts with ``tool:``, so no item rests on a fault of the
-sign-off command. The ``gj_top`` figures below will be replaced by the
-rebuilt top's sign-off run.
+top is not signed off. It was rebuilt on those views, and its last whole
+run, top run 8, gives SIGNOFF FAIL. Every miss of that run stands in
+``signoff/pending``. No pending row starts with ``tool:``, so no item rests
+on a fault of the sign-off command.
 
 The items that are not signed off are listed below with their figures.
 
@@ -430,29 +428,32 @@ The items that are not signed off are listed below with their figures.
    =================================  ========================================  ============  ============
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
-   ``gj_top`` setup, SS               -128.0 ps on 17 endpoints from            0 ps          top run 6
-                                      ``u_part0/sts_busy``
-   ``gj_top`` output setup, SS        -32.8 ps, ``u_part3/scan_out[3]`` to      0 ps          top run 6
-                                      ``scan_out[15]``
-   ``gj_top`` hold, FF, shift         -3.4 ps, ``s_axil_araddr[6]``             0 ps          top run 6
-   ``gj_top`` slew, SS                328.6 ps on ``output945/Y``               320 ps        top run 6
-   ``gj_top`` static drop             VDD 2.51%, VSS 2.53%, VDDGJ 2.16%         2.0%          top run 6
-   drop of both levels x 1.25         VDD 3.14%, VSS 3.42%, VDDGJ 2.90%         3%            top run 6,
-                                                                                              partition
-                                                                                              run 7
-   flat timing, SS                    setup -74.2 ps                            0 ps          top run 6
+   ``gj_top`` setup, SS               -59.6 ps on 16 endpoints from             0 ps          top run 8
+                                      ``s_spill_tvalid``
+   ``gj_top`` hold, SS and FF         -14.0 ps (SS), -16.9 ps (FF), a scan      0 ps          top run 8
+                                      path into ``u_spill/u_output``
+   ``gj_top`` slew, SS                425.0 ps on ``u_spill/_7638_/B``          320 ps        top run 8
+   ``gj_top`` placement               2 cells 105.5 um from a tap               30 um         top run 8
+   flat timing, SS and FF             setup -58.0 ps, hold -16.9 ps             0 ps          top run 8
                                                                                               database
-   port registers of ``gj_top``       188 registers over, worst 83.5 ps at SS,  45.5 ps       top run 6
-   (own check)                        partition port registers 135.8 ps late                  database
-   capture simulation of ``gj_top``   fails its own clock check, 0 wrong bits   pass          top run 6
-                                                                                              database
-   ``gj_top`` timing models           no arcs for the AXI4-Lite interface,      read-back     top run 6
-                                      read-back fails (section 10)              passes        database
+   registers facing the partitions    53 over at SS, worst 79.2 ps              45.5 ps       top run 8
+   (own check)                                                                                database
+   scan, capture, reset and           not run on the rebuilt top                pass          --
+   isolation simulations of
+   ``gj_top``
+   ``gj_top`` timing models           written with AXI4-Lite arcs; read-back    read-back     top run 8
+                                      not run on them (section 10)              passes        database
    ``gj_part`` hold at FF             13.4 ps, a margin for flat timing and     14 ps target  partition
                                       not a sign-off limit                                    run 13
    =================================  ========================================  ============  ============
 
-The causes and the work that follows are recorded in ``runs/top_signoff.rst``
+The static drop of the top (VDD 1.62%, VSS 1.36%, VDDGJ 1.44%, limit 2%)
+and of both levels together (at most 2.03% scaled, limit 3%), the output
+setup and the partitions' clock arrival (their port registers within
+30.7 ps of the top's mean at SS) pass on top run 8.
+
+The causes and the work that follows are recorded in ``runs/top_rebuild.rst``,
+``runs/closure.rst``, ``runs/top_signoff.rst``
 section 15 and in the README. The README's other open items concern the
 flow and the size, such as routing that does not repeat exactly at a pinned
 thread count, false AXI4-Lite misses in the flow's two-corner sessions, and

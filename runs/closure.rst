@@ -286,3 +286,29 @@ repeater halfway to its load, moved to the nearest edge of any macro that
 the halfway point falls in (38b4a5f). On the fix database the step found
 eight such wires, among them this one (repeater at (104.1, 137.4) um, in
 the channel).
+
+12 Classes on top run 8
+=======================
+
+Top run 8 is the first whole sign-off run of the rebuilt top, on the
+database of its first fix and threshold-voltage rounds
+(``runs/top_rebuild.rst``, section 3).
+
+.. table:: First-pass classes against top run 8
+
+   ===========================  ==============================  ==============================
+   class                        first pass (run 6, f6a1b52)     top run 8
+   ===========================  ==============================  ==============================
+   setup out of the partitions  -128.0 ps (view)                met; the worst setup is now
+                                                                ``s_spill_tvalid`` (section 11)
+   output setup                 -32.8 ps (``scan_out[15]``)     met
+   hold, shift                  -3.4 ps, ``s_axil_araddr[6]``   met on that path; a scan path
+                                                                in ``u_spill/u_output`` reads
+                                                                -14.0 ps (SS), -16.9 ps (FF)
+   slew                         328.6 ps, ``output945``         425.0 ps, ``u_spill/_7638_/B``
+   static drop                  2.53% top, 3.42% summed         1.62% top, 2.03% summed
+   port skew (own check)        partition port registers        partition port registers
+                                135.8 ps late                   30.7 ps; 53 facing registers
+                                                                over at SS
+   capture simulation           fails its clock check           not yet run on the rebuilt top
+   ===========================  ==============================  ==============================

@@ -107,3 +107,7 @@ top_rev1,gj_top,global_route,-40.0,-429.0,-173.0,27,,11182.1,overflow 27 (M6 25;
 top_rev1,gj_top,route,-67.0,-414.0,-155.0,,0,11182.1,detailed route clean after 19 iterations in 59.8 min; the last markers were in the south-edge pin field of m_spill at x = 303.4 to 303.8 um; worst setup m_spill_tdata[215] (244.5 ps on the output buffer's wire to the south edge)
 top_rev1,gj_top,drv,-111.0,-1820.0,-151.0,0,0,11197.4,slew round from the route: 152 tie cells, 80 buffers, 36 resized; every net routed again, clean after 7 iterations; worst setup s_spill_tvalid through a BUFx2 that repair_design put on a long net (181.8 ps), which the fix round resizes; hold figure is the two-corner session's false AXI4-Lite misses
 top_rev1,gj_top,fix,,,,,114,,first fix round stopped in its 10th detailed-route iteration with 114 markers: leaf buffers for two partition clock pins placed at the partitions' centres and legalised beside them; their nets crossed the partitions on M6 and M7; partition clock pins now left out (0a70de9)
+top_rev1,gj_top,fix,-70.0,-912.0,-150.0,0,0,11207.9,fix round at 0a70de9 from the slew round: 40 clock delay stages, 6 leaf buffers, 15 drivers resized, 5 output repeaters, 27 hold cells; clean after 7 iterations
+top_rev1,gj_top,vt,-59.6,,-14.0,0,0,11207.9,threshold-voltage round at a082aa7: 150 swaps with 13 clock gates; worst setup s_spill_tvalid; hold -14.0 ps at SS on a head-register scan path; finished and signed off as top run 8 (SIGNOFF FAIL)
+top_rev2,gj_top,fix,-29.0,-219.0,-152.0,0,0,11212.3,fix round at 48533e9 from the slew round: 13 clock gates to SLVT, 73 clock delay stages, 7 wire repeaters, 8 cells out of the margin rows; clean after 9 iterations; hold figure is the two-corner session's false AXI4-Lite misses
+top_rev2,gj_top,vt,-2.2,,-13.9,0,0,11212.3,threshold-voltage round: flat SS func -0.3 ps; hold -13.9 ps at SS on the head-register scan path, which the fix round repaired at FF only; not finished

@@ -100,22 +100,70 @@ the partitions' ``in_`` and ``ctl_`` pins nor the fan-out of their ``out_``
 and ``sts_`` pins, while this check counts it among the registers facing
 the partitions. Why the two sessions' traces differ is not yet found.
 
-3 Sign-off
-==========
+3 Sign-off (top run 8)
+======================
 
-The whole sign-off run on this database (``signoff run signoff/gj_top.toml
--j 7 --record``) had, by the time of writing, failed one check:
-placement, with ``output924`` 105.46 um from a tap. That buffer, and seven
-other cells, lay in the rows above a partition, where the grid stage
-blocks the rows and removes the taps across the partition's width but not
-in the short segments in the channels; the repair of the route stage had
-legalised them there. The fix round now moves such cells out (48533e9).
+``signoff run signoff/gj_top.toml -j 7 --record`` on this database (12:32
+to 14:01, 89 min) gave SIGNOFF FAIL: 25 checks passed, placement, ir and
+slack failed, electrical open. The lines that matter::
 
-4 Next round
-============
+   FAIL  placement    3 of 4 items passed, 476 s
+           fail taps: 105.46 um (at most 30), from output924 at (305.046, 183.06) to a tap; 2 cells are too far
+   OPEN  electrical   13 of 25 items passed, 1393 s
+           fail slew/func/SS: 2 pins over; worst u_spill/_7638_/B 0.425 ns (at most 0.32), place10664/A 0.3201 ns (at most 0.32)
+   FAIL  slack        57 of 73 items passed, 1399 s
+           fail pending/output_setup/*: nothing fails under the pending row gj_top:slack:output_setup/*: remove the row
+           fail setup/func/SS: -0.059612 ns (at least 0), s_spill_tvalid to u_ingress/u_tuple_port/ready$_SDFF_PP0_/D; 16 of 30040 endpoints miss
+           fail hold/func/SS: -0.014008 ns (at least 0), u_spill/u_output/g_head[2].part_data[8]$_DFF_P_/QN to u_spill/u_output/g_slot[2].g_gate[2].part_data[13]$_DFF_P_/SI; 1 of 30037 endpoints miss
+           fail hold/func/FF: -0.016869 ns (at least 0), (same path); 3 of 30037 endpoints miss
+   FAIL  ir           3 of 4 items passed, 3483 s
+           fail pending/drop/*: nothing fails under the pending row gj_top:ir:drop/*: remove the row
+   PASS  drc, routing, lvs, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, clocks, sdc, constrained, exceptions
 
-The fix round at 48533e9 carries the clock gate swap ahead of its clock
-window and hold repair, repeaters on long wires of slow paths
-(``runs/closure.rst``, section 11) and the margin rows. It is running from
-the slew round's database; the threshold-voltage round, finishing and a
-sign-off run follow it.
+.. table:: Top run 8 against the first pass (run 6)
+
+   ======================  =================================  ======================================
+   item                    run 6 (first pass, f6a1b52)        run 8 (rebuilt, first fix round)
+   ======================  =================================  ======================================
+   setup at SS             -128.0 ps, 17 endpoints,           -59.6 ps, 16 endpoints,
+                           partition outputs                  ``s_spill_tvalid`` channel wire
+   output setup            -32.8 ps (``scan_out[15]``)        met
+   hold                    -3.4 ps, FF, shift                 -14.0 ps SS, -16.9 ps FF, one scan
+                                                              path and its neighbours
+   slew                    328.6 ps, 1 pin                    425.0 ps, 2 pins (``u_spill/_7638_/B``)
+   static drop             VDD 2.51%, VSS 2.53%,              VDD 1.62%, VSS 1.36%, VDDGJ 1.44%
+                           VDDGJ 2.16%
+   drop of both levels     3.42% (VSS)                        2.03% (VDD), ``make check-drop-sum``
+   x 1.25                                                     passes
+   placement               pass                               2 cells over 30 um from a tap
+   power                   197.5 mW                           195.6 mW
+   ======================  =================================  ======================================
+
+The static drop, the output setup and the partitions' clock arrival, three
+classes of the first pass, are closed on this database. ``signoff/pending``
+now holds the four open items with these figures; the drop and output
+setup rows are removed, as the run asked.
+
+4 Second fix round
+==================
+
+``make NUM_CORES=8 TOP_CORES=8 top-vt`` at 48533e9 ran the fix round again
+from the slew round's database, with the clock gate swap ahead of the clock
+window, repeaters on long wires and the margin rows, and then the
+threshold-voltage round:
+
+.. table:: Second fix and threshold-voltage rounds (flow sessions at SS)
+
+   ==========================  =========  =========  ====================================
+   step                        setup WNS  setup TNS  notes
+   ==========================  =========  =========  ====================================
+   fix round, after its edits  -24 ps     -150 ps    13 clock gates to SLVT, 7 wire
+                                                     repeaters, 73 clock delay stages
+   fix round, routed           -29 ps     -219 ps    clean after 9 iterations
+   threshold-voltage round     -2.2 ps    --         4 endpoints; flat SS func -0.3 ps
+   ==========================  =========  =========  ====================================
+
+Its report at SS still read -13.9 ps of hold on the scan path of section 3,
+because the fix round repaired hold at FF only. The round now repairs hold
+at SS as well (dbdc81b). That change reruns the fix round, so the database
+of this section was not finished or signed off.

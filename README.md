@@ -15,9 +15,11 @@ The partition after routing (sign-off run 13).
 
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The top of the first pass after routing, with the four partitions' GDS merged in (the
-database of top sign-off runs 6 and 7, before the rebuild; the picture is unchanged since run
-1, because the later rounds moved few cells). The staging SRAMs are empty cells in the kit's GDS.
+The rebuilt top after routing, with the four partitions' GDS merged in (the
+database of top run 8): the logic strip along the north with its M5 wires,
+the four staging SRAMs in the strip (empty cells in the kit's GDS), the
+keep-out at the north-east corner, the four partitions in a row across the
+south and the channels between them.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, the
@@ -54,15 +56,17 @@ setup -22.2 ps, its global route left an overflow of 27 within its bound,
 detailed routing was clean after 19 iterations (setup -67.0 ps on an
 output wire to the south edge), and the slew round routed every net again
 clean (`runs/runs.csv`, top_rev1). A first fix round, threshold-voltage
-round and finish followed (`runs/top_rebuild.rst`): flat timing read setup
--58.0 ps and hold -16.9 ps, the partitions' port registers came within
-30.7 ps of the top's mean (135.8 ps late in the first pass), 53 of the
-top's registers facing the partitions were outside the window at SS, and
-sign-off's placement check failed on cells in the rows above a partition.
-The fix round has been changed for each of these causes and is running
-again, so the top is not signed off. Its figures in the table below are those of the
-first pass, on the previous RTL, until the rebuilt top's sign-off run
-replaces them.
+round and finish followed, and its whole sign-off run (top run 8,
+`runs/top_rebuild.rst`) gave SIGNOFF FAIL: setup -59.6 ps from
+`s_spill_tvalid`, hold -14.0 ps (SS) and -16.9 ps (FF) on one scan path,
+two slew pins, and two cells too far from a tap. The static drop (at most
+1.62%), the output setup and the partitions' clock arrival, three classes
+of the first pass, are closed there. A second fix round with a fix for each
+cause (late clock gates to SLVT, repeaters on long wires, no cells in the
+rows above a partition) read -2.2 ps of setup after its threshold-voltage
+round, and still -13.9 ps of hold at SS, which the fix round now repairs
+too. That round has to run again, so the top is not signed off. The
+figures in the table below are top run 8's where they say so.
 
 The RTL is frozen at commit 922b57d. The freeze was reopened for three
 changes, each for a report: the registered partition outputs (2eb8bcd, top
@@ -108,18 +112,18 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC 0; LVS, equiv and rtl pass | `runs/top_signoff.rst`, top run 6 |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | -128.0 ps (SS, 17 endpoints from `u_part0/sts_busy`, partition views with wires); outputs -32.8 ps (`scan_out[15]`); func_off +13.4 ps | `runs/top_signoff.rst`, top run 6 |
-| gj_top sign-off hold WNS | 0 ps | -3.4 ps (FF, shift mode, `s_axil_araddr[6]`); +0.35 ps in func and capture | `runs/top_signoff.rst`, top run 6 |
-| gj_top slew, electrical | 320 ps | 328.6 ps, 1 pin over (run 6); 2 pins in run 4, 7 in run 3, 473 in run 1 | `runs/top_signoff.rst`, top runs 1, 3, 4 and 6 |
-| gj_top port registers from the mean arrival | 45.5 ps | 42.4 ps (sign-off); 83.5 ps and partition port registers 135.8 ps (`make check-skew-top`) | `runs/top_signoff.rst`, top run 6 |
-| gj_top clock slew at TT | 60 ps | 49.6 ps | `runs/top_signoff.rst`, top run 6 |
-| gj_top static drop | 2% | VDD 2.51%, VSS 2.53%, VDDGJ 2.16% | `runs/top_signoff.rst`, top run 6 |
-| static drop of both levels x 1.25 | under 3% | VDD 3.14%, VSS 3.42%, VDDGJ 2.90% | `make check-drop-sum`, top run 6 |
-| flat timing, every mode, SS and FF | 0 ps | setup -74.2 ps (SS func), hold +1.3 ps (FF), inside a partition hold +12.7 ps (FF) | `make flat-timing`, top run 6 database |
-| gj_top gate-level simulation (gatesim) | every run | 20 of 20 (runs 5 and 6) | `runs/top_signoff.rst`, sections 12 and 15 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | shift pass (20 chains), capture FAIL (own clock check), reset pass, isolation pass | `make sim-checks` targets, top run 6 database |
-| gj_top power, workload window | - | 197.5 mW | `runs/top_signoff.rst`, top run 6 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/top_rebuild.rst`, top run 8 (rebuilt top, first fix round) |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | -59.6 ps (SS, 16 endpoints from `s_spill_tvalid`); outputs met (first pass: -128.0 ps, outputs -32.8 ps) | `runs/top_rebuild.rst`, top run 8 |
+| gj_top sign-off hold WNS | 0 ps | -14.0 ps SS, -16.9 ps FF, one scan path from a spill output head register and its neighbours | `runs/top_rebuild.rst`, top run 8 |
+| gj_top slew, electrical | 320 ps | 425.0 ps at SS, 2 pins over (`u_spill/_7638_/B`) | `runs/top_rebuild.rst`, top run 8 |
+| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: partition port registers 30.7 ps (SS), the top's registers facing them 79.2 ps at SS (53 over), 45.2 ps at FF | `runs/top_rebuild.rst`, top run 8 database |
+| gj_top clock slew at TT | 60 ps | clocks check passes | top run 8 |
+| gj_top static drop | 2% | VDD 1.62%, VSS 1.36%, VDDGJ 1.44% | `runs/top_rebuild.rst`, top run 8 |
+| static drop of both levels x 1.25 | under 3% | VDD 2.03%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 8 and partition run 13 |
+| flat timing, every mode, SS and FF | 0 ps | setup -58.0 ps (SS func_off), hold -14.0 ps (SS), -16.9 ps (FF), inside a partition hold +13.5 ps (FF) | `make flat-timing`, top run 8 database |
+| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 8 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | not yet run on the rebuilt top; first pass: shift pass, capture FAIL (own clock check), reset pass, isolation pass | `make sim-checks` targets, top run 6 database |
+| gj_top power, workload window | - | 195.6 mW | top run 8 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -159,15 +163,16 @@ Other targets:
 
 ## Open items
 
-- The top is not signed off. It was rebuilt from its floorplan on the new
-  partition's views and routed, and its slew round ran (`runs/runs.csv`,
-  top_rev1); the figures of the first pass stand in the table and in
-  `signoff/pending` until its sign-off run replaces them. The fix round's
-  first run on it was stopped: it put leaf buffers for two partition clock
-  pins at the partitions' centres, and their nets crossed the partitions
-  (0a70de9 leaves those pins out). The slew and fix rounds route every
-  signal net again, which moves nets that were not edited and costs about
-  an hour each at eight threads.
+- The top is not signed off. Top run 8 on the rebuilt top gave SIGNOFF FAIL
+  (`runs/top_rebuild.rst`), and `signoff/pending` holds its four open items
+  with their figures and the fix for each. The second fix round with those
+  fixes has to run again for hold at SS (dbdc81b), then the
+  threshold-voltage round, finishing and a sign-off run. The fix round's
+  first run on the rebuilt top was stopped: it put leaf buffers for two
+  partition clock pins at the partitions' centres, and their nets crossed
+  the partitions (0a70de9 leaves those pins out). The slew and fix rounds
+  route every signal net again, which moves nets that were not edited and
+  costs about an hour each at eight threads.
 - The spill buses' pins fill every M5 track of the channels at the south
   edge. Each detailed route of the top spends most of its time in a few
   tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
@@ -175,11 +180,16 @@ Other targets:
 - `m_spill_tready` and `s_spill_tvalid` reach clock gate enables from the
   south edge, 150 to 190 um away, and the gates take the clock a tree level
   before the port registers; those enables missed setup by up to 61 ps.
-  Swapping such a gate for its SLVT twin in the threshold-voltage round
-  helped setup but left scan paths 14 ps short of hold, so the swap now runs
-  in the fix round ahead of its hold repair, together with repeaters on
-  long wires of slow paths (`runs/closure.rst`, sections 10 and 11). The
-  fix round with both has not yet run in the flow.
+  Swapping such a gate for its SLVT twin, now in the fix round ahead of its
+  clock window and hold repair, with repeaters on long wires of slow paths,
+  took the setup of the threshold-voltage round from -59.6 to -2.2 ps in
+  the flow (`runs/closure.rst`, sections 10 and 11, `runs/top_rebuild.rst`
+  section 4); no sign-off run has read it yet.
+- `make check-skew-top` puts 53 of the top's 1,527 registers facing the
+  partitions outside the 45.5 ps window at SS (worst `u_power/powered_reg`,
+  79.2 ps early, on a free leaf). The fix round's clock window does not
+  find that register among the partition-facing ones in its own session;
+  why is not yet known (`runs/top_rebuild.rst`, section 2).
 - The partition's utilization is 52.9% at global placement, under the
   specification's 54%, and 54.0% routed. With its outputs registered the netlist has less
   area, and the outline stays at the 92.448 um frozen with the RTL, because
@@ -191,13 +201,13 @@ Other targets:
   edge at `clk` (160.5 ps at SS, a second run of `check-skew-part` that
   reads the constraints without their driving cells), because the top's
   arrival at the partition's pin already holds its clock gate's delay. It
-  had added the insertion with the BUFx2 driving cell (207.0 ps). The check
-  has not yet run on the rebuilt top.
+  had added the insertion with the BUFx2 driving cell (207.0 ps).
 - The model writer makes no AXI4-Lite arcs, because `lite_clk` is
   generated inside the block. The model sessions now define it on
   `axil_aclk` as well and shift those arcs by the port's arrival
-  (`flow/handoff.tcl`); `make handoff` has not yet run with this on the
-  rebuilt top. The models' clock-to-output arcs are up to 43 ps optimistic
+  (`flow/handoff.tcl`). The top's hand-off views of top run 8's database
+  were written with this; their read-back (`make top-readback`) has not
+  run on them. The models' clock-to-output arcs are up to 43 ps optimistic
   for hold at both levels against flat timing (`doc/integration.rst`,
   section 10).
 - The rebuilt top's tree stage inserted 8,673 hold buffers for 3,214
