@@ -438,9 +438,6 @@ The items that are not signed off are listed below with their figures.
                                                                                               database
    registers facing the partitions    53 over at SS, worst 79.2 ps              45.5 ps       top run 8
    (own check)                                                                                database
-   scan, capture, reset and           not run on the rebuilt top                pass          --
-   isolation simulations of
-   ``gj_top``
    ``gj_top`` timing models           written with AXI4-Lite arcs; read-back    read-back     top run 8
                                       not run on them (section 10)              passes        database
    ``gj_part`` hold at FF             13.4 ps, a margin for flat timing and     14 ps target  partition
@@ -450,7 +447,8 @@ The items that are not signed off are listed below with their figures.
 The static drop of the top (VDD 1.62%, VSS 1.36%, VDDGJ 1.44%, limit 2%)
 and of both levels together (at most 2.03% scaled, limit 3%), the output
 setup and the partitions' clock arrival (their port registers within
-30.7 ps of the top's mean at SS) pass on top run 8.
+30.7 ps of the top's mean at SS) pass on top run 8, and so do the scan
+shift, capture, reset and isolation simulations on its netlists.
 
 The causes and the work that follows are recorded in ``runs/top_rebuild.rst``,
 ``runs/closure.rst``, ``runs/top_signoff.rst``

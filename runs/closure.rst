@@ -310,5 +310,6 @@ database of its first fix and threshold-voltage rounds
    port skew (own check)        partition port registers        partition port registers
                                 135.8 ps late                   30.7 ps; 53 facing registers
                                                                 over at SS
-   capture simulation           fails its clock check           not yet run on the rebuilt top
+   capture simulation           fails its clock check           passes: four pulses, lite_clk
+                                                                rising twice, 0 wrong bits
    ===========================  ==============================  ==============================

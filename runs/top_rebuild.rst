@@ -100,6 +100,14 @@ the partitions' ``in_`` and ``ctl_`` pins nor the fan-out of their ``out_``
 and ``sts_`` pins, while this check counts it among the registers facing
 the partitions. Why the two sessions' traces differ is not yet found.
 
+``make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`` on the
+hand-off netlists of both levels: every one passes. The 20 chains shift
+with their netlist lengths and no unknown bit (1,857 s); the capture gives
+four pulses with lite_clk rising twice, and unloading finds 0 bits that
+differ from the captured state (1,980 s); the reset from an unknown start
+(75 s) and the isolation run with VDDGJ off and a query after power-up
+(149 s) pass.
+
 3 Sign-off (top run 8)
 ======================
 

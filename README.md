@@ -122,7 +122,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | static drop of both levels x 1.25 | under 3% | VDD 2.03%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 8 and partition run 13 |
 | flat timing, every mode, SS and FF | 0 ps | setup -58.0 ps (SS func_off), hold -14.0 ps (SS), -16.9 ps (FF), inside a partition hold +13.5 ps (FF) | `make flat-timing`, top run 8 database |
 | gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 8 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | not yet run on the rebuilt top; first pass: shift pass, capture FAIL (own clock check), reset pass, isolation pass | `make sim-checks` targets, top run 6 database |
+| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: 20 chains shift (1,857 s), four-pulse capture with 0 wrong bits and lite_clk rising twice (1,980 s), reset, isolation (first pass: capture failed its clock check) | `make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`, top run 8 netlists |
 | gj_top power, workload window | - | 195.6 mW | top run 8 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
