@@ -103,8 +103,10 @@ the partitions. Why the two sessions' traces differ is not yet found.
 ``make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`` on the
 hand-off netlists of both levels: every one passes. The 20 chains shift
 with their netlist lengths and no unknown bit (1,857 s); the capture gives
-four pulses with lite_clk rising twice, and unloading finds 0 bits that
-differ from the captured state (1,980 s); the reset from an unknown start
+four pulses with lite_clk rising twice and 0 wrong bits at each pulse,
+1,029 flops unknown after it from SRAM read data (the check's one allowed
+source of unknowns), and unloading finds 0 bits that differ from the
+captured state (1,980 s); the reset from an unknown start
 (75 s) and the isolation run with VDDGJ off and a query after power-up
 (149 s) pass.
 
