@@ -123,11 +123,17 @@ foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 100
   }
 }
 unset_case_analysis $mode_ports
-foreach cell [get_fanin -to [get_pins -filter "direction == input" {u_part*/in_* u_part*/ctl_*}] \
+# The partition pins are taken by direction, as check-skew-top takes
+# them: in_ready is an output and out_ready an input. Taken by name
+# (inputs in_* and ctl_*, outputs out_* and sts_*), the set missed the
+# registers behind those two pins, among them u_power/powered_reg, which
+# the check then found 79.2 ps early at SS on top run 8.
+set partition_patterns {u_part*/in_* u_part*/out_* u_part*/ctl_* u_part*/sts_*}
+foreach cell [get_fanin -to [get_pins -filter "direction == input" $partition_patterns] \
                 -flat -startpoints_only -only_cells] {
   dict set port_registers [get_full_name $cell] 1
 }
-foreach cell [get_fanout -from [get_pins -filter "direction == output" {u_part*/out_* u_part*/sts_*}] \
+foreach cell [get_fanout -from [get_pins -filter "direction == output" $partition_patterns] \
                 -flat -endpoints_only -only_cells] {
   dict set port_registers [get_full_name $cell] 1
 }
@@ -243,32 +249,126 @@ dict for {net pins} $slow_sinks {
 puts "leaf buffers added: $leaf_buffers"
 
 # ==========================================================================
+# Repeaters
+# ==========================================================================
+
+# A repeater for one load goes halfway between its driver and the load. A
+# halfway point inside a partition or an SRAM moves to the macro's nearest
+# edge that lies inside the die.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                              [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+proc point_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [instance_centre [get_full_name [get_cells -of_objects $pin]]]
+  }
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
+               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
+}
+set die [$block getDieArea]
+set die_x0 [expr {double([$die xMin]) / $dbu}]
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set die_x1 [expr {double([$die xMax]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+proc halfway_repeater {driver load suffix} {
+  global macro_boxes die_x0 die_y0 die_x1 die_y1
+  lassign [point_of $driver] driver_x driver_y
+  lassign [point_of $load] load_x load_y
+  set x [expr {($driver_x + $load_x) / 2}]
+  set y [expr {($driver_y + $load_y) / 2}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
+                      [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
+      foreach move [lsort -real -index 0 $moves] {
+        lassign $move distance new_x new_y
+        if {$new_x > $die_x0 && $new_x < $die_x1 && $new_y > $die_y0 && $new_y < $die_y1} {
+          set x $new_x
+          set y $new_y
+          break
+        }
+      }
+    }
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $load] -location [list $x $y] \
+    -buffer_name [cell_name $load ${suffix}_fix] -net_name [cell_name $load $suffix]
+  return [list $x $y]
+}
+
+proc distance {from to} {
+  lassign [point_of $from] x0 y0
+  lassign [point_of $to] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# ==========================================================================
 # Data slew
 # ==========================================================================
 
 # A buffer that drives a cell pin over the slew limit less a 20 ps margin
 # is made a BUFx12f of its own threshold voltage. Resizing keeps the net
-# and its extracted parasitics. Ports are left to the output repeaters.
+# and its extracted parasitics. A load farther than slew_reach um from its
+# driver, or one whose driver is no small buffer, gets a repeater halfway
+# as well: on the rebuilt top, resizing left place10664/A 184 um from its
+# BUFx12f driver at 355 ps, place11295/A 148 um from its driver at 308 ps
+# (100.7 ps of wire on the worst setup path after the threshold-voltage
+# round) and u_spill/_7638_/B at 429 ps behind an AND2x2 whose 53 um net
+# was routed to 39.9 fF. Ports are left to the output repeaters.
 set_max_transition 300 [current_design]
+set slew_reach 80
 set resized 0
+set slew_repeaters 0
 foreach pin_name [violators -max_slew] {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
     continue
   }
   if {[get_property $pin direction] eq "output"} {
-    set driver [get_cells -of_objects $pin]
+    set driver_pin $pin
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   } else {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set loads [list $pin]
   }
+  if {$driver_pin eq ""} {
+    continue
+  }
+  set driver [get_cells -of_objects $driver_pin]
   set master [get_property $driver ref_name]
-  if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] && $drive < 12} {
+  set small_buffer [expr {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] && $drive < 12}]
+  if {$small_buffer} {
     puts "slew at $pin_name: [get_full_name $driver] $master -> BUFx12f_ASAP7_75t_$vt"
     replace_cell [get_full_name $driver] BUFx12f_ASAP7_75t_$vt
     incr resized
   }
+  foreach load $loads {
+    set load_name [get_full_name $load]
+    if {[get_property $load slew_max] <= 280} {
+      continue
+    }
+    # A partition's or an SRAM's pin is not at its instance's centre.
+    set load_master [get_property [get_cells -of_objects $load] ref_name]
+    if {$load_master in $hard_blocks || [string match fakeram* $load_master]} {
+      continue
+    }
+    set reach [distance [get_full_name $driver_pin] $load_name]
+    if {$reach > $slew_reach || !$small_buffer} {
+      lassign [halfway_repeater [get_full_name $driver_pin] $load_name slew] x y
+      puts [format "slew at %s: %.1f um from %s, repeater at (%.1f, %.1f)" $load_name $reach \
+        [get_full_name $driver_pin] $x $y]
+      incr slew_repeaters
+    }
+  }
 }
-puts "drivers resized for slew: $resized"
+puts "drivers resized for slew: $resized, repeaters added for slew: $slew_repeaters"
 report_check_types -max_slew -max_capacitance -violators
 
 # ==========================================================================
@@ -345,53 +445,11 @@ foreach line [split $text \n] {
     }
   }
 }
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-                              [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-  }
-}
-proc point_of {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    return [instance_centre [get_full_name [get_cells -of_objects $pin]]]
-  }
-  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
-               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
-}
-set die [$block getDieArea]
-set die_x0 [expr {double([$die xMin]) / $dbu}]
-set die_y0 [expr {double([$die yMin]) / $dbu}]
-set die_x1 [expr {double([$die xMax]) / $dbu}]
-set die_y1 [expr {double([$die yMax]) / $dbu}]
 set wire_repeaters 0
 dict for {load item} $long_loads {
   lassign $item driver delay
-  lassign [point_of $driver] driver_x driver_y
-  lassign [point_of $load] load_x load_y
-  set x [expr {($driver_x + $load_x) / 2}]
-  set y [expr {($driver_y + $load_y) / 2}]
-  foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
-                      [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
-      foreach move [lsort -real -index 0 $moves] {
-        lassign $move distance new_x new_y
-        if {$new_x > $die_x0 && $new_x < $die_x1 && $new_y > $die_y0 && $new_y < $die_y1} {
-          set x $new_x
-          set y $new_y
-          break
-        }
-      }
-    }
-  }
+  lassign [halfway_repeater $driver $load wire] x y
   puts [format "long wire %s to %s: %.1f ps, repeater at (%.1f, %.1f)" $driver $load $delay $x $y]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $load] -location [list $x $y] \
-    -buffer_name [cell_name $load wire_fix] -net_name [cell_name $load wire]
   incr wire_repeaters
 }
 puts "wire repeaters added: $wire_repeaters"
@@ -410,40 +468,55 @@ puts "wire repeaters added: $wire_repeaters"
 # corner at a time, does not. Partition pins are left out too: a delay
 # cell placed for one was routed across the partition on M6 and shorted
 # with its blockage, and sign-off's own view passes them.
+#
+# The new clock leaf buffers and repeaters have no extracted wires in this
+# pass, so a register behind a new leaf buffer reads its clock too early.
+# The same repair therefore runs again after global routing, on wires
+# estimated from the guides (see Routing below): in the fix round at
+# dbdc81b the slot leaf's buffer of the clock slew step put the capture
+# clock of g_slot[2].g_gate[2].part_data[13] 67 ps after its launch
+# register at FF once routed, and the scan path read -16.9 ps of hold that
+# the first pass had not seen.
 set hold_target 3
-set hold_cells_added 0
-unset_dont_use [get_lib_cells $hold_cells]
-set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
-                -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [$path pin]
-  if {[$pin is_top_level_port]} {
-    continue
-  }
-  set register [get_full_name [get_cells -of_objects $pin]]
-  if {[get_property [get_cells $register] ref_name] in $hard_blocks || "$register/CLK" in $lite_pins} {
-    continue
-  }
-  lappend hold_pins [get_full_name $pin]
-}
-foreach pin_name $hold_pins {
-  set register [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
-  for {set stage 0} {$stage < 3} {incr stage} {
-    set pin [get_pins $pin_name]
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {$hold >= $hold_target || $setup < 100} {
-      break
+proc repair_hold {pass} {
+  global hold_target hold_cells hard_blocks lite_pins
+  set added 0
+  set tag [expr {$pass eq "extracted" ? "" : "${pass}_"}]
+  unset_dont_use [get_lib_cells $hold_cells]
+  set hold_pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} {
+      continue
     }
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -location [instance_centre $register] \
-      -buffer_name [cell_name $pin_name hold_fix_$stage] -net_name [cell_name $pin_name hold_net_$stage]
-    incr hold_cells_added
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property [get_cells $register] ref_name] in $hard_blocks || "$register/CLK" in $lite_pins} {
+      continue
+    }
+    lappend hold_pins [get_full_name $pin]
   }
-  puts [format "hold at %s: %.1f ps after %d cells, setup %.1f ps" $pin_name \
-    [get_property [get_pins $pin_name] slack_min] $stage [get_property [get_pins $pin_name] slack_max]]
+  foreach pin_name $hold_pins {
+    set register [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+    for {set stage 0} {$stage < 3} {incr stage} {
+      set pin [get_pins $pin_name]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= $hold_target || $setup < 100} {
+        break
+      }
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -location [instance_centre $register] \
+        -buffer_name [cell_name $pin_name hold_fix_$tag$stage] -net_name [cell_name $pin_name hold_net_$tag$stage]
+      incr added
+    }
+    puts [format "hold (%s) at %s: %.1f ps after %d cells, setup %.1f ps" $pass $pin_name \
+      [get_property [get_pins $pin_name] slack_min] $stage [get_property [get_pins $pin_name] slack_max]]
+  }
+  set_dont_use [get_lib_cells $hold_cells]
+  puts "hold cells added ($pass): $added"
+  return $added
 }
-set_dont_use [get_lib_cells $hold_cells]
-puts "hold cells added: $hold_cells_added"
+set hold_cells_added [repair_hold extracted]
 
 report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1
@@ -455,17 +528,7 @@ record_stage fix_edits 0
 
 # Only new and resized cells move. The others are locked around the
 # legalisation and placed again after it.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-puts "cells added or resized: [llength $changed]"
-
+#
 # The rows above each partition, up to the first M5 strap, are blocked at
 # the grid stage and lose their taps across the partition's width
 # (flow/gj_top/pdn.tcl). Their short segments in the channels have no tap
@@ -473,74 +536,99 @@ puts "cells added or resized: [llength $changed]"
 # sign-off's placement check found output924 105.5 um from a tap on the
 # rebuilt top. For this legalisation each blocked band runs across the
 # whole core, and the cells in it are freed to move out.
-set core [$block getCoreArea]
-set partition_tops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $hard_blocks} {
-    lappend partition_tops [[$inst getBBox] yMax]
+proc masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
 }
-set bands {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box yMin] in $partition_tops} {
-    lappend bands [list [$box yMin] [$box yMax]]
-  }
-}
-set bands [lsort -unique $bands]
-if {[llength $bands] == 0} {
-  utl::error FLW 96 "no margin row blockage above a partition"
-}
-set band_blockages {}
-foreach band $bands {
-  lassign $band y0 y1
-  lappend band_blockages [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] $y1]
-}
-set freed 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach band $bands {
-    lassign $band y0 y1
-    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-      }
-      puts "cell [$inst getName] ($master) in the margin rows at ([expr {[$box xMin] / double($dbu)}],\
-        [expr {[$box yMin] / double($dbu)}]) um moves out"
-      incr freed
-      break
-    }
-  }
-}
-puts "cells freed from the margin rows: $freed"
 
-detailed_placement
-foreach blockage $band_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach band $bands {
-    lassign $band y0 y1
-    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
-      utl::error FLW 97 "[$inst getName] is still in the margin rows after legalisation"
+proc legalise {before} {
+  global hard_blocks dbu
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
+  puts "cells added or resized: [llength $changed]"
+
+  set core [$block getCoreArea]
+  set partition_tops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+      lappend partition_tops [[$inst getBBox] yMax]
+    }
+  }
+  set bands {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box yMin] in $partition_tops} {
+      lappend bands [list [$box yMin] [$box yMax]]
+    }
+  }
+  set bands [lsort -unique $bands]
+  if {[llength $bands] == 0} {
+    utl::error FLW 96 "no margin row blockage above a partition"
+  }
+  set band_blockages {}
+  foreach band $bands {
+    lassign $band y0 y1
+    lappend band_blockages [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] $y1]
+  }
+  set freed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach band $bands {
+      lassign $band y0 y1
+      if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus PLACED
+        }
+        puts "cell [$inst getName] ($master) in the margin rows at ([expr {[$box xMin] / double($dbu)}],\
+          [expr {[$box yMin] / double($dbu)}]) um moves out"
+        incr freed
+        break
+      }
+    }
+  }
+  puts "cells freed from the margin rows: $freed"
+
+  detailed_placement
+  foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach band $bands {
+      lassign $band y0 y1
+      if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+        utl::error FLW 97 "[$inst getName] is still in the margin rows after legalisation"
+      }
+    }
+  }
+  check_placement -verbose
 }
-check_placement -verbose
+
+legalise $before
 global_connect
 
 # ==========================================================================
@@ -554,6 +642,29 @@ global_connect
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_fix.rpt
+
+# Hold again on wires estimated from the guides, which the new leaf
+# buffers and repeaters have now (see Hold above). Cells added here are
+# legalised like the others, and their nets get guides incrementally, as
+# the platform's global route stage does after its repair.
+estimate_parasitics -global_routing
+set guided_holds [repair_hold guides]
+incr hold_cells_added $guided_holds
+if {$guided_holds > 0} {
+  set placed [masters]
+  set before_guides [dict create]
+  dict for {name master} $placed {
+    if {![string match *hold_fix_guides_* $name]} {
+      dict set before_guides $name $master
+    }
+  }
+  global_route -start_incremental
+  legalise $before_guides
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_fix_hold.rpt
+  global_connect
+}
+report_checks -path_delay min -scenes SS -group_path_count 3 -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1
 
 set rewired 0
 foreach net [$block getNets] {
