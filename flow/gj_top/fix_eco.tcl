@@ -471,8 +471,8 @@ puts "wire repeaters added: $wire_repeaters"
 #
 # The new clock leaf buffers and repeaters have no extracted wires in this
 # pass, so a register behind a new leaf buffer reads its clock too early.
-# The same repair therefore runs again after global routing, on wires
-# estimated from the guides (see Routing below): in the fix round at
+# The same repair therefore runs again on the first route's extracted
+# wires (see Routing below): in the fix round at
 # dbdc81b the slot leaf's buffer of the clock slew step put the capture
 # clock of g_slot[2].g_gate[2].part_data[13] 67 ps after its launch
 # register at FF once routed, and the scan path read -16.9 ps of hold that
@@ -640,49 +640,59 @@ global_connect
 # stopped the detailed router with DRT-1231 (a scan enable pin without an
 # access point) on a net that no edit had touched.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_fix.rpt
 
-# Hold again on wires estimated from the guides, which the new leaf
-# buffers and repeaters have now (see Hold above). Cells added here are
-# legalised like the others, and their nets get guides incrementally, as
-# the platform's global route stage does after its repair.
-estimate_parasitics -global_routing
-set guided_holds [repair_hold guides]
-incr hold_cells_added $guided_holds
-if {$guided_holds > 0} {
-  set placed [masters]
-  set before_guides [dict create]
-  dict for {name master} $placed {
-    if {![string match *hold_fix_guides_* $name]} {
-      dict set before_guides $name $master
+proc route_again {name} {
+  global report_dir
+  set block [ord::get_db_block]
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_$name.rpt
+  set rewired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
     }
   }
-  global_route -start_incremental
-  legalise $before_guides
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_fix_hold.rpt
-  global_connect
+  puts "nets routed again ($name): $rewired"
+  file delete -force $report_dir/${name}_drc.rpt
+  detailed_route -output_drc $report_dir/${name}_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set markers 0
+  if {[file exists $report_dir/${name}_drc.rpt]} {
+    set report [open $report_dir/${name}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  return $markers
 }
+
+set markers [route_again fix_first]
+
+# Hold again on the extracted wires, which the new clock leaf buffers,
+# clock delay stages and repeaters have now (see Hold above). Estimated
+# from the guides instead, the clock arrivals came out 100 to 250 ps early
+# at SS and gave 279 false repairs. Cells added here are legalised like
+# the others, and everything is routed once more.
+extract_routed $build_dir/fix_first.spef
 report_checks -path_delay min -scenes SS -group_path_count 3 -digits 1
 report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1
-
-set rewired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+record_stage fix_first_route 0 $markers
+set routed_holds [repair_hold routed]
+incr hold_cells_added $routed_holds
+if {$routed_holds > 0} {
+  set placed [dict create]
+  dict for {name master} [masters] {
+    if {![string match *hold_fix_routed_* $name]} {
+      dict set placed $name $master
+    }
   }
+  legalise $placed
+  global_connect
+  set markers [route_again fix]
+} elseif {[file exists $report_dir/fix_first_drc.rpt]} {
+  file copy -force $report_dir/fix_first_drc.rpt $report_dir/fix_drc.rpt
 }
-puts "nets routed again: $rewired"
+puts "hold cells added in the round: $hold_cells_added"
 
-detailed_route -output_drc $report_dir/fix_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-set markers 0
-if {[file exists $report_dir/fix_drc.rpt]} {
-  set report [open $report_dir/fix_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
 set antenna_nets [check_antennas -report_file $report_dir/antenna_fix.rpt]
 puts "router markers $markers, antenna nets $antenna_nets"
 
