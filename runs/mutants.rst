@@ -273,3 +273,8 @@ the RTL and the counters, not proofs. Mutant 92 could be shown only with
 ``out_ready`` high during a partition reset, which the top never gives and
 the sign-off's bench of the partition, which runs through the top, cannot
 give.
+
+The counters gave reasons only. ``make part-survivors-proof`` has since
+proved all five equal at the partition's ports as the top drives them in
+functional mode, each with a bad input that the check is seen to reject
+(``runs/part_survivors_proof.rst``). They stay listed survivors.

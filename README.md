@@ -151,6 +151,7 @@ Other targets:
 | `make TOP_FINISH_FROM=fix top-handoff` | the top finished from the fix round, without the threshold-voltage round (`drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
+| `make part-survivors-proof` | formal proofs for the five surviving control mutants of partition run 13 (`part-survivors-proof-bad` shows each failing on a bad input) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
 
 ## Required tools
@@ -228,9 +229,13 @@ Other targets:
 - The read-back rate runs at the stream's exact peak. The cycle model loses
   up to 19 cycles in 20,000 in rare arrival patterns (`runs/readback_rate.rst`).
 - Partition run 13 caught 15 of 20 control mutants (limit 70%). The five
-  survivors pass every bench run, and counters on an RTL copy show why no
-  stimulus at the ports reaches them (`runs/mutants.rst`, section 7). These
-  are reasons, not proofs.
+  survivors pass every bench run. `make part-survivors-proof` proves each
+  equal at the partition's ports as the top drives them in functional mode
+  (k-induction or PDR on module miters, under rules proved on the whole
+  partition), and `make part-survivors-proof-bad` shows each proof failing
+  on a bad input (`runs/part_survivors_proof.rst`). Test mode and the
+  cycles before the first reset are not covered, and the step from the
+  modules' outputs to the partition's ports is read from the RTL.
 - Two mutants of the top's draw survive (`runs/mutants.rst`). One lets a way write in the
   cycle of a clearing write, which the interface rules out and a proof on
   the partition confirms. The other inverts clk at one queue clock gate. It
