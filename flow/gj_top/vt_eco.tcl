@@ -180,6 +180,81 @@ if {$step eq "setup"} {
     }
   }
 
+  # Capture clock stages
+  # A register still short of setup whose clock comes through BUFx2 delay
+  # stages of its own (put on port registers' clock pins by the tree and
+  # fix rounds) takes the RVT twin of those stages, one at a time, while
+  # its own inputs keep capture_hold_floor ps of hold and the paths that it
+  # launches keep launch_floor ps of setup. Every data cell on the worst
+  # path of the fix round at b731a6b, s_spill_tvalid to
+  # u_ingress/u_tuple_port/ready, was SLVT already, at -7.4 ps.
+  set launch_floor 30
+  set capture_hold_floor 15
+  # Path objects do not survive a swap, so the endpoints are named first.
+  set short_ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    if {![[$path pin] is_top_level_port]} {
+      lappend short_ends [get_full_name [$path pin]]
+    }
+  }
+  foreach end_name $short_ends {
+    set end [get_pins $end_name]
+    set register [get_full_name [get_cells -of_objects $end]]
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set stages {}
+    set pin $clock_pin
+    while {1} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq "" || [llength [get_pins -of_objects [get_nets -of_objects $driver] \
+                                      -filter "direction == input"]] != 1} {
+        break
+      }
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {![string match BUFx2_ASAP7_75t_* [master_of $cell]]} {
+        break
+      }
+      lappend stages $cell
+      set pin [get_pins $cell/A]
+    }
+    set inputs [get_pins -of_objects [get_cells $register] -filter "direction == input"]
+    set outputs [get_pins -of_objects [get_cells $register] -filter "direction == output"]
+    foreach stage $stages {
+      if {[get_property $end slack_max] >= 0} {
+        break
+      }
+      set vt [regsub {.*_} [master_of $stage] {}]
+      if {$vt ne "L" && $vt ne "SL"} {
+        continue
+      }
+      if {![swap $stage R "capture clock of $register, setup [format %.1f [get_property $end slack_max]] ps"]} {
+        continue
+      }
+      set hold 1e6
+      foreach input $inputs {
+        set slack [get_property $input slack_min]
+        if {[string is double -strict $slack] && [get_full_name $input] ne "$register/CLK"} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+      set launch 1e6
+      foreach output $outputs {
+        set slack [get_property $output slack_max]
+        if {[string is double -strict $slack]} {
+          set launch [expr {min($launch, $slack)}]
+        }
+      }
+      if {$hold < $capture_hold_floor || $launch < $launch_floor} {
+        swap $stage $vt [format "revert, hold %.1f ps, launch %.1f ps" $hold $launch]
+        break
+      }
+    }
+    puts [format "capture clock of %s: %d stages, setup now %.1f ps" $register [llength $stages] \
+      [get_property $end slack_max]]
+  }
+
   # Port registers' clocks
   # The latest registers on port paths, within 3 ps of the latest, take
   # an SLVT leaf buffer. Sign-off's extraction puts every clock arrival a
