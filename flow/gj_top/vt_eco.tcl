@@ -180,32 +180,24 @@ if {$step eq "setup"} {
     }
   }
 
-  # Capture clock stages
+  # Clock stages of a register
   # A register still short of setup whose clock comes through BUFx2 delay
   # stages of its own (put on port registers' clock pins by the tree and
-  # fix rounds) takes the RVT twin of those stages, one at a time, while
-  # its own inputs keep capture_hold_floor ps of hold and the paths that it
-  # launches keep launch_floor ps of setup. Every data cell on the worst
+  # fix rounds) moves its clock by swapping those stages, one at a time.
+  # The capturing register takes RVT stages while its inputs keep
+  # stage_hold_floor ps of hold and the paths that it launches keep
+  # stage_setup_floor ps of setup. The launching register takes SLVT stages
+  # while the paths that it launches keep stage_hold_floor ps of hold and
+  # its inputs stage_setup_floor ps of setup. Every data cell on the worst
   # path of the fix round at b731a6b, s_spill_tvalid to
-  # u_ingress/u_tuple_port/ready, was SLVT already, at -7.4 ps.
-  set launch_floor 30
-  set capture_hold_floor 15
-  # Path objects do not survive a swap, so the endpoints are named first.
-  set short_ends {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    if {![[$path pin] is_top_level_port]} {
-      lappend short_ends [get_full_name [$path pin]]
-    }
-  }
-  foreach end_name $short_ends {
-    set end [get_pins $end_name]
-    set register [get_full_name [get_cells -of_objects $end]]
-    set clock_pin [get_pins -quiet $register/CLK]
-    if {$clock_pin eq ""} {
-      continue
-    }
+  # u_ingress/u_tuple_port/ready, was SLVT already, at -7.4 ps, and the
+  # next one, into u_spill/g_pair[0].held_row[50], starts at a register
+  # that the fix round's clock window had delayed.
+  set stage_setup_floor 30
+  set stage_hold_floor 15
+  proc clock_stages {register} {
     set stages {}
-    set pin $clock_pin
+    set pin [get_pins $register/CLK]
     while {1} {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {$driver eq "" || [llength [get_pins -of_objects [get_nets -of_objects $driver] \
@@ -219,40 +211,58 @@ if {$step eq "setup"} {
       lappend stages $cell
       set pin [get_pins $cell/A]
     }
-    set inputs [get_pins -of_objects [get_cells $register] -filter "direction == input"]
-    set outputs [get_pins -of_objects [get_cells $register] -filter "direction == output"]
-    foreach stage $stages {
-      if {[get_property $end slack_max] >= 0} {
-        break
-      }
-      set vt [regsub {.*_} [master_of $stage] {}]
-      if {$vt ne "L" && $vt ne "SL"} {
-        continue
-      }
-      if {![swap $stage R "capture clock of $register, setup [format %.1f [get_property $end slack_max]] ps"]} {
-        continue
-      }
-      set hold 1e6
-      foreach input $inputs {
-        set slack [get_property $input slack_min]
-        if {[string is double -strict $slack] && [get_full_name $input] ne "$register/CLK"} {
-          set hold [expr {min($hold, $slack)}]
-        }
-      }
-      set launch 1e6
-      foreach output $outputs {
-        set slack [get_property $output slack_max]
-        if {[string is double -strict $slack]} {
-          set launch [expr {min($launch, $slack)}]
-        }
-      }
-      if {$hold < $capture_hold_floor || $launch < $launch_floor} {
-        swap $stage $vt [format "revert, hold %.1f ps, launch %.1f ps" $hold $launch]
-        break
+    return $stages
+  }
+  proc worst_slack {register direction property} {
+    set worst 1e6
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == $direction"] {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack] && [get_full_name $pin] ne "$register/CLK"} {
+        set worst [expr {min($worst, $slack)}]
       }
     }
-    puts [format "capture clock of %s: %d stages, setup now %.1f ps" $register [llength $stages] \
-      [get_property $end slack_max]]
+    return $worst
+  }
+
+  # Path objects do not survive a swap, so the ends are named first.
+  set short_paths {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set start_name [expr {[$start is_top_level_port] ? "" : [get_full_name [get_cells -of_objects $start]]}]
+    if {![[$path pin] is_top_level_port]} {
+      lappend short_paths [list [get_full_name [$path pin]] $start_name]
+    }
+  }
+  foreach item $short_paths {
+    lassign $item end_name launch
+    set end [get_pins $end_name]
+    set capture [get_full_name [get_cells -of_objects $end]]
+    foreach {register target} [list $capture R $launch SL] {
+      if {$register eq "" || [get_pins -quiet $register/CLK] eq ""} {
+        continue
+      }
+      foreach stage [clock_stages $register] {
+        if {[get_property $end slack_max] >= 0} {
+          break
+        }
+        set vt [regsub {.*_} [master_of $stage] {}]
+        if {$vt eq $target || ![swap $stage $target "clock of $register, setup [format %.1f [get_property $end slack_max]] ps"]} {
+          continue
+        }
+        if {$register eq $capture} {
+          set hold [worst_slack $register input slack_min]
+          set setup [worst_slack $register output slack_max]
+        } else {
+          set hold [worst_slack $register output slack_min]
+          set setup [worst_slack $register input slack_max]
+        }
+        if {$hold < $stage_hold_floor || $setup < $stage_setup_floor} {
+          swap $stage $vt [format "revert, hold %.1f ps, setup %.1f ps" $hold $setup]
+          break
+        }
+      }
+    }
+    puts [format "clock stages for %s: setup now %.1f ps" $end_name [get_property $end slack_max]]
   }
 
   # Port registers' clocks
