@@ -416,8 +416,10 @@ The figures below rest on estimates and not on a characterized view.
 The partition is signed off. It was rebuilt from RTL whose outputs all
 leave registers, and sign-off run 13 of ``gj_part`` gives SIGNOFF PASS on
 the database of the present views (setup +19.0 ps, hold 13.4 ps at FF). The
-top is not signed off. It was rebuilt on those views, and its last whole
-run, top run 8, gives SIGNOFF FAIL. Every miss of that run stands in
+top is not signed off. Its last whole run, top run 9, met setup, slew and
+placement and failed two slack items, and it was stopped before its ir,
+clocks, sdc, constrained and exceptions groups ended. The last ECO stage
+mends both items and has not been through a whole run. Both stand in
 ``signoff/pending``. No pending row starts with ``tool:``, so no item rests
 on a fault of the sign-off command.
 
@@ -428,16 +430,12 @@ The items that are not signed off are listed below with their figures.
    =================================  ========================================  ============  ============
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
-   ``gj_top`` setup, SS               -59.6 ps on 16 endpoints from             0 ps          top run 8
-                                      ``s_spill_tvalid``
-   ``gj_top`` hold, SS and FF         -14.0 ps (SS), -16.9 ps (FF), a scan      0 ps          top run 8
-                                      path into ``u_spill/u_output``
-   ``gj_top`` slew, SS                425.0 ps on ``u_spill/_7638_/B``          320 ps        top run 8
-   ``gj_top`` placement               2 cells 105.5 um from a tap               30 um         top run 8
-   flat timing, SS and FF             setup -58.0 ps, hold -16.9 ps             0 ps          top run 8
-                                                                                              database
-   registers facing the partitions    53 over at SS, worst 79.2 ps              45.5 ps       top run 8
-   (own check)                                                                                database
+   ``gj_top`` output setup, SS        -1.5 ps, ``u_part3/scan_out[3]`` to       0 ps          top run 9
+                                      ``scan_out[15]``
+   ``gj_top`` hold, FF, shift         -3.3 ps on 2 endpoints from the           0 ps          top run 9
+                                      ``s_axil_`` inputs
+   ``gj_top`` static drop, clocks,    not judged on the present database        see above     top run 8
+   sdc, exceptions                    (passed on top run 8)
    ``gj_top`` timing models           written with AXI4-Lite arcs; read-back    read-back     top run 8
                                       not run on them (section 10)              passes        database
    ``gj_part`` hold at FF             13.4 ps, a margin for flat timing and     14 ps target  partition
@@ -445,10 +443,10 @@ The items that are not signed off are listed below with their figures.
    =================================  ========================================  ============  ============
 
 The static drop of the top (VDD 1.62%, VSS 1.36%, VDDGJ 1.44%, limit 2%)
-and of both levels together (at most 2.03% scaled, limit 3%), the output
-setup and the partitions' clock arrival (their port registers within
-30.7 ps of the top's mean at SS) pass on top run 8, and so do the scan
-shift, capture, reset and isolation simulations on its netlists.
+and of both levels together (at most 2.03% scaled, limit 3%) pass on top
+run 8. The partitions' clock arrival (``make check-skew-top``, at most
+30.6 ps), the scan shift, capture, reset and isolation simulations pass on
+the netlists of top run 9's database.
 
 The causes and the work that follows are recorded in ``runs/top_rebuild.rst``,
 ``runs/closure.rst``, ``runs/top_signoff.rst``

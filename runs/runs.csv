@@ -111,3 +111,5 @@ top_rev1,gj_top,fix,-70.0,-912.0,-150.0,0,0,11207.9,fix round at 0a70de9 from th
 top_rev1,gj_top,vt,-59.6,,-14.0,0,0,11207.9,threshold-voltage round at a082aa7: 150 swaps with 13 clock gates; worst setup s_spill_tvalid; hold -14.0 ps at SS on a head-register scan path; finished and signed off as top run 8 (SIGNOFF FAIL)
 top_rev2,gj_top,fix,-29.0,-219.0,-152.0,0,0,11212.3,fix round at 48533e9 from the slew round: 13 clock gates to SLVT, 73 clock delay stages, 7 wire repeaters, 8 cells out of the margin rows; clean after 9 iterations; hold figure is the two-corner session's false AXI4-Lite misses
 top_rev2,gj_top,vt,-2.2,,-13.9,0,0,11212.3,threshold-voltage round: flat SS func -0.3 ps; hold -13.9 ps at SS on the head-register scan path, which the fix round repaired at FF only; not finished
+top_rev3,gj_top,fix,-38.0,-208.0,-154.0,0,0,11229.0,fix round at b731a6b from the slew round: partition pins by direction in the clock window (271 clock delay stages); 6 leaf buffers; 6 slew and 7 wire repeaters; 35 hold cells and 7 more on the first route's extracted wires; routed twice; clean after 9 and 12 iterations; hold figure is the two-corner session's false AXI4-Lite misses
+top_rev3,gj_top,vt,-1.5,,7.6,0,0,11229.0,threshold-voltage round at 583fb8c: 138 swaps with 4 clock delay stages; flat SS func +3.0 ps; worst scan_out[15] in the partition-view session

@@ -177,3 +177,132 @@ Its report at SS still read -13.9 ps of hold on the scan path of section 3,
 because the fix round repaired hold at FF only. The round now repairs hold
 at SS as well (dbdc81b). That change reruns the fix round, so the database
 of this section was not finished or signed off.
+
+5 Third fix round
+=================
+
+The fix round of dbdc81b still left the head-register scan path at
+-16.9 ps (FF) once routed. Its hold repair had not seen the path, because
+the slot leaf's new clock buffer had no extracted wire in that session and
+read its clock about 67 ps early. The register was SDFHx2 SLVT from the
+tree stage on, so no later swap was the cause. Three more causes were found
+by reading run 8's reports and the fix round's log:
+
+* The slew step resized only small buffers. ``place10664/A`` hung 184 um
+  from a BUFx12f, ``place11295/A`` 148 um from its driver (100.7 ps of
+  wire on the worst setup path), and ``u_spill/_7638_/B`` sat behind an
+  AND2x2 whose 53 um net was routed to 39.9 fF.
+* The clock window took the partition pins by name, so ``in_ready`` (an
+  output) and ``out_ready`` (an input) were missed, and with them
+  ``u_power/powered_reg``, which ``check-skew-top`` put 79.2 ps early.
+* After the threshold-voltage round, every data cell on the two worst setup
+  paths was SLVT already. One ended at a register whose clock comes
+  through three BUFx2 delay stages of its own, and the other started at
+  one.
+
+The fix round now puts a repeater halfway to such slew loads (c84a264),
+takes the partition pins by direction (c84a264), and repairs hold a second
+time on the first route's extracted wires before routing once more
+(b731a6b). A hold pass on wires estimated from the global route's guides
+was tried first. Its clock arrivals came out 100 to 250 ps early at SS and
+it made 279 false repairs, so that run was stopped before detailed routing.
+The threshold-voltage round swaps a short path's own clock delay stages,
+RVT at the capturing register and SLVT at the launching one, while hold
+and the neighbouring paths keep their margins (d2f7126, 583fb8c).
+
+``make NUM_CORES=8 TOP_CORES=8 top-handoff`` at 583fb8c ran the fix round
+(15:35 to 17:01, 86 min) and the later stages:
+
+.. table:: Third fix and threshold-voltage rounds (flow sessions at SS)
+
+   ============================  =========  =========  ======================================
+   step                          setup WNS  setup TNS  notes
+   ============================  =========  =========  ======================================
+   fix round, after its edits    -24 ps     -128 ps    271 clock delay stages, 6 leaf buffers,
+                                                       6 slew and 7 wire repeaters, 15
+                                                       drivers resized, 35 hold cells
+   fix round, first route        -36 ps     -242 ps    clean after 9 iterations
+   fix round, second route       -38 ps     -208 ps    7 hold cells on extracted wires, one
+                                                       on the scan path; clean after 12
+                                                       iterations
+   threshold-voltage round       -1.5 ps    --         ``scan_out[15]`` only; 138 swaps, 4 of
+                                                       them clock delay stages
+   flat, SS func                 +3.0 ps    0          hold +7.6 ps
+   ============================  =========  =========  ======================================
+
+Own checks on the finished database:
+
+.. table:: Own checks on the third fix round's database
+
+   ===================  =====================================  =====================================
+   check                top run 8                              third fix round
+   ===================  =====================================  =====================================
+   check-skew-top       fail at SS, 53 over, worst             pass, worst 23.6 ps (SS), 15.7 ps
+                        ``powered_reg`` 79.2 ps early          (FF); partition port registers
+                                                               30.6 ps
+   flat timing, setup   -58.0 ps (SS func_off)                 +2.4 ps (SS func_off), +3.0 ps
+                                                               (SS func)
+   flat timing, hold    -14.0 ps (SS), -16.9 ps (FF)           +7.6 ps (SS), +2.9 ps (FF func),
+                                                               -7.6 ps (FF shift, TNS -22.2 ps)
+   check-routed-top     pass                                   pass
+   ===================  =====================================  =====================================
+
+The flat check's one failure is new. In shift mode at FF the AXI4-Lite
+inputs (``s_axil_wstrb[3]`` to ``u_ctrl/u_axil/w_strobe[3]``, five
+endpoints) miss hold at their D pins by up to 7.6 ps. The check's shift
+constraints give every port its budget from the mean register arrival,
+while the specification times ``s_axil_*`` in the func, func_off and
+capture modes only. With ``scan_en`` high these D pins are not captured.
+The threshold-voltage round's FF shift session takes an earlier port
+reference, because OpenSTA passes no rising edge through a clock gate whose
+SE is held at 1, and did not see these paths. The miss stays listed.
+
+6 Top run 9 and the last ECO
+============================
+
+``signoff run signoff/gj_top.toml -j 12 --record`` on the third fix
+round's database (583fb8c) was stopped at 63 min, after its slack group
+had given its verdict and before its ir group ended, so that the last
+misses could be mended. ``signoff/pending`` was empty for it. Every group
+that ended passed except slack::
+
+   PASS  placement    4 of 4 items passed, 93 s
+   PASS  electrical   25 of 25 items passed, 1195 s
+   FAIL  slack        69 of 72 items passed, 1198 s
+           fail output_setup/func/SS: -0.001502 ns (at least 0), u_part3/scan_out[3] to scan_out[15]; 1 of 458 endpoints miss
+           fail hold/shift/FF: -0.003256 ns (at least 0), s_axil_wstrb[3] to u_ctrl/u_axil/w_strobe[3]$_DFFE_PP_/D; 2 of 30028 endpoints miss
+           fail output_setup/capture/SS: -0.001502 ns (at least 0), (same path)
+   PASS  lock, size, design, equiv, bench, structure, coverage, crossings, gatesim (24 of 24),
+         mutants, grid, lvs, macros, power, parasitics, corners, rtl, drc
+
+Setup passed in every mode and corner, and hold in func and capture. The
+slew pins, the cells far from a tap and the head-register scan path of
+top run 8 are closed. The run's hold reports read +7.6 ps at SS, +2.9 ps at
+FF and +5.2 ps at TT in func. The ir, clocks, sdc, constrained and
+exceptions groups did not end and were not judged on this database.
+
+.. table:: Top run 9 against top run 8
+
+   ===================  =====================================  =====================================
+   item                 top run 8                              top run 9
+   ===================  =====================================  =====================================
+   setup at SS          -59.6 ps, 16 endpoints                 met in every mode and corner
+   output setup         met                                    -1.5 ps, ``scan_out[15]``
+   hold                 -14.0 ps SS, -16.9 ps FF (func)        met in func and capture; -3.3 ps FF
+                                                               shift, 2 endpoints
+   slew                 425.0 ps, 2 pins                       met
+   placement            2 cells far from a tap                 met
+   ===================  =====================================  =====================================
+
+Both misses sit on paths whose data cells cannot take a faster or slower
+twin, so each is mended at its clock by the last ECO stage
+(``flow/gj_top/last_eco.tcl``, 02ae0f2), six named swaps on the
+threshold-voltage round's database that move no cell and no wire.
+Partition 3's clock gate takes its SLVT twin, which brings the partition's
+port registers earlier; they were the latest, at 30.6 ps after the mean.
+The output path then reads +29.9 ps in the stage's SS session. The lite
+clock's mux in the divider, its root buffer, one branch and two leaves
+take their SLVT twins, which bring the AXI4-Lite registers' clock earlier
+in every mode. ``make flat-timing`` on a hand-off netlist with the same
+six swaps passed in every mode and corner (FF shift hold +2.9 ps, SS func
+setup +3.1 ps); with the mux and leaves alone it read -0.6 ps.

@@ -16,7 +16,7 @@ The partition after routing (sign-off run 13).
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
 The rebuilt top after routing, with the four partitions' GDS merged in (the
-database of top run 8): the logic strip along the north with its M5 wires,
+third fix round's database of top run 9): the logic strip along the north with its M5 wires,
 the four staging SRAMs in the strip (empty cells in the kit's GDS), the
 keep-out at the north-east corner, the four partitions in a row across the
 south and the channels between them.
@@ -53,20 +53,23 @@ outline, and `signoff run signoff/gj_part.toml` gives SIGNOFF PASS on it
 (run 13, setup +19.0 ps, hold 13.4 ps, `runs/part_signoff.rst`, section 12). The top was rebuilt
 from its floorplan on the new partition's views. Its tree stage ended at
 setup -22.2 ps, its global route left an overflow of 27 within its bound,
-detailed routing was clean after 19 iterations (setup -67.0 ps on an
-output wire to the south edge), and the slew round routed every net again
-clean (`runs/runs.csv`, top_rev1). A first fix round, threshold-voltage
-round and finish followed, and its whole sign-off run (top run 8,
-`runs/top_rebuild.rst`) gave SIGNOFF FAIL: setup -59.6 ps from
-`s_spill_tvalid`, hold -14.0 ps (SS) and -16.9 ps (FF) on one scan path,
-two slew pins, and two cells too far from a tap. The static drop (at most
-1.62%), the output setup and the partitions' clock arrival, three classes
-of the first pass, are closed there. A second fix round with a fix for each
-cause (late clock gates to SLVT, repeaters on long wires, no cells in the
-rows above a partition) read -2.2 ps of setup after its threshold-voltage
-round, and still -13.9 ps of hold at SS, which the fix round now repairs
-too. That round has to run again, so the top is not signed off. The
-figures in the table below are top run 8's where they say so.
+detailed routing was clean after 19 iterations, and the slew round routed
+every net again clean (`runs/runs.csv`, top_rev1). Top run 8 on the first
+fix round gave SIGNOFF FAIL with setup -59.6 ps, hold -16.9 ps, two slew
+pins and two cells far from a tap. The third fix round (b731a6b) puts
+repeaters on far slew loads, takes the partition pins by direction in its
+clock window, and repairs hold again on the first route's extracted wires
+before routing once more; the threshold-voltage round moves a short path's
+own clock delay stages (583fb8c). Top run 9 on that database
+(`runs/top_rebuild.rst`, sections 5 and 6) met setup in every mode and
+corner, slew, placement and every other group that ended, and failed slack
+on two items only: output setup -1.5 ps on `scan_out[15]` and hold -3.3 ps
+at FF in shift on two AXI4-Lite inputs. It was stopped before its ir group
+ended. The last ECO stage (02ae0f2) mends both at their clocks with six
+named threshold-voltage swaps, after which flat timing passes in every
+mode and corner. That database has not yet been through a whole sign-off
+run, so the top is not signed off. The figures in the table below name
+their run.
 
 The RTL is frozen at commit 922b57d. The freeze was reopened for three
 changes, each for a report: the registered partition outputs (2eb8bcd, top
@@ -112,17 +115,17 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/top_rebuild.rst`, top run 8 (rebuilt top, first fix round) |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | -59.6 ps (SS, 16 endpoints from `s_spill_tvalid`); outputs met (first pass: -128.0 ps, outputs -32.8 ps) | `runs/top_rebuild.rst`, top run 8 |
-| gj_top sign-off hold WNS | 0 ps | -14.0 ps SS, -16.9 ps FF, one scan path from a spill output head register and its neighbours | `runs/top_rebuild.rst`, top run 8 |
-| gj_top slew, electrical | 320 ps | 425.0 ps at SS, 2 pins over (`u_spill/_7638_/B`) | `runs/top_rebuild.rst`, top run 8 |
-| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: partition port registers 30.7 ps (SS), the top's registers facing them 79.2 ps at SS (53 over), 45.2 ps at FF | `runs/top_rebuild.rst`, top run 8 database |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/top_rebuild.rst` section 6, top run 9 (third fix round, 583fb8c) |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | met in every mode and corner; output setup -1.5 ps on `scan_out[15]` (top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/top_rebuild.rst` section 6, top run 9 |
+| gj_top sign-off hold WNS | 0 ps | +7.6 ps SS, +2.9 ps FF, +5.2 ps TT in func and capture; -3.3 ps at FF in shift on 2 AXI4-Lite inputs (top run 8: -16.9 ps) | `runs/top_rebuild.rst` section 6, top run 9 |
+| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass (top run 8: 425.0 ps, 2 pins) | `runs/top_rebuild.rst` section 6, top run 9 |
+| gj_top port registers from the mean arrival | 45.5 ps | `make check-skew-top` passes: the top's registers facing the partitions within 23.6 ps (SS) and 15.7 ps (FF), partition port registers 30.6 ps (top run 8: 79.2 ps, 53 over) | `runs/top_rebuild.rst` section 5, third fix round database |
 | gj_top clock slew at TT | 60 ps | clocks check passes | top run 8 |
 | gj_top static drop | 2% | VDD 1.62%, VSS 1.36%, VDDGJ 1.44% | `runs/top_rebuild.rst`, top run 8 |
 | static drop of both levels x 1.25 | under 3% | VDD 2.03%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 8 and partition run 13 |
-| flat timing, every mode, SS and FF | 0 ps | setup -58.0 ps (SS func_off), hold -14.0 ps (SS), -16.9 ps (FF), inside a partition hold +13.5 ps (FF) | `make flat-timing`, top run 8 database |
-| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 8 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: 20 chains shift (1,857 s), four-pulse capture with 0 wrong bits and lite_clk rising twice (1,980 s), reset, isolation (first pass: capture failed its clock check) | `make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`, top run 8 netlists |
+| flat timing, every mode, SS and FF | 0 ps | third fix round: setup +2.2 ps (SS func_off), hold +7.6 ps (SS), +2.9 ps (FF func), -7.6 ps (FF shift, AXI4-Lite inputs); with the last ECO's six swaps every mode and corner passes (FF shift hold +2.9 ps) | `make flat-timing`, `runs/top_rebuild.rst` sections 5 and 6 |
+| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 9 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: 20 chains shift (1,676 s), four-pulse capture with 0 wrong bits and lite_clk rising twice (1,780 s), reset (44 s), isolation (145 s) | `make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`, third fix round netlists |
 | gj_top power, workload window | - | 195.6 mW | top run 8 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
@@ -147,8 +150,8 @@ Other targets:
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
 | `make handoff` | both levels' hand-off views, each read back by a tool that uses it (`doc/integration.rst`) |
-| `make top-vt` | the threshold-voltage round on the fix round's database (the default finish) |
-| `make TOP_FINISH_FROM=fix top-handoff` | the top finished from the fix round, without the threshold-voltage round (`drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
+| `make top-vt`, `make top-last` | the threshold-voltage round on the fix round's database, and the last ECO's named swaps on it (the default finish) |
+| `make TOP_FINISH_FROM=vt top-handoff` | the top finished from the threshold-voltage round, without the last ECO (`fix`: the fix round, `drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
 | `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make part-survivors-proof` | formal proofs for the five surviving control mutants of partition run 13 (`part-survivors-proof-bad` shows each failing on a bad input) |
@@ -164,16 +167,14 @@ Other targets:
 
 ## Open items
 
-- The top is not signed off. Top run 8 on the rebuilt top gave SIGNOFF FAIL
-  (`runs/top_rebuild.rst`), and `signoff/pending` holds its four open items
-  with their figures and the fix for each. The second fix round with those
-  fixes has to run again for hold at SS (dbdc81b), then the
-  threshold-voltage round, finishing and a sign-off run. The fix round's
-  first run on the rebuilt top was stopped: it put leaf buffers for two
-  partition clock pins at the partitions' centres, and their nets crossed
-  the partitions (0a70de9 leaves those pins out). The slew and fix rounds
-  route every signal net again, which moves nets that were not edited and
-  costs about an hour each at eight threads.
+- The top is not signed off. Top run 9 failed slack on output setup
+  (-1.5 ps, `scan_out[15]`) and on hold at FF in shift (-3.3 ps, two
+  AXI4-Lite inputs), and was stopped before its ir, clocks, sdc,
+  constrained and exceptions groups ended. `signoff/pending` holds those
+  two items. The last ECO stage mends both, and its database has not been
+  through a whole sign-off run. The fix round routes every signal net
+  twice (86 min at eight threads), because the hold repair needs the
+  extracted wires of its new clock buffers.
 - The spill buses' pins fill every M5 track of the channels at the south
   edge. Each detailed route of the top spends most of its time in a few
   tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
@@ -181,16 +182,11 @@ Other targets:
 - `m_spill_tready` and `s_spill_tvalid` reach clock gate enables from the
   south edge, 150 to 190 um away, and the gates take the clock a tree level
   before the port registers; those enables missed setup by up to 61 ps.
-  Swapping such a gate for its SLVT twin, now in the fix round ahead of its
-  clock window and hold repair, with repeaters on long wires of slow paths,
-  took the setup of the threshold-voltage round from -59.6 to -2.2 ps in
-  the flow (`runs/closure.rst`, sections 10 and 11, `runs/top_rebuild.rst`
-  section 4); no sign-off run has read it yet.
-- `make check-skew-top` puts 53 of the top's 1,527 registers facing the
-  partitions outside the 45.5 ps window at SS (worst `u_power/powered_reg`,
-  79.2 ps early, on a free leaf). The fix round's clock window does not
-  find that register among the partition-facing ones in its own session;
-  why is not yet known (`runs/top_rebuild.rst`, section 2).
+  The fix round swaps such gates for their SLVT twins and puts repeaters on
+  long wires, and top run 9 met setup in every mode and corner.
+- Flat timing, the threshold-voltage round and sign-off read hold at FF in
+  shift mode differently for the AXI4-Lite inputs (-7.6 ps, no miss, and
+  -3.3 ps on the same database), because their port references differ.
 - The partition's utilization is 52.9% at global placement, under the
   specification's 54%, and 54.0% routed. With its outputs registered the netlist has less
   area, and the outline stays at the 92.448 um frozen with the RTL, because
