@@ -413,40 +413,33 @@ The figures below rest on estimates and not on a characterized view.
 9 Status
 ========
 
-The partition is signed off. It was rebuilt from RTL whose outputs all
-leave registers, and sign-off run 13 of ``gj_part`` gives SIGNOFF PASS on
-the database of the present views (setup +19.0 ps, hold 13.4 ps at FF). The
-top is not signed off. Its last whole run, top run 9, met setup, slew and
-placement and failed two slack items, and it was stopped before its ir,
-clocks, sdc, constrained and exceptions groups ended. The last ECO stage
-mends both items and has not been through a whole run. Both stand in
-``signoff/pending``. No pending row starts with ``tool:``, so no item rests
-on a fault of the sign-off command.
+Both levels are signed off. Sign-off run 13 of ``gj_part`` gives SIGNOFF
+PASS on the database of the present partition views (setup +19.0 ps, hold
+13.4 ps at FF), and top run 10 of ``gj_top`` gives SIGNOFF PASS on the
+database that ``make top-handoff`` builds at 02ae0f2 (setup +2.1 ps, hold
++2.9 ps, static drop at most 1.62%, 195.9 mW in the workload window).
+``signoff/pending`` is empty, so no item rests on a pending row or on a
+fault of the sign-off command.
 
-The items that are not signed off are listed below with their figures.
+The items below are met but thin, or rest on a target that is not a
+sign-off limit.
 
-.. table:: Open items
+.. table:: Margins and targets
 
    =================================  ========================================  ============  ============
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
-   ``gj_top`` output setup, SS        -1.5 ps, ``u_part3/scan_out[3]`` to       0 ps          top run 9
-                                      ``scan_out[15]``
-   ``gj_top`` hold, FF, shift         -3.3 ps on 2 endpoints from the           0 ps          top run 9
-                                      ``s_axil_`` inputs
-   ``gj_top`` static drop, clocks,    not judged on the present database        see above     top run 8
-   sdc, exceptions                    (passed on top run 8)
-   ``gj_top`` timing models           written with AXI4-Lite arcs; read-back    read-back     top run 8
-                                      not run on them (section 10)              passes        database
+   ``gj_top`` setup and hold          +2.1 ps and +2.9 ps                       0 ps          top run 10
    ``gj_part`` hold at FF             13.4 ps, a margin for flat timing and     14 ps target  partition
                                       not a sign-off limit                                    run 13
+   static drop of both levels         at most 2.03% scaled by 1.25              3%            top run 10,
+                                                                                              part run 13
    =================================  ========================================  ============  ============
 
-The static drop of the top (VDD 1.62%, VSS 1.36%, VDDGJ 1.44%, limit 2%)
-and of both levels together (at most 2.03% scaled, limit 3%) pass on top
-run 8. The partitions' clock arrival (``make check-skew-top``, at most
-30.6 ps), the scan shift, capture, reset and isolation simulations pass on
-the netlists of top run 9's database.
+The partitions' clock arrival (``make check-skew-top``, port registers
+within 18.2 ps), flat timing in every mode, the scan shift, capture, reset
+and isolation simulations and the read-back of every hand-off view pass on
+top run 10's database.
 
 The causes and the work that follows are recorded in ``runs/top_rebuild.rst``,
 ``runs/closure.rst``, ``runs/top_signoff.rst``

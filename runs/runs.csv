@@ -113,3 +113,4 @@ top_rev2,gj_top,fix,-29.0,-219.0,-152.0,0,0,11212.3,fix round at 48533e9 from th
 top_rev2,gj_top,vt,-2.2,,-13.9,0,0,11212.3,threshold-voltage round: flat SS func -0.3 ps; hold -13.9 ps at SS on the head-register scan path, which the fix round repaired at FF only; not finished
 top_rev3,gj_top,fix,-38.0,-208.0,-154.0,0,0,11229.0,fix round at b731a6b from the slew round: partition pins by direction in the clock window (271 clock delay stages); 6 leaf buffers; 6 slew and 7 wire repeaters; 35 hold cells and 7 more on the first route's extracted wires; routed twice; clean after 9 and 12 iterations; hold figure is the two-corner session's false AXI4-Lite misses
 top_rev3,gj_top,vt,-1.5,,7.6,0,0,11229.0,threshold-voltage round at 583fb8c: 138 swaps with 4 clock delay stages; flat SS func +3.0 ps; worst scan_out[15] in the partition-view session
+top_rev3,gj_top,last,2.1,,2.9,0,0,11229.0,last ECO at 02ae0f2: six named threshold-voltage swaps (partition 3 clock gate; lite clock mux root branch and two leaves); finished and signed off as top run 10 (SIGNOFF PASS; sign-off figures)

@@ -306,3 +306,56 @@ take their SLVT twins, which bring the AXI4-Lite registers' clock earlier
 in every mode. ``make flat-timing`` on a hand-off netlist with the same
 six swaps passed in every mode and corner (FF shift hold +2.9 ps, SS func
 setup +3.1 ps); with the mux and leaves alone it read -0.6 ps.
+
+7 Top run 10
+============
+
+``make NUM_CORES=8 TOP_CORES=8 top-handoff`` at 02ae0f2 ran the last ECO
+stage and finished its database. ``signoff run signoff/gj_top.toml -j 10
+--record`` on it (19:12 to 20:37, 85 min, ``signoff/pending`` empty) gave
+SIGNOFF PASS::
+
+   PASS  slack        72 of 72 items passed, 1239 s
+   PASS  electrical   25 of 25 items passed, 1237 s
+   PASS  clocks       29 of 29 items passed, 4423 s
+   PASS  ir           3 of 3 items passed, 4441 s
+   figures: ... power_mw=195.91 ... setup_slack_ns=0.002086 hold_slack_ns=0.002886 timed_endpoints=1.2028e+05
+   SIGNOFF PASS gj_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check passed on the same database and its hand-off views:
+
+.. table:: Own checks on top run 10's database
+
+   ============================  ===========================================================
+   check                         result
+   ============================  ===========================================================
+   ``make flat-timing``          pass in every mode at SS and FF: setup +2.2 ps (SS
+                                 func_off), hold +7.6 ps (SS), +2.9 ps (FF), 416 s
+   ``make check-skew-top``       pass: facing registers 23.5 ps (SS), 15.8 ps (FF);
+                                 partition port registers 12.9 ps (SS), 18.2 ps (FF)
+   ``make check-drop-sum``       pass: VDD 2.029%, VDDGJ 1.979%, VSS 1.915% scaled (3%)
+   ``make check-routed-top``     pass
+   ``make check-routed-part``    pass (partition run 13's database)
+   ``make sim-scan-top``         pass, 20 chains, 1,702 s
+   ``make sim-capture-top``      pass, four pulses, lite_clk rising twice, 0 wrong bits,
+                                 640 flops unknown from SRAM read data, 1,832 s
+   ``make sim-reset4-top``       pass, 46 s
+   ``make sim-isolation``        pass, 133 s
+   ``make top-readback``         every top view read back (LEF, UPF, netlist, SPEF of each
+                                 corner, SDC of each mode, Liberty of each corner, GDS)
+   ============================  ===========================================================
+
+.. table:: The top from the first pass to top run 10
+
+   ===================  ==========================  ==========================  ==========================
+   item                 first pass (run 6)          top run 8                   top run 10
+   ===================  ==========================  ==========================  ==========================
+   setup WNS            -128.0 ps                   -59.6 ps                    +2.1 ps
+   output setup         -32.8 ps                    met                         met
+   hold WNS             -3.4 ps (FF, shift)         -16.9 ps (FF)               +2.9 ps
+   slew                 328.6 ps, 1 pin             425.0 ps, 2 pins            met
+   static drop          2.53%                       1.62%                       1.62%
+   placement            pass                        2 cells far from a tap      pass
+   power                197.5 mW                    195.6 mW                    195.9 mW
+   verdict              SIGNOFF OPEN                SIGNOFF FAIL                SIGNOFF PASS
+   ===================  ==========================  ==========================  ==========================

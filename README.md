@@ -16,7 +16,7 @@ The partition after routing (sign-off run 13).
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
 The rebuilt top after routing, with the four partitions' GDS merged in (the
-third fix round's database of top run 9): the logic strip along the north with its M5 wires,
+database of top run 9; the six swaps of top run 10 change no shape): the logic strip along the north with its M5 wires,
 the four staging SRAMs in the strip (empty cells in the kit's GDS), the
 keep-out at the north-east corner, the four partitions in a row across the
 south and the channels between them.
@@ -48,28 +48,26 @@ drop of 2.53% against 2%. This revision fixes each class at its cause
 - The top keeps cells out of the rows in the partitions' grid margin and
   has a denser upper grid (M7 every 5.4 um, M8 and M9 1.8 um every 9.0 um).
 
-The partition was rebuilt from synthesis with the new RTL and its frozen
-outline, and `signoff run signoff/gj_part.toml` gives SIGNOFF PASS on it
-(run 13, setup +19.0 ps, hold 13.4 ps, `runs/part_signoff.rst`, section 12). The top was rebuilt
-from its floorplan on the new partition's views. Its tree stage ended at
-setup -22.2 ps, its global route left an overflow of 27 within its bound,
-detailed routing was clean after 19 iterations, and the slew round routed
-every net again clean (`runs/runs.csv`, top_rev1). Top run 8 on the first
-fix round gave SIGNOFF FAIL with setup -59.6 ps, hold -16.9 ps, two slew
-pins and two cells far from a tap. The third fix round (b731a6b) puts
-repeaters on far slew loads, takes the partition pins by direction in its
-clock window, and repairs hold again on the first route's extracted wires
-before routing once more; the threshold-voltage round moves a short path's
-own clock delay stages (583fb8c). Top run 9 on that database
-(`runs/top_rebuild.rst`, sections 5 and 6) met setup in every mode and
-corner, slew, placement and every other group that ended, and failed slack
-on two items only: output setup -1.5 ps on `scan_out[15]` and hold -3.3 ps
-at FF in shift on two AXI4-Lite inputs. It was stopped before its ir group
-ended. The last ECO stage (02ae0f2) mends both at their clocks with six
-named threshold-voltage swaps, after which flat timing passes in every
-mode and corner. That database has not yet been through a whole sign-off
-run, so the top is not signed off. The figures in the table below name
-their run.
+Both levels are signed off. The partition was rebuilt from synthesis with
+the new RTL and its frozen outline, and `signoff run signoff/gj_part.toml`
+gives SIGNOFF PASS on it (run 13, setup +19.0 ps, hold 13.4 ps,
+`runs/part_signoff.rst`, section 12). The top was rebuilt from its
+floorplan on the new partition's views, and `signoff run
+signoff/gj_top.toml` gives SIGNOFF PASS on the database that
+`make top-handoff` builds at 02ae0f2 (top run 10, setup +2.1 ps, hold
++2.9 ps, `runs/top_rebuild.rst`, section 7), with `signoff/pending` empty.
+Every own check passes on that database: flat timing in every mode at SS
+and FF, `check-skew-top`, `check-drop-sum`, `check-routed-top`, the scan
+shift, capture, reset and isolation simulations, and the read-back of the
+top's hand-off views. On the way there, top run 8 failed setup by 59.6 ps
+and hold by 16.9 ps. The third fix round (b731a6b) puts repeaters on far
+slew loads, takes the partition pins by direction in its clock window, and
+repairs hold again on the first route's extracted wires before routing once
+more, and the threshold-voltage round moves a short path's own clock delay
+stages (583fb8c). Top run 9 on that database missed output setup by 1.5 ps
+and hold at FF in shift by 3.3 ps, and the last ECO stage (02ae0f2) mends
+both with six named threshold-voltage swaps (`runs/top_rebuild.rst`,
+sections 5 and 6). The figures in the table below name their run.
 
 The RTL is frozen at commit 922b57d. The freeze was reopened for three
 changes, each for a report: the registered partition outputs (2eb8bcd, top
@@ -115,18 +113,18 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/top_rebuild.rst` section 6, top run 9 (third fix round, 583fb8c) |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | met in every mode and corner; output setup -1.5 ps on `scan_out[15]` (top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/top_rebuild.rst` section 6, top run 9 |
-| gj_top sign-off hold WNS | 0 ps | +7.6 ps SS, +2.9 ps FF, +5.2 ps TT in func and capture; -3.3 ps at FF in shift on 2 AXI4-Lite inputs (top run 8: -16.9 ps) | `runs/top_rebuild.rst` section 6, top run 9 |
-| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass (top run 8: 425.0 ps, 2 pins) | `runs/top_rebuild.rst` section 6, top run 9 |
-| gj_top port registers from the mean arrival | 45.5 ps | `make check-skew-top` passes: the top's registers facing the partitions within 23.6 ps (SS) and 15.7 ps (FF), partition port registers 30.6 ps (top run 8: 79.2 ps, 53 over) | `runs/top_rebuild.rst` section 5, third fix round database |
-| gj_top clock slew at TT | 60 ps | clocks check passes | top run 8 |
-| gj_top static drop | 2% | VDD 1.62%, VSS 1.36%, VDDGJ 1.44% | `runs/top_rebuild.rst`, top run 8 |
-| static drop of both levels x 1.25 | under 3% | VDD 2.03%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 8 and partition run 13 |
-| flat timing, every mode, SS and FF | 0 ps | third fix round: setup +2.2 ps (SS func_off), hold +7.6 ps (SS), +2.9 ps (FF func), -7.6 ps (FF shift, AXI4-Lite inputs); with the last ECO's six swaps every mode and corner passes (FF shift hold +2.9 ps) | `make flat-timing`, `runs/top_rebuild.rst` sections 5 and 6 |
-| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 9 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: 20 chains shift (1,676 s), four-pulse capture with 0 wrong bits and lite_clk rising twice (1,780 s), reset (44 s), isolation (145 s) | `make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`, third fix round netlists |
-| gj_top power, workload window | - | 195.6 mW | top run 8 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/top_rebuild.rst` section 7, top run 10 (02ae0f2) |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | +2.1 ps, outputs met (top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/top_rebuild.rst` section 7, top run 10 |
+| gj_top sign-off hold WNS | 0 ps | +2.9 ps (top run 8: -16.9 ps) | `runs/top_rebuild.rst` section 7, top run 10 |
+| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass (top run 8: 425.0 ps, 2 pins) | `runs/top_rebuild.rst` section 7, top run 10 |
+| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: facing registers 23.5 ps (SS), 15.8 ps (FF), partition port registers 12.9 ps (SS), 18.2 ps (FF) (top run 8: 79.2 ps, 53 over) | `runs/top_rebuild.rst` section 7, top run 10 database |
+| gj_top clock slew at TT | 60 ps | clocks check passes | top run 10 |
+| gj_top static drop | 2% | VDD 1.62%, VSS 1.36%, VDDGJ 1.44%; ir check passes | `make check-drop-sum` report, top run 10 |
+| static drop of both levels x 1.25 | under 3% | VDD 2.03%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 10 and partition run 13 |
+| flat timing, every mode, SS and FF | 0 ps | setup +2.2 ps (SS func_off), hold +7.6 ps (SS), +2.9 ps (FF), inside a partition hold +13.5 ps (FF) | `make flat-timing`, top run 10 database |
+| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 10 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: 20 chains shift (1,702 s), four-pulse capture with 0 wrong bits and lite_clk rising twice (1,832 s), reset (46 s), isolation (133 s) | `make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`, top run 10 netlists |
+| gj_top power, workload window | - | 195.9 mW | top run 10 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -167,14 +165,12 @@ Other targets:
 
 ## Open items
 
-- The top is not signed off. Top run 9 failed slack on output setup
-  (-1.5 ps, `scan_out[15]`) and on hold at FF in shift (-3.3 ps, two
-  AXI4-Lite inputs), and was stopped before its ir, clocks, sdc,
-  constrained and exceptions groups ended. `signoff/pending` holds those
-  two items. The last ECO stage mends both, and its database has not been
-  through a whole sign-off run. The fix round routes every signal net
-  twice (86 min at eight threads), because the hold repair needs the
-  extracted wires of its new clock buffers.
+- The fix round routes every signal net twice (86 min at eight threads),
+  because its hold repair needs the extracted wires of its new clock
+  buffers, and the top's margins are thin: setup +2.1 ps and hold +2.9 ps
+  in top run 10. The last two misses of top run 9 were mended by named
+  swaps (`flow/gj_top/last_eco.tcl`), which name cells of this database and
+  stop the stage if a rebuild gives those cells other masters.
 - The spill buses' pins fill every M5 track of the channels at the south
   edge. Each detailed route of the top spends most of its time in a few
   tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
@@ -186,7 +182,7 @@ Other targets:
   long wires, and top run 9 met setup in every mode and corner.
 - Flat timing, the threshold-voltage round and sign-off read hold at FF in
   shift mode differently for the AXI4-Lite inputs (-7.6 ps, no miss, and
-  -3.3 ps on the same database), because their port references differ.
+  -3.3 ps on top run 9's database), because their port references differ.
 - The partition's utilization is 52.9% at global placement, under the
   specification's 54%, and 54.0% routed. With its outputs registered the netlist has less
   area, and the outline stays at the 92.448 um frozen with the RTL, because
@@ -202,9 +198,9 @@ Other targets:
 - The model writer makes no AXI4-Lite arcs, because `lite_clk` is
   generated inside the block. The model sessions now define it on
   `axil_aclk` as well and shift those arcs by the port's arrival
-  (`flow/handoff.tcl`). The top's hand-off views of top run 8's database
-  were written with this; their read-back (`make top-readback`) has not
-  run on them. The models' clock-to-output arcs are up to 43 ps optimistic
+  (`flow/handoff.tcl`). The top's hand-off views of top run 10's database
+  were written with this and `make top-readback` reads every one of them
+  back. The models' clock-to-output arcs are up to 43 ps optimistic
   for hold at both levels against flat timing (`doc/integration.rst`,
   section 10).
 - The rebuilt top's tree stage inserted 8,673 hold buffers for 3,214
