@@ -6,8 +6,18 @@
 
 import pya
 
+# Via arrays, fillers and taps are left out of the picture, because their
+# boxes would cover the placed cells, the channels and the keep-out.
+layout = pya.Layout(True)
+layout.read(gds)
+top = layout.top_cell()
+hidden = [instance for instance in top.each_inst()
+          if instance.cell.name.startswith(("VIA", "via", "FILLER", "TAPCELL"))]
+for instance in hidden:
+    instance.delete()
+
 view = pya.LayoutView()
-view.load_layout(gds, True)
+view.show_layout(layout, True)
 view.load_layer_props(lyp)
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")

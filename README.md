@@ -11,15 +11,17 @@ of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 
 ![Partition gj_part after routing](runs/gj_part_layout.png)
 
-The partition after routing (sign-off run 13).
+The partition after routing (sign-off run 13): its four SRAMs along the
+sides and the logic between them, with its M5 wires. Via arrays, fillers
+and taps are left out of both pictures, and each instance is drawn as its
+outline.
 
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The rebuilt top after routing, with the four partitions' GDS merged in (the
-database of top run 9; the six swaps of top run 10 change no shape): the logic strip along the north with its M5 wires,
-the four staging SRAMs in the strip (empty cells in the kit's GDS), the
-keep-out at the north-east corner, the four partitions in a row across the
-south and the channels between them.
+The top after routing (the database of top run 10): the logic strip along
+the north with its M5 wires and its four staging SRAMs, the keep-out at the
+north-east corner, the four partitions in a row across the south, and the
+channels between them.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, the
