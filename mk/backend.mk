@@ -128,4 +128,4 @@ part-picture: runs/gj_part_layout.png
 
 # Every check in every mode. It takes hours, so it is not part of CI.
 part-signoff: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/synth.v
-	signoff run signoff/gj_part.toml --out $(BUILD)/signoff/gj_part
+	$(SIGNOFF) run signoff/gj_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gj_part

@@ -118,12 +118,15 @@ part-views:        $(PART_DIR)/views/gj_part.lef
 # routed partition. A folder of placed views (build/gj_part/views) serves
 # where the partition is not routed, as in CI.
 PART_VIEWS_DIR ?= $(PART_DIR)/handoff
-PART_VIEWS     := $(PART_VIEWS_DIR)/gj_part.lef $(PART_VIEWS_DIR)/gj_part.SS.lib
-TOP_STAGE_INPUTS := flow/common.tcl flow/gj_top/settings.tcl
+PART_VIEWS     := $(addprefix $(PART_VIEWS_DIR)/gj_part.,lef SS.lib TT.lib FF.lib)
+
+# Timing-driven placement and every later stage read the partition's
+# Liberty, so each stage reruns when a view changes.
+TOP_STAGE_INPUTS := flow/common.tcl flow/gj_top/settings.tcl $(PART_VIEWS)
 TOP_ENV := BLOCK_VIEWS_DIR=$(abspath $(PART_VIEWS_DIR))
 
 # The Liberty views are written in the same run as the abstract.
-$(PART_VIEWS_DIR)/gj_part.SS.lib: $(PART_VIEWS_DIR)/gj_part.lef ;
+$(addprefix $(PART_VIEWS_DIR)/gj_part.,SS.lib TT.lib FF.lib): $(PART_VIEWS_DIR)/gj_part.lef ;
 
 $(TOP_DIR)/synth.sum: $(TOP_RTL) rtl/gj_config.vh flow/gj_top/config.mk $(PART_VIEWS) FORCE
 	$(call stamp,$(SYNTH_DONT_USE))

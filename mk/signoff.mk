@@ -27,17 +27,38 @@ check-lock:
 
 # Every level from the committed sources to GDS, the sign-off of each level
 # and the own checks. It takes hours and runs outside CI. The partition
-# comes first, because the top reads its hand-off views. Each step stops
-# the target on a failure, and the own checks run even when a sign-off run
-# reports SIGNOFF OPEN.
+# comes first, because the top reads its hand-off views. The partition's
+# sign-off then runs beside the top's build, and the top's sign-off beside
+# the simulations and the physical checks. Every step runs even when an
+# earlier one fails or a sign-off run reports SIGNOFF OPEN, and the target
+# fails at the end if any step failed.
+SIGNOFF_CORES ?= 8
+PART_SIGNOFF_CORES ?= 4
+
 top-signoff: $(BUILD)/gj_top/final.gds
-	$(SIGNOFF) run signoff/gj_top.toml --out $(BUILD)/signoff/gj_top
+	$(SIGNOFF) run signoff/gj_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gj_top
+
+.PHONY: signoff-part-run signoff-top-build signoff-top-run signoff-sims signoff-phys
+
+signoff-part-run:
+	$(MAKE) --no-print-directory -j1 SIGNOFF_CORES=$(PART_SIGNOFF_CORES) part-signoff
+signoff-top-build:
+	$(MAKE) --no-print-directory -j1 NUM_CORES=8 TOP_CORES=8 top-handoff top-picture
+signoff-top-run:
+	$(MAKE) --no-print-directory -j1 top-signoff
+signoff-sims:
+	$(MAKE) --no-print-directory -j1 sim-checks
+signoff-phys:
+	$(MAKE) --no-print-directory -j1 check-routed-part check-routed-top check-skew-part check-skew-top flat-timing
 
 signoff:
-	$(MAKE) --no-print-directory part-handoff part-picture
-	$(MAKE) --no-print-directory part-signoff
-	$(MAKE) --no-print-directory NUM_CORES=8 TOP_CORES=8 top-handoff top-picture
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory sim-checks
-	$(MAKE) --no-print-directory check-phys
-
+	@date -u +"== signoff started %F %T UTC at commit $$(git rev-parse --short HEAD 2>/dev/null)"
+	$(MAKE) --no-print-directory -j1 part-handoff part-picture
+	@status=0; \
+	date -u +"== partition built %F %T UTC"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-part-run signoff-top-build || status=1; \
+	date -u +"== top built %F %T UTC"; \
+	$(MAKE) --no-print-directory -k -j3 signoff-top-run signoff-sims signoff-phys || status=1; \
+	$(MAKE) --no-print-directory check-drop-sum || status=1; \
+	date -u +"== signoff ended %F %T UTC, status $$status"; \
+	exit $$status

@@ -5,7 +5,7 @@
 # Thread count is pinned, because the detailed router's result depends on it.
 TOP_CORES       ?= 8
 TOP_BACKEND_SDC := constraints/gj_top_flow.sdc
-TOP_INPUTS      := flow/common.tcl flow/backend.tcl flow/gj_top/settings.tcl
+TOP_INPUTS      := flow/common.tcl flow/backend.tcl flow/gj_top/settings.tcl $(PART_VIEWS)
 TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
 
 # The partition's GDS comes from the same folder as its views.
