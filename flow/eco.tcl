@@ -25,10 +25,11 @@ report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1
 record_stage ${eco_to}_start 0
 
-# Hold is repaired to the 14 ps target, and a second round mends what
-# routing the new buffers takes off. A 4 ps allowance above the target
+# Hold is repaired 1 ps above the 14 ps target, and a second round mends
+# what routing the new buffers takes off. The whole reroute moved scan
+# paths repaired to exactly 14 ps down to 13.5 ps, and a 4 ps allowance
 # took 1,606 buffers onto the scan paths and cost 13 ps of setup.
-set hold_target 14
+set hold_target 15
 set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
 set hold_worst 1e6
 foreach corner {SS FF} {
