@@ -40,12 +40,15 @@ top-signoff: $(BUILD)/gj_top/final.gds
 
 .PHONY: signoff-part-run signoff-top-build signoff-top-run signoff-sims signoff-phys
 
+# The sign-off runs call the tool directly, because the steps before them
+# built what they read. Two make processes that check the same stamps side
+# by side race on their temporary files.
 signoff-part-run:
-	$(MAKE) --no-print-directory -j1 SIGNOFF_CORES=$(PART_SIGNOFF_CORES) part-signoff
+	$(SIGNOFF) run signoff/gj_part.toml -j $(PART_SIGNOFF_CORES) --out $(BUILD)/signoff/gj_part
 signoff-top-build:
 	$(MAKE) --no-print-directory -j1 NUM_CORES=8 TOP_CORES=8 top-handoff top-picture
 signoff-top-run:
-	$(MAKE) --no-print-directory -j1 top-signoff
+	$(SIGNOFF) run signoff/gj_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gj_top
 signoff-sims:
 	$(MAKE) --no-print-directory -j1 sim-checks
 signoff-phys:
