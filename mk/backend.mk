@@ -13,13 +13,13 @@ PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
 PLATFORM_GDS  := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
                    asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-# Finishing starts from the second ECO round, which copies the first when
-# nothing is left to repair.
-FINISH_FROM   := eco2
+# Finishing starts from the hold swaps on the second ECO round, which
+# copies the first when nothing is left to repair.
+FINISH_FROM   := vt
 
 BACKEND_INPUTS := flow/common.tcl flow/backend.tcl flow/gj_part/settings.tcl
 
-.PHONY: part-stitch part-cts part-route part-eco part-eco2 part-final part-handoff part-picture part-signoff
+.PHONY: part-stitch part-cts part-route part-eco part-eco2 part-vt part-final part-handoff part-picture part-signoff
 
 # $(call backend_stage,SCRIPT,LOG,ENVIRONMENT)
 define backend_stage
@@ -59,6 +59,11 @@ $(BACKEND_DIR)/eco2.sum: $(BACKEND_DIR)/eco.odb $(BACKEND_SDC) $(BACKEND_INPUTS)
 	$(call stamp,$(BACKEND_CORES))
 $(BACKEND_DIR)/eco2.odb: $(BACKEND_DIR)/eco2.sum
 	$(call backend_stage,flow/eco.tcl,eco2,ECO_FROM=eco ECO_TO=eco2)
+
+$(BACKEND_DIR)/vt.sum: $(BACKEND_DIR)/eco2.odb $(BACKEND_SDC) $(BACKEND_INPUTS) flow/hold_vt.tcl flow/slow_paths.tcl FORCE
+	$(call stamp)
+$(BACKEND_DIR)/vt.odb: $(BACKEND_DIR)/vt.sum
+	$(call backend_stage,flow/hold_vt.tcl,vt,VT_FROM=eco2)
 
 $(BACKEND_DIR)/final.sum: $(BACKEND_DIR)/$(FINISH_FROM).odb $(BACKEND_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)
@@ -122,6 +127,7 @@ part-cts:     $(BACKEND_DIR)/cts.odb
 part-route:   $(BACKEND_DIR)/route.odb
 part-eco:     $(BACKEND_DIR)/eco.odb
 part-eco2:    $(BACKEND_DIR)/eco2.odb
+part-vt:      $(BACKEND_DIR)/vt.odb
 part-final:   $(BACKEND_DIR)/final.gds
 part-handoff: $(HANDOFF_DIR)/gj_part.lef
 part-picture: runs/gj_part_layout.png

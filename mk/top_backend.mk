@@ -72,7 +72,7 @@ $(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.sum
 # is placed or routed again (vt_eco.tcl). Setup is judged at SS with the
 # partition's views and then flat, hold at FF in the shift, func and
 # capture modes.
-VT_INPUTS := flow/gj_top/vt_eco.tcl flow/gj_top/flat_swaps.tcl flow/gj_top/slow_paths.tcl \
+VT_INPUTS := flow/gj_top/vt_eco.tcl flow/gj_top/flat_swaps.tcl flow/slow_paths.tcl \
              checks/phys/flat_timing.tcl $(wildcard constraints/gj_top_*.sdc constraints/gj_derate.sdc) \
              $(PART_VIEWS_DIR)/gj_part.v $(PART_VIEWS_DIR)/gj_part.spef
 

@@ -12,7 +12,7 @@
 set ::flat_load_only 1
 source $::env(CHECKS_DIR)/flat_timing.tcl
 
-source $::env(FLOW_DIR)/gj_top/slow_paths.tcl
+source $::env(FLOW_DIR)/slow_paths.tcl
 
 set swap_file $::env(SWAP_FILE)
 set setup_target 15

@@ -88,7 +88,7 @@ proc swap {name vt reason} {
   return 1
 }
 
-source $::env(FLOW_DIR)/gj_top/slow_paths.tcl
+source $::env(FLOW_DIR)/slow_paths.tcl
 
 proc worst {side} {
   return [expr {[sta::worst_slack_cmd $side] * 1e12}]
