@@ -372,3 +372,34 @@ simulation (four chains of 1,031 and 1,032 flops) and the four-state reset
 simulation. The five control mutants that survive (92, 102, 103, 105 and
 107) are new draws on the new netlist: one removes the output queue's
 reset, four force slot 2 of a way's write buffer.
+
+13 Release build, runs 14 and 15
+================================
+
+The release build rebuilt the partition from synthesis in an empty folder
+(``runs/release.rst``, section 2). Run 14, at 48e654d with hold repaired
+to 15 ps in both ECO rounds, gives SIGNOFF PASS with hold 13.5 ps at FF,
+still short of the 14 ps target after the second round's full reroute.
+Run 15, at 4f68b00 after the threshold-voltage hold stage
+(``flow/hold_vt.tcl``), gives SIGNOFF PASS with setup +20.9 ps and hold
+14.7 ps at FF, which meets the target. Both are
+``signoff run signoff/gj_part.toml -j 4``.
+
+.. table:: Run 13 and the release build
+
+   ===========================  ==============  ==============  ==============
+   figure                       run 13          run 14          run 15
+   ===========================  ==============  ==============  ==============
+   commit                       922b57d         48e654d         4f68b00
+   hold repair, ECO rounds      14 ps           15 ps           15 ps
+   hold swaps                   none            none            1 register
+   cell area                    3,283.1 um2     3,298.4 um2     3,298.4 um2
+   sign-off setup WNS           +19.0 ps        +20.9 ps        +20.9 ps
+   sign-off hold WNS, FF        13.4 ps         13.5 ps         14.7 ps
+   power                        35.5 mW         35.5 mW         35.5 mW
+   verdict                      SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+   ===========================  ==============  ==============  ==============
+
+The own checks pass on run 15's database: the routed floorplan check
+(utilization 54.1%, SLVT 22.2%), port skew (40.3 ps at SS, 21.3 ps at FF)
+and the scan shift simulation (four chains of 1,031 and 1,032 flops).

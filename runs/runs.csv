@@ -114,3 +114,15 @@ top_rev2,gj_top,vt,-2.2,,-13.9,0,0,11212.3,threshold-voltage round: flat SS func
 top_rev3,gj_top,fix,-38.0,-208.0,-154.0,0,0,11229.0,fix round at b731a6b from the slew round: partition pins by direction in the clock window (271 clock delay stages); 6 leaf buffers; 6 slew and 7 wire repeaters; 35 hold cells and 7 more on the first route's extracted wires; routed twice; clean after 9 and 12 iterations; hold figure is the two-corner session's false AXI4-Lite misses
 top_rev3,gj_top,vt,-1.5,,7.6,0,0,11229.0,threshold-voltage round at 583fb8c: 138 swaps with 4 clock delay stages; flat SS func +3.0 ps; worst scan_out[15] in the partition-view session
 top_rev3,gj_top,last,2.1,,2.9,0,0,11229.0,last ECO at 02ae0f2: six named threshold-voltage swaps (partition 3 clock gate; lite clock mux root branch and two leaves); finished and signed off as top run 10 (SIGNOFF PASS; sign-off figures)
+part_rel,gj_part,global_place,-191.0,-191.0,11.5,0.0997,,3156.4,release build at 48e654d from an empty folder; as part_rev1
+part_rel,gj_part,detail_place,-2.9,-2.9,11.5,,,3157.7,
+part_rel,gj_part,cts,-11.0,-11.0,13.0,,,3326.4,
+part_rel,gj_part,global_route,-17.0,-17.0,13.0,0,,3331.0,
+part_rel,gj_part,route,0.0,0.0,11.0,0,0,3331.0,as part_rev1
+part_rel,gj_part,eco,-7.0,-7.0,14.0,0,0,3355.3,hold repaired to 15 ps; 306 hold buffers
+part_rel,gj_part,eco2,0.0,0.0,13.0,0,0,3357.5,23 hold buffers; sign-off run 14: hold 13.5 ps at FF after the full reroute
+part_rel,gj_part,vt,0.0,0.0,14.7,0,0,3357.5,hold swaps at 4f68b00: one register to RVT; sign-off run 15 (SIGNOFF PASS; hold 14.7 ps)
+top_rel,gj_top,global_place,-194.7,-22054.8,14.7,0.0971,,9373.8,release build at 48e654d; placement from the present partition views (top_rev1 was placed from earlier ones)
+top_rel,gj_top,detail_place,-0.1,-0.1,14.6,,,9526.5,
+top_rel,gj_top,stitch,0.0,0.0,14.6,,,9522.1,
+top_rel,gj_top,cts,-27.0,-182.0,5.0,,,11055.9,

@@ -1,0 +1,130 @@
+..
+   ==========================================================================
+   release.rst -- the release build from an empty folder
+   ==========================================================================
+
+=========================================
+The release build from an empty folder
+=========================================
+
+The release build is ``make signoff`` in a fresh clone whose ``build``
+folder starts empty. It rebuilds both levels from synthesis to GDS and
+their hand-off views, runs ``signoff run`` on each level and then every
+own check. It began at commit 48e654d on 2026-12-25 at 21:25 UTC, with the
+partition's backend and the top at eight threads and the partition's
+front end at four. The whole build takes about ten hours, longer than one
+working session, so it runs in stages that ``make`` resumes: a stage whose
+inputs' content is unchanged is kept, and the stage that a session's end
+cut short starts again.
+
+1 Placement from older partition views
+======================================
+
+The first check before the build was whether it would reach top run 10's
+database. It does not. Top placement is timing driven and reads the
+partition's SS Liberty view, but the placement stage's stamp did not list
+that view. The floorplan stage listed it and reran when the partition was
+rebuilt, wrote the same database, and the placement stage then kept its
+database from an earlier partition view. A placement made again from
+top run 10's own scan database and the present views differs from the
+kept one in its repair buffers:
+
+.. code-block:: text
+
+   kept placement (build at 02ae0f2)      30000 |  +0.0% |  2451 |  2468 |  20059
+   placement again, 4 or 8 threads       30000 |  +0.0% |  2451 |  2466 |  20059
+
+The two placements again at four and eight threads are the same database
+byte for byte. Every top stage from the floorplan on now lists the
+partition's LEF and its three Liberty views (f86938f), so the top is
+rebuilt from synthesis in this build. Top run 10's sign-off stands for its
+own database, which the committed sources no longer rebuild.
+
+2 Partition
+===========
+
+The partition's stages repeat the earlier rebuild (``runs/runs.csv``,
+part_rev1) exactly through detailed routing, then differ because the ECO
+rounds now repair hold to 15 ps (48e654d). The partition took 54 min from
+synthesis to its hand-off views.
+
+.. table:: Partition stages at SS (flow sessions, both corners loaded)
+
+   ===============  ==========  ==========  ==========  =============  =============================
+   stage            setup WNS   hold        cell area   time (UTC)     note
+   ===============  ==========  ==========  ==========  =============  =============================
+   global place     -191.0 ps   11.5 ps     3,156.4     21:27          as part_rev1
+   detailed place   -2.9 ps     11.5 ps     3,157.7     21:27          as part_rev1
+   tree             -11 ps      13 ps       3,326.4     21:28          as part_rev1
+   detailed route   0 ps        11 ps       3,331.0     21:45          0 markers, as part_rev1
+   ECO round 1      -7 ps       14 ps       3,355.3     22:01          306 hold buffers, 0 markers
+   ECO round 2      0 ps        13 ps       3,357.5     22:16          23 hold buffers, 0 markers
+   hold swaps       0 ps        14.7 ps     3,357.5     23:10          one register to RVT (4f68b00)
+   ===============  ==========  ==========  ==========  =============  =============================
+
+Each ECO round routes every signal net again (21,639 and 23,107 nets, the
+lists in ``build/gj_part/reports/eco*_rerouted.txt``), and the second
+round's reroute moved paths that its repair had left at 15 ps or more down
+to 13.5 ps at FF, on the write data pin of an SRAM:
+
+.. code-block:: text
+
+   Startpoint: gen_way[3].u_way/slot_row[97]$_DFFE_PP_
+   Endpoint: gen_way[3].u_way/u_sram/u_ram
+   Corner: FF
+     50.0  163.1   library hold time
+           13.5   slack (MET)
+
+A repair margin above the target does not help against that, so hold is
+now mended after the last round by threshold-voltage swaps, which move no
+cell and no wire (``flow/hold_vt.tcl``, ``make part-vt``, 4f68b00). The
+stage swapped that register from LVT to RVT, and hold at FF rose from
+13.5 ps to 14.7 ps with setup unchanged. Inside the stage the timer read a
+setup slack of -885 ps after the swap until the SPEF was read again, so
+the stage annotates the wires again after every swap. The partition's LEF,
+its three Liberty views and its clock insertion came out byte for byte as
+before the stage, so the top's stages that had already run were kept. The
+stage and the views after it were run into the release folder from commit
+4f68b00 while the top's route stage ran.
+
+.. table:: Partition sign-off in the release build
+
+   ==========================  ==============  ==============
+   figure                      run 14          run 15
+   ==========================  ==============  ==============
+   commit                      48e654d         4f68b00
+   database                    ECO round 2     hold swaps
+   sign-off setup WNS          +20.9 ps        +20.9 ps
+   sign-off hold WNS, FF       13.5 ps         14.7 ps
+   cell area                   3,298.4 um2     3,298.4 um2
+   power                       35.5 mW         35.5 mW
+   verdict                     SIGNOFF PASS    SIGNOFF PASS
+   ==========================  ==============  ==============
+
+The ``signoff`` target ran the partition's sign-off as a second make
+beside the top's build, and the two makes raced on the partition's
+synthesis stamp (``rm: cannot remove 'build/gj_part/synth.sum.new'``), so
+that run never started. Runs 14 and 15 are the same command
+(``signoff run signoff/gj_part.toml -j 4``) started by hand, and the target
+now calls the tool directly (bf21484).
+
+3 Top
+=====
+
+The top started from synthesis at 22:19 UTC on the partition of run 14,
+whose LEF, Liberty views and clock insertion are the ones that run 15's
+database gives as well (section 2).
+
+.. table:: Top stages at SS (flow sessions, both corners loaded)
+
+   ===============  ==========  ==========  ==========  =============  ====================================
+   stage            setup WNS   setup TNS   cell area   ended (UTC)    note
+   ===============  ==========  ==========  ==========  =============  ====================================
+   global place     -194.7 ps   -22,055 ps  9,373.8     22:31          top_rev1: -215.1 ps
+   detailed place   -0.1 ps     -0.1 ps     9,526.5     22:32          top_rev1: -2.7 ps
+   scan stitch      0.0 ps      0.0 ps      9,522.1     22:32          top_rev1: -28.1 ps
+   tree             -27 ps      -182 ps     11,055.9    22:59          top_rev1: -22.2 ps, 11,094.3 um2
+   ===============  ==========  ==========  ==========  =============  ====================================
+
+The tree stage's hold figure (5 ps) comes from a session with both
+corners loaded and is not a sign-off figure.

@@ -11,7 +11,7 @@ of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 
 ![Partition gj_part after routing](runs/gj_part_layout.png)
 
-The partition after routing (sign-off run 13): its four SRAMs along the
+The partition after routing (sign-off run 15, release build): its four SRAMs along the
 sides and the logic between them, with its M5 wires. Via arrays, fillers
 and taps are left out of both pictures, and each instance is drawn as its
 outline.
@@ -50,22 +50,29 @@ drop of 2.53% against 2%. This revision fixes each class at its cause
 - The top keeps cells out of the rows in the partitions' grid margin and
   has a denser upper grid (M7 every 5.4 um, M8 and M9 1.8 um every 9.0 um).
 
-Both levels are signed off. The partition was rebuilt from synthesis with
-the new RTL and its frozen outline, and `signoff run signoff/gj_part.toml`
-gives SIGNOFF PASS on it (run 13, setup +19.0 ps, hold 13.4 ps,
-`runs/part_signoff.rst`, section 12). The top was rebuilt from its
-floorplan on the new partition's views, and `signoff run
-signoff/gj_top.toml` gives SIGNOFF PASS on the database that
-`make top-handoff` builds at 02ae0f2 (top run 10, setup +2.1 ps, hold
-+2.9 ps, `runs/top_rebuild.rst`, section 7), with `signoff/pending` empty.
-Every own check passes on that database: flat timing in every mode at SS
-and FF, `check-skew-top`, `check-drop-sum`, `check-routed-top`, the scan
-shift, capture, reset and isolation simulations, and the read-back of the
-top's hand-off views. On the way there, top run 8 failed setup by 59.6 ps
-and hold by 16.9 ps. The third fix round (b731a6b) puts repeaters on far
-slew loads, takes the partition pins by direction in its clock window, and
-repairs hold again on the first route's extracted wires before routing once
-more, and the threshold-voltage round moves a short path's own clock delay
+The partition is signed off from the committed sources. The release build
+(`runs/release.rst`) rebuilt it from synthesis in an empty folder, and
+`signoff run signoff/gj_part.toml` gives SIGNOFF PASS on that database
+(run 15 at 4f68b00, setup +20.9 ps, hold 14.7 ps at FF against the 14 ps
+target). Hold is now mended after the last ECO round by
+threshold-voltage swaps, because each round's full reroute moved hold by
+up to 1.5 ps after its repair.
+
+The top is not signed off from the committed sources. Top run 10 gave
+SIGNOFF PASS (setup +2.1 ps, hold +2.9 ps, `runs/top_rebuild.rst`,
+section 7) with `signoff/pending` empty, and every own check passed on its
+database, but that database cannot be rebuilt from the sources: its
+placement was made from earlier partition views, because the placement
+stage's stamp did not list them (`runs/release.rst`, section 1). Every
+top stage now lists the partition's views, and the release build rebuilds
+the top from synthesis on the present partition, and its progress is
+recorded in `runs/release.rst`, section 3.
+
+On the way to top run 10, top run 8 failed setup by 59.6 ps and hold by
+16.9 ps. The third fix round (b731a6b) puts repeaters on far slew loads,
+takes the partition pins by direction in its clock window, and repairs
+hold again on the first route's extracted wires before routing once more,
+and the threshold-voltage round moves a short path's own clock delay
 stages (583fb8c). Top run 9 on that database missed output setup by 1.5 ps
 and hold at FF in shift by 3.3 ps, and the last ECO stage (02ae0f2) mends
 both with six named threshold-voltage swaps (`runs/top_rebuild.rst`,
@@ -87,6 +94,15 @@ register queues whose depths follow from the read-back rate, and three
 ways cannot hold the top's floorplan. Nothing was added or removed to move
 the count.
 
+## Release
+
+Release 1.0 is not made yet. It is the commit from which `make signoff`,
+in a fresh clone with an empty `build` folder, rebuilds both levels and
+gives SIGNOFF PASS for each with every own check passing, and it will be
+tagged v1.0. The release build began at 48e654d and is recorded in
+`runs/release.rst`. It takes about ten hours, so `make` resumes it from
+the stages whose inputs' content is unchanged.
+
 ## Targets and results
 
 Each figure names the run that gave it. Records are in `runs/`, and the run
@@ -99,14 +115,14 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
 | placed cells, all levels | about 105,000 (estimate) | about 155,000: partition 22,488 routed (x4), top 54,537 placed before its tree and about 65,000 with it | `doc/plan.rst` section 3, partition run 13 database, top rebuild |
 | gj_part placed WNS at SS | within 45 ps of the period | -2.9 ps | `runs/runs.csv`, part_rev1 |
-| gj_part sign-off setup WNS, every mode and corner | 0 ps | +19.0 ps | `runs/part_signoff.rst`, run 13 |
-| gj_part hold at FF | repaired to 14 ps | 13.4 ps | `runs/part_signoff.rst`, run 13 |
-| gj_part router markers, DRC, LVS, equivalence, rtl | clean | 0 markers, pass | `runs/part_signoff.rst`, run 13 |
-| gj_part static drop, ideal supplies | 0.3% | 0.15% VDD, 0.17% VSS | `runs/part_signoff.rst`, run 13 |
-| gj_part utilization | 54% | 52.9% at global placement, 54.0% routed (frozen outline) | `make check-routed-part`, run 13 database |
-| gj_part SLVT share | at most 25% | 22.4% routed | `make check-routed-part`, run 13 database |
-| gj_part port register skew | 45.5 ps | 40.2 ps SS, 21.3 ps FF | `make check-skew-part`, run 13 database |
-| gj_part scan shift simulation | every chain | 4 chains of 1,031 and 1,032 flops pass | `make sim-scan-part`, run 13 database |
+| gj_part sign-off setup WNS, every mode and corner | 0 ps | +20.9 ps | `runs/release.rst`, partition run 15 |
+| gj_part hold at FF | repaired to 14 ps | 14.7 ps (run 13: 13.4 ps) | `runs/release.rst`, partition run 15 |
+| gj_part router markers, DRC, LVS, equivalence, rtl | clean | 0 markers, pass | `runs/release.rst`, partition run 15 |
+| gj_part static drop, ideal supplies | 0.3% | 0.15% VDD, 0.17% VSS | `runs/release.rst`, partition run 15 |
+| gj_part utilization | 54% | 52.9% at global placement, 54.1% routed (frozen outline) | `make check-routed-part`, run 15 database |
+| gj_part SLVT share | at most 25% | 22.2% routed | `make check-routed-part`, run 15 database |
+| gj_part port register skew | 45.5 ps | 40.3 ps SS, 21.3 ps FF | `make check-skew-part`, run 15 database |
+| gj_part scan shift simulation | every chain | 4 chains of 1,031 and 1,032 flops pass | `make sim-scan-part`, run 15 database |
 | gj_top placed WNS at SS, flow constraints | within 45 ps of the period | -19.3 ps | `runs/runs.csv`, top_part_run8 |
 | gj_top placed WNS at SS, capture | within 45 ps of the period | 0.0 ps | `runs/top_upright_placement.rst`, top_upright2 |
 | gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
@@ -150,9 +166,10 @@ Other targets:
 | `make part-place`, `make top-place` | flow through detailed placement |
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
 | `make handoff` | both levels' hand-off views, each read back by a tool that uses it (`doc/integration.rst`) |
+| `make part-vt` | the partition's hold swaps on its second ECO round (its default finish) |
 | `make top-vt`, `make top-last` | the threshold-voltage round on the fix round's database, and the last ECO's named swaps on it (the default finish) |
 | `make TOP_FINISH_FROM=vt top-handoff` | the top finished from the threshold-voltage round, without the last ECO (`fix`: the fix round, `drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
-| `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (hours, outside CI) |
+| `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (about ten hours, outside CI; `runs/release.rst`) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make part-survivors-proof` | formal proofs for the five surviving control mutants of partition run 13 (`part-survivors-proof-bad` shows each failing on a bad input) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
@@ -167,12 +184,17 @@ Other targets:
 
 ## Open items
 
+- The top's signed-off database (top run 10) was placed from earlier
+  partition views, and the sources no longer rebuild it
+  (`runs/release.rst`, section 1). The rebuilt top in the release build
+  has no sign-off run yet.
 - The fix round routes every signal net twice (86 min at eight threads),
   because its hold repair needs the extracted wires of its new clock
   buffers, and the top's margins are thin: setup +2.1 ps and hold +2.9 ps
   in top run 10. The last two misses of top run 9 were mended by named
-  swaps (`flow/gj_top/last_eco.tcl`), which name cells of this database and
-  stop the stage if a rebuild gives those cells other masters.
+  swaps (`flow/gj_top/last_eco.tcl`), which name cells of that database and
+  stop the stage if a rebuild gives those cells other masters. Whether the
+  rebuilt top needs them, and whether its cells match, is not known yet.
 - The spill buses' pins fill every M5 track of the channels at the south
   edge. Each detailed route of the top spends most of its time in a few
   tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
@@ -218,8 +240,11 @@ Other targets:
   start sets the register (`STATUS.OVERFLOW` passes with the seed that
   `reset_phase` uses; `doc/test_plan.rst`, section 6). The bench holds 12
   runs, the sign-off tool's limit, so further cases go inside existing runs.
-- The partition's detailed routing and ECO reroute are not exactly
-  repeatable at a pinned thread count.
+- The partition's detailed routing and ECO reroute were not exactly
+  repeatable at a pinned thread count in earlier builds. The release build
+  repeated the partition's stages of part_rev1 exactly through detailed
+  routing (`runs/release.rst`, section 2), and the hold swaps stage gave
+  the same netlist twice.
 - The read-back rate runs at the stream's exact peak. The cycle model loses
   up to 19 cycles in 20,000 in rare arrival patterns (`runs/readback_rate.rst`).
 - Partition run 13 caught 15 of 20 control mutants (limit 70%). The five
