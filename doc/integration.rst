@@ -413,13 +413,19 @@ The figures below rest on estimates and not on a characterized view.
 9 Status
 ========
 
-Both levels are signed off. Sign-off run 13 of ``gj_part`` gives SIGNOFF
-PASS on the database of the present partition views (setup +19.0 ps, hold
-13.4 ps at FF), and top run 10 of ``gj_top`` gives SIGNOFF PASS on the
-database that ``make top-handoff`` builds at 02ae0f2 (setup +2.1 ps, hold
-+2.9 ps, static drop at most 1.62%, 195.9 mW in the workload window).
-``signoff/pending`` is empty, so no item rests on a pending row or on a
-fault of the sign-off command.
+The partition is signed off from the committed sources. Sign-off run 15
+of ``gj_part`` gives SIGNOFF PASS on the database that the release build
+made from an empty folder (setup +20.9 ps, hold 14.7 ps at FF), and the
+partition views of this datasheet come from that database.
+
+The top is not signed off from the committed sources. Top run 10 of
+``gj_top`` gave SIGNOFF PASS (setup +2.1 ps, hold +2.9 ps, static drop at
+most 1.62%, 195.9 mW in the workload window) on a database whose placement
+was made from earlier partition views, and the present sources do not
+rebuild that database (``runs/release.rst``, section 1). The top is being
+rebuilt from synthesis on the present partition, and its figures below
+are those of top run 10 until the rebuilt top has its own sign-off run.
+``signoff/pending`` is empty.
 
 The items below are met but thin, or rest on a target that is not a
 sign-off limit.
@@ -430,8 +436,8 @@ sign-off limit.
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
    ``gj_top`` setup and hold          +2.1 ps and +2.9 ps                       0 ps          top run 10
-   ``gj_part`` hold at FF             13.4 ps, a margin for flat timing and     14 ps target  partition
-                                      not a sign-off limit                                    run 13
+   ``gj_part`` hold at FF             14.7 ps, a margin for flat timing and     14 ps target  partition
+                                      not a sign-off limit                                    run 15
    static drop of both levels         at most 2.03% scaled by 1.25              3%            top run 10,
                                                                                               part run 13
    =================================  ========================================  ============  ============
