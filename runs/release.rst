@@ -101,6 +101,21 @@ stage and the views after it were run into the release folder from commit
    verdict                     SIGNOFF PASS    SIGNOFF PASS
    ==========================  ==============  ==============
 
+On run 15's database, ``signoff run signoff/gj_part.toml --record`` then
+renewed the partition's rows of ``runs/signoff.csv`` (SIGNOFF PASS, 28
+passed, the record check not applicable in that run), and
+``signoff run signoff/gj_part.toml --release`` gives SIGNOFF PASS with the
+release bars. Its last lines:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=3298.4 wire_length_um=1.7216e+05 power_mw=35.507
+     period_ns=0.909 setup_slack_ns=0.020876 hold_slack_ns=0.014669 ...
+   SIGNOFF PASS gj_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The ``signoff`` target ran the partition's sign-off as a second make
 beside the top's build, and the two makes raced on the partition's
 synthesis stamp (``rm: cannot remove 'build/gj_part/synth.sum.new'``), so
