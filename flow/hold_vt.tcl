@@ -32,16 +32,6 @@ proc worst {side} {
   return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
 
-proc twin {master vt} {
-  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name]} {
-    return ""
-  }
-  if {[get_lib_cells -quiet */$name] eq ""} {
-    return ""
-  }
-  return $name
-}
-
 # Names with brackets do not parse as patterns, so cells are found by
 # their full names.
 set cells_by_name [dict create]

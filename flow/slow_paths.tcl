@@ -1,5 +1,5 @@
 # ==========================================================================
-# slow_paths.tcl -- cells of the paths under a slack, from the report
+# slow_paths.tcl -- paths under a slack and threshold-voltage twins
 # ==========================================================================
 
 # Read from the text report, which shows each driver pin with its stage
@@ -35,4 +35,16 @@ proc slow_paths {side limit count} {
     }
   }
   return $paths
+}
+
+# The twin of a cell master at another threshold voltage (L, R or SL), or
+# an empty string where the libraries have none
+proc twin {master vt} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
 }

@@ -24,16 +24,6 @@ set ::clock_tree_built 1
 set ::env(SDC_FILE) [file normalize $::env(FLOW_DIR)/../constraints/gj_top_$mode.sdc]
 read_constraints
 
-proc twin {master vt} {
-  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name]} {
-    return ""
-  }
-  if {[get_lib_cells -quiet */$name] eq ""} {
-    return ""
-  }
-  return $name
-}
-
 # A cell by name or, where its name does not parse as a pattern, as an object
 proc cell_of {cell} {
   if {[string match *_p_Instance $cell]} {
