@@ -35,6 +35,11 @@ check-lock:
 SIGNOFF_CORES ?= 8
 PART_SIGNOFF_CORES ?= 4
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two sign-off runs
+# of a rebuild whose figures have moved, and SIGNOFF_FLAGS=--release
+# applies the release bars.
+SIGNOFF_FLAGS ?=
+
 top-signoff: $(BUILD)/gj_top/final.gds
 	$(SIGNOFF) run signoff/gj_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gj_top
 
@@ -44,11 +49,11 @@ top-signoff: $(BUILD)/gj_top/final.gds
 # built what they read. Two make processes that check the same stamps side
 # by side race on their temporary files.
 signoff-part-run:
-	$(SIGNOFF) run signoff/gj_part.toml -j $(PART_SIGNOFF_CORES) --out $(BUILD)/signoff/gj_part
+	$(SIGNOFF) run signoff/gj_part.toml -j $(PART_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gj_part
 signoff-top-build:
 	$(MAKE) --no-print-directory -j1 NUM_CORES=8 TOP_CORES=8 top-handoff top-picture
 signoff-top-run:
-	$(SIGNOFF) run signoff/gj_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gj_top
+	$(SIGNOFF) run signoff/gj_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gj_top
 signoff-sims:
 	$(MAKE) --no-print-directory -j1 sim-checks
 signoff-phys:
