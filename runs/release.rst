@@ -139,7 +139,14 @@ database gives as well (section 2).
    detailed place   -0.1 ps     -0.1 ps     9,526.5     22:32          top_rev1: -2.7 ps
    scan stitch      0.0 ps      0.0 ps      9,522.1     22:32          top_rev1: -28.1 ps
    tree             -27 ps      -182 ps     11,055.9    22:59          top_rev1: -22.2 ps, 11,094.3 um2
+   global route     -28 ps      -345 ps     11,154.6    23:46          overflow 0 (top_rev1: 27)
+   detailed route   -40.4 ps    -390 ps     11,154.6    00:12          0 markers after 8 iterations,
+                                                                       23.0 min (top_rev1: 19, 59.8 min)
    ===============  ==========  ==========  ==========  =============  ====================================
 
-The tree stage's hold figure (5 ps) comes from a session with both
-corners loaded and is not a sign-off figure.
+The hold figures of these sessions (5 ps at the tree, -173 and -161 ps
+after routing) come from sessions with both corners loaded, where the
+AXI4-Lite registers show false misses (``runs/closure.rst``, section 9),
+and are not sign-off figures. The worst setup path after routing runs from
+``u_spill/u_output/g_head[1].part_data[19]`` to the output
+``m_spill_tdata[83]``, which the slew and fix rounds take up.
