@@ -149,4 +149,4 @@ after routing) come from sessions with both corners loaded, where the
 AXI4-Lite registers show false misses (``runs/closure.rst``, section 9),
 and are not sign-off figures. The worst setup path after routing runs from
 ``u_spill/u_output/g_head[1].part_data[19]`` to the output
-``m_spill_tdata[83]``, which the slew and fix rounds take up.
+``m_spill_tdata[83]``.
