@@ -32,8 +32,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-proc instance_centre {name} {
-  set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+# A cell by name, timer object or database instance. The names that the
+# tree builder derives from nets hold brackets and slashes that do not
+# parse as a pattern, so objects are passed where the caller has one.
+proc instance_centre {cell} {
+  if {[string match *_p_dbInst $cell]} {
+    set inst $cell
+  } else {
+    if {![string match *_p_Instance $cell]} {
+      set cell [get_cells $cell]
+    }
+    set inst [sta::sta_to_db_inst $cell]
+  }
+  set box [$inst getBBox]
   return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
                [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
 }
@@ -182,7 +193,8 @@ foreach pin $port_pins {
     continue
   }
   set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/A]] \
+  set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+  set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $leaf_input] \
                 -filter "direction == output"]]
   foreach buffer [list $leaf $parent] {
     set master [get_property $buffer ref_name]
@@ -190,9 +202,9 @@ foreach pin $port_pins {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    replace_cell [get_full_name $buffer] BUFx16f_ASAP7_75t_L
+    replace_cell $buffer BUFx16f_ASAP7_75t_L
     if {[get_property $pin arrival_max_rise] > $arrival - 2} {
-      replace_cell [get_full_name $buffer] $master
+      replace_cell $buffer $master
     } else {
       puts "tree buffer [get_full_name $buffer]: $master -> BUFx16f_ASAP7_75t_L"
       incr resized_tree
@@ -236,7 +248,7 @@ dict for {net pins} $slow_sinks {
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    lassign [instance_centre [get_full_name [get_cells -of_objects $pin]]] pin_x pin_y
+    lassign [instance_centre [get_cells -of_objects $pin]] pin_x pin_y
     set x [expr {$x + $pin_x / [llength $pins]}]
     set y [expr {$y + $pin_y / [llength $pins]}]
   }
@@ -266,7 +278,7 @@ foreach inst [$block getInsts] {
 proc point_of {name} {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
-    return [instance_centre [get_full_name [get_cells -of_objects $pin]]]
+    return [instance_centre [get_cells -of_objects $pin]]
   }
   set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
   return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
@@ -346,7 +358,7 @@ foreach pin_name [violators -max_slew] {
   set small_buffer [expr {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] && $drive < 12}]
   if {$small_buffer} {
     puts "slew at $pin_name: [get_full_name $driver] $master -> BUFx12f_ASAP7_75t_$vt"
-    replace_cell [get_full_name $driver] BUFx12f_ASAP7_75t_$vt
+    replace_cell $driver BUFx12f_ASAP7_75t_$vt
     incr resized
   }
   foreach load $loads {
@@ -389,7 +401,7 @@ foreach path [find_timing_paths -path_delay max -scenes SS -to [all_outputs] -sl
   set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [instance_centre [[$iterm getInst] getName]] driver_x driver_y
+      lassign [instance_centre [$iterm getInst]] driver_x driver_y
     }
   }
   set length [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]
