@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # tree builder derives from nets hold brackets and slashes that do not
 # parse as a pattern, so objects are passed where the caller has one.
 proc instance_centre {cell} {
-  if {[string match *_p_dbInst $cell]} {
+  if {[string match *_p_odb__dbInst $cell]} {
     set inst $cell
   } else {
     if {![string match *_p_Instance $cell]} {
