@@ -142,6 +142,8 @@ database gives as well (section 2).
    global route     -28 ps      -345 ps     11,154.6    23:46          overflow 0 (top_rev1: 27)
    detailed route   -40.4 ps    -390 ps     11,154.6    00:12          0 markers after 8 iterations,
                                                                        23.0 min (top_rev1: 19, 59.8 min)
+   slew round       -72.6 ps    -3,307 ps   11,168.8    00:47          152 tie cells, 77 buffers, every net
+                                                                       routed again, clean after 7 iterations
    ===============  ==========  ==========  ==========  =============  ====================================
 
 The hold figures of these sessions (5 ps at the tree, -173 and -161 ps
@@ -150,3 +152,37 @@ AXI4-Lite registers show false misses (``runs/closure.rst``, section 9),
 and are not sign-off figures. The worst setup path after routing runs from
 ``u_spill/u_output/g_head[1].part_data[19]`` to the output
 ``m_spill_tdata[83]``.
+
+4 Fix round on the rebuilt top
+==============================
+
+The fix round stopped twice on the rebuilt top, each time a few minutes
+in and before any routing, on names that the tree builder derives from
+clock nets:
+
+.. code-block:: text
+
+   [ERROR STA-0125] instance 'clkbuf_2_1__f_u_spill/g_pair[0].u_words/g_slot[0].g_gate[1].part_clk' not found.
+   [ERROR STA-0326] object '_c8df738d80550000_p_odb__dbInst' is not an instance.
+
+The first came from looking up a leaf buffer's input pin by name when
+late port registers get larger tree buffers. Such a name holds brackets
+and slashes that do not parse as a pattern, and top_rev1's tree had no
+such name on that path. The round now resizes tree buffers and slew
+drivers and finds cell centres by object (1fa8b9b). The second came from
+the new centre lookup, which told a database instance from a timer object
+by the wrong type name (fda44d3). Neither changes what the round does on a
+database where the names parse.
+
+The ``signoff`` target of 48e654d went on after the first stop, as it
+should, and ran the physical checks and simulations on a top that did not
+exist, which all failed. Its top sign-off step was still the make target
+``top-signoff``, whose chain re-finished the partition from the second
+ECO round, as 48e654d defines, and wrote its views again. The partition
+views of that finish have the same content as run 15's, but its database
+lacks the hold swap. At 1fa8b9b ``make`` finished the partition from the
+hold swaps stage again, and at fda44d3 the release build went on as
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone, at 01:13 UTC.
+Its partition sign-off, with the release bars, gives SIGNOFF PASS (29
+passed, setup +20.9 ps, hold 14.7 ps, the same figures as run 15). The
+top resumed at the fix round, whose inputs were unchanged.

@@ -128,3 +128,4 @@ top_rel,gj_top,stitch,0.0,0.0,14.6,,,9522.1,
 top_rel,gj_top,cts,-27.0,-182.0,5.0,,,11055.9,
 top_rel,gj_top,global_route,-28.0,-345.0,-173.0,0,,11154.6,overflow 0 (top_rev1: 27 left by the 15-iteration bound); hold figure is the two-corner session's false AXI4-Lite misses
 top_rel,gj_top,route,-40.4,-390.0,-161.0,0,0,11154.6,detailed route clean after 8 iterations in 23.0 min (top_rev1: 19 iterations in 59.8 min); worst setup u_spill/u_output/g_head[1].part_data[19] to m_spill_tdata[83]
+top_rel,gj_top,drv,-72.6,-3307.0,-157.0,0,0,11168.8,slew round: 152 tie cells and 77 buffers; every net routed again; clean after 7 iterations in 26.3 min; worst setup s_spill_tvalid to u_ingress/u_tuple_port/ready
