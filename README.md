@@ -101,7 +101,9 @@ in a fresh clone with an empty `build` folder, rebuilds both levels and
 gives SIGNOFF PASS for each with every own check passing, and it will be
 tagged v1.0. The release build began at 48e654d and is recorded in
 `runs/release.rst`. It takes about ten hours, so `make` resumes it from
-the stages whose inputs' content is unchanged.
+the stages whose inputs' content is unchanged. Since fda44d3 it runs as
+`make signoff SIGNOFF_FLAGS=--release`, so that each level's sign-off run
+applies the release bars.
 
 ## Targets and results
 
