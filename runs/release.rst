@@ -186,3 +186,31 @@ hold swaps stage again, and at fda44d3 the release build went on as
 Its partition sign-off, with the release bars, gives SIGNOFF PASS (29
 passed, setup +20.9 ps, hold 14.7 ps, the same figures as run 15). The
 top resumed at the fix round, whose inputs were unchanged.
+
+The fix round then ran clean. Its first route came clean after five
+iterations and the full reroute after two more, and it ended at 02:07 UTC
+(setup -61 ps at SS in the two-corner session, as top_rev3's -38 ps).
+
+5 Threshold-voltage round and last ECO
+======================================
+
+The threshold-voltage round made 138 swaps. The session with the
+partition's views at SS in func mode reads setup +2.6 ps, but flat timing
+in that round reads -4.5 ps on a path that every flat swap has already
+reached:
+
+.. code-block:: text
+
+   Startpoint: u_spill/u_output/g_head[2].part_data[1]$_DFF_P_
+   Endpoint: u_part3/u_outq/slot[0][78]$_DFFE_PP_
+    88.2 1210.3 ^ g_part[3].u_part_cg/u_icg/GCLK (ICGx4_ASAP7_75t_R)
+          -4.5   slack (VIOLATED)
+
+Its data cells are SLVT already, and the capture clock runs through
+partition 3's clock gate. The last ECO's six named cells exist on the
+rebuilt top with the masters that the stage expects, and it made all six
+swaps. One of them takes that clock gate to SLVT for ``scan_out[15]``
+(11.1 ps before, 43.6 ps after at SS), which moves partition 3's clock
+earlier and so works against the flat path above. The final database was
+written at 02:16 UTC, and the hand-off views and the sign-off runs
+followed.

@@ -129,3 +129,6 @@ top_rel,gj_top,cts,-27.0,-182.0,5.0,,,11055.9,
 top_rel,gj_top,global_route,-28.0,-345.0,-173.0,0,,11154.6,overflow 0 (top_rev1: 27 left by the 15-iteration bound); hold figure is the two-corner session's false AXI4-Lite misses
 top_rel,gj_top,route,-40.4,-390.0,-161.0,0,0,11154.6,detailed route clean after 8 iterations in 23.0 min (top_rev1: 19 iterations in 59.8 min); worst setup u_spill/u_output/g_head[1].part_data[19] to m_spill_tdata[83]
 top_rel,gj_top,drv,-72.6,-3307.0,-157.0,0,0,11168.8,slew round: 152 tie cells and 77 buffers; every net routed again; clean after 7 iterations in 26.3 min; worst setup s_spill_tvalid to u_ingress/u_tuple_port/ready
+top_rel,gj_top,fix,-61.0,-1583.0,-157.0,0,0,11195.9,fix round at fda44d3: 62 clock gates to SLVT; 247 clock delay stages; 8 leaf buffers; 10 drivers resized and 1 repeater for slew; 1 output and 7 wire repeaters; 24 plus 14 hold cells; 9 cells out of the margin rows; both full routes clean (5 and 2 iterations after the first)
+top_rel,gj_top,vt,2.6,,9.6,0,0,11195.9,threshold-voltage round: 138 swaps (37 setup; 18 from flat timing; 83 hold in shift); single-corner SS func session +2.6 ps; flat SS func -4.5 ps (top spill head register into u_part3 in_ pins)
+top_rel,gj_top,last,,,,0,0,11195.9,last ECO: the six named swaps matched their masters and were made; scan_out[15] setup at SS 11.1 ps before and 43.6 ps after
