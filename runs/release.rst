@@ -189,7 +189,7 @@ top resumed at the fix round, whose inputs were unchanged.
 
 The fix round then ran clean. Its first route came clean after five
 iterations and the full reroute after two more, and it ended at 02:07 UTC
-(setup -61 ps at SS in the two-corner session, as top_rev3's -38 ps).
+(setup -61 ps at SS in the two-corner session, top_rev3: -38 ps).
 
 5 Threshold-voltage round and last ECO
 ======================================
@@ -212,5 +212,6 @@ rebuilt top with the masters that the stage expects, and it made all six
 swaps. One of them takes that clock gate to SLVT for ``scan_out[15]``
 (11.1 ps before, 43.6 ps after at SS), which moves partition 3's clock
 earlier and so works against the flat path above. The final database was
-written at 02:16 UTC, and the hand-off views and the sign-off runs
-followed.
+written at 02:16 UTC and the hand-off views at 02:24 UTC. The top's
+sign-off run with the release bars, the simulations and the physical
+checks then started side by side.

@@ -18,7 +18,7 @@ outline.
 
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The top after routing (the database of top run 10): the logic strip along
+The top after routing (the rebuilt top of the release build): the logic strip along
 the north with its M5 wires and its four staging SRAMs, the keep-out at the
 north-east corner, the four partitions in a row across the south, and the
 channels between them.
@@ -188,15 +188,26 @@ Other targets:
 
 - The top's signed-off database (top run 10) was placed from earlier
   partition views, and the sources no longer rebuild it
-  (`runs/release.rst`, section 1). The rebuilt top in the release build
-  has no sign-off run yet.
+  (`runs/release.rst`, section 1). The rebuilt top of the release build
+  reached its final database and hand-off views at fda44d3, and its
+  sign-off run with the release bars, the simulations and the physical
+  checks had started but not ended when this revision was written. Its
+  threshold-voltage round read flat setup -4.5 ps at SS on a path from
+  the top's spill head into partition 3 (`runs/release.rst`, section 5),
+  so flat timing is expected to fail on it.
+- The fix round found cells by name where the tree builder's names hold
+  brackets and slashes, and stopped twice on the rebuilt top before it
+  was changed to find them by object (`runs/release.rst`, section 4).
+- The hand-off targets depend on the sources' dates, so each fresh clone
+  writes the hand-off views again, about 10 min a resume.
 - The fix round routes every signal net twice (86 min at eight threads),
   because its hold repair needs the extracted wires of its new clock
   buffers, and the top's margins are thin: setup +2.1 ps and hold +2.9 ps
   in top run 10. The last two misses of top run 9 were mended by named
   swaps (`flow/gj_top/last_eco.tcl`), which name cells of that database and
-  stop the stage if a rebuild gives those cells other masters. Whether the
-  rebuilt top needs them, and whether its cells match, is not known yet.
+  stop the stage if a rebuild gives those cells other masters. On the
+  rebuilt top all six matched and were made, and one of them (partition
+  3's clock gate to SLVT) works against the flat path above.
 - The spill buses' pins fill every M5 track of the channels at the south
   edge. Each detailed route of the top spends most of its time in a few
   tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
