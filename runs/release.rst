@@ -215,3 +215,40 @@ earlier and so works against the flat path above. The final database was
 written at 02:16 UTC and the hand-off views at 02:24 UTC. The top's
 sign-off run with the release bars, the simulations and the physical
 checks then started side by side.
+
+6 Own checks on the rebuilt top
+===============================
+
+The checks that had ended when this record was written, all on the
+release build's databases at fda44d3:
+
+.. table:: Own checks on the rebuilt top
+
+   =======================  ==========================================================  =========
+   check                    figures                                                     result
+   =======================  ==========================================================  =========
+   check-skew-part          40.3 ps at SS, 21.3 ps at FF                                pass
+   check-skew-top           facing registers 43.0 ps (SS) and 36.6 ps (FF), partition   pass
+                            port registers 38.4 ps (SS) and 32.2 ps (FF), limit 45.5 ps
+   flat timing, SS          setup -8.8 ps in func and capture, +1.3 ps in func_off;     FAIL
+                            hold +9.6 ps
+   flat timing, FF          setup +80.7 ps, hold +2.5 ps in every mode, hold inside a   pass
+                            partition +14.7 ps
+   sim-scan-part            four chains of 1,031 and 1,032 flops                        pass
+   =======================  ==========================================================  =========
+
+The flat miss is an output path:
+
+.. code-block:: text
+
+   Startpoint: u_spill/u_output/g_head[2].part_data[1]$_DFF_P_
+   Endpoint: m_spill_tdata[129] (output port clocked by clk)
+            -8.8   slack (VIOLATED)
+
+Output budgets count from the mean clock arrival at the registers. The
+last ECO's swap of partition 3's clock gate to SLVT moves partition 3's
+registers earlier, and with them the mean, which would take slack from
+every output. That cause is inferred and was not measured. The
+threshold-voltage round, before the last ECO, read this path as met and
+the path into partition 3 as its worst (-4.5 ps). The top's sign-off run, the capture,
+reset and isolation simulations and the drop sum had not ended.

@@ -193,8 +193,10 @@ Other targets:
   sign-off run with the release bars, the simulations and the physical
   checks had started but not ended when this revision was written. Its
   threshold-voltage round read flat setup -4.5 ps at SS on a path from
-  the top's spill head into partition 3 (`runs/release.rst`, section 5),
-  so flat timing is expected to fail on it.
+  the top's spill head into partition 3 (`runs/release.rst`, section 5).
+  Flat timing on the final database fails setup at SS in func and capture
+  by 8.8 ps, on the output `m_spill_tdata[129]` from that register, and
+  `check-skew-top` passes (`runs/release.rst`, section 6).
 - The fix round found cells by name where the tree builder's names hold
   brackets and slashes, and stopped twice on the rebuilt top before it
   was changed to find them by object (`runs/release.rst`, section 4).
