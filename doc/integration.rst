@@ -418,14 +418,13 @@ of ``gj_part`` gives SIGNOFF PASS on the database that the release build
 made from an empty folder (setup +20.9 ps, hold 14.7 ps at FF), and the
 partition views of this datasheet come from that database.
 
-The top is not signed off from the committed sources. Top run 10 of
-``gj_top`` gave SIGNOFF PASS (setup +2.1 ps, hold +2.9 ps, static drop at
-most 1.62%, 195.9 mW in the workload window) on a database whose placement
-was made from earlier partition views, and the present sources do not
-rebuild that database (``runs/release.rst``, section 1). The top is being
-rebuilt from synthesis on the present partition, and its figures below
-are those of top run 10 until the rebuilt top has its own sign-off run.
-``signoff/pending`` is empty.
+The top's database comes from the same build. Top run 11 of ``gj_top``,
+with the release bars, gives SIGNOFF PASS on it (setup +2.1 ps, hold
++2.5 ps, static drop at most 1.44%, 196.0 mW in the workload window).
+Flat timing across both netlists fails setup at SS in func and capture
+by 8.8 ps on the output ``m_spill_tdata[129]`` (``runs/release.rst``,
+sections 6 and 7), so the top is not closed. ``signoff/pending`` is
+empty.
 
 The items below are met but thin, or rest on a target that is not a
 sign-off limit.
@@ -435,25 +434,23 @@ sign-off limit.
    =================================  ========================================  ============  ============
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
-   ``gj_top`` setup and hold          +2.1 ps and +2.9 ps                       0 ps          top run 10
+   ``gj_top`` setup and hold          +2.1 ps and +2.5 ps                       0 ps          top run 11
    ``gj_part`` hold at FF             14.7 ps, a margin for flat timing and     14 ps target  partition
                                       not a sign-off limit                                    run 15
-   static drop of both levels         at most 2.03% scaled by 1.25              3%            top run 10,
-                                                                                              part run 13
+   static drop of both levels         at most 1.98% scaled by 1.25              3%            top run 11,
+                                                                                              part run 15
    =================================  ========================================  ============  ============
 
 The partitions' clock arrival (``make check-skew-top``, port registers
-within 18.2 ps), flat timing in every mode, the scan shift, capture, reset
-and isolation simulations and the read-back of every hand-off view pass on
-top run 10's database.
+within 43.0 ps), the scan shift, capture, reset and isolation simulations
+pass on top run 11's database. Flat timing does not.
 
 The causes and the work that follows are recorded in ``runs/top_rebuild.rst``,
 ``runs/closure.rst``, ``runs/top_signoff.rst``
 section 15 and in the README. The README's other open items concern the
 flow and the size, such as routing that does not repeat exactly at a pinned
 thread count, false AXI4-Lite misses in the flow's two-corner sessions, and
-about 155,000 placed cells against the scope's estimate of 105,000. None of
-them is a sign-off miss.
+about 155,000 placed cells against the scope's estimate of 105,000.
 
 10 Limits of the views
 ======================

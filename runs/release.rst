@@ -250,5 +250,65 @@ last ECO's swap of partition 3's clock gate to SLVT moves partition 3's
 registers earlier, and with them the mean, which would take slack from
 every output. That cause is inferred and was not measured. The
 threshold-voltage round, before the last ECO, read this path as met and
-the path into partition 3 as its worst (-4.5 ps). The top's sign-off run, the capture,
-reset and isolation simulations and the drop sum had not ended.
+the path into partition 3 as its worst (-4.5 ps).
+
+7 Top sign-off with the release bars
+====================================
+
+``signoff run signoff/gj_top.toml -j 8 --release`` on the rebuilt top
+(top run 11) ended at 03:48 UTC and gives SIGNOFF PASS with 30 checks
+passed. Its last lines:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=10916 wire_length_um=7.55e+05 power_mw=195.96 period_ns=0.909
+     setup_slack_ns=0.002113 hold_slack_ns=0.002479 timed_endpoints=1.2027e+05 ...
+   SIGNOFF PASS gj_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off reads setup over the partition's timing views, and flat timing
+reads across both netlists, which is why the output path of section 6
+passes here and fails there.
+
+.. table:: Top run 10 and the rebuilt top
+
+   ==============================  ==============  ==============================
+   figure                          top run 10      top run 11 (release build)
+   ==============================  ==============  ==============================
+   commit of the database          02ae0f2         fda44d3
+   sign-off setup WNS              +2.1 ps         +2.1 ps
+   sign-off hold WNS               +2.9 ps         +2.5 ps
+   static drop VDD, VSS, VDDGJ     1.62, 1.36,     1.28, 1.36, 1.44%
+                                   1.44%
+   power                           195.9 mW        196.0 mW
+   verdict                         SIGNOFF PASS    SIGNOFF PASS, release bars
+   ==============================  ==============  ==============================
+
+The own checks of the ``signoff`` target on the same databases:
+
+.. table:: Own checks of the release build
+
+   ======================  ================================================  ======
+   check                   figures                                           result
+   ======================  ================================================  ======
+   check-routed-part       utilization 54.1%, SLVT 22.2%                     pass
+   check-routed-top        SLVT 21.8%                                        pass
+   check-skew-part         40.3 ps at SS                                     pass
+   check-skew-top          43.0 ps at SS                                     pass
+   flat timing             setup -8.8 ps at SS in func and capture           FAIL
+   check-drop-sum          at most 1.98% scaled by 1.25                      pass
+   sim-scan-part           four chains                                       pass
+   sim-scan-top            every chain, 1,787 s                              pass
+   sim-capture-top         four-pulse capture, 1,918 s                       pass
+   sim-reset4, -top        no control output unknown after reset             pass
+   sim-isolation           VDDGJ off and a query after power-up, 162 s       pass
+   ======================  ================================================  ======
+
+The target ended at 03:48 UTC with status 1 for the flat timing failure.
+From the empty folder at 21:25 UTC that is 6 h 23 min of wall time, which
+includes the fix round's two stops and restarts (about 25 min) and the
+partition's hold stage added at 4f68b00. Both levels give SIGNOFF PASS
+with the release bars on databases that ``make`` built from the sources,
+but flat timing fails, so the release is not made.

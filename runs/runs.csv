@@ -132,3 +132,4 @@ top_rel,gj_top,drv,-72.6,-3307.0,-157.0,0,0,11168.8,slew round: 152 tie cells an
 top_rel,gj_top,fix,-61.0,-1583.0,-157.0,0,0,11195.9,fix round at fda44d3: 62 clock gates to SLVT; 247 clock delay stages; 8 leaf buffers; 10 drivers resized and 1 repeater for slew; 1 output and 7 wire repeaters; 24 plus 14 hold cells; 9 cells out of the margin rows; both full routes clean (5 and 2 iterations after the first)
 top_rel,gj_top,vt,2.6,,9.6,0,0,11195.9,threshold-voltage round: 138 swaps (37 setup; 18 from flat timing; 83 hold in shift); single-corner SS func session +2.6 ps; flat SS func -4.5 ps (top spill head register into u_part3 in_ pins)
 top_rel,gj_top,last,,,,0,0,11195.9,last ECO: the six named swaps matched their masters and were made; scan_out[15] setup at SS 11.1 ps before and 43.6 ps after
+top_rel,gj_top,final,2.1,,2.5,0,0,10916.0,top run 11 at fda44d3: signoff run --release SIGNOFF PASS (30 passed; sign-off figures); flat timing -8.8 ps at SS

@@ -58,15 +58,15 @@ target). Hold is now mended after the last ECO round by
 threshold-voltage swaps, because each round's full reroute moved hold by
 up to 1.5 ps after its repair.
 
-The top is not signed off from the committed sources. Top run 10 gave
-SIGNOFF PASS (setup +2.1 ps, hold +2.9 ps, `runs/top_rebuild.rst`,
-section 7) with `signoff/pending` empty, and every own check passed on its
-database, but that database cannot be rebuilt from the sources: its
-placement was made from earlier partition views, because the placement
-stage's stamp did not list them (`runs/release.rst`, section 1). Every
-top stage now lists the partition's views, and the release build rebuilds
-the top from synthesis on the present partition, and its progress is
-recorded in `runs/release.rst`, section 3.
+The top was rebuilt the same way. Top run 10 (setup +2.1 ps, hold +2.9
+ps) was signed off on a database whose placement came from earlier
+partition views, which the sources no longer rebuild (`runs/release.rst`,
+section 1). Every top stage now lists the partition's views. On the
+rebuilt top of the release build, `signoff run signoff/gj_top.toml
+--release` gives SIGNOFF PASS (top run 11 at fda44d3, setup +2.1 ps, hold
++2.5 ps, `runs/release.rst`, section 7). Every own check passes on it
+except flat timing, which fails setup at SS in func and capture by 8.8 ps
+on the output `m_spill_tdata[129]`, so the top is not closed.
 
 On the way to top run 10, top run 8 failed setup by 59.6 ps and hold by
 16.9 ps. The third fix round (b731a6b) puts repeaters on far slew loads,
@@ -103,7 +103,10 @@ tagged v1.0. The release build began at 48e654d and is recorded in
 `runs/release.rst`. It takes about ten hours, so `make` resumes it from
 the stages whose inputs' content is unchanged. Since fda44d3 it runs as
 `make signoff SIGNOFF_FLAGS=--release`, so that each level's sign-off run
-applies the release bars.
+applies the release bars. It ended at 03:48 UTC, 6 h 23 min after it
+began, with SIGNOFF PASS for both levels under the release bars and every
+own check passing but flat timing (setup -8.8 ps at SS), so the release
+is not made.
 
 ## Targets and results
 
@@ -133,18 +136,18 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/top_rebuild.rst` section 7, top run 10 (02ae0f2) |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | +2.1 ps, outputs met (top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/top_rebuild.rst` section 7, top run 10 |
-| gj_top sign-off hold WNS | 0 ps | +2.9 ps (top run 8: -16.9 ps) | `runs/top_rebuild.rst` section 7, top run 10 |
-| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass (top run 8: 425.0 ps, 2 pins) | `runs/top_rebuild.rst` section 7, top run 10 |
-| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: facing registers 23.5 ps (SS), 15.8 ps (FF), partition port registers 12.9 ps (SS), 18.2 ps (FF) (top run 8: 79.2 ps, 53 over) | `runs/top_rebuild.rst` section 7, top run 10 database |
-| gj_top clock slew at TT | 60 ps | clocks check passes | top run 10 |
-| gj_top static drop | 2% | VDD 1.62%, VSS 1.36%, VDDGJ 1.44%; ir check passes | `make check-drop-sum` report, top run 10 |
-| static drop of both levels x 1.25 | under 3% | VDD 2.03%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 10 and partition run 13 |
-| flat timing, every mode, SS and FF | 0 ps | setup +2.2 ps (SS func_off), hold +7.6 ps (SS), +2.9 ps (FF), inside a partition hold +13.5 ps (FF) | `make flat-timing`, top run 10 database |
-| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 10 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: 20 chains shift (1,702 s), four-pulse capture with 0 wrong bits and lite_clk rising twice (1,832 s), reset (46 s), isolation (133 s) | `make sim-scan-top sim-capture-top sim-reset4-top sim-isolation`, top run 10 netlists |
-| gj_top power, workload window | - | 195.9 mW | top run 10 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/release.rst` section 7, top run 11 (fda44d3) |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | +2.1 ps, outputs met (top run 10: +2.1 ps; top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/release.rst` section 7, top run 11 (fda44d3) |
+| gj_top sign-off hold WNS | 0 ps | +2.5 ps (top run 10: +2.9 ps; top run 8: -16.9 ps) | `runs/release.rst` section 7, top run 11 (fda44d3) |
+| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass (top run 8: 425.0 ps, 2 pins) | `runs/release.rst` section 7, top run 11 (fda44d3) |
+| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: facing registers 43.0 ps (SS), 36.6 ps (FF), partition port registers 38.4 ps (SS), 32.2 ps (FF) (top run 10: 23.5 ps; top run 8: 79.2 ps, 53 over) | `runs/release.rst` sections 6 and 7, top run 11 database |
+| gj_top clock slew at TT | 60 ps | clocks check passes | top run 11 |
+| gj_top static drop | 2% | VDD 1.28%, VSS 1.36%, VDDGJ 1.44%; ir check passes | `runs/release.rst` section 7, top run 11 (fda44d3) |
+| static drop of both levels x 1.25 | under 3% | VDD 1.60%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 11 and partition run 15 |
+| flat timing, every mode, SS and FF | 0 ps | **fails**: setup -8.8 ps at SS in func and capture (output `m_spill_tdata[129]`), +1.3 ps in func_off; hold +9.6 ps (SS), +2.5 ps (FF), inside a partition +14.7 ps (FF) (top run 10: setup +2.2 ps) | `make flat-timing`, top run 11 database |
+| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 11 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (1,787 s), four-pulse capture (1,918 s), reset (52 s), isolation (162 s) | `make signoff` at fda44d3, top run 11 netlists |
+| gj_top power, workload window | - | 196.0 mW | top run 11 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -186,17 +189,14 @@ Other targets:
 
 ## Open items
 
-- The top's signed-off database (top run 10) was placed from earlier
-  partition views, and the sources no longer rebuild it
-  (`runs/release.rst`, section 1). The rebuilt top of the release build
-  reached its final database and hand-off views at fda44d3, and its
-  sign-off run with the release bars, the simulations and the physical
-  checks had started but not ended when this revision was written. Its
-  threshold-voltage round read flat setup -4.5 ps at SS on a path from
-  the top's spill head into partition 3 (`runs/release.rst`, section 5).
-  Flat timing on the final database fails setup at SS in func and capture
-  by 8.8 ps, on the output `m_spill_tdata[129]` from that register, and
-  `check-skew-top` passes (`runs/release.rst`, section 6).
+- Flat timing fails on the rebuilt top: setup -8.8 ps at SS in func and
+  capture, on the output `m_spill_tdata[129]` from
+  `u_spill/u_output/g_head[2].part_data[1]` (`runs/release.rst`,
+  section 6). Sign-off, which reads the partitions by their views, passes
+  it. Its threshold-voltage round had read -4.5 ps on a path from the same
+  register into partition 3. The inferred cause of the output miss is the
+  last ECO's clock gate swap, which moves the mean arrival earlier; it was
+  not measured.
 - The fix round found cells by name where the tree builder's names hold
   brackets and slashes, and stopped twice on the rebuilt top before it
   was changed to find them by object (`runs/release.rst`, section 4).
