@@ -247,10 +247,12 @@ The flat miss is an output path:
 
 Output budgets count from the mean clock arrival at the registers. The
 last ECO's swap of partition 3's clock gate to SLVT moves partition 3's
-registers earlier, and with them the mean, which would take slack from
-every output. That cause is inferred and was not measured. The
-threshold-voltage round, before the last ECO, read this path as met and
-the path into partition 3 as its worst (-4.5 ps).
+registers earlier, and with them the mean. A flat session at SS in func
+mode on the same netlists and SPEF, with only that gate put back to RVT
+in a copy of the top's netlist, reads the same output path at -4.5 ps.
+The swap thus costs this output 4.3 ps, and the path misses without it
+too. The threshold-voltage round, before the last ECO, read this path as
+met and a path into partition 3 as its worst (-4.5 ps).
 
 7 Top sign-off with the release bars
 ====================================

@@ -194,9 +194,10 @@ Other targets:
   `u_spill/u_output/g_head[2].part_data[1]` (`runs/release.rst`,
   section 6). Sign-off, which reads the partitions by their views, passes
   it. Its threshold-voltage round had read -4.5 ps on a path from the same
-  register into partition 3. The inferred cause of the output miss is the
-  last ECO's clock gate swap, which moves the mean arrival earlier; it was
-  not measured.
+  register into partition 3. With the last ECO's swap of partition 3's
+  clock gate put back in a copy of the netlist, flat timing reads the same
+  output at -4.5 ps, so the swap costs it 4.3 ps and it misses without
+  the swap as well.
 - The fix round found cells by name where the tree builder's names hold
   brackets and slashes, and stopped twice on the rebuilt top before it
   was changed to find them by object (`runs/release.rst`, section 4).
