@@ -289,12 +289,8 @@ set die_x0 [expr {double([$die xMin]) / $dbu}]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
-proc halfway_repeater {driver load suffix} {
+proc clear_of_macros {x y} {
   global macro_boxes die_x0 die_y0 die_x1 die_y1
-  lassign [point_of $driver] driver_x driver_y
-  lassign [point_of $load] load_x load_y
-  set x [expr {($driver_x + $load_x) / 2}]
-  set y [expr {($driver_y + $load_y) / 2}]
   foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
@@ -310,6 +306,12 @@ proc halfway_repeater {driver load suffix} {
       }
     }
   }
+  return [list $x $y]
+}
+proc halfway_repeater {driver load suffix} {
+  lassign [point_of $driver] driver_x driver_y
+  lassign [point_of $load] load_x load_y
+  lassign [clear_of_macros [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] x y
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $load] -location [list $x $y] \
     -buffer_name [cell_name $load ${suffix}_fix] -net_name [cell_name $load $suffix]
   return [list $x $y]
@@ -387,33 +389,62 @@ report_check_types -max_slew -max_capacitance -violators
 # Long output wires
 # ==========================================================================
 
-# An output port still short of setup_target ps whose buffer sits far
-# from its pin gets a repeater halfway along the wire.
+# Every output port whose driving cell sits more than port_reach um from
+# its pin gets a BUFx12f repeater halfway along the wire, moved out of any
+# macro, and a small driving buffer is made a BUFx12f of its own threshold
+# voltage for the first half. The spill output's pins are on the south
+# edge and its port buffers stay beside the spill unit at the north: on
+# the rebuilt top 121 outputs were 100 to 277 um from their buffers, and
+# m_spill_tdata[129] read 268.3 ps of wire and 813 ps of slew at its pin
+# behind a BUFx3 at SS. Chosen only by slack (25 ps), as before, it had no
+# repeater, and flat timing, whose mean clock arrival counts the
+# partitions' registers, read its setup at -8.8 ps. Slack does not choose
+# here, because the slew at the pin is the chip's to take.
 set setup_target 25
+set port_reach 100
 set repeaters 0
-foreach path [find_timing_paths -path_delay max -scenes SS -to [all_outputs] -slack_max $setup_target \
-                -group_path_count 1000 -endpoint_path_count 1] {
-  set port [get_full_name [$path pin]]
+set port_drivers_resized 0
+set output_names {}
+foreach port [all_outputs] {
+  lappend output_names [get_full_name $port]
+}
+foreach port [lsort $output_names] {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [instance_centre [$iterm getInst]] driver_x driver_y
+      set driver [$iterm getInst]
     }
   }
-  set length [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]
-  puts [format "output %s: %.1f um from its buffer" $port $length]
-  if {$length > 100} {
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$net getName] \
-      -location [list [expr {($port_x + $driver_x) / 2}] [expr {($port_y + $driver_y) / 2}]] \
-      -buffer_name [cell_name $port repeater] -net_name [cell_name $port far]
-    incr repeaters
+  if {$driver eq ""} {
+    continue
   }
+  lassign [instance_centre $driver] driver_x driver_y
+  set length [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]
+  if {$length <= $port_reach} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set resized ""
+  if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] && $drive < 12} {
+    replace_cell [sta::find_instance [$driver getName]] BUFx12f_ASAP7_75t_$vt
+    set resized ", [$driver getName] $master -> BUFx12f_ASAP7_75t_$vt"
+    incr port_drivers_resized
+  }
+  lassign [clear_of_macros [expr {($port_x + $driver_x) / 2}] [expr {($port_y + $driver_y) / 2}]] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$net getName] -location [list $x $y] \
+    -buffer_name [cell_name $port repeater] -net_name [cell_name $port far]
+  puts [format "output %s: %.1f um from its buffer, repeater at (%.1f, %.1f)%s" $port $length $x $y $resized]
+  incr repeaters
 }
-puts "output repeaters added: $repeaters"
+puts "output repeaters added: $repeaters, port drivers resized: $port_drivers_resized"
 
 # ==========================================================================
 # Long wires on slow paths
