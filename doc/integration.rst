@@ -418,13 +418,12 @@ of ``gj_part`` gives SIGNOFF PASS on the database that the release build
 made from an empty folder (setup +20.9 ps, hold 14.7 ps at FF), and the
 partition views of this datasheet come from that database.
 
-The top's database comes from the same build. Top run 11 of ``gj_top``,
-with the release bars, gives SIGNOFF PASS on it (setup +2.1 ps, hold
-+2.5 ps, static drop at most 1.44%, 196.0 mW in the workload window).
-Flat timing across both netlists fails setup at SS in func and capture
-by 8.8 ps on the output ``m_spill_tdata[129]`` (``runs/release.rst``,
-sections 6 and 7), so the top is not closed. ``signoff/pending`` is
-empty.
+The top's database comes from the same build. Top run 13 of ``gj_top``,
+with the release bars, gives SIGNOFF PASS on it (setup +8.4 ps, hold
++3.0 ps, static drop at most 1.44%, 196.3 mW in the workload window), and
+flat timing across both netlists passes at SS and FF in every mode
+(``runs/release.rst``, section 10). This is release 1.0, commit ddb620e.
+``signoff/pending`` is empty.
 
 The items below are met but thin, or rest on a target that is not a
 sign-off limit.
@@ -434,16 +433,22 @@ sign-off limit.
    =================================  ========================================  ============  ============
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
-   ``gj_top`` setup and hold          +2.1 ps and +2.5 ps                       0 ps          top run 11
+   ``gj_top`` setup and hold          +8.4 ps and +3.0 ps                       0 ps          top run 13
+   ``gj_top`` facing registers        43.9 ps from the mean arrival at SS       45.5 ps       top run 13
    ``gj_part`` hold at FF             14.7 ps, a margin for flat timing and     14 ps target  partition
                                       not a sign-off limit                                    run 15
-   static drop of both levels         at most 1.98% scaled by 1.25              3%            top run 11,
+   static drop of both levels         at most 1.98% scaled by 1.25              3%            top run 13,
                                                                                               part run 15
    =================================  ========================================  ============  ============
 
-The partitions' clock arrival (``make check-skew-top``, port registers
-within 43.0 ps), the scan shift, capture, reset and isolation simulations
-pass on top run 11's database. Flat timing does not.
+The partitions' clock arrival (``make check-skew-top``), flat timing and
+the scan shift, capture, reset and isolation simulations pass on top run
+13's database.
+
+The spill output's port buffers sit beside the spill unit in the north
+strip, and each output more than 100 um from its buffer has a BUFx12f
+repeater halfway to its pin. At SS the slew at a spill output pin is at
+most 218 ps with the 5 fF load of the SDC.
 
 The causes and the work that follows are recorded in ``runs/top_rebuild.rst``,
 ``runs/closure.rst``, ``runs/top_signoff.rst``

@@ -224,18 +224,18 @@ release build's databases at fda44d3:
 
 .. table:: Own checks on the rebuilt top
 
-   =======================  ==========================================================  =========
-   check                    figures                                                     result
-   =======================  ==========================================================  =========
-   check-skew-part          40.3 ps at SS, 21.3 ps at FF                                pass
-   check-skew-top           facing registers 43.0 ps (SS) and 36.6 ps (FF), partition   pass
+   =======================  ============================================================  =========
+   check                    figures                                                       result
+   =======================  ============================================================  =========
+   check-skew-part          40.3 ps at SS, 21.3 ps at FF                                  pass
+   check-skew-top           facing registers 43.0 ps (SS) and 36.6 ps (FF), partition     pass
                             port registers 38.4 ps (SS) and 32.2 ps (FF), limit 45.5 ps
-   flat timing, SS          setup -8.8 ps in func and capture, +1.3 ps in func_off;     FAIL
+   flat timing, SS          setup -8.8 ps in func and capture, +1.3 ps in func_off;       FAIL
                             hold +9.6 ps
-   flat timing, FF          setup +80.7 ps, hold +2.5 ps in every mode, hold inside a   pass
+   flat timing, FF          setup +80.7 ps, hold +2.5 ps in every mode, hold inside a     pass
                             partition +14.7 ps
-   sim-scan-part            four chains of 1,031 and 1,032 flops                        pass
-   =======================  ==========================================================  =========
+   sim-scan-part            four chains of 1,031 and 1,032 flops                          pass
+   =======================  ============================================================  =========
 
 The flat miss is an output path:
 
@@ -314,3 +314,184 @@ includes the fix round's two stops and restarts (about 25 min) and the
 partition's hold stage added at 4f68b00. Both levels give SIGNOFF PASS
 with the release bars on databases that ``make`` built from the sources,
 but flat timing fails, so the release is not made.
+
+8 Output repeaters in the fix round (top run 12)
+================================================
+
+The output ``m_spill_tdata[129]`` of section 6 lost its time on one wire.
+Its port buffer, like those of the whole spill output, stayed beside the
+spill unit in the north strip, while its pin is on the south edge in the
+channel between ``u_part2`` and ``u_part3``. A query of the final database
+at fda44d3 found 121 outputs on the south edge whose driving cell lay 100
+to 277 um from the pin, and the fix round had listed them over its own
+300 ps slew target without acting on them:
+
+.. code-block:: text
+
+   m_spill_tdata[129] pin (303.168, 0.0) M5 : output811 BUFx3_ASAP7_75t_SL (303.102, 260.28)
+     29.7  622.1 ^ output811/Y (BUFx3_ASAP7_75t_SL)
+    268.3  890.4 ^ m_spill_tdata[129] (out)            slew 813 ps at the pin
+
+The round gave a repeater only to an output short of 25 ps, which this one
+was not when the round ran. Sign-off read it at +2.5 ps and flat timing at
+-8.8 ps, since flat timing's mean clock arrival counts the partitions'
+registers. The fix round now gives every output whose driving cell sits
+more than 100 um from its pin a BUFx12f repeater halfway along the wire,
+moved out of any macro, and makes a small driving buffer a BUFx12f of its
+own threshold voltage (cb19d14). Slack no longer chooses, because the
+slew at the pin is the chip's to take.
+
+The release build resumed at the fix round at 04:23 UTC. The round added
+121 output repeaters and resized 116 port buffers, with its other edits as
+before (62 clock gates to SLVT, 247 clock delay stages, 8 leaf buffers, 10
+drivers resized and one repeater for slew, 7 wire repeaters, 24 and then
+16 hold cells), and both of its full routes came clean. It ended at 05:38
+UTC. The threshold-voltage round made 116 swaps, and the last ECO its six.
+
+.. table:: The spill outputs at SS, before and after the repeaters
+
+   ==================================  ====================  ====================
+   figure                              top run 11 (fda44d3)  after cb19d14
+   ==================================  ====================  ====================
+   wire from port buffer to pin,       268.3 ps              42.9 ps (48.2 ps in
+   ``m_spill_tdata[129]``                                    the repeater)
+   setup of ``m_spill_tdata[129]``,    +2.5 ps               +155.9 ps
+   partition views
+   worst spill output setup,           +2.5 ps               +25.6 ps
+   partition views
+   worst slew at a spill output pin    813 ps                218 ps
+   flat timing, SS func                -8.8 ps               +11.6 ps
+   ==================================  ====================  ====================
+
+The figures after cb19d14 come from a session with the partition's views
+at SS in func on the last ECO's database of section 9 (whose seven new
+swaps touch no spill output), and flat timing from the ``signoff``
+target's run on top run 12's database.
+
+Top run 12 (``signoff run signoff/gj_top.toml -j 8 --release`` on that
+database) then failed setup by less than a picosecond, on inputs from the
+south edge, and flat timing failed setup at SS in func_off on the same
+path:
+
+.. code-block:: text
+
+   FAIL  slack        69 of 72 items passed, 1500 s
+           fail setup/func/SS: -0.000927 ns (at least 0), s_spill_tvalid to u_ingress/u_tuple_port/ready$_SDFF_PP0_/D; 1 of 30040 endpoints miss, by 0.000927 ns in all
+           fail setup/func_off/SS: -0.000449 ns (at least 0), s_spill_tvalid to u_ingress/u_tuple_port/ready$_SDFF_PP0_/D; 1 of 28344 endpoints miss, by 0.000449 ns in all
+           fail setup/capture/SS: -0.000927 ns (at least 0), s_spill_tvalid to u_ingress/u_tuple_port/ready$_SDFF_PP0_/D; 1 of 30036 endpoints miss, by 0.000927 ns in all
+
+Every other check of top run 12 that had ended passed (lock, size, design,
+bench, equiv, structure, coverage, gatesim, lvs, grid, mutants, placement,
+crossings, power, macros, parasitics, electrical, corners, rtl), as did
+check-skew-top (43.9 ps at SS against 45.5 ps) and flat timing at FF (hold
++3.0 ps), and so did sim-scan-top (1,878 s). The run and the target
+were stopped once the slack check had failed, before drc, ir, clocks, sdc
+and the other checks of the run and the capture, reset and isolation
+simulations had ended. The next
+setup paths were +1.8 to +6.0 ps, from ``m_spill_tready`` to
+``u_spill/rows_taken[1]``, ``u_spill/u_output/stored[2]`` and
+``u_spill/credits_used[1]`` and ``[2]``. Both inputs come from the south
+edge, and every data cell on those paths is SLVT already; the
+threshold-voltage round had read the worst at -1.2 ps and had no swap
+left for it.
+
+9 Last ECO for the south-edge inputs (top run 13)
+=================================================
+
+The last ECO gets seven more named swaps (ddb620e): the five registers
+above take their SLVT twins, which set up sooner, and the clock pins of
+``ready`` and ``rows_taken[1]`` each sit behind a chain of BUFx2 delay
+stages whose first LVT stage takes its RVT twin, which brings the capture
+edge 2 to 5 ps later. Each was tried first in a copy of top run 12's
+final netlist with flat timing and in a session with the partition's views
+(which read -0.9 ps on ``ready`` as sign-off did):
+
+.. table:: Trials of the swaps on top run 12's database, worst setup and hold
+
+   =====================================  ==============  ============  =============  =============
+   swaps                                  views, SS func  flat SS func  flat SS        flat FF hold,
+                                                                        func_off       every mode
+   =====================================  ==============  ============  =============  =============
+   none                                   -0.9 ps         +11.6 ps      -0.6 ps        +3.0 ps
+   ``ready``'s two                        +1.8 ps         +14.0 ps      +2.2 ps        +3.0 ps
+   and ``rows_taken[1]``'s two            +4.5 ps         +14.0 ps      +4.9 ps        +3.0 ps
+   and the three other registers          +7.9 ps         +14.0 ps      +8.3 ps        +3.0 ps
+   =====================================  ==============  ============  =============  =============
+
+The worst hold at FF from and into the swapped registers in flat timing
+is +15.5 ps. The stage, on the threshold-voltage round's database, reads
++7.6 ps for its worst setup endpoint. The release build resumed from the
+last ECO at 06:30 UTC (``make signoff SIGNOFF_FLAGS=--release`` at
+ddb620e); the top was built again from that stage by 06:45 UTC, and the
+partition, unchanged, was signed off again beside it.
+
+10 Release 1.0
+==============
+
+The ``signoff`` target at ddb620e, resumed at 06:30 UTC, ended at 08:18
+UTC with status 0. Both levels give SIGNOFF PASS with the release bars,
+and every own check passes on the same databases.
+
+.. code-block:: text
+
+   SIGNOFF PASS gj_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  slack        72 of 72 items passed, 1580 s
+   PASS  ir           3 of 3 items passed, 5131 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=52928 die_area_um2=1.1616e+05 core_area_um2=1.1559e+05 cell_area_um2=10968
+     wire_length_um=7.5552e+05 power_mw=196.29 period_ns=0.909 setup_slack_ns=0.008401
+     hold_slack_ns=0.002954 timed_endpoints=1.2027e+05 exceptions=15 excepted_endpoints=33 ...
+   SIGNOFF PASS gj_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   drop sum passed on every rail
+   == signoff ended 2026-12-26 08:18:08 UTC, status 0
+
+The partition's run is sign-off run 15's command on run 15's database
+again, with the same figures (setup +20.9 ps, hold 14.7 ps at FF). The
+top's run is top run 13.
+
+.. table:: Top runs 11 to 13
+
+   ==============================  ==============  ==============  ==============
+   figure                          top run 11      top run 12      top run 13
+   ==============================  ==============  ==============  ==============
+   commit of the database          fda44d3         cb19d14         ddb620e
+   sign-off setup WNS              +2.1 ps         -0.9 ps         +8.4 ps
+   sign-off hold WNS               +2.5 ps         +3.0 ps         +3.0 ps
+   flat setup, SS                  -8.8 ps         -0.6 ps         +8.3 ps
+   flat hold, FF                   +2.5 ps         +3.0 ps         +3.0 ps
+   cell area                       10,916 um2      not read        10,968 um2
+   power, workload window          196.0 mW        not read        196.3 mW
+   verdict                         SIGNOFF PASS    stopped at the  SIGNOFF PASS
+                                                   slack check
+   ==============================  ==============  ==============  ==============
+
+.. table:: Own checks of the release build on top run 13's database
+
+   ======================  ========================================================  ======
+   check                   figures                                                   result
+   ======================  ========================================================  ======
+   check-routed-part       utilization 54.1%, SLVT 22.2%                             pass
+   check-routed-top        SLVT 21.9%, every scan flop in one chain                  pass
+   check-skew-part         40.3 ps at SS, 21.3 ps at FF                              pass
+   check-skew-top          facing registers 43.9 ps (SS) and 37.2 ps (FF),           pass
+                           partition port registers 38.3 ps (SS) and 32.1 ps (FF),
+                           limit 45.5 ps
+   flat timing             setup +8.3 ps at SS in func_off, +14.0 ps in func and     pass
+                           capture, +118.4 ps at FF; hold +10.0 ps at SS, +3.0 ps
+                           at FF, +14.7 ps inside a partition at FF
+   check-drop-sum          VDDGJ 1.98%, VSS 1.92%, VDD 1.60% scaled by 1.25          pass
+   sim-scan-part           four chains of 1,031 and 1,032 flops, 60 s                pass
+   sim-scan-top            every chain, 1,960 s                                      pass
+   sim-capture-top         four-pulse capture, 2,099 s                               pass
+   sim-reset4, -top        no control output unknown after reset, 52 s at the top    pass
+   sim-isolation           VDDGJ off and a query after power-up, 165 s               pass
+   ======================  ========================================================  ======
+
+The build began in an empty folder at 48e654d on 2026-12-25 at 21:25 UTC
+and ended at ddb620e on 2026-12-26 at 08:18 UTC. It ran for 10 h 15 min
+in all: 6 h 23 min to top run 11, 2 h 5 min from the fix round to top run
+12, which was stopped, and 1 h 47 min from the last ECO to the end, with
+the gaps between those three left out. Each resume started from the first
+stage whose inputs' content had changed. ddb620e is the release commit and
+is tagged v1.0; the commits after it change records only.
+

@@ -16,10 +16,10 @@ top_three_ways,gj_top,floorplan,,,,,,,WAYS 3; stopped: strip 30.1 um high agains
 part_ways4_tree1,gj_part,detail_place,-8.0,-8.0,12.0,,,3325.5,WAYS 4; first clock tree
 part_ways4_tree1,gj_part,stitch,-8.0,-8.0,12.0,,,3325.3,WAYS 4; first clock tree
 part_ways4_tree1,gj_part,cts,-37.0,-37.0,12.0,,,3636.7,WAYS 4; first clock tree
-part_ways4_tree2,gj_part,cts,-23.0,-23.0,12.0,,,3570.3,WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready
-part_ways4_tree2,gj_part,global_route,-20.0,-20.0,13.0,0,,3589.0,WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready
-part_ways4_tree2,gj_part,route,-17.0,-200.0,6.0,0,2,3589.0,WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready; markers where SRAMs of a column abut
-part_ways4_tree2,gj_part,eco,0.0,0.0,12.0,0,2,3602.6,WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready; scripted ECO on the routed database
+part_ways4_tree2,gj_part,cts,-23.0,-23.0,12.0,,,3570.3,"WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready"
+part_ways4_tree2,gj_part,global_route,-20.0,-20.0,13.0,0,,3589.0,"WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready"
+part_ways4_tree2,gj_part,route,-17.0,-200.0,6.0,0,2,3589.0,"WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready; markers where SRAMs of a column abut"
+part_ways4_tree2,gj_part,eco,0.0,0.0,12.0,0,2,3602.6,"WAYS 4; SRAM clocks one level above the leaves, useful skew on in_ready; scripted ECO on the routed database"
 part_ways3,gj_part,detail_place,0.0,0.0,11.0,,,2776.0,WAYS 3; before the return to four ways
 part_ways3,gj_part,stitch,0.0,0.0,11.0,,,2776.0,WAYS 3; before the return to four ways
 part_ways3,gj_part,cts,0.0,0.0,12.0,,,2992.3,WAYS 3; before the return to four ways
@@ -31,16 +31,16 @@ part_ways4_margins,gj_part,stitch,-8.0,-8.0,12.0,,,3325.3,WAYS 4; slew and load 
 part_ways4_margins,gj_part,cts,-23.0,-23.0,12.0,,,3570.4,WAYS 4; slew and load margins of 20% and a 20 ps setup margin after global route
 part_ways4_margins,gj_part,global_route,-18.0,-59.0,14.0,0,,3594.5,WAYS 4; slew and load margins of 20% and a 20 ps setup margin after global route
 part_ways4_margins,gj_part,route,-7.0,-11.0,8.0,0,2,3594.5,WAYS 4; slew and load margins of 20% and a 20 ps setup margin after global route
-part_ways4_margins,gj_part,eco,0.0,0.0,12.0,0,2,3608.7,WAYS 4; sign-off run 2: timing passes, drop 0.45% against 0.3%
-part_ways4_padded,gj_part,cts,-24.0,-24.0,12.0,,,3519.2,WAYS 4; tree without dummy loads, tree buffers padded by four sites
-part_ways4_padded,gj_part,global_route,-21.0,-21.0,13.0,0,,3541.1,WAYS 4; tree without dummy loads, tree buffers padded by four sites
-part_ways4_padded,gj_part,route,-12.0,-12.0,8.0,0,2,3541.1,WAYS 4; tree without dummy loads, tree buffers padded by four sites
-part_ways4_padded,gj_part,eco,-7.0,-25.0,12.0,0,2,3552.9,WAYS 4; sign-off run 3: timing passes, drop 0.46% against 0.3%
+part_ways4_margins,gj_part,eco,0.0,0.0,12.0,0,2,3608.7,"WAYS 4; sign-off run 2: timing passes, drop 0.45% against 0.3%"
+part_ways4_padded,gj_part,cts,-24.0,-24.0,12.0,,,3519.2,"WAYS 4; tree without dummy loads, tree buffers padded by four sites"
+part_ways4_padded,gj_part,global_route,-21.0,-21.0,13.0,0,,3541.1,"WAYS 4; tree without dummy loads, tree buffers padded by four sites"
+part_ways4_padded,gj_part,route,-12.0,-12.0,8.0,0,2,3541.1,"WAYS 4; tree without dummy loads, tree buffers padded by four sites"
+part_ways4_padded,gj_part,eco,-7.0,-25.0,12.0,0,2,3552.9,"WAYS 4; sign-off run 3: timing passes, drop 0.46% against 0.3%"
 part_ways4_sram_buffers,gj_part,cts,-20.0,-20.0,13.0,,,3504.5,WAYS 4; each SRAM clock pin on a buffer of its own
 part_ways4_sram_buffers,gj_part,global_route,-15.0,-15.0,14.0,0,,3511.1,WAYS 4; each SRAM clock pin on a buffer of its own
 part_ways4_sram_buffers,gj_part,route,-6.0,-6.0,9.0,0,2,3511.1,WAYS 4; each SRAM clock pin on a buffer of its own
-part_ways4_sram_buffers,gj_part,eco,-3.0,-13.0,13.0,0,2,3521.6,WAYS 4; sign-off run 4: setup -3.0 ps on 9 endpoints, drop 0.33% against 0.3%
-part_ways4_eco40,gj_part,eco,-3.0,-10.0,13.0,0,2,3522.2,WAYS 4; ECO setup margin 40 ps; sign-off run 5: setup -2.8 ps on 8 endpoints, drop 0.34% against 0.3%
+part_ways4_sram_buffers,gj_part,eco,-3.0,-13.0,13.0,0,2,3521.6,"WAYS 4; sign-off run 4: setup -3.0 ps on 9 endpoints, drop 0.33% against 0.3%"
+part_ways4_eco40,gj_part,eco,-3.0,-10.0,13.0,0,2,3522.2,"WAYS 4; ECO setup margin 40 ps; sign-off run 5: setup -2.8 ps on 8 endpoints, drop 0.34% against 0.3%"
 top_upright1,gj_top,global_place,-157.2,-411996.3,13.4,0.0987,,9216.0,upright staging SRAMs in two pairs; routed partition views; test_mode held low
 top_upright1,gj_top,detail_place,-94.4,-57024.4,13.5,,,9237.3,worst path m_spill_tready into the spill output queue's head select
 top_upright2,gj_top,global_place,-83.8,-172.0,13.0,0.0987,,9233.6,queue head select without the pop; spill control pins with the first row; scan_en given two cycles
@@ -52,20 +52,20 @@ part_gap_straps,gj_part,cts,-16.0,-17.0,11.0,,,3504.7,WAYS 4; SRAMs of a column 
 part_gap_straps,gj_part,global_route,-11.0,-11.0,14.0,0,,3513.1,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
 part_gap_straps,gj_part,route,-4.0,-4.0,10.0,0,0,3513.1,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um
 part_gap_straps_hold18,gj_part,eco,-15.0,-304.0,15.0,0,0,3631.2,ECO with hold repaired to 18 ps: 1606 hold buffers on the scan paths; stopped and run again at 14 ps
-part_gap_straps,gj_part,eco,0.0,0.0,13.0,0,0,3521.5,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um; ECO at 14 ps hold: 101 hold buffers, one clock skewed
+part_gap_straps,gj_part,eco,0.0,0.0,13.0,0,0,3521.5,"WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um; ECO at 14 ps hold: 101 hold buffers, one clock skewed"
 part_gap_straps,gj_part,eco2,0.0,0.0,13.0,0,0,3523.5,WAYS 4; SRAMs of a column 0.288 um apart; M5 straps at 3.24 um; second ECO round: 16 hold buffers
 part_rebuild,gj_part,route,-3.0,-3.0,10.0,0,0,3512.9,WAYS 4; run 7's sources rebuilt from an empty build folder; stages up to global route as run 7
 part_rebuild,gj_part,eco,-8.0,-8.0,14.0,0,0,3522.2,first ECO round left in_valid to in_ready at -8 ps
-part_rebuild,gj_part,eco2,0.0,0.0,14.0,0,0,3523.7,second ECO round; sign-off run 8: SIGNOFF PASS, setup +7.1 ps, FF hold 13.9 ps
+part_rebuild,gj_part,eco2,0.0,0.0,14.0,0,0,3523.7,"second ECO round; sign-off run 8: SIGNOFF PASS, setup +7.1 ps, FF hold 13.9 ps"
 top_part_run8,gj_top,global_place,-50.4,-680.9,13.3,0.0993,,9180.9,partition views of sign-off run 8; eight threads
 top_part_run8,gj_top,detail_place,-19.3,-314.3,13.3,,,9193.9,17 m_spill_tdata bits behind the spill output head register
 top_part_run8,gj_top,stitch,-120.0,-1723.2,13.3,,,9186.8,scan_out[19] chain end drives 61 fF; SI load on the m_spill_tdata head register
 top_part_run8,gj_top,cts,-64.7,-30462.6,-250.1,,,,stage failed: hold repair stopped at 12930 buffers (RSZ-0060); queue gates 200 ps ahead of their registers; lite_clk tree 376 to 728 ps
 top_gate32,gj_top,global_place,-45.3,-332.7,12.8,0.0991,,9336.9,queue gates of 32 flops (426 gates); partition views of sign-off run 8; eight threads
 top_gate32,gj_top,detail_place,-9.6,-15.1,13.0,,,9351.9,queue gates of 32 flops
-top_gate32,gj_top,stitch,-129.1,-1437.5,13.0,,,9344.1,chain ends at the scan ports, repaired in the tree stage
+top_gate32,gj_top,stitch,-129.1,-1437.5,13.0,,,9344.1,"chain ends at the scan ports, repaired in the tree stage"
 top_gate32,gj_top,cts,-91.0,-3799.0,-286.0,,,10980.0,tree without insertion delay; 24 setup endpoints; hold repair stopped at 13230 buffers (RSZ-0060); lite_clk hold figure from a session with SS and FF together
-top_gate32,gj_top,global_route,,,,34946,,,stopped at extra iteration 24 of 100 after 55 min; first-pass overflow 34946 (M2 22158, M4 11120), horizontal over the partitions and in the top strip
+top_gate32,gj_top,global_route,,,,34946,,,"stopped at extra iteration 24 of 100 after 55 min; first-pass overflow 34946 (M2 22158, M4 11120), horizontal over the partitions and in the top strip"
 top_channel_block,gj_top,global_place,-248.8,-34214.6,12.7,0.0986,,9391.8,trial: hard placement blockages in the channels up to y = 150 um; detailed placement then failed (DPL-0036)
 top_fp_t1,gj_top,detail_place,0.0,0.0,13.6,27713,,9325.9,trial: each spill stream in one channel; overflow is the first-pass global route probe
 top_fp_t2,gj_top,detail_place,0.0,0.0,13.3,47707,,9427.1,trial: t1 with the SRAM group one partition west; placed WNS -348.9
@@ -79,7 +79,7 @@ part_rebuild2,gj_part,global_place,-164.4,-164.4,11.8,0.0991,,3323.2,WAYS 4; sou
 part_rebuild2,gj_part,cts,-16.0,-17.0,11.0,,,3504.7,as run 7
 part_rebuild2,gj_part,route,-4.0,-4.0,10.0,0,0,3513.1,as run 7
 part_rebuild2,gj_part,eco,-3.0,-28.0,13.0,0,0,3521.5,first ECO round left the output queue read select at -3 ps
-part_rebuild2,gj_part,eco2,0.0,0.0,13.0,0,0,3524.5,second ECO round; sign-off run 9: SIGNOFF PASS, setup +10.3 ps, FF hold 12.7 ps
+part_rebuild2,gj_part,eco2,0.0,0.0,13.0,0,0,3524.5,"second ECO round; sign-off run 9: SIGNOFF PASS, setup +10.3 ps, FF hold 12.7 ps"
 top_m6,gj_top,global_place,-205.8,-16651.5,14.2,0.0996,,9415.7,partition views of sign-off run 9; floorplan t5; eight threads
 top_m6,gj_top,detail_place,-1.3,-1.6,14.1,263,,9589.3,overflow is the first-pass probe with M6 keeping a tenth
 top_m6,gj_top,stitch,-19.9,-21.2,14.1,,,9584.1,
@@ -89,9 +89,9 @@ top_m6,gj_top,route,,,,,15,,detailed route stopped at the end of the session in 
 top_pins,gj_top,global_route,-4.0,-11.0,-21.0,0,,11220.1,19 pins moved off the M6 strap ends before pin access; same tree-stage database as top_m6
 top_pins,gj_top,route,-50.9,-208.0,-19.0,0,0,11220.1,clean after 21 iterations (30.6 min); top sign-off run 1 on this database finished without ECO
 top_pins,gj_top,eco,-69.1,-955.0,-19.0,0,0,11262.0,ECO round from the route: new nets timed with wire-load models; 161 hold buffers; left out of the default path
-top_pins,gj_top,drv,-65.0,-326.0,-18.0,0,0,11235.7,slew round from the route: test_mode buffered, 152 tie cells, 75 buffers; top sign-off run 2 (partial) on this database
-top_pins,gj_top,fix,-26.0,-103.0,-14.0,0,0,11243.9,fix round from the slew round: clamp_reg clock stages, leaf buffers, 8 wire buffers resized, 12 output repeaters, 20 delay cells, full reroute clean after 21 iterations; top sign-off run 4 on this database
-top_pins,gj_top,vt,-128.0,,0.3,0,0,11243.9,threshold-voltage round from the fix round with partition views with wires: 165 cells to SLVT (slew, port skew, setup by views and flat) and 90 to RVT (AXI4-Lite hold in shift); setup from -132.2 ps in single-corner SS func; top sign-off runs 6 and 7 on this database
+top_pins,gj_top,drv,-65.0,-326.0,-18.0,0,0,11235.7,"slew round from the route: test_mode buffered, 152 tie cells, 75 buffers; top sign-off run 2 (partial) on this database"
+top_pins,gj_top,fix,-26.0,-103.0,-14.0,0,0,11243.9,"fix round from the slew round: clamp_reg clock stages, leaf buffers, 8 wire buffers resized, 12 output repeaters, 20 delay cells, full reroute clean after 21 iterations; top sign-off run 4 on this database"
+top_pins,gj_top,vt,-128.0,,0.3,0,0,11243.9,"threshold-voltage round from the fix round with partition views with wires: 165 cells to SLVT (slew, port skew, setup by views and flat) and 90 to RVT (AXI4-Lite hold in shift); setup from -132.2 ps in single-corner SS func; top sign-off runs 6 and 7 on this database"
 part_rev1,gj_part,global_place,-191.0,-191.0,11.5,0.0997,,3156.4,registered outputs (922b57d); frozen outline 92.448 um at 53.0%; eight threads
 part_rev1,gj_part,detail_place,-2.9,-2.9,11.5,,,3157.7,
 part_rev1,gj_part,cts,-11.0,-11.0,13.0,,,3326.4,
@@ -99,18 +99,18 @@ part_rev1,gj_part,global_route,-17.0,-17.0,13.0,0,,3331.0,
 part_rev1,gj_part,route,0.0,0.0,11.0,0,0,3331.0,
 part_rev1,gj_part,eco,-6.0,-6.0,13.0,0,0,3339.8,
 part_rev1,gj_part,eco2,0.0,0.0,13.0,0,0,3342.2,second ECO round; hold 13 ps against the 14 ps target; sign-off run 13
-top_rev1,gj_top,global_place,-215.1,-18001.6,14.8,0.0982,,9387.9,top RTL of cd9bc03; margin rows blocked; M7 every 5.4 um and M8/M9 1.8 um every 9.0 um; the netlist is the same with every partition view of the rebuild, so placement was not repeated
+top_rev1,gj_top,global_place,-215.1,-18001.6,14.8,0.0982,,9387.9,"top RTL of cd9bc03; margin rows blocked; M7 every 5.4 um and M8/M9 1.8 um every 9.0 um; the netlist is the same with every partition view of the rebuild, so placement was not repeated"
 top_rev1,gj_top,detail_place,-2.7,-2.7,14.7,,,9536.9,
 top_rev1,gj_top,stitch,-28.1,-440.2,14.7,,,9532.0,
 top_rev1,gj_top,cts,-22.2,-77.0,2.0,,,11094.3,rebuilt top on partition run 13's views; partition clock pins 315.9 to 345.4 ps for a mean of 501.6 ps; 8673 hold buffers for 3214 clk and lite_clk to clk endpoints; port registers -29.7 to +38.1 ps from the mean
 top_rev1,gj_top,global_route,-40.0,-429.0,-173.0,27,,11182.1,overflow 27 (M6 25; M5 2) left by the 15-iteration bound; setup repair held at -39.5 ps (m_spill_tready to the spill head gates); hold figure is the two-corner session's false AXI4-Lite misses
 top_rev1,gj_top,route,-67.0,-414.0,-155.0,,0,11182.1,detailed route clean after 19 iterations in 59.8 min; the last markers were in the south-edge pin field of m_spill at x = 303.4 to 303.8 um; worst setup m_spill_tdata[215] (244.5 ps on the output buffer's wire to the south edge)
-top_rev1,gj_top,drv,-111.0,-1820.0,-151.0,0,0,11197.4,slew round from the route: 152 tie cells, 80 buffers, 36 resized; every net routed again, clean after 7 iterations; worst setup s_spill_tvalid through a BUFx2 that repair_design put on a long net (181.8 ps), which the fix round resizes; hold figure is the two-corner session's false AXI4-Lite misses
+top_rev1,gj_top,drv,-111.0,-1820.0,-151.0,0,0,11197.4,"slew round from the route: 152 tie cells, 80 buffers, 36 resized; every net routed again, clean after 7 iterations; worst setup s_spill_tvalid through a BUFx2 that repair_design put on a long net (181.8 ps), which the fix round resizes; hold figure is the two-corner session's false AXI4-Lite misses"
 top_rev1,gj_top,fix,,,,,114,,first fix round stopped in its 10th detailed-route iteration with 114 markers: leaf buffers for two partition clock pins placed at the partitions' centres and legalised beside them; their nets crossed the partitions on M6 and M7; partition clock pins now left out (0a70de9)
-top_rev1,gj_top,fix,-70.0,-912.0,-150.0,0,0,11207.9,fix round at 0a70de9 from the slew round: 40 clock delay stages, 6 leaf buffers, 15 drivers resized, 5 output repeaters, 27 hold cells; clean after 7 iterations
+top_rev1,gj_top,fix,-70.0,-912.0,-150.0,0,0,11207.9,"fix round at 0a70de9 from the slew round: 40 clock delay stages, 6 leaf buffers, 15 drivers resized, 5 output repeaters, 27 hold cells; clean after 7 iterations"
 top_rev1,gj_top,vt,-59.6,,-14.0,0,0,11207.9,threshold-voltage round at a082aa7: 150 swaps with 13 clock gates; worst setup s_spill_tvalid; hold -14.0 ps at SS on a head-register scan path; finished and signed off as top run 8 (SIGNOFF FAIL)
-top_rev2,gj_top,fix,-29.0,-219.0,-152.0,0,0,11212.3,fix round at 48533e9 from the slew round: 13 clock gates to SLVT, 73 clock delay stages, 7 wire repeaters, 8 cells out of the margin rows; clean after 9 iterations; hold figure is the two-corner session's false AXI4-Lite misses
-top_rev2,gj_top,vt,-2.2,,-13.9,0,0,11212.3,threshold-voltage round: flat SS func -0.3 ps; hold -13.9 ps at SS on the head-register scan path, which the fix round repaired at FF only; not finished
+top_rev2,gj_top,fix,-29.0,-219.0,-152.0,0,0,11212.3,"fix round at 48533e9 from the slew round: 13 clock gates to SLVT, 73 clock delay stages, 7 wire repeaters, 8 cells out of the margin rows; clean after 9 iterations; hold figure is the two-corner session's false AXI4-Lite misses"
+top_rev2,gj_top,vt,-2.2,,-13.9,0,0,11212.3,"threshold-voltage round: flat SS func -0.3 ps; hold -13.9 ps at SS on the head-register scan path, which the fix round repaired at FF only; not finished"
 top_rev3,gj_top,fix,-38.0,-208.0,-154.0,0,0,11229.0,fix round at b731a6b from the slew round: partition pins by direction in the clock window (271 clock delay stages); 6 leaf buffers; 6 slew and 7 wire repeaters; 35 hold cells and 7 more on the first route's extracted wires; routed twice; clean after 9 and 12 iterations; hold figure is the two-corner session's false AXI4-Lite misses
 top_rev3,gj_top,vt,-1.5,,7.6,0,0,11229.0,threshold-voltage round at 583fb8c: 138 swaps with 4 clock delay stages; flat SS func +3.0 ps; worst scan_out[15] in the partition-view session
 top_rev3,gj_top,last,2.1,,2.9,0,0,11229.0,last ECO at 02ae0f2: six named threshold-voltage swaps (partition 3 clock gate; lite clock mux root branch and two leaves); finished and signed off as top run 10 (SIGNOFF PASS; sign-off figures)
@@ -133,3 +133,8 @@ top_rel,gj_top,fix,-61.0,-1583.0,-157.0,0,0,11195.9,fix round at fda44d3: 62 clo
 top_rel,gj_top,vt,2.6,,9.6,0,0,11195.9,threshold-voltage round: 138 swaps (37 setup; 18 from flat timing; 83 hold in shift); single-corner SS func session +2.6 ps; flat SS func -4.5 ps (top spill head register into u_part3 in_ pins)
 top_rel,gj_top,last,,,,0,0,11195.9,last ECO: the six named swaps matched their masters and were made; scan_out[15] setup at SS 11.1 ps before and 43.6 ps after
 top_rel,gj_top,final,2.1,,2.5,0,0,10916.0,top run 11 at fda44d3: signoff run --release SIGNOFF PASS (30 passed; sign-off figures); flat timing -8.8 ps at SS
+top_rel,gj_top,fix,-61.0,-2176.0,-156.0,0,0,11247.9,fix round at cb19d14: the edits of fda44d3 and 121 output repeaters with 116 port buffers made BUFx12f (every output more than 100 um from its buffer); 24 plus 16 hold cells; both full routes clean
+top_rel,gj_top,vt,-1.2,,10.0,0,0,11247.9,threshold-voltage round at cb19d14: 116 swaps (32 setup; 1 from flat timing; 83 hold in shift); single-corner SS func session -1.2 ps (s_spill_tvalid to u_ingress/u_tuple_port/ready); flat SS func +6.2 ps
+top_rel,gj_top,final,-0.9,,3.0,0,0,,top run 12 at cb19d14 with the six named swaps: slack check fails (setup -0.9 ps at SS on s_spill_tvalid to ready); run stopped; flat timing -0.6 ps at SS in func_off and +11.6 ps in func
+top_rel,gj_top,last,7.6,,,0,0,,last ECO at ddb620e: 13 named swaps (seven new: five spill-input registers to SLVT and two clock delay stages to RVT); worst setup in the stage +7.6 ps
+top_rel,gj_top,final,8.4,,3.0,0,0,10968.0,top run 13 at ddb620e: signoff run --release SIGNOFF PASS (30 passed); flat timing passes (+8.3 ps at SS; hold +3.0 ps at FF); release 1.0

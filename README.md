@@ -9,104 +9,37 @@ merged in later passes, and the tables drain onto a result stream at the end
 of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 1.1 GHz, with the partitions on the switchable supply VDDGJ.
 
-![Partition gj_part after routing](runs/gj_part_layout.png)
-
-The partition after routing (sign-off run 15, release build): its four SRAMs along the
-sides and the logic between them, with its M5 wires. Via arrays, fillers
-and taps are left out of both pictures, and each instance is drawn as its
-outline.
-
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The top after routing (the rebuilt top of the release build): the logic strip along
+The top after routing (top run 13, release 1.0): the logic strip along
 the north with its M5 wires and its four staging SRAMs, the keep-out at the
 north-east corner, the four partitions in a row across the south, and the
 channels between them.
 
-The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the plan's review is `doc/design_review.rst`, the
-test plan is `doc/test_plan.rst`, the integration datasheet is
-`doc/integration.rst`, and the Murphi and Python models are described in
-`doc/models.rst`.
+## Release 1.0
 
-## Status
+Release 1.0 is commit ddb620e, tagged v1.0. In a fresh clone whose
+`build` folder started empty, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels from synthesis to GDS and their hand-off views, ran
+`signoff run` on each level with the release bars, and ran every own check
+on the same databases (`runs/release.rst`):
 
-The first full pass left the partition signed off and the top routed
-clean but SIGNOFF OPEN (top runs 6 and 7 at f6a1b52, `runs/top_signoff.rst`):
-setup -128.0 ps at SS out of the partitions, a scan output 32.8 ps over its
-budget, hold -3.4 ps in shift mode, one slew pin at 328.6 ps and a static
-drop of 2.53% against 2%. This revision fixes each class at its cause
-(`runs/closure.rst`):
+- `gj_part`: SIGNOFF PASS, 29 passed (partition run 15's database, setup
+  +20.9 ps, hold 14.7 ps at FF).
+- `gj_top`: SIGNOFF PASS, 30 passed (top run 13, setup +8.4 ps, hold
+  +3.0 ps, 196.3 mW in the workload window).
+- Own checks, all passing: flat timing across both netlists at SS and FF
+  in every mode, `check-skew-top`, `check-drop-sum`, `check-routed-part`,
+  `check-routed-top`, and the scan shift, capture, reset and isolation
+  simulations on the final netlists.
 
-- Every partition output now leaves a register: `sts_busy` is loaded with
-  the next state of the flags it covers, and the output queue has a
-  registered head counted in `in_ready`'s credit rule.
-- The divider's reset history is out of the scan chains and cleared while
-  `scan_en` is high, so a capture gives four pulses with lite_clk rising at
-  the first and third whatever the loaded pattern.
-- The top's tree taps each partition's clock gate by the partition's port
-  register insertion from its hand-off, and holds the top's registers that
-  face the partitions to the port window.
-- The top keeps cells out of the rows in the partitions' grid margin and
-  has a denser upper grid (M7 every 5.4 um, M8 and M9 1.8 um every 9.0 um).
-
-The partition is signed off from the committed sources. The release build
-(`runs/release.rst`) rebuilt it from synthesis in an empty folder, and
-`signoff run signoff/gj_part.toml` gives SIGNOFF PASS on that database
-(run 15 at 4f68b00, setup +20.9 ps, hold 14.7 ps at FF against the 14 ps
-target). Hold is now mended after the last ECO round by
-threshold-voltage swaps, because each round's full reroute moved hold by
-up to 1.5 ps after its repair.
-
-The top was rebuilt the same way. Top run 10 (setup +2.1 ps, hold +2.9
-ps) was signed off on a database whose placement came from earlier
-partition views, which the sources no longer rebuild (`runs/release.rst`,
-section 1). Every top stage now lists the partition's views. On the
-rebuilt top of the release build, `signoff run signoff/gj_top.toml
---release` gives SIGNOFF PASS (top run 11 at fda44d3, setup +2.1 ps, hold
-+2.5 ps, `runs/release.rst`, section 7). Every own check passes on it
-except flat timing, which fails setup at SS in func and capture by 8.8 ps
-on the output `m_spill_tdata[129]`, so the top is not closed.
-
-On the way to top run 10, top run 8 failed setup by 59.6 ps and hold by
-16.9 ps. The third fix round (b731a6b) puts repeaters on far slew loads,
-takes the partition pins by direction in its clock window, and repairs
-hold again on the first route's extracted wires before routing once more,
-and the threshold-voltage round moves a short path's own clock delay
-stages (583fb8c). Top run 9 on that database missed output setup by 1.5 ps
-and hold at FF in shift by 3.3 ps, and the last ECO stage (02ae0f2) mends
-both with six named threshold-voltage swaps (`runs/top_rebuild.rst`,
-sections 5 and 6). The figures in the table below name their run.
-
-The RTL is frozen at commit 922b57d. The freeze was reopened for three
-changes, each for a report: the registered partition outputs (2eb8bcd, top
-run 6's setup report and review DR-20), the divider in capture (cd9bc03,
-the failing `sim-capture-top` and reviews DR-18 and DR-19), and the
-partition's state register kept in its encoding by synthesis (922b57d,
-partition run 12's rtl check). Any later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
-
-The unit comes to about 155,000 placed cells with 20 SRAMs, against the
-scope's estimate of about 105,000 (four partitions of 22,488 cells and a
-top of about 65,000 with its tree). The specification's size section
-(`doc/plan.rst`, section 3) gives the accounting by unit. Most of the top is
-register queues whose depths follow from the read-back rate, and three
-ways cannot hold the top's floorplan. Nothing was added or removed to move
-the count.
-
-## Release
-
-Release 1.0 is not made yet. It is the commit from which `make signoff`,
-in a fresh clone with an empty `build` folder, rebuilds both levels and
-gives SIGNOFF PASS for each with every own check passing, and it will be
-tagged v1.0. The release build began at 48e654d and is recorded in
-`runs/release.rst`. It takes about ten hours, so `make` resumes it from
-the stages whose inputs' content is unchanged. Since fda44d3 it runs as
-`make signoff SIGNOFF_FLAGS=--release`, so that each level's sign-off run
-applies the release bars. It ended at 03:48 UTC, 6 h 23 min after it
-began, with SIGNOFF PASS for both levels under the release bars and every
-own check passing but flat timing (setup -8.8 ps at SS), so the release
-is not made.
+The build began at 48e654d on 2026-12-25 at 21:25 UTC and ended at
+ddb620e on 2026-12-26 at 08:18 UTC, after 10 h 15 min of running. It
+takes longer than one working session, so `make` resumed it five times
+from the first stage whose inputs' content had changed (at 4f68b00,
+1fa8b9b, fda44d3, cb19d14 and ddb620e). The commits after ddb620e change records
+only. `signoff/pending` is empty. What is closed and what stays open is
+under Status and Open items below.
 
 ## Targets and results
 
@@ -136,20 +69,83 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/release.rst` section 7, top run 11 (fda44d3) |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | +2.1 ps, outputs met (top run 10: +2.1 ps; top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/release.rst` section 7, top run 11 (fda44d3) |
-| gj_top sign-off hold WNS | 0 ps | +2.5 ps (top run 10: +2.9 ps; top run 8: -16.9 ps) | `runs/release.rst` section 7, top run 11 (fda44d3) |
-| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass (top run 8: 425.0 ps, 2 pins) | `runs/release.rst` section 7, top run 11 (fda44d3) |
-| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: facing registers 43.0 ps (SS), 36.6 ps (FF), partition port registers 38.4 ps (SS), 32.2 ps (FF) (top run 10: 23.5 ps; top run 8: 79.2 ps, 53 over) | `runs/release.rst` sections 6 and 7, top run 11 database |
-| gj_top clock slew at TT | 60 ps | clocks check passes | top run 11 |
-| gj_top static drop | 2% | VDD 1.28%, VSS 1.36%, VDDGJ 1.44%; ir check passes | `runs/release.rst` section 7, top run 11 (fda44d3) |
-| static drop of both levels x 1.25 | under 3% | VDD 1.60%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 11 and partition run 15 |
-| flat timing, every mode, SS and FF | 0 ps | **fails**: setup -8.8 ps at SS in func and capture (output `m_spill_tdata[129]`), +1.3 ps in func_off; hold +9.6 ps (SS), +2.5 ps (FF), inside a partition +14.7 ps (FF) (top run 10: setup +2.2 ps) | `make flat-timing`, top run 11 database |
-| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 11 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (1,787 s), four-pulse capture (1,918 s), reset (52 s), isolation (162 s) | `make signoff` at fda44d3, top run 11 netlists |
-| gj_top power, workload window | - | 196.0 mW | top run 11 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/release.rst` section 10, top run 13 (ddb620e) |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | +8.4 ps (top run 12: -0.9 ps; top run 11: +2.1 ps; top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/release.rst` section 10, top run 13 (ddb620e) |
+| gj_top sign-off hold WNS | 0 ps | +3.0 ps (top run 11: +2.5 ps; top run 8: -16.9 ps) | `runs/release.rst` section 10, top run 13 (ddb620e) |
+| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass; spill output pins at most 218 ps at SS (top run 11: 813 ps; top run 8: 425.0 ps, 2 cell pins) | `runs/release.rst` section 10, top run 13 (ddb620e); `runs/release.rst` section 8 |
+| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: facing registers 43.9 ps (SS), 37.2 ps (FF), partition port registers 38.3 ps (SS), 32.1 ps (FF) (top run 11: 43.0 ps; top run 8: 79.2 ps, 53 over) | `runs/release.rst` section 10, top run 13 database |
+| gj_top clock slew at TT | 60 ps | clocks check passes | top run 13 |
+| gj_top static drop | 2% | VDD 1.28%, VSS 1.36%, VDDGJ 1.44%; ir check passes | `runs/release.rst` section 10, top run 13 (ddb620e) |
+| static drop of both levels x 1.25 | under 3% | VDD 1.60%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 13 and partition run 15 |
+| flat timing, every mode, SS and FF | 0 ps | setup +8.3 ps at SS in func_off, +14.0 ps in func and capture, +118.4 ps at FF; hold +10.0 ps (SS), +3.0 ps (FF), inside a partition +14.7 ps (FF) (top run 11: setup -8.8 ps) | `make flat-timing`, top run 13 database |
+| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 13 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (1,960 s), four-pulse capture (2,099 s), reset (52 s), isolation (165 s) | `make signoff` at ddb620e, top run 13 netlists |
+| gj_top power, workload window | - | 196.3 mW | top run 13 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
+
+![Partition gj_part after routing](runs/gj_part_layout.png)
+
+The partition after routing (sign-off run 15, release 1.0): its four SRAMs along the
+sides and the logic between them, with its M5 wires. Via arrays, fillers
+and taps are left out of both pictures, and each instance is drawn as its
+outline.
+
+## Status
+
+Closed: both levels are signed off from the committed sources with the
+release bars, and every own check passes on the same databases (release
+1.0 above). The first full pass had left the top SIGNOFF OPEN (top runs 6
+and 7 at f6a1b52, `runs/top_signoff.rst`): setup -128.0 ps at SS out of
+the partitions, a scan output 32.8 ps over its budget, hold -3.4 ps in
+shift mode, one slew pin at 328.6 ps and a static drop of 2.53% against
+2%. Each class was fixed at its cause (`runs/closure.rst`):
+
+- Every partition output leaves a register: `sts_busy` is loaded with the
+  next state of the flags it covers, and the output queue has a registered
+  head counted in `in_ready`'s credit rule.
+- The divider's reset history is out of the scan chains and cleared while
+  `scan_en` is high, so a capture gives four pulses with lite_clk rising at
+  the first and third whatever the loaded pattern.
+- The top's tree taps each partition's clock gate by the partition's port
+  register insertion from its hand-off, and holds the top's registers that
+  face the partitions to the port window.
+- The top keeps cells out of the rows in the partitions' grid margin and
+  has a denser upper grid (M7 every 5.4 um, M8 and M9 1.8 um every 9.0 um).
+- The fix round gives every output more than 100 um from its buffer a
+  repeater halfway along the wire (cb19d14). The spill output's 121 pins
+  on the south edge had been 100 to 277 um from their buffers, with up to
+  813 ps of slew at the pin, and flat timing had failed setup by 8.8 ps on
+  one of them (top run 11, `runs/release.rst`, sections 6 and 8).
+- The last ECO's named swaps mend the last setup misses of top run 12
+  (-0.9 ps from the south-edge input `s_spill_tvalid`) with five registers
+  to SLVT and two clock delay stages to RVT (ddb620e, section 9).
+
+Open, though met: the top's margins are thin (hold +3.0 ps, setup
++8.4 ps, partition-facing registers 43.9 ps from the mean against 45.5 ps),
+and the items at the end of this file.
+
+The specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, the plan's review is `doc/design_review.rst`, the
+test plan is `doc/test_plan.rst`, the integration datasheet is
+`doc/integration.rst`, and the Murphi and Python models are described in
+`doc/models.rst`.
+
+The RTL is frozen at commit 922b57d. The freeze was reopened for three
+changes, each for a report: the registered partition outputs (2eb8bcd, top
+run 6's setup report and review DR-20), the divider in capture (cd9bc03,
+the failing `sim-capture-top` and reviews DR-18 and DR-19), and the
+partition's state register kept in its encoding by synthesis (922b57d,
+partition run 12's rtl check). Any later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+The unit comes to about 155,000 placed cells with 20 SRAMs, against the
+scope's estimate of about 105,000 (four partitions of 22,488 cells and a
+top of about 65,000 with its tree). The specification's size section
+(`doc/plan.rst`, section 3) gives the accounting by unit. Most of the top is
+register queues whose depths follow from the read-back rate, and three
+ways cannot hold the top's floorplan. Nothing was added or removed to move
+the count.
 
 ## Test
 
@@ -189,15 +185,27 @@ Other targets:
 
 ## Open items
 
-- Flat timing fails on the rebuilt top: setup -8.8 ps at SS in func and
-  capture, on the output `m_spill_tdata[129]` from
-  `u_spill/u_output/g_head[2].part_data[1]` (`runs/release.rst`,
-  section 6). Sign-off, which reads the partitions by their views, passes
-  it. Its threshold-voltage round had read -4.5 ps on a path from the same
-  register into partition 3. With the last ECO's swap of partition 3's
-  clock gate put back in a copy of the netlist, flat timing reads the same
-  output at -4.5 ps, so the swap costs it 4.3 ps and it misses without
-  the swap as well.
+- The top's margins are thin: hold +3.0 ps and setup +8.4 ps in top run
+  13, and the registers facing the partitions 43.9 ps from the mean
+  arrival against 45.5 ps. The port buffers of the spill output still sit
+  beside the spill unit at the north, with a repeater halfway down to the
+  pin since cb19d14; placing them at the pins would take a new placement.
+  The spill inputs `s_spill_tvalid` and `m_spill_tready` climb the
+  channels from the south edge to registers in the north strip, and their
+  paths hold the top's last setup picoseconds.
+- The last ECO (`flow/gj_top/last_eco.tcl`) holds 13 named swaps, each for
+  a miss of a whole sign-off run: six for top run 9 and seven for top run
+  12. They name cells of those databases and stop the stage if a rebuild
+  gives a cell another master. On the release build all 13 matched. One
+  of them (partition 3's clock gate to SLVT) moves the mean arrival that
+  flat timing's output budgets count from, and cost the output
+  `m_spill_tdata[129]` 4.3 ps before it had its repeater.
+- The fix round's last report lists 17 pins over its own 300 ps slew
+  target at SS, the worst `u_part3/rst` at 340.8 ps (a partition pin, whose
+  Liberty view sets no limit) and scan enable pins of clock gates at 300.3
+  to 307.3 ps, read before the threshold-voltage round gave the drivers
+  of the first two their SLVT twins. Sign-off's electrical check passes
+  (25 of 25 in top run 13).
 - The fix round found cells by name where the tree builder's names hold
   brackets and slashes, and stopped twice on the rebuilt top before it
   was changed to find them by object (`runs/release.rst`, section 4).
@@ -205,12 +213,8 @@ Other targets:
   writes the hand-off views again, about 10 min a resume.
 - The fix round routes every signal net twice (86 min at eight threads),
   because its hold repair needs the extracted wires of its new clock
-  buffers, and the top's margins are thin: setup +2.1 ps and hold +2.9 ps
-  in top run 10. The last two misses of top run 9 were mended by named
-  swaps (`flow/gj_top/last_eco.tcl`), which name cells of that database and
-  stop the stage if a rebuild gives those cells other masters. On the
-  rebuilt top all six matched and were made, and one of them (partition
-  3's clock gate to SLVT) works against the flat path above.
+  buffers; with the output repeaters it took 75 min at eight threads in
+  the release build.
 - The spill buses' pins fill every M5 track of the channels at the south
   edge. Each detailed route of the top spends most of its time in a few
   tiles there (x = 303.4 to 303.8 um), about 6 min an iteration on one
