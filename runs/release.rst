@@ -495,3 +495,17 @@ the gaps between those three left out. Each resume started from the first
 stage whose inputs' content had changed. ddb620e is the release commit and
 is tagged v1.0; the commits after it change records only.
 
+``make handoff`` on the release folder afterwards (at e7292b1) found every
+view of both levels up to date and read each back with the tool that uses
+it, with status 0:
+
+.. code-block:: text
+
+   readback  gj_part views read back
+   readback  gj_part.gds          top cell gj_part, 92.448 x 181.440 um, 25 drawing layers (...)
+   readback  gj_top.lef           macro gj_top 416.880 x 278.640 um, 1189 signal pins, supply pins VDD, VDDGJ, VSS
+   readback  gj_top.SS.lib        cell gj_top, pins as the abstract, 1604 arc sets from inputs, arcs also from
+                                  the forwarded clock axil_aclk, an arc to every output, 126 constant outputs without one
+   readback  gj_top views read back
+   readback  gj_top.gds           top cell gj_top, 416.880 x 278.640 um, 4 x gj_part, 31 drawing layers (...)
+
