@@ -495,6 +495,12 @@ the gaps between those three left out. Each resume started from the first
 stage whose inputs' content had changed. ddb620e is the release commit and
 is tagged v1.0; the commits after it change records only.
 
+``signoff run signoff/gj_top.toml --record`` on top run 13's database, a
+run of its own since the record and the release bars do not combine, then
+gave SIGNOFF PASS (29 passed, the record check not applicable) with the
+same figures, and renewed the top's rows of ``runs/signoff.csv``, which
+had held top run 10's (setup +2.1 ps, hold +2.9 ps, 195.9 mW).
+
 ``make handoff`` on the release folder afterwards (at e7292b1) found every
 view of both levels up to date and read each back with the tool that uses
 it, with status 0:
