@@ -89,8 +89,10 @@ set_multicycle_path -hold -start 1 -from [get_ports scan_en]
 
 # test_mode is set before a test session and held through it, so it is
 # never timed as data. The flow holds it low, as the functional and
-# power-off modes do. Capture mode differs only in holding the clamps,
-# parking and partition clock gates open, and sign-off times it apart.
+# power-off modes do. Capture mode differs in holding the clamps, parking
+# and partition clock gates open and in the divider's longer reset hold,
+# and sign-off times it apart. The queue clock gates take scan_en as their
+# test enable, so in capture they follow their enables as here.
 set_case_analysis 0 [get_ports test_mode]
 
 # The port is the source of axil_aclk and starts no timed path.
@@ -117,3 +119,14 @@ set_max_delay 909 -ignore_clock_latency -to $async_outputs
 
 # An asynchronous output has no hold requirement at its reader.
 set_false_path -hold -to $async_outputs
+
+# Either reset pin clears the AXI4-Lite handshake registers at once through
+# u_reset's clear chains. The chains take only 1 at D, so a clk edge can
+# release the clear but never assert it, and a release leaves the registers
+# at 0. No timed path therefore runs through the clear pins to the ports.
+# Their recovery and removal checks stay timed.
+set lite_clear_pins [get_pins -hierarchical *u_axil*/RESETN]
+if {[llength $lite_clear_pins] == 0} {
+    error "no AXI4-Lite register has a clear pin"
+}
+set_false_path -through $lite_clear_pins -to [get_ports s_axil_*]

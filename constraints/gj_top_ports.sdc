@@ -86,3 +86,14 @@ set_max_delay 909 -ignore_clock_latency -to $async_outputs
 
 # An asynchronous output has no hold requirement at its reader.
 set_false_path -hold -to $async_outputs
+
+# Either reset pin clears the AXI4-Lite handshake registers at once through
+# u_reset's clear chains. The chains take only 1 at D, so a clk edge can
+# release the clear but never assert it, and a release leaves the registers
+# at 0. No timed path therefore runs through the clear pins to the ports.
+# Their recovery and removal checks stay timed.
+set lite_clear_pins [get_pins -hierarchical *u_axil*/RESETN]
+if {[llength $lite_clear_pins] == 0} {
+    error "no AXI4-Lite register has a clear pin"
+}
+set_false_path -through $lite_clear_pins -to [get_ports s_axil_*]

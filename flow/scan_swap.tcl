@@ -21,7 +21,7 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+  if {![regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
     continue
   }
   set name [$inst getName]
@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
   }
   if {$excluded} {
     lappend kept $name
+    continue
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
     continue
   }
 

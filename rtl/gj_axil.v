@@ -5,6 +5,7 @@
 module gj_axil (
     input  wire        lite_clk,
     input  wire        lite_rst,
+    input  wire        lite_clear,
 
     input  wire [7:0]  s_axil_awaddr,
     input  wire        s_axil_awvalid,
@@ -78,12 +79,35 @@ module gj_axil (
 
     // AW and W are held separately and the write issues the cycle after both
     // are in. Neither is taken again until the response has been accepted.
-    always @(posedge lite_clk) begin
-        if (lite_rst) begin
+    // The registers that drive a handshake or response output are cleared
+    // by lite_clear as soon as either reset pin falls, so none of them shows
+    // a value from before a reset at the master's first edge after it, even
+    // where lite_clk has no edge during the reset. They feed only each
+    // other and terms gated by the master's valids, which are low in its
+    // reset. lite_rst then holds them cleared over the release, and clears
+    // the rest at the lite_clk edges after the reset.
+    always @(posedge lite_clk or posedge lite_clear) begin
+        if (lite_clear) begin
             awready_reg <= 1'b0;
             wready_reg  <= 1'b0;
             bvalid_reg  <= 1'b0;
             bresp_reg   <= RESP_OKAY;
+        end else if (lite_rst) begin
+            awready_reg <= 1'b0;
+            wready_reg  <= 1'b0;
+            bvalid_reg  <= 1'b0;
+            bresp_reg   <= RESP_OKAY;
+        end else begin
+            awready_reg <= ~aw_held_next & ~bvalid_next;
+            wready_reg  <= ~w_held_next & ~bvalid_next;
+            bvalid_reg  <= bvalid_next;
+            if (write_issue)
+                bresp_reg <= aw_mapped ? RESP_OKAY : RESP_SLVERR;
+        end
+    end
+
+    always @(posedge lite_clk) begin
+        if (lite_rst) begin
             aw_held     <= 1'b0;
             w_held      <= 1'b0;
             toggle_reg  <= 1'b0;
@@ -91,13 +115,9 @@ module gj_axil (
             status_reg  <= 1'b0;
             beats_reg   <= 1'b0;
         end else begin
-            awready_reg <= ~aw_held_next & ~bvalid_next;
-            wready_reg  <= ~w_held_next & ~bvalid_next;
-            bvalid_reg  <= bvalid_next;
             aw_held     <= aw_held_next;
             w_held      <= w_held_next;
             if (write_issue) begin
-                bresp_reg  <= aw_mapped ? RESP_OKAY : RESP_SLVERR;
                 toggle_reg <= ~toggle_reg;
                 ctrl_reg   <= (aw_addr == {2'b00, REG_CTRL, 2'b00}) && w_strobe[0];
                 status_reg <= (aw_addr == {2'b00, REG_STATUS, 2'b00}) && w_strobe[0];
@@ -148,22 +168,33 @@ module gj_axil (
     wire        ar_mapped   = (ar_addr[1:0] == 2'b00) && (ar_addr[7:6] == 2'b00);
 
     // read_data is taken on clk at the edge between the address and this
-    // read, where lite_clk falls, so it is steady here.
-    always @(posedge lite_clk) begin
-        if (lite_rst) begin
+    // read, where lite_clk falls, so it is steady here. The handshake and
+    // response registers are cleared as on the write side.
+    always @(posedge lite_clk or posedge lite_clear) begin
+        if (lite_clear) begin
             arready_reg <= 1'b0;
             rvalid_reg  <= 1'b0;
             rresp_reg   <= RESP_OKAY;
-            rdata_reg   <= 32'd0;
-            ar_held     <= 1'b0;
+        end else if (lite_rst) begin
+            arready_reg <= 1'b0;
+            rvalid_reg  <= 1'b0;
+            rresp_reg   <= RESP_OKAY;
         end else begin
             arready_reg <= ~ar_take & ~rvalid_next;
             rvalid_reg  <= rvalid_next;
-            ar_held     <= ar_take;
-            if (ar_held) begin
+            if (ar_held)
                 rresp_reg <= ar_mapped ? RESP_OKAY : RESP_SLVERR;
+        end
+    end
+
+    always @(posedge lite_clk) begin
+        if (lite_rst) begin
+            rdata_reg <= 32'd0;
+            ar_held   <= 1'b0;
+        end else begin
+            ar_held <= ar_take;
+            if (ar_held)
                 rdata_reg <= ar_mapped ? read_data : 32'd0;
-            end
         end
     end
 

@@ -24,12 +24,16 @@ module gj_clkdiv (
     //   u_lite_mux   AO31x2    A1 clk, A2 test_mode, A3 scan_en, B   root of the lite_clk tree (Y)
 
     // Divider hold
-    // lite_clk runs on for three cycles of a core reset, so the AXI4-Lite
-    // registers take lite_rst at one edge and no ready stays high while the
-    // clock is stopped. The hold ends with rst, so the restart phase is fixed.
-    // The history is kept out of the scan chains and cleared while scan_en
-    // is high, so the hold cannot act in the first three capture pulses
-    // whatever pattern was loaded.
+    // In functional mode lite_clk stops at the first clk edge of a core
+    // reset: the AXI4-Lite handshake registers are cleared by the reset pins
+    // themselves (gj_reset, lite_clear), and the rest take lite_rst at the
+    // lite_clk edges after the reset. lite_clk is thus known from the end of
+    // a reset of the minimum length, from any start. The hold ends with rst,
+    // so the restart phase is fixed.
+    // In test mode the hold waits three cycles of rst. The history is kept
+    // out of the scan chains and cleared while scan_en is high, so the hold
+    // cannot act in the first three capture pulses whatever pattern was
+    // loaded.
     always @(posedge clk) begin
         if (scan_en)
             rst_history <= 3'b000;
@@ -37,7 +41,7 @@ module gj_clkdiv (
             rst_history <= {rst_history[1:0], rst};
     end
 
-    assign divider_hold = rst & rst_history[2];
+    assign divider_hold = rst & (rst_history[2] | ~test_mode);
 
     // Divider register
     // The divider holds 0 during the hold and while scan_en is high, so both

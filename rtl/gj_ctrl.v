@@ -7,6 +7,7 @@ module gj_ctrl (
     input  wire        lite_clk,
     input  wire        rst,
     input  wire        lite_rst,
+    input  wire        lite_clear,
 
     input  wire [7:0]  s_axil_awaddr,
     input  wire        s_axil_awvalid,
@@ -61,6 +62,7 @@ module gj_ctrl (
     gj_axil u_axil (
         .lite_clk       (lite_clk),
         .lite_rst       (lite_rst),
+        .lite_clear     (lite_clear),
         .s_axil_awaddr  (s_axil_awaddr),
         .s_axil_awvalid (s_axil_awvalid),
         .s_axil_awready (s_axil_awready),

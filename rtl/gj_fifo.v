@@ -8,7 +8,7 @@ module gj_fifo #(
 ) (
     input              clk,
     input              rst,
-    input              test_mode,
+    input              scan_en,
     input              in_enable,
     input              in_valid,
     output             in_ready,
@@ -32,6 +32,10 @@ module gj_fifo #(
     // the gate was clocked that much ahead of its flops and its enable path
     // lost that time (-64.7 ps at SS in the top's tree stage). A gate of 32
     // flops needs about one buffer level.
+    //
+    // scan_en is the gates' test enable: it opens them during scan shift,
+    // and in capture, as in functional mode, they follow their enables, so
+    // at-speed patterns launch and observe through the enable logic.
     localparam SLOTS = DEPTH - 1;
     localparam POINTER_BITS = bits_for(SLOTS - 1);
     localparam COUNT_BITS = bits_for(DEPTH);
@@ -115,7 +119,7 @@ module gj_fifo #(
                 gj_clkgate u_gate (
                     .clk         (clk),
                     .enable      (slot_write_here),
-                    .test_enable (test_mode),
+                    .test_enable (scan_en),
                     .gclk        (part_clk)
                 );
 
@@ -144,7 +148,7 @@ module gj_fifo #(
             gj_clkgate u_head_gate (
                 .clk         (clk),
                 .enable      (head_free),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gclk        (head_clk)
             );
 

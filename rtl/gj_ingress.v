@@ -5,7 +5,7 @@
 module gj_ingress (
     input              clk,
     input              rst,
-    input              test_mode,
+    input              scan_en,
 
     input  [255:0]     s_tuple_tdata,
     input  [3:0]       s_tuple_tkeep,
@@ -105,7 +105,7 @@ module gj_ingress (
     ) u_tuple_port (
         .clk       (clk),
         .rst       (rst),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .in_enable (in_tuple_en & !closed_next),
         .in_valid  (s_tuple_tvalid),
         .in_ready  (s_tuple_tready),
@@ -125,7 +125,7 @@ module gj_ingress (
     ) u_spill_port (
         .clk       (clk),
         .rst       (rst),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .in_enable (in_spill_en & !closed_next),
         .in_valid  (s_spill_tvalid),
         .in_ready  (s_spill_tready),

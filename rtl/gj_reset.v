@@ -8,7 +8,8 @@ module gj_reset (
     input  wire axil_rst_n,
     input  wire lite_phase,
     output wire rst,
-    output wire lite_rst
+    output wire lite_rst,
+    output wire lite_clear
 );
 
     wire core_sync_n;
@@ -18,6 +19,8 @@ module gj_reset (
     reg  [3:0] core_hold;
     reg        lite_reset;
     reg        lite_seen;
+    reg  [1:0] core_clear_n;
+    reg  [1:0] lite_clear_n;
 
     // Port synchronizers
     gj_sync u_core_sync (
@@ -68,5 +71,27 @@ module gj_reset (
     end
 
     assign lite_rst = lite_reset;
+
+    // AXI4-Lite clear
+    // Each reset pin clears its own two-stage chain at once, and the chain
+    // lets go at the second clk edge with the pin high. lite_clear therefore
+    // rises as soon as either pin falls, whatever lite_clk is doing, and
+    // falls two clk edges after both pins are high, while lite_rst still
+    // holds the cleared registers' next state at 0.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            core_clear_n <= 2'b00;
+        else
+            core_clear_n <= {core_clear_n[0], 1'b1};
+    end
+
+    always @(posedge clk or negedge axil_rst_n) begin
+        if (!axil_rst_n)
+            lite_clear_n <= 2'b00;
+        else
+            lite_clear_n <= {lite_clear_n[0], 1'b1};
+    end
+
+    assign lite_clear = !(core_clear_n[1] && lite_clear_n[1]);
 
 endmodule

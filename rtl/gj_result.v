@@ -5,7 +5,7 @@
 module gj_result (
     input              clk,
     input              rst,
-    input              test_mode,
+    input              scan_en,
 
     input  [3:0]       row_valid,
     output [3:0]       row_take,
@@ -176,7 +176,7 @@ module gj_result (
     ) u_output (
         .clk       (clk),
         .rst       (rst),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .in_enable (1'b1),
         .in_valid  (pair_held | pair_new | finish),
         .in_ready  (room),
@@ -190,7 +190,9 @@ module gj_result (
 
     assign m_result_tdata = {head_rows[1], 15'd0, head[2*ROW_BITS-1:ROW_BITS],
                              head_rows[0], 15'd0, head[ROW_BITS-1:0]};
-    assign m_result_tlast = head[2*ROW_BITS+2];
+    // tlast is held low without a beat, so it is known from the end of a
+    // reset, as every control output is.
+    assign m_result_tlast = head[2*ROW_BITS+2] & m_result_tvalid;
 
     // ----------------------------------------------------------------------
     // Counts

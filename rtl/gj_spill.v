@@ -5,7 +5,7 @@
 module gj_spill (
     input              clk,
     input              rst,
-    input              test_mode,
+    input              scan_en,
 
     input  [3:0]       row_valid,
     output [3:0]       row_take,
@@ -156,7 +156,7 @@ module gj_spill (
             ) u_words (
                 .clk       (clk),
                 .rst       (rst),
-                .test_mode (test_mode),
+                .scan_en   (scan_en),
                 .in_enable (1'b1),
                 .in_valid  (accept & held),
                 .in_ready  (word_room[sub]),
@@ -369,7 +369,7 @@ module gj_spill (
     ) u_output (
         .clk       (clk),
         .rst       (rst),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .in_enable (1'b1),
         .in_valid  (beat_valid),
         .in_ready  (output_room),
@@ -391,7 +391,9 @@ module gj_spill (
                             1'b1, 15'd0, {16{sum0[31]}}, sum0, 32'd1, key0};
     assign m_spill_tdest = head[130:129];
     assign m_spill_tuser = head[132:131];
-    assign m_spill_tlast = head[133];
+    // tlast is held low without a beat, so it is known from the end of a
+    // reset, as every control output is.
+    assign m_spill_tlast = head[133] & m_spill_tvalid;
 
     // Beats issued and not yet taken
     always @(posedge clk) begin

@@ -67,6 +67,7 @@ module gj_top (
 
     wire rst;
     wire lite_rst;
+    wire lite_clear;
     wire lite_clk;
     wire lite_phase;
 
@@ -76,7 +77,8 @@ module gj_top (
         .axil_rst_n (axil_rst_n),
         .lite_phase (lite_phase),
         .rst        (rst),
-        .lite_rst   (lite_rst)
+        .lite_rst   (lite_rst),
+        .lite_clear (lite_clear)
     );
 
     gj_clkdiv u_clkdiv (
@@ -119,6 +121,7 @@ module gj_top (
         .lite_clk       (lite_clk),
         .rst            (rst),
         .lite_rst       (lite_rst),
+        .lite_clear     (lite_clear),
         .s_axil_awaddr  (s_axil_awaddr),
         .s_axil_awvalid (s_axil_awvalid),
         .s_axil_awready (s_axil_awready),
@@ -193,7 +196,7 @@ module gj_top (
     gj_ingress u_ingress (
         .clk            (clk),
         .rst            (rst),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .s_tuple_tdata  (s_tuple_tdata),
         .s_tuple_tkeep  (s_tuple_tkeep),
         .s_tuple_tlast  (s_tuple_tlast),
@@ -233,7 +236,7 @@ module gj_top (
     gj_xbar u_xbar (
         .clk            (clk),
         .rst            (rst),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .lane_valid     (lane_valid),
         .lane_room      (lane_room),
         .lane_key       (lane_key),
@@ -499,7 +502,7 @@ module gj_top (
             ) u_queue (
                 .clk       (clk),
                 .rst       (rst),
-                .test_mode (test_mode),
+                .scan_en   (scan_en),
                 .in_enable (1'b1),
                 .in_valid  (part_out_valid[part]),
                 .in_ready  (part_out_ready[part]),
@@ -536,7 +539,7 @@ module gj_top (
     gj_spill u_spill (
         .clk            (clk),
         .rst            (rst),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .row_valid      (row_valid & ~row_kind),
         .row_take       (spill_take),
         .row_key        (row_key),
@@ -559,7 +562,7 @@ module gj_top (
     gj_result u_result (
         .clk             (clk),
         .rst             (rst),
-        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .row_valid       (row_valid & row_kind),
         .row_take        (result_take),
         .row_key         (row_key),

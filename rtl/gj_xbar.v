@@ -8,7 +8,7 @@ module gj_xbar #(
 ) (
     input              clk,
     input              rst,
-    input              test_mode,
+    input              scan_en,
 
     input  [3:0]       lane_valid,
     output [3:0]       lane_room,
@@ -79,7 +79,7 @@ module gj_xbar #(
             ) u_queue (
                 .clk       (clk),
                 .rst       (rst),
-                .test_mode (test_mode),
+                .scan_en   (scan_en),
                 .in_enable (1'b1),
                 .in_valid  (lane_valid[lane]),
                 .in_ready  (lane_room[lane]),
@@ -151,7 +151,7 @@ module gj_xbar #(
             ) u_queue (
                 .clk       (clk),
                 .rst       (rst),
-                .test_mode (test_mode),
+                .scan_en   (scan_en),
                 .in_enable (1'b1),
                 .in_valid  (|grant[part]),
                 .in_ready  (queue_room[part]),

@@ -23,7 +23,11 @@ set pin_sides {
 }
 
 # Scan
-set scan_exclude    {*u_lite_div* *u_clkdiv/rst_history*}
+# The divider, its reset history, the AXI4-Lite clear chains and the
+# registers that they clear have no scan twin in the kit.
+set scan_exclude    {*u_lite_div* *u_clkdiv/rst_history* *u_reset/core_clear_n* *u_reset/lite_clear_n*
+                     *u_axil/awready_reg* *u_axil/wready_reg* *u_axil/bvalid_reg* *u_axil/bresp_reg*
+                     *u_axil/arready_reg* *u_axil/rvalid_reg* *u_axil/rresp_reg*}
 set scan_no_end     {*stage1$_DFF_P_}
 set scan_chains     4
 set scan_first_port 16
