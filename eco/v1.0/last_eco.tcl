@@ -2,6 +2,10 @@
 # last_eco.tcl -- named threshold-voltage swaps for sign-off's last misses
 # ==========================================================================
 
+# Release 1.0's last ECO. It runs as the stage top-last of a checkout of
+# commit ddb620e, on that build's threshold-voltage round, and names cells
+# of that layout only. The present build has no such stage.
+#
 # Each swap below answers one miss of a whole sign-off run on the
 # threshold-voltage round's database, and swaps move no cell and no wire.
 # A cell whose master is not the expected one stops the stage, because the
