@@ -76,6 +76,53 @@ module name (QN, D, CLK);                                               \
 endmodule
 
 // --------------------------------------------------------------------------
+// Flop with asynchronous set and reset
+// --------------------------------------------------------------------------
+
+// RESETN low gives QN 1 and SETN low gives QN 0, both low QN 0, as the
+// Liberty function says. Clocked updates move QN 20 ps after the edge, as
+// in the scan flop.
+`define GJ_CLEAR_FLOP(name)                                             \
+module name (QN, D, CLK, RESETN, SETN);                                 \
+    output reg QN;                                                      \
+    input      D, CLK, RESETN, SETN;                                    \
+    wire       next_qn = ~D;                                            \
+    reg        clk_last;                                                \
+    reg [31:0] draw;                                                    \
+    task force_state;                                                   \
+        begin                                                           \
+            if (SETN === 1'b0)                                          \
+                QN = 1'b0;                                              \
+            else if (RESETN === 1'b0)                                   \
+                QN = 1'b1;                                              \
+            else if (SETN !== 1'b1 && QN !== 1'b0)                      \
+                QN = 1'bx;                                              \
+            else if (RESETN !== 1'b1 && QN !== 1'b1)                    \
+                QN = 1'bx;                                              \
+        end                                                             \
+    endtask                                                             \
+    initial begin                                                       \
+        #0.001;                                                         \
+        draw = $random(sim_start.seed);                                 \
+        QN = sim_start.unknown ? 1'bx : draw[16];                       \
+        force_state;                                                    \
+    end                                                                 \
+    always @(RESETN or SETN)                                            \
+        if ($realtime > 0.001)                                          \
+            force_state;                                                \
+    always @(CLK) begin                                                 \
+        if (RESETN === 1'b1 && SETN === 1'b1) begin                     \
+            if (CLK === 1'b1 && clk_last === 1'b0)                      \
+                QN <= #0.02 next_qn;                                    \
+            else if (CLK !== clk_last && CLK !== 1'b0                   \
+                     && clk_last !== 1'b1 && $realtime > 0.001)         \
+                QN <= #0.02 (QN === next_qn) ? QN : 1'bx;               \
+        end                                                             \
+        clk_last = CLK;                                                 \
+    end                                                                 \
+endmodule
+
+// --------------------------------------------------------------------------
 // Clock gate
 // --------------------------------------------------------------------------
 
@@ -128,6 +175,10 @@ endmodule
 `GJ_PLAIN_FLOP(DFFHQNx1_ASAP7_75t_SL)
 `GJ_PLAIN_FLOP(DFFHQNx2_ASAP7_75t_SL)
 `GJ_PLAIN_FLOP(DFFHQNx3_ASAP7_75t_SL)
+
+`GJ_CLEAR_FLOP(DFFASRHQNx1_ASAP7_75t_R)
+`GJ_CLEAR_FLOP(DFFASRHQNx1_ASAP7_75t_L)
+`GJ_CLEAR_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
 
 `GJ_CLOCK_GATE(ICGx1_ASAP7_75t_R)
 `GJ_CLOCK_GATE(ICGx2_ASAP7_75t_R)

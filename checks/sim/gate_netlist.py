@@ -9,7 +9,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
-PLAIN_FLOP = re.compile(r"^DFF[HL]Q[N]?x\d+_ASAP7_75t_\w+$")
+PLAIN_FLOP = re.compile(r"^DFF(ASR)?[HL]Q[N]?x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 AND_GATE = re.compile(r"^AND\d\w*_ASAP7_75t_\w+$")
