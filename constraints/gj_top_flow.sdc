@@ -108,7 +108,11 @@ set_input_delay -clock clk 0 $async_inputs
 set_output_delay -clock clk 0 $async_outputs
 
 # Both resets and the power-off request enter two-stage synchronizers on
-# the core clock, so only the wire to the first stage is bounded.
+# the core clock, so only the wire to the first stage is bounded. The
+# resets also reach the reset pins of the AXI4-Lite clear chains, whose
+# recovery checks this bound covers. The timer does not time through a
+# reset pin to the flop's output, so the clear of the AXI4-Lite registers
+# is timed only by their recovery and removal checks from the chains.
 set_max_delay 909 -ignore_clock_latency -from $async_inputs
 
 # A synchronizer takes its input at any time, so there is no hold check.
@@ -120,13 +124,3 @@ set_max_delay 909 -ignore_clock_latency -to $async_outputs
 # An asynchronous output has no hold requirement at its reader.
 set_false_path -hold -to $async_outputs
 
-# Either reset pin clears the AXI4-Lite handshake registers at once through
-# u_reset's clear chains. The chains take only 1 at D, so a clk edge can
-# release the clear but never assert it, and a release leaves the registers
-# at 0. No timed path therefore runs through the clear pins to the ports.
-# Their recovery and removal checks stay timed.
-set lite_clear_pins [get_pins -hierarchical *u_axil*/RESETN]
-if {[llength $lite_clear_pins] == 0} {
-    error "no AXI4-Lite register has a clear pin"
-}
-set_false_path -through $lite_clear_pins -to [get_ports s_axil_*]
