@@ -12,17 +12,6 @@ module reset_xstate_tb;
     localparam      RESET_CYCLES = 4;
     localparam      RUN_CYCLES   = 400;
 
-    // A transfer at the first four clk edges after rst_n falls belongs to
-    // the cleared traffic, so the handshake outputs must be known from the
-    // fourth. tlast is read only with tvalid, and axil_aclk is held low
-    // during the reset. The release passes the same synchronizer, so both
-    // must be known from the fourth clk edge after rst_n rises. The
-    // AXI4-Lite ports accept from the fourth axil_aclk edge after the core
-    // reset ends.
-    localparam      CORE_DEADLINE = 4;
-    localparam      LATE_DEADLINE = RESET_CYCLES + 4;
-    localparam      LITE_DEADLINE = 4;
-
     integer core_edges;
     integer lite_edges;
     integer errors;
@@ -48,27 +37,36 @@ module reset_xstate_tb;
         if (in_reset || reset_ended)
             core_edges = core_edges + 1;
 
+    // Every control output must be known from the clk edge at which the
+    // reset pins rise, which is the falling edge after RESET_CYCLES rising
+    // ones. No request is made, so both response valids must be low at
+    // every axil_aclk edge after it.
+
+    // Response valids
     always @(posedge axil_aclk)
-        if (reset_ended)
+        if (reset_ended) begin
             lite_edges = lite_edges + 1;
+            if (s_axil_bvalid !== 1'b0)
+                fail($sformatf("s_axil_bvalid is %b at axil_aclk edge %0d after rst_n rose (clk edge %0d after it fell)",
+                               s_axil_bvalid, lite_edges, core_edges));
+            if (s_axil_rvalid !== 1'b0)
+                fail($sformatf("s_axil_rvalid is %b at axil_aclk edge %0d after rst_n rose (clk edge %0d after it fell)",
+                               s_axil_rvalid, lite_edges, core_edges));
+        end
 
     // Samples at mid-cycle
-    function is_tlast(input integer core_index);
-        is_tlast = (core_index == 3) || (core_index == 1);
-    endfunction
-
     always @(negedge clk) begin
         for (index = 0; index < 7; index = index + 1)
             if (core_control[index] !== 1'b0 && core_control[index] !== 1'b1) begin
                 core_last_unknown[index] = core_edges;
-                if (core_edges >= (is_tlast(index) ? LATE_DEADLINE : CORE_DEADLINE))
+                if (core_edges >= RESET_CYCLES)
                     fail($sformatf("%0s is %b at clk edge %0d after rst_n fell", core_control_name(index),
                                    core_control[index], core_edges));
             end
         for (index = 0; index < 10; index = index + 1)
             if (lite_control[index] !== 1'b0 && lite_control[index] !== 1'b1) begin
                 lite_last_unknown[index] = core_edges;
-                if (index == 0 ? core_edges >= LATE_DEADLINE : lite_edges >= LITE_DEADLINE)
+                if (core_edges >= RESET_CYCLES)
                     fail($sformatf("%0s is %b at clk edge %0d after rst_n fell (axil_aclk edge %0d after it rose)",
                                    lite_control_name(index), lite_control[index], core_edges, lite_edges));
             end
@@ -132,8 +130,9 @@ module reset_xstate_tb;
                      lite_last_unknown[index]);
         $display("axil_aclk rose %0d times after rst_n rose, pm_off_ack %b, s_tuple_tready %b",
                  lite_edges, pm_off_ack, s_tuple_tready);
-        if (lite_edges < LITE_DEADLINE)
-            fail("axil_aclk did not restart");
+        // axil_aclk restarts within two reset lengths of the pins rising
+        if (lite_edges < (RUN_CYCLES - 2 * RESET_CYCLES) / 2)
+            fail("axil_aclk did not run at half the clk rate after the reset");
         if (s_tuple_tready !== 1'b0 || pm_off_ack !== 1'b0)
             fail("the unit did not power up its partitions");
 
