@@ -124,8 +124,8 @@ sizes below are read from the routed databases.
    ===========  ==================  ================  =======================================
    level        outline             core              note
    ===========  ==================  ================  =======================================
-   ``gj_part``  92.448 x 181.44 um  0.216 um and      the outline frozen with the RTL, 53.0%
-                                    0.54 um inside    utilization
+   ``gj_part``  92.448 x 181.44 um  0.216 um and      the outline frozen with the RTL, 54.1%
+                                    0.54 um inside    utilization routed
    ``gj_top``   416.88 x 278.64 um  0.216 um and      1.5 times as wide as high
                                     0.54 um inside
    ===========  ==================  ================  =======================================
@@ -261,8 +261,12 @@ ports is listed below in ``clk`` cycles.
    ==============================================  ===============================================
    ``pm_off_req`` rises                            ``pm_off_ack`` rises once the running pass has
                                                    ended and the partitions are clamped, reset
-                                                   and stopped. The unit gives no bound, because
-                                                   a pass runs to its end
+                                                   and stopped. With no pass running it rises at
+                                                   most 7 cycles after the first rising edge of
+                                                   ``clk`` with ``pm_off_req`` high, or 8 when the
+                                                   synchronizer takes a cycle more. During a pass
+                                                   the unit gives no bound, because a pass runs
+                                                   to its end
    ``pm_off_req`` falls                            ``pm_off_ack`` falls 275 cycles after the first
                                                    rising edge of ``clk`` with ``pm_off_req`` low,
                                                    or 276 when the synchronizer takes a cycle more
@@ -302,7 +306,8 @@ power controller.
 
 Both resets are active low and asynchronous at the port, and each passes a
 two-stage synchronizer on ``clk``. ``clk`` must run while a reset is held,
-because every register resets synchronously. The resets are listed below.
+because every register but the AXI4-Lite handshake and response registers
+resets synchronously. The resets are listed below.
 
 .. table:: Resets
 
@@ -354,9 +359,10 @@ at ``scan_clk``. The derivation is in ``constraints/gj_part_ports.sdc``.
 7 Test
 ======
 
-Every functional register is a scan flop, except the divider register and
-the core reset history that times the divider hold. The chains are listed
-below. No chain crosses the domain boundary, and a partition's
+Every functional register is a scan flop, except the divider register, the
+core reset history that times the divider hold, and the AXI4-Lite handshake
+and response registers with the two chains that clear them. The chains are
+listed below. No chain crosses the domain boundary, and a partition's
 ``scan_out`` passes its clamp.
 
 .. table:: Scan chains
@@ -364,7 +370,7 @@ below. No chain crosses the domain boundary, and a partition's
    ===========  =====================  ===================  =================
    chains       ports                  registers            length
    ===========  =====================  ===================  =================
-   0 to 15      partition *p* holds    ``u_part0`` to       1,030 and 1,031
+   0 to 15      partition *p* holds    ``u_part0`` to       1,031 and 1,032
                 chains 4p to 4p+3      ``u_part3``
    16 to 19     ``scan_in[19:16]``,    the top's own, all   3,569 and 3,570
                 ``scan_out[19:16]``    on VDD
@@ -384,9 +390,8 @@ clocks run, and a core reset must follow test mode before the unit is used.
    ========  =============  ===========  ================================================
 
 In capture ``lite_clk`` rises at the first and third pulse, so both clocks get
-at-speed capture edges (``doc/plan.rst`` section 10). The present databases
-were built from the earlier divider, whose ``lite_clk`` in capture depends on
-the loaded pattern, and the next build of the top carries the new one.
+at-speed capture edges, and the queue clock gates follow their enables
+(``doc/plan.rst`` section 10).
 
 8 Estimates
 ===========
@@ -404,8 +409,8 @@ The figures below rest on estimates and not on a characterized view.
    SRAM power                         2.5 mW for each of the 20 SRAMs
    SRAM layout                        the kit has no SRAM layout, so the SRAM cells in both GDS files
                                       are empty
-   static drop                        read at the power of the workload run's first pass (197.5 mW in
-                                      top run 6), with the SRAMs at 2.5 mW. The limit of 3% on each rail
+   static drop                        read at the power of the workload run's first pass (section 9),
+                                      with the SRAMs at 2.5 mW. The limit of 3% on each rail
                                       applies at 1.25 times that power and is shared out as 0.3% in the
                                       partition and 2.0% in the top
    =================================  ==================================================================

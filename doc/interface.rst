@@ -58,7 +58,8 @@ A row is 128 bits, the same in a table word, on ``m_spill``, ``s_spill`` and
    =======  ========  ==================================================
 
 An output beat that carries one row carries it as row 0, with row 1 all zero.
-An input beat on ``s_spill`` may leave either slot empty.
+An input beat on ``s_spill`` may leave either slot empty, or both. A beat with
+both slots empty carries no row and still counts against READ_BEATS.
 
 1.3 Hash
 --------
@@ -111,7 +112,8 @@ reads rows from ``s_spill``, normally one sub-partition of the previous level's
 spill output. A pass runs through four phases.
 
 1. Input. A level-0 pass accepts ``s_tuple`` beats up to and including the
-   beat with ``s_tuple_tlast``, which may carry no tuple. A read-back pass
+   beat with ``s_tuple_tlast``. Any of these beats may carry no tuple
+   (``s_tuple_tkeep`` 0). A read-back pass
    accepts exactly READ_BEATS beats of ``s_spill``, the value that the
    register held when START was accepted. With READ_BEATS at 0 the input phase
    ends at once. A pass waits for every budgeted beat, and only a core reset
@@ -125,7 +127,8 @@ spill output. A pass runs through four phases.
 3. Drain. Every partition reads each set, emits its valid rows onto
    ``m_result`` and writes the set cleared. The last beat of the drain carries
    ``m_result_tlast`` and may hold zero, one or two rows.
-4. Done. STATUS.BUSY falls and STATUS.DONE is set.
+4. Done. STATUS.BUSY falls and STATUS.DONE is set at the rising edge of
+   ``clk`` that follows the one at which the last ``m_result`` beat is taken.
 
 Rows are never evicted, so within one pass a group is either wholly in a
 table, with one result row holding its total, or wholly spilled, with one
@@ -150,9 +153,10 @@ sign-extended.
 2.2 Throughput
 --------------
 
-For keys spread evenly over partitions and sets, and with every output
-stream ready, a level-0 pass accepts 2 tuples per cycle (one beat every two
-cycles) and a read-back pass accepts 2 rows per cycle (one beat every cycle).
+For keys spread evenly over partitions, sets and sub-partitions, and with
+every output stream ready, a level-0 pass accepts 2 tuples per cycle (one
+beat every two cycles) and a read-back pass accepts 2 rows per cycle (one
+beat every cycle).
 A rate is the number of tuples or rows accepted, divided by the cycles from
 the cycle that accepts the first beat to the cycle that accepts the last beat
 holding a tuple or row, both counted.
@@ -185,6 +189,12 @@ The outcome where two requests meet on one address or resource is given below.
                                                 clear at once, READ_BEATS takes the value for the next
                                                 START, every other register is read-only
    a write and a read in one cycle              served in either order, each on its own channel
+   a register write                             acts at the fourth rising edge of ``clk`` after the later of
+                                                its AW and W handshakes, the first edge at which its B
+                                                response can be taken. A read whose address is taken with
+                                                or after the B response returns the new value
+   a write-one-to-clear of a STATUS bit in      the bit stays set
+   the cycle in which its event sets it
    power-off request during a pass              the pass completes, including drain, before power-off
                                                 begins. STATUS.POWERED falls when the request is seen
    backpressure on ``m_spill``                  staging fills, then the partitions stall, then
@@ -203,14 +213,16 @@ two rows) of one sub-partition.
 
 The order of rows on ``m_result`` is free. The order of spilled rows is free
 across bursts, and within a sub-partition follows staging order. A burst holds
-rows of one sub-partition and one level.
+rows of one sub-partition and one level, and leaves whole, so the beats of two
+bursts never interleave. Row 0 of a beat comes before row 1 in staging order.
 
 3 Ports of gj_top
 =================
 
 Every stream follows AXI4-Stream. ``tvalid`` never waits for ``tready``, and
 ``tdata`` and the side-band signals hold while ``tvalid`` is high and
-``tready`` low.
+``tready`` low. ``m_spill_tlast`` and ``m_result_tlast`` are low while their
+``tvalid`` is low.
 
 .. table:: Ports of gj_top
 
@@ -348,7 +360,8 @@ table gives the register behind each output, named as in the RTL.
 The registers are 32 bits wide, at byte addresses on ``s_axil_``. A write
 changes only the bytes whose ``wstrb`` bit is set. An unmapped or unaligned
 address answers SLVERR (``2'b10``), reads 0 and ignores the write. Every
-other access answers OKAY.
+other access answers OKAY. Bits that the table does not list read 0 and
+ignore writes.
 
 .. table:: Register map
 
@@ -356,8 +369,9 @@ other access answers OKAY.
    address  name          access  fields
    =======  ============  ======  ===================================================================
    0x00     CTRL          R/W     bit 0 START (write 1 to start a pass, reads 0),
-                                  bits 5:4 LEVEL (level of the last pass started,
-                                  unchanged by a write without START or a rejected one)
+                                  bits 5:4 LEVEL (level of the last pass started, 0 after a
+                                  core reset, unchanged by a write without START or a
+                                  rejected one)
    0x04     STATUS        R/W1C   bit 0 BUSY (R), bit 1 DONE (W1C), bit 2 OVERFLOW (W1C),
                                   bit 3 REJECTED (W1C), bit 4 POWERED (R), bit 5 OFF_REQ (R)
    0x08     IN_COUNT      R       tuples or rows accepted in the current or last pass
@@ -403,20 +417,31 @@ and the divider starts in a fixed phase when the core reset ends.
                                is dropped. Registers, pass and streams run on
    ========  ================  =====================================================  ================
 
-A reset at a port passes a synchronizer before it acts. A transfer taken at
-one of the first four rising edges of ``clk`` after the reset pin falls is
-part of the traffic that the reset clears. From then on, while the core reset is
-active and until its logic is ready, no stream port accepts a transfer. The
-AXI4-Lite readies come straight from registers and can still be high at the
-fifth rising edge of ``clk`` after either reset pin falls, so no transfer is
-taken only because the master holds its valids low in reset. After the core reset the partitions are powered up (section 7), so
-``s_tuple_tready`` and ``s_spill_tready`` stay low and START is rejected until
-STATUS.POWERED rises, about 300 cycles later. The AXI4-Lite ports accept a
-transfer from the fourth ``lite_clk`` edge after a core reset ends, and from
-the fourth or fifth after an AXI4-Lite reset alone. A transfer in progress
-when either reset rises is dropped without a response, so the master must be
-reset with the unit, and as AXI4 requires it holds every valid low while it
-is in reset.
+A reset of the minimum length holds its pin low at four rising edges of
+``clk``. A reset at a port passes a synchronizer before it acts on the streams
+and registers. A transfer taken at one of the first four rising edges of
+``clk`` after the reset pin falls is part of the traffic that the reset
+clears. From then on, while the core reset is active and until its logic is
+ready, no stream port accepts a transfer. The AXI4-Lite readies, response
+valids and response codes are cleared as soon as either reset pin falls,
+without waiting for a clock edge, so no AXI4-Lite transfer is taken and no
+response is offered from then on. A response from before a reset is never
+offered after it.
+
+``axil_aclk`` is low from the fourth rising edge of ``clk`` after ``rst_n``
+falls (the seventh in test mode) and first rises again 6 cycles after the
+first rising edge of ``clk`` at which ``rst_n`` is high, whatever the length
+of the reset. After a core reset the AXI4-Lite ports accept a transfer from
+the rising edge of ``clk`` 12 cycles after the first at which ``rst_n`` is
+high, which is the fourth rising edge of ``axil_aclk`` after ``rst_n`` rises.
+After an AXI4-Lite reset alone they accept from the edge 7 or 8 cycles after
+the first at which ``axil_rst_n`` is high, the fourth or fifth rising edge of
+``axil_aclk``, depending on its phase. After the core reset the partitions are
+powered up (section 7), so ``s_tuple_tready`` and ``s_spill_tready`` stay low
+and START is rejected until STATUS.POWERED rises, about 300 cycles later. A
+transfer in progress when either reset rises is dropped without a response, so
+the master must be reset with the unit, and as AXI4 requires it holds every
+valid low while it is in reset.
 
 7 Power sequencing
 ==================
@@ -442,11 +467,14 @@ cycles after the first rising edge of ``clk`` at which ``rst_n`` is high.
 
 After a core reset the unit powers the partitions up as in step 2, with
 ``pm_off_ack`` low, if ``pm_off_req`` is low. Otherwise it completes step 1
-and stays off with ``pm_off_ack`` high. A core reset while ``pm_off_ack`` is
-high keeps it high. If ``pm_off_req`` falls while a core reset is active,
-``pm_off_ack`` falls within three cycles, still inside the reset, and the
-reset ends as one that ends with ``pm_off_req`` low. START does not clear
-STATUS.DONE.
+and stays off with ``pm_off_ack`` high. During a core reset ``pm_off_ack``
+follows ``pm_off_req`` after its synchronizer, from the fourth rising edge of
+``clk`` after ``rst_n`` falls. A fall of ``pm_off_req`` counts as inside the
+core reset when ``pm_off_req`` is low at a rising edge of ``clk`` at most 3
+cycles after the first at which ``rst_n`` is high (2 when the synchronizer
+takes a cycle more). ``pm_off_ack`` then falls within three cycles, still
+inside the reset, and the reset ends as one that ends with ``pm_off_req``
+low. START does not clear STATUS.DONE.
 
 While ``test_mode`` is high the clamps are off, the partition inputs are not
 parked and the partition clocks run. After scan shift or capture the streams,

@@ -228,7 +228,7 @@ Other targets:
   shift mode differently for the AXI4-Lite inputs (-7.6 ps, no miss, and
   -3.3 ps on top run 9's database), because their port references differ.
 - The partition's utilization is 52.9% at global placement, under the
-  specification's 54%, and 54.0% routed. With its outputs registered the netlist has less
+  specification's 54%. With its outputs registered the netlist has less
   area, and the outline stays at the 92.448 um frozen with the RTL, because
   the top's 1.5 to 1 outline with upright staging SRAMs and channels of at
   most 12 um cannot hold a narrower partition (`runs/part_signoff.rst`,
