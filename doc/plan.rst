@@ -109,8 +109,8 @@ Nothing is added to or removed from the function to move the count.
 The partition's outline froze with the RTL at 92.448 x 181.44 um. The top
 needs partitions at least that wide to hold the staging SRAMs above them
 with channels of at most 12 um, so the partition keeps that width since its
-outputs were registered: 52.9% utilization at global placement and 54.0%
-routed.
+outputs were registered, at the utilization given in ``doc/integration.rst``
+section 2.
 
 The table gives the cells by unit, without taps and fill. The partition's
 figures come from its routed database and the top's from its placed
@@ -120,27 +120,27 @@ database, before the clock tree and hold repair add about 11,000 cells
 
 .. table:: Cells by unit
 
-   ===============================  ============  ===============================================
-   unit                             placed cells  contents
-   ===============================  ============  ===============================================
-   partition ways (4)               13,006        row slots, write buffers and forwarding
-   partition output queue           4,208         eight rows of 117 bits
-   partition top level              5,274         pipeline registers, control, buffers
-   partition, all                   22,488        synthesized 20,722
+   ===============================  ==============  ===============================================
+   unit                             placed cells    contents
+   ===============================  ==============  ===============================================
+   partition ways (4)               13,006          row slots, write buffers and forwarding
+   partition output queue           4,208           eight rows of 117 bits
+   partition top level              5,274           pipeline registers, control, buffers
+   partition, all                   22,488          synthesized 20,722
    four partitions                  89,952
-   top crossbar (``u_xbar``)        22,942        four partition queues of eight 125-bit rows
-   top spill (``u_spill``)          13,992        staging queues and the spill sequencer
-   top control (``u_ctrl``)         3,751         pass sequencer and AXI4-Lite
-   top ingress and hash             3,408         lane queues of eight rows
-   top output queues (``g_out``)    2,856         two-row queue at each partition output
+   top crossbar (``u_xbar``)        22,942          four partition queues of eight 125-bit rows
+   top spill (``u_spill``)          13,992          staging queues and the spill sequencer
+   top control (``u_ctrl``)         3,751           pass sequencer and AXI4-Lite
+   top ingress and hash             3,408           lane queues of eight rows
+   top output queues (``g_out``)    2,856           two-row queue at each partition output
    top result emitter               2,755
    top clamps, power, reset         1,300
-   top level buffers                3,533         port and repair buffers at placement
-   top, placed                      54,537        synthesized 52,936
+   top level buffers                3,533           port and repair buffers at placement
+   top, placed                      54,537          synthesized 52,936
    unit, placed                     about 144,500
    unit, with the top's tree and    about 155,000
    hold buffers
-   ===============================  ============  ===============================================
+   ===============================  ==============  ===============================================
 
 The top's register queues set its size: about 13,900 flip-flops whose
 depths follow from the read-back rate (``runs/readback_rate.rst``).
@@ -172,8 +172,10 @@ rests on it is an estimate.
 
 A staging word holds two spilled rows of one sub-partition as key and 32-bit
 value, because every spilled row has a count of one. One write and one read
-then move two rows, so staging needs half of each SRAM's bandwidth at the full
-spill rate. A burst is 16 beats, or the rest of a ring when a pass ends.
+then move two rows, so a spill spread evenly over the four rings needs half of
+each SRAM's bandwidth at the full spill rate. A spill into one ring alone is
+held to one row a cycle by that ring's single port. A burst is 16 beats, or
+the rest of a ring when a pass ends.
 
 Every simulation of the project uses its own model of ``fakeram_256x128``
 (``sim/fakeram_256x128.v``) with a plain write, because the kit's model ORs a
@@ -213,7 +215,9 @@ section 10.
 ========
 
 Every register has a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. The resets are listed below.
+asynchronous one. The AXI4-Lite handshake and response registers and the two
+chains that clear them have an asynchronous clear as well, so they are not
+scan flops (section 10). The resets are listed below.
 
 .. table:: Resets
 
@@ -228,12 +232,25 @@ asynchronous one. The resets are listed below.
 
 Both port resets are asynchronous at the port and pass a two-stage
 synchronizer on ``clk``, which never stops. Four cycles cover the
-synchronizer's two stages and a sampling edge with a cycle to spare. The core
-reset holds the divider from its fourth cycle, also while ``test_mode`` is
-high, so ``lite_clk`` stops. The AXI4-Lite reset is
-therefore held until ``lite_clk`` has given two edges after both resets end,
-and an AXI4-Lite reset that falls inside a core reset is still applied. The
-divider restarts in a fixed phase when the core reset ends.
+synchronizer's two stages and a sampling edge with a cycle to spare.
+
+The AXI4-Lite handshake and response registers (``awready``, ``wready``,
+``bvalid``, ``bresp``, ``arready``, ``rvalid`` and ``rresp``) do not wait for
+the synchronizers, because ``lite_clk`` may give no edge during a reset. Each
+reset pin clears its own two-stage chain in ``gj_reset`` at once, and the
+registers are held cleared until both chains have let go, at the second
+rising edge of ``clk`` with both pins high. The AXI4-Lite reset holds them
+from then on. A response from before a reset is therefore never offered
+after a reset of at least the minimum length, in either ``lite_clk`` phase.
+
+In functional mode the core reset holds the divider from its first cycle
+after the synchronizer, so ``lite_clk`` stops low within a reset of the
+minimum length, and in test mode the hold waits three more cycles (section
+10). Because ``lite_clk`` stops, the AXI4-Lite reset is held until
+``lite_clk`` has given two edges after both resets end, and an AXI4-Lite
+reset that falls inside a core reset is still applied. The divider restarts
+in a fixed phase when the core reset ends. ``doc/interface.rst`` section 6
+gives the edges.
 
 8 Modes
 =======
@@ -275,19 +292,25 @@ scan flops cannot break the partition chains.
 =======
 
 Every functional register is a scan flop, except the divider register
-(``u_lite_div``) and the three-stage history of the core reset that times the
-divider hold (``rst_history``). Both are kept out of the chains and cleared
-while ``scan_en`` is high. Each partition has four chains and the top four, so
-the top has 20 chain ports. No chain crosses the domain boundary, and a
-partition's ``scan_out`` passes its clamp. Chains are stitched by placement.
+(``u_lite_div``), the three-stage history of the core reset that times the
+divider hold (``rst_history``), and the AXI4-Lite handshake and response
+registers with their two clear chains (section 7). None of them is in a
+chain. The divider and the history are cleared while ``scan_en`` is high,
+and the others have an asynchronous clear, which no scan flop of the kit
+has. Each partition has four chains and the top four, so the top has 20
+chain ports. No chain crosses the domain boundary, and a partition's
+``scan_out`` passes its clamp. Chains are stitched by placement.
 
 Mode capture launches and captures on the core clock for launch-on-capture
 transition test, as described by the transition fault model (Waicukauski et
 al., Transition fault simulation, ITC 1986, section on the two-pattern test).
-A capture gives four ``clk`` pulses with ``scan_en`` low. The divider leaves
-shift at zero, and the hold cannot act before the fourth pulse because the
-reset history starts cleared, so the ``lite_clk`` waveform below does not
-depend on the loaded pattern.
+A capture gives four ``clk`` pulses with ``scan_en`` low. The queue clock
+gates take ``scan_en`` as their test enable, so they stand open in shift and
+follow their enables in capture, and the patterns reach the enable logic at
+speed. Only the partition clock gates, whose test enable is ``test_mode``,
+stand open in capture. The divider leaves shift at zero, and the hold cannot
+act before the fourth pulse because the reset history starts cleared, so the
+``lite_clk`` waveform below does not depend on the loaded pattern.
 
 .. table:: ``lite_clk`` in capture
 
@@ -371,14 +394,23 @@ The budgets are listed below.
    partition utilization                   54%
    top channels                            at most 12 um
    SLVT share                              at most 25% of cells, at each level
-   static drop at the workload's power     gj_part 0.3%, gj_top 2.0%
+   static drop at the window's power       gj_part 0.3%, gj_top 2.0%
    hold repair target in the partition     14 ps
    SRAM power                              2.5 mW each, as an estimate
    ======================================  =============================================
 
-The static drop limit is 3% on each rail at 1.25 times the power of the
-workload. The drops of the two levels add, so 2.4% is shared out: 0.3% in the
-partition and 2.0% in the top give 2.3%, and 2.3% x 1.25 = 2.9%.
+The static drop limit is 3% on each rail at 1.25 times the power of a level-0
+pass with every partition and the spill stream at full rate. That power is
+taken over a window of the testbench's workload run, which opens once every
+set of every table holds ``WAYS`` groups and lasts 768 ``s_tuple`` beats
+(1,536 cycles). Each beat in the window brings one tuple for each partition,
+to four different sub-partitions and spread over the sets, at one beat every
+two cycles. Every tuple finds its set full and spills, so each partition takes
+0.5 lookups a cycle and ``m_spill`` carries a beat every cycle. The run fails
+when the window takes fewer than 1.9 tuples or 0.95 ``m_spill`` beats a cycle.
+
+The drops of the two levels add, so 2.4% is shared out: 0.3% in the partition
+and 2.0% in the top give 2.3%, and 2.3% x 1.25 = 2.9%.
 
 Hold inside a partition reads 4 to 6 ps worse in flat timing than in the block
 alone, so the partition repairs hold to 14 ps while the constraints keep 8 ps.
