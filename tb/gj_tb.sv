@@ -1632,17 +1632,40 @@ endtask
 // Runs
 // ==========================================================================
 
+// Least load of the power window, a cycle
+localparam real WINDOW_MIN_TUPLES = 1.9;
+localparam real WINDOW_MIN_BEATS  = 0.95;
+
+int window_tuples;
+int window_tuple_beats;
+
+always @(posedge clk) begin : window_input
+  if (in_window && s_tuple_tvalid && s_tuple_tready) begin
+    window_tuple_beats += 1;
+    window_tuples      += $countones(s_tuple_tkeep);
+  end
+end
+
 // Sustained level-0 pass and full-rate read-back, with the power window
 task automatic test_workload;
-  int pass1;
-  int pass2;
+  int  pass1;
+  int  pass2;
+  int  offset;
+  real tuple_rate;
+  real beat_rate;
   start_up(16);
   all_ready();
   check_counters_at_start = 0;
 
+  // The case gives the window in s_tuple beats of its level-0 pass.
   select_block(0);
-  window_from_beat = blk_beats / 4;
-  window_to_beat   = (3 * blk_beats) / 4;
+  block_head(0, offset);
+  window_from_beat = case_mem[offset + 1][127:96];
+  window_to_beat   = case_mem[offset + 1][159:128];
+  if (blk_level != 0 || window_from_beat == 0 || window_to_beat <= window_from_beat
+      || window_to_beat >= blk_beats)
+    stop_run($sformatf("case %s: pass 0 has no power window inside a level-0 input: run make cases",
+                       case_name));
   run_pass(0);
   pass1 = (in_items * 1000) / (in_last_item_cycle - in_first_cycle + 1);
   $display("level-0 input: %0d tuples in %0d beats, %0d cycles waiting for s_tuple_tready",
@@ -1650,9 +1673,21 @@ task automatic test_workload;
   $display("FIGURE pass1_tuples_per_kcycle %0d", pass1);
   $display("FIGURE power_from_ns %0.3f", window_from_ns);
   $display("FIGURE power_to_ns %0.3f", window_to_ns);
-  $display("power window: %0d m_spill beats in %0d cycles", window_spill_beats, window_cycles);
-  if (window_spill_beats == 0)
-    fail("the power window has no spill traffic");
+  if (window_cycles == 0 || window_to_ns <= window_from_ns) begin
+    fail($sformatf("the power window from s_tuple beat %0d to %0d did not open and close",
+                   window_from_beat, window_to_beat));
+  end else begin
+    tuple_rate = real'(window_tuples) / window_cycles;
+    beat_rate  = real'(window_spill_beats) / window_cycles;
+    $display("power window: %0d tuples in %0d s_tuple beats, %0d m_spill beats in %0d cycles",
+             window_tuples, window_tuple_beats, window_spill_beats, window_cycles);
+    $display("power window: %0.3f tuples and %0.3f m_spill beats a cycle", tuple_rate, beat_rate);
+    if (tuple_rate < WINDOW_MIN_TUPLES)
+      fail($sformatf("the power window took %0.3f tuples a cycle, below %0.2f", tuple_rate, WINDOW_MIN_TUPLES));
+    if (beat_rate < WINDOW_MIN_BEATS)
+      fail($sformatf("the power window carried %0.3f m_spill beats a cycle, below %0.2f",
+                     beat_rate, WINDOW_MIN_BEATS));
+  end
   window_from_beat = 0;
   window_to_beat   = 0;
 
@@ -2078,6 +2113,136 @@ task automatic check_scan_clocks;
   $display("scan clocking: shift, clock stop and capture checked");
 endtask
 
+// Responses waiting across a reset
+localparam integer QUIET_EDGES = 6;
+localparam integer QUIET_LIMIT = 200;
+
+int quiet_edges;
+
+function automatic string reset_pins_name(input int kind);
+  return (kind == 0) ? "core reset" : (kind == 1) ? "AXI4-Lite reset" : "core and AXI4-Lite resets";
+endfunction
+
+// A write of READ_BEATS and a read of CONFIG, both answered and left
+// waiting with bready and rready low
+task automatic lite_leave_responses(input [31:0] value);
+  bit aborted;
+  int edges;
+  lite_align();
+  s_axil_bready  <= 1'b0;
+  s_axil_rready  <= 1'b0;
+  s_axil_awaddr  <= REG_READ_BEATS;
+  s_axil_awvalid <= 1'b1;
+  s_axil_wdata   <= value;
+  s_axil_wstrb   <= 4'hF;
+  s_axil_wvalid  <= 1'b1;
+  s_axil_araddr  <= REG_CONFIG;
+  s_axil_arvalid <= 1'b1;
+  edges = 0;
+  do begin
+    lite_edge(aborted);
+    if (aborted)
+      stop_run("a reset cut the write and read meant to wait across the next one");
+    if (lite_awvalid && lite_awready)
+      s_axil_awvalid <= 1'b0;
+    if (lite_wvalid && lite_wready)
+      s_axil_wvalid <= 1'b0;
+    if (lite_arvalid && lite_arready)
+      s_axil_arvalid <= 1'b0;
+    edges += 1;
+    if (edges > LITE_TIMEOUT)
+      stop_run($sformatf("write and read responses not both offered after %0d lite_clk edges", edges));
+  end while (!(lite_bvalid && lite_rvalid));
+endtask
+
+// Every axil_aclk rising edge from the rise of the reset pins must find
+// s_axil_bvalid low until the master's next write request, and
+// s_axil_rvalid low until its next read request. A rising edge is found at
+// the following clk fall, where lite_sample still holds the values taken
+// at it.
+task automatic expect_no_stale_response(input string what);
+  bit level;
+  bit write_made;
+  bit read_made;
+  int cycles;
+  level      = axil_aclk;
+  write_made = 0;
+  read_made  = 0;
+  cycles     = 0;
+  while (!(write_made && read_made)) begin
+    @(negedge clk);
+    cycles += 1;
+    if (axil_aclk && !level) begin
+      quiet_edges += 1;
+      if (!write_made && lite_bvalid)
+        fail($sformatf("%s: s_axil_bvalid high at axil_aclk edge %0d after the reset pins rose, before a write request",
+                       what, quiet_edges));
+      if (!read_made && lite_rvalid)
+        fail($sformatf("%s: s_axil_rvalid high at axil_aclk edge %0d after the reset pins rose, before a read request",
+                       what, quiet_edges));
+      write_made = write_made || lite_awvalid || lite_wvalid;
+      read_made  = read_made || lite_arvalid;
+    end
+    level = axil_aclk;
+    if (cycles > QUIET_LIMIT)
+      stop_run($sformatf("%s: %0d axil_aclk edges, write request %0d and read request %0d within %0d clk cycles after the reset pins rose",
+                         what, quiet_edges, write_made, read_made, QUIET_LIMIT));
+  end
+endtask
+
+// The master holds bready and rready high from the end of its reset. After
+// QUIET_EDGES edges a write and a read of READ_BEATS must complete with
+// their own data.
+task automatic lite_request_after_quiet(input string what, input [31:0] value);
+  reg [31:0] data;
+  quiet_edges = 0;
+  fork
+    expect_no_stale_response(what);
+    begin
+      wait (quiet_edges >= QUIET_EDGES);
+      reg_write(REG_READ_BEATS, value);
+      reg_read(REG_READ_BEATS, data);
+      if (data != value)
+        fail($sformatf("%s: READ_BEATS reads %h after a write of %h", what, data, value));
+    end
+  join
+endtask
+
+// One reset of the given kind and length with a write and a read response
+// waiting. Kind 0 is the core reset, 1 the AXI4-Lite reset and 2 both.
+// Phase 0 puts a fall of lite_clk at the first clk edge of the reset,
+// phase 1 a rise.
+task automatic reset_over_responses(input int kind, input int length, input int phase);
+  reg [31:0] value;
+  string     lite_edge_name;
+  string     what;
+  lite_edge_name = "falling";
+  if (phase == 1)
+    lite_edge_name = "rising";
+  value = {8'hB0, 8'(kind), 8'(length), 8'(phase)};
+  what  = $sformatf("%s of %0d cycles, lite_clk %s at its first clk edge", reset_pins_name(kind), length,
+                    lite_edge_name);
+  lite_leave_responses(~value);
+  @(posedge axil_aclk);
+  if (phase == 1)
+    @(posedge clk);
+  #(period_ns * (0.1 + 0.8 * random_below(RNG_MAIN, 100) / 100.0));
+
+  if (kind != 1)
+    rst_n = 1'b0;
+  if (kind != 0)
+    axil_rst_n = 1'b0;
+  #(period_ns * length);
+  if (kind != 1)
+    abandon_pass();
+  rst_n         = 1'b1;
+  axil_rst_n    = 1'b1;
+  s_axil_bready = 1'b1;
+  s_axil_rready = 1'b1;
+  $display("responses waiting: %s", what);
+  lite_request_after_quiet(what, value);
+endtask
+
 // Minimum-length resets, alone and together, in both lite_clk phases
 task automatic test_reset_min;
   reg [31:0] data;
@@ -2169,6 +2334,16 @@ task automatic test_reset_min;
     run_pass(busy + 1);
     reg_expect(REG_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG after a minimum reset");
   end
+
+  // write and read responses waiting across resets of 4 to 6 cycles
+  all_ready();
+  for (int length = 4; length <= 6; length++)
+    for (int phase = 0; phase < 2; phase++)
+      for (int kind = 0; kind < 3; kind++) begin
+        reset_over_responses(kind, length, phase);
+        if (kind != 1)
+          wait_powered();
+      end
 endtask
 
 // Core resets given in test mode, with test_mode falling after each and no
@@ -2231,9 +2406,50 @@ function automatic string reset_kind_name(input int kind);
   return (kind == 0) ? "core" : (kind == 1) ? "AXI4-Lite" : "both";
 endfunction
 
-// The run starts from random register contents (+verilator+rand+reset+2).
-// A core reset alone of minimum length must leave a working unit, with the
-// AXI4-Lite reset never asserted.
+// The run starts from random register contents (+verilator+rand+reset+2),
+// with both reset pins low together for 5 to 13 cycles. The master's
+// readies are high from the end of the reset. The draws come from the noise
+// stream, which this run uses nowhere else, so that the later resets of the
+// run keep their timing.
+task automatic random_start_over_responses;
+  int        length;
+  reg [31:0] value;
+  reg [1:0]  first;
+  reg [1:0]  last;
+  string     what;
+  length = 5 + random_below(RNG_NOISE, 9);
+  value  = 32'hB1A5_0000 | length;
+  what   = $sformatf("random start and %s of %0d cycles", reset_pins_name(2), length);
+
+  // The pins are high for the first two clk edges, so that the clear chains
+  // leave their random start. In RTL simulation a clear acts where it
+  // rises, and one that is high from time 0 never does, while the cells
+  // clear on its level.
+  rst_n      = 1'b1;
+  axil_rst_n = 1'b1;
+  repeat (2) @(posedge clk);
+  @(negedge clk);
+  rst_n      = 1'b0;
+  axil_rst_n = 1'b0;
+  @(negedge clk);
+  first = {s_axil_bvalid, s_axil_rvalid};
+  wait_cycles(3);
+  armed = 1;
+  wait_cycles(length - 4);
+  #(period_ns * (0.1 + 0.8 * random_below(RNG_NOISE, 100) / 100.0));
+  last = {s_axil_bvalid, s_axil_rvalid};
+
+  rst_n         = 1'b1;
+  axil_rst_n    = 1'b1;
+  s_axil_bready = 1'b1;
+  s_axil_rready = 1'b1;
+  $display("%s: s_axil_bvalid and s_axil_rvalid %b after its first clk edge, %b as the pins rise",
+           what, first, last);
+  lite_request_after_quiet(what, value);
+endtask
+
+// A core reset alone of minimum length, with axil_rst_n high, must leave a
+// working unit.
 task automatic random_start_core_reset;
   reg [31:0] data;
   rst_n      = 1'b1;
@@ -2244,12 +2460,12 @@ task automatic random_start_core_reset;
   #(period_ns * 4);
   armed = 1;
   rst_n = 1'b1;
-  $display("random start: core reset alone of 4 cycles");
+  $display("core reset alone of 4 cycles");
   first_access_read(REG_READ_BEATS, data);
   if (data != 0)
-    fail($sformatf("READ_BEATS reads %h after a core reset from a random start", data));
-  reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a core reset from a random start");
-  reg_expect(REG_STATUS, 0, STATUS_STICKY | STATUS_BUSY, "STATUS after a core reset from a random start");
+    fail($sformatf("READ_BEATS reads %h after a core reset alone", data));
+  reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a core reset alone");
+  reg_expect(REG_STATUS, 0, STATUS_STICKY | STATUS_BUSY, "STATUS after a core reset alone");
   wait_powered();
   all_ready();
   run_pass(0);
@@ -2404,7 +2620,8 @@ task automatic request_fall_in_reset(input int number);
   pm_off_req = 1'b0;
   ack_edge = -1;
   for (int edge_count = 1; edge_count <= 9; edge_count++) begin
-    @(negedge clk);
+    @(posedge clk);
+    #(period_ns * 0.25);
     if (!pm_off_ack && ack_edge < 0)
       ack_edge = edge_count;
   end
@@ -2419,10 +2636,11 @@ task automatic request_fall_in_reset(input int number);
   run_pass(number);
 endtask
 
-// Random start, then minimum resets of each kind in every clk cycle of
-// AXI4-Lite writes and reads, then the partition reset of a power-up and
-// a request falling inside a core reset
+// A reset over waiting responses from a random start and a core reset alone,
+// of each kind in every clk cycle of AXI4-Lite writes and reads, then the
+// partition reset of a power-up and a request falling inside a core reset
 task automatic test_reset_phase;
+  random_start_over_responses();
   random_start_core_reset();
 
   // The restart phase of lite_clk is taken from this reset, and every

@@ -141,6 +141,7 @@ class Block:
         self.early_burst = early_burst
         self.follow = follow
         self.source = None
+        self.window = None
         self.expected = model.expected_pass(level, items, WAYS)
         self.run = model.Unit(WAYS).run_pass(level, items)
         self.check()
@@ -212,6 +213,10 @@ class Block:
                 raise AssertionError(f"'{self.note}' has {len(self.beats)} beats, its source "
                                      f"sub-partition {sub} {source.run.sub_beats[sub]}")
             extra |= (numbers[id(source)] << 64) | (sub << 72)
+
+        # power window, first and last input beat counted from 1
+        if self.window is not None:
+            extra |= (self.window[0] << 96) | (self.window[1] << 128)
         lines.append(word(TAG_EXTRA, extra))
 
         # beats
@@ -420,10 +425,44 @@ def random_sets(rng, count):
 def case_workload():
     rng = random.Random(1)
     maker = KeyMaker(rng)
+    partitions = range(4)
 
-    # Evenly spread keys, more than the tables hold, so about half the tuples spill.
-    keys = [maker.make() for _ in range(6144)]
-    first = tuple_block(rng, spread_tuples(rng, keys, 8192), note="level 0, 8192 tuples")
+    # Fill of every set of every partition, one tuple for each partition a
+    # beat, offered as fast as the unit takes them
+    orders = [rng.sample(range(256), 256) for _ in partitions]
+    beats = [[maker.make(level0=(partition, orders[partition][index], None)) for partition in partitions]
+             for _ in range(WAYS) for index in range(256)]
+    gaps = [0] * len(beats)
+
+    # Every later tuple finds its set full and spills, at one beat every
+    # two cycles. Each beat holds one tuple for each partition and one for
+    # each sub-partition. The first round of sets follows the fill order, so
+    # every set was filled at least 256 beats before its first spill.
+    # The power window opens once the staging rings burst back to back and
+    # closes before the input ends.
+    lead = 128
+    window = 768
+    tail = 32
+    spill_beats = lead + window + tail
+    for index in range(spill_beats):
+        if index % 256 == 0 and index > 0:
+            orders = [rng.sample(range(256), 256) for _ in partitions]
+        subs = rng.sample(range(4), 4)
+        beats.append([maker.make(level0=(partition, orders[partition][index % 256], subs[partition]))
+                      for partition in partitions])
+        gaps.append(1)
+
+    for lanes in beats:
+        rng.shuffle(lanes)
+    tuples = [(key, random_value(rng)) for lanes in beats for key in lanes]
+    beats = tuple_beats(rng, tuples, gaps=gaps)
+    fill_beats = len(beats) - spill_beats
+    first = Block(0, beats, tuple_items(beats), True,
+                  f"level 0, {fill_beats} beats to fill the tables and {spill_beats} that spill")
+    first.window = (fill_beats + lead, fill_beats + lead + window)
+    if first.run.spill_count != 4 * spill_beats or len(set(first.run.sub_counts)) != 1:
+        raise AssertionError(f"workload spills {first.run.sub_counts} rows, "
+                             f"not {spill_beats} to each sub-partition")
 
     # Read-back of the largest sub-partition at full rate
     sub = max(range(4), key=lambda index: len(first.spills_of(index)))

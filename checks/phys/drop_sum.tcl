@@ -7,8 +7,8 @@ package require json
 lassign $argv part_report top_report
 
 # The drops of the two levels add on the partition's rails. The limit is
-# 3% of the supply at 1.25 times the workload's power, and the sign-off
-# runs give the drop at the workload's power.
+# 3% of the supply at 1.25 times the power of the full-rate window of the
+# workload run, and the sign-off runs give the drop at that power.
 set scale 1.25
 set limit 3.0
 set rails {
