@@ -2636,9 +2636,10 @@ task automatic request_fall_in_reset(input int number);
   run_pass(number);
 endtask
 
-// A reset over waiting responses from a random start and a core reset alone,
-// of each kind in every clk cycle of AXI4-Lite writes and reads, then the
-// partition reset of a power-up and a request falling inside a core reset
+// A reset over waiting responses from a random start, a core reset alone,
+// then minimum resets of each kind in every clk cycle of AXI4-Lite writes
+// and reads, then the partition reset of a power-up and a request falling
+// inside a core reset
 task automatic test_reset_phase;
   random_start_over_responses();
   random_start_core_reset();
