@@ -718,6 +718,8 @@ bit       result_stalled;
 reg [256:0] result_last_offer;
 
 always @(posedge clk) begin : spill_sink
+  if (armed && !core_reset_starting() && m_spill_tlast && !m_spill_tvalid)
+    fail("m_spill_tlast high while m_spill_tvalid is low");
   if (armed && rst_n && spill_stalled) begin
     if (!m_spill_tvalid)
       fail("m_spill_tvalid fell before the beat was taken");
@@ -740,6 +742,8 @@ always @(posedge clk) begin : spill_sink
 end
 
 always @(posedge clk) begin : result_sink
+  if (armed && !core_reset_starting() && m_result_tlast && !m_result_tvalid)
+    fail("m_result_tlast high while m_result_tvalid is low");
   if (armed && rst_n && result_stalled) begin
     if (!m_result_tvalid)
       fail("m_result_tvalid fell before the beat was taken");
