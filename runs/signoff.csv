@@ -1,8 +1,8 @@
 name,figure,value
-gj_part,bench_pass1_tuples_per_kcycle,2464
+gj_part,bench_pass1_tuples_per_kcycle,2254
 gj_part,bench_pass2_rows_per_kcycle,2000
-gj_part,bench_power_from_ns,1107.92
-gj_part,bench_power_to_ns,2613.07
+gj_part,bench_power_from_ns,2007.91
+gj_part,bench_power_to_ns,3405.68
 gj_part,cell_area_um2,3298.36
 gj_part,core_area_um2,16596
 gj_part,die_area_um2,16773.8
@@ -10,7 +10,7 @@ gj_part,excepted_endpoints,0
 gj_part,exceptions,6
 gj_part,hold_slack_ns,0.014669
 gj_part,period_ns,0.909
-gj_part,power_mw,35.507
+gj_part,power_mw,36.8042
 gj_part,setup_slack_ns,0.020876
 gj_part,synth_cells,20722
 gj_part,timed_endpoints,26604
