@@ -13,7 +13,8 @@ budgets across boundaries and corners, clocks, power and the design's own
 hazards. Thirteen faults were shown, each with a failing case, and a second
 reading of the plan gave four more (DR-14 to DR-17). The revision made after
 the first full pass of both levels was reviewed in the same way, with the
-built design beside the plan, and gave five more (DR-18 to DR-22). Every one
+built design beside the plan, and gave five more (DR-18 to DR-22). Two
+more came from cases worked through release 1.0 (DR-23 and DR-24). Every one
 was fixed in the plan, and the specification (doc/plan.rst, doc/interface.rst)
 carries the fix.
 
@@ -136,6 +137,22 @@ covers it.
           (two-corner sessions, ``clk`` to
           ``lite_clk`` arrival in shift, one
           AXI4-Lite SI pin) it does not touch
+   DR-23  A write is taken and BREADY held low,     high      Either reset pin clears the AXI4-Lite           Testbench run ``test=reset_min``: a
+          then both resets are low for the                    handshake and response registers at once        waiting write and read over core,
+          minimum four cycles. ``lite_rst`` is                through two clear chains that let go at the     AXI4-Lite and combined resets of 4 to 6
+          set at the fourth edge, where                       second ``clk`` edge with both pins high         cycles in both ``lite_clk`` phases, and
+          ``lite_clk`` falls, so ``bvalid`` is                                                                ``test=reset_phase`` from random
+          still high at the master's first                                                                    contents; ``sim-reset4`` and
+          ``axil_aclk`` edge after the reset and                                                              ``sim-reset4-top``
+          the master takes a dropped write's
+          response. From random contents at
+          power-up the divider can stop before
+          any ``lite_clk`` edge sees the reset
+   DR-24  In capture every queue clock gate has     medium    The queue gates take ``scan_en`` as their test  Sign-off timing of the capture mode and
+          ``test_mode`` as its test enable and                enable, so they follow their enables in         the scan capture simulation
+          stands open, so no at-speed pattern                 capture                                         ``sim-capture-top``
+          reaches ``slot_write_here`` or
+          ``head_free``
    =====  ========================================  ========  ==============================================  ==========================================
 
 2 Status
