@@ -10,7 +10,7 @@ MUTANT13_INPUTS  := $(wildcard formal/mutant13/*) rtl/gj_fifo.v rtl/gj_clkgate.v
                     $(MUTANT13_SOURCE)/gj_clkgate_inverted.v mk/formal.mk
 MUTANT13_PROVE   := proof after_test reach
 MUTANT13_BAD     := bad_head bad_latch bad_after_test
-MUTANT13_TRACE   := test_mode result_trace
+MUTANT13_TRACE   := scan_shift result_trace
 
 .PHONY: mutant13-proof mutant13-proof-bad mutant13-trace mutant13-tools
 

@@ -37,8 +37,8 @@ The survivors and their outcome are listed below.
    102, 103  control  ``rtl/gj_part_way.v:50``, ``~clear_now`` stuck    unreachable, survives (section 4)
                       at 1 in ``write_now`` of
                       ``u_part3.gen_way[1].u_way``
-   13        all      ``rtl/gj_clkgate.v:12``, clk inverted at pin      survives; proved equal with ``test_mode``
-                      ``CLK`` of ``u_result.u_output.g_slot[0]``        low, differs only in test mode, where the
+   13        all      ``rtl/gj_clkgate.v:12``, clk inverted at pin      survives; proved equal with ``scan_en``
+                      ``CLK`` of ``u_result.u_output.g_slot[0]``        low, differs only in scan shift, where the
                       ``.g_gate[7].u_gate.u_icg``                       streams are undefined (section 5)
    ========  =======  ================================================  ===========================================
 
@@ -216,16 +216,18 @@ taken out again, and mutant 13 survives.
 A formal comparison of the original and the mutated queue then settled it
 (``make mutant13-proof``, record in ``runs/mutant13_proof.rst``). The gate
 clocks three flops, bits 226 to 224 of the queue word, which carry
-``m_result_tlast`` and the two row-valid bits. With ``test_mode`` low the two
-queues are proved equal at their ports by PDR, without a depth bound
-(151 s), and after a reset edge out of test mode they are equal again
-(76 s). With ``test_mode`` high the gates are held open, the mutated flops
-reload at every falling edge, and the solver finds a trace at the ports of
-``gj_result`` (``make mutant13-trace``). The interface specification gives
-the streams no defined value in test mode and requires a core reset after
-it, so no test written from it can catch the mutant, and it stays a
-survivor. The same setup reports a counterexample for a head gate inverted
-instead and for a gate model without its latch (``make mutant13-proof-bad``).
+``m_result_tlast`` and the two row-valid bits. The gates take ``scan_en``
+as their test enable. With ``scan_en`` low the two queues are proved equal
+at their ports by PDR, without a depth bound (46 s), and after a reset edge
+with ``scan_en`` low they are equal again (44 s). With ``scan_en`` high, as
+in scan shift, the gates are held open, the mutated flops reload at every
+falling edge, and the solver finds a trace at the ports of ``gj_result``
+(``make mutant13-trace``). The interface specification gives the streams no
+defined value after scan shift or capture and requires a core reset with
+``scan_en`` low before the unit is used again, so no test written from it
+can catch the mutant, and it stays a survivor. The same setup reports a
+counterexample for a head gate inverted instead and for a gate model without
+its latch (``make mutant13-proof-bad``).
 The proof covers ``gj_fifo`` alone, with a gate model written from the
 Liberty statetable and without delays.
 

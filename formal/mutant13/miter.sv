@@ -29,7 +29,7 @@
 module gj_mutant13_miter (
     input         clk,
     input         rst,
-    input         test_mode,
+    input         scan_en,
     input         in_enable,
     input         in_valid,
     input [226:0] in_data,
@@ -51,7 +51,7 @@ module gj_mutant13_miter (
     gj_fifo original (
         .clk       (clk),
         .rst       (rst),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .in_enable (in_enable),
         .in_valid  (in_valid),
         .in_ready  (original_in_ready),
@@ -65,7 +65,7 @@ module gj_mutant13_miter (
     gj_fifo_mutant mutant (
         .clk       (clk),
         .rst       (rst),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .in_enable (in_enable),
         .in_valid  (in_valid),
         .in_ready  (mutant_in_ready),
@@ -77,12 +77,12 @@ module gj_mutant13_miter (
     );
 
     // Clock and input timing
-    wire [231:0] inputs = {rst, test_mode, in_enable, in_valid, in_data, out_ready};
+    wire [231:0] inputs = {rst, scan_en, in_enable, in_valid, in_data, out_ready};
 
     reg         clk_last;
     reg [231:0] inputs_last;
     reg         rst_last;
-    reg         test_mode_last;
+    reg         scan_en_last;
 
     wire rise = clk & !clk_last;
 
@@ -90,7 +90,7 @@ module gj_mutant13_miter (
         clk_last <= clk;
         inputs_last <= inputs;
         rst_last <= rst;
-        test_mode_last <= test_mode;
+        scan_en_last <= scan_en;
     end
 
     // Inputs move only together with a rising edge of clk, as if launched
@@ -116,21 +116,21 @@ module gj_mutant13_miter (
     end
 `endif
 
-    // Mode
-`ifdef FUNCTIONAL
+    // Scan enable
+`ifdef SCAN_EN_LOW
     always @*
-        assume (!test_mode);
+        assume (!scan_en);
 `endif
-`ifdef TEST_MODE
+`ifdef SCAN_SHIFT
     always @* begin
-        assume (test_mode);
+        assume (scan_en);
         assume (in_enable);
     end
 `endif
 
     // Outputs at every step, so also just before every rising edge. The
-    // test-mode trace must show its difference on a valid word.
-`ifdef TEST_MODE
+    // scan shift trace must show its difference on a valid word.
+`ifdef SCAN_SHIFT
     wire compare_data = original_out_valid;
 `else
     wire compare_data = 1'b1;
@@ -145,18 +145,18 @@ module gj_mutant13_miter (
     end
 `endif
 
-    // Slot read in functional mode, as a reachability check of the start
+    // Slot read with scan_en low, as a reachability check of the start
     // state and the input rules
 `ifdef REACH
     always @*
-        cover (original_state[3:2] == 2'd1 && original_out_valid && out_ready && !test_mode && !rst);
+        cover (original_state[3:2] == 2'd1 && original_out_valid && out_ready && !scan_en && !rst);
 `endif
 
-    // Outputs after test mode
-    // The copies start apart and may run in test mode, where the streams
-    // hold no defined value. Outputs are compared once a reset edge with
-    // test_mode low has passed, for as long as test_mode stays low, and
-    // out_data only with out_valid.
+    // Outputs after scan shift
+    // The copies start apart and may shift, after which the streams hold no
+    // defined value. Outputs are compared once a reset edge with scan_en low
+    // has passed, for as long as scan_en stays low, and out_data only with
+    // out_valid.
 `ifdef AFTER_TEST
     reg defined;
 
@@ -164,9 +164,9 @@ module gj_mutant13_miter (
         assume (!defined);
 
     always @($global_clock)
-        if (test_mode)
+        if (scan_en)
             defined <= 1'b0;
-        else if (rise && rst_last && !test_mode_last)
+        else if (rise && rst_last && !scan_en_last)
             defined <= 1'b1;
 
     always @*

@@ -5,7 +5,7 @@
 module gj_mutant13_result_miter (
     input         clk,
     input         rst,
-    input         test_mode,
+    input         scan_en,
     input [3:0]   row_valid,
     input [127:0] row_key,
     input [127:0] row_count,
@@ -33,7 +33,7 @@ module gj_mutant13_result_miter (
     gj_result original (
         .clk             (clk),
         .rst             (rst),
-        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .row_valid       (row_valid),
         .row_take        (original_row_take),
         .row_key         (row_key),
@@ -53,7 +53,7 @@ module gj_mutant13_result_miter (
     gj_result_mutant mutant (
         .clk             (clk),
         .rst             (rst),
-        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .row_valid       (row_valid),
         .row_take        (mutant_row_take),
         .row_key         (row_key),
@@ -71,7 +71,7 @@ module gj_mutant13_result_miter (
     );
 
     // Clock and input timing
-    wire [463:0] inputs = {rst, test_mode, row_valid, row_key, row_count, row_sum,
+    wire [463:0] inputs = {rst, scan_en, row_valid, row_key, row_count, row_sum,
                            drain_start, part_busy, part_empty, m_result_tready};
 
     reg         clk_last;
@@ -99,7 +99,7 @@ module gj_mutant13_result_miter (
     end
 
     // Inputs move only together with a rising edge of clk. The first edge
-    // is a reset, and test mode is on throughout. A partition offering a
+    // is a reset, and scan_en is high throughout. A partition offering a
     // drained row is never empty, since gj_top drives part_empty with the
     // inverted valid of every partition row.
     always @* begin
@@ -107,7 +107,7 @@ module gj_mutant13_result_miter (
             assume (inputs == inputs_last);
         if (!rise_seen && !rise)
             assume (rst);
-        assume (test_mode);
+        assume (scan_en);
         assume ((row_valid & part_empty) == 4'd0);
     end
 
