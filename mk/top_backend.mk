@@ -11,7 +11,7 @@ TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
 # The partition's GDS comes from the same folder as its views.
 PART_GDS := $(PART_VIEWS_DIR)/gj_part.gds
 
-.PHONY: top-stitch top-cts top-route top-eco top-drv top-fix top-vt top-final top-handoff top-picture
+.PHONY: top-stitch top-cts top-route top-eco top-drv top-fix top-vt top-last top-final top-handoff top-picture
 
 # $(call top_stage,SCRIPT,LOG,ENVIRONMENT)
 define top_stage
@@ -95,11 +95,21 @@ $(TOP_DIR)/vt.odb: $(TOP_DIR)/vt.sum
 	$(call top_stage,flow/gj_top/vt_eco.tcl,vt_report,ECO_STEP=report CORNER=SS MODE=func ECO_FROM=vt)
 	@grep -h "^vt_eco\|^flat " $(TOP_DIR)/vt_*.log
 
-# Finishing starts from the threshold-voltage round. TOP_FINISH_FROM=fix
-# finishes the fix round's database, TOP_FINISH_FROM=drv the slew round's,
-# TOP_FINISH_FROM=route the routed database as it is, and
-# TOP_FINISH_FROM=eco the ECO round's.
-TOP_FINISH_FROM ?= vt
+# The last ECO swaps named cells for the last misses of flat timing on the
+# threshold-voltage round, again without moving a cell or a wire
+# (last_eco.tcl).
+$(TOP_DIR)/last.sum: $(TOP_DIR)/vt.odb $(PART_VIEWS) $(TOP_INPUTS) flow/gj_top/last_eco.tcl \
+                    constraints/gj_top_func.sdc FORCE
+	$(call stamp)
+$(TOP_DIR)/last.odb: $(TOP_DIR)/last.sum
+	$(call top_stage,flow/gj_top/last_eco.tcl,last)
+	@grep -h "^scan_out\|^swap " $(TOP_DIR)/last.log
+
+# Finishing starts from the last ECO. TOP_FINISH_FROM=vt finishes the
+# threshold-voltage round's database, TOP_FINISH_FROM=fix the fix round's,
+# TOP_FINISH_FROM=drv the slew round's, TOP_FINISH_FROM=route the routed
+# database as it is, and TOP_FINISH_FROM=eco the ECO round's.
+TOP_FINISH_FROM ?= last
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/$(TOP_FINISH_FROM).odb $(TOP_INPUTS) flow/finish.tcl FORCE
 	$(call stamp)
@@ -164,6 +174,7 @@ top-eco:     $(TOP_DIR)/eco.odb
 top-drv:     $(TOP_DIR)/drv.odb
 top-fix:     $(TOP_DIR)/fix.odb
 top-vt:      $(TOP_DIR)/vt.odb
+top-last:    $(TOP_DIR)/last.odb
 top-final:   $(TOP_DIR)/final.gds
 top-handoff: $(TOP_HANDOFF_DIR)/gj_top.lef
 top-picture: runs/gj_top_layout.png
