@@ -418,17 +418,19 @@ The figures below rest on estimates and not on a characterized view.
 9 Status
 ========
 
-The partition is signed off from the committed sources. Sign-off run 15
-of ``gj_part`` gives SIGNOFF PASS on the database that the release build
-made from an empty folder (setup +20.9 ps, hold 14.7 ps at FF), and the
-partition views of this datasheet come from that database.
+The partition is signed off from the committed sources. Partition run 17
+of ``gj_part`` gives SIGNOFF PASS at the full-rate power window (setup
++20.9 ps, hold 14.7 ps at FF, 36.8 mW, static drop 0.19% on VDD and
+0.21% on VSS), on a database that repeats release 1.0's.
 
-The top's database comes from the same build. Top run 13 of ``gj_top``,
-with the release bars, gives SIGNOFF PASS on it (setup +8.4 ps, hold
-+3.0 ps, static drop at most 1.44%, 196.3 mW in the workload window), and
-flat timing across both netlists passes at SS and FF in every mode
-(``runs/release.rst``, section 10). This is release 1.0, commit ddb620e.
-``signoff/pending`` is empty.
+Release 1.0 (commit ddb620e) signed off a top built from the RTL before
+the AXI4-Lite clear and the queue gates' ``scan_en`` test enable (top run
+13: setup +8.4 ps, hold +3.0 ps, 196.3 mW in the old, lighter power
+window; ``runs/release.rst``, section 10). The top built from the present
+RTL passes flat timing at SS and FF in every mode (setup +1.1 ps, hold
++1.5 ps), and its sign-off run had not ended at this commit
+(``runs/release.rst``, section 11). The figures of the table below are
+release 1.0's until that run ends.
 
 The items below are met but thin, or rest on a target that is not a
 sign-off limit.

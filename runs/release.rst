@@ -515,3 +515,127 @@ it, with status 0:
    readback  gj_top views read back
    readback  gj_top.gds           top cell gj_top, 416.880 x 278.640 um, 4 x gj_part, 31 drawing layers (...)
 
+
+11 Mended resets and capture gates
+==================================
+
+Two faults were worked out on the RTL of release 1.0, and both change the
+top's RTL (5d2dc80):
+
+- A B or R response from before a reset could be offered at the master's
+  first ``axil_aclk`` edge after it. ``bvalid_reg`` and ``rvalid_reg`` were
+  cleared only at a ``lite_clk`` edge that saw ``lite_rst``, which moves
+  where ``lite_clk`` falls after the two-stage synchronizer. After a
+  4-cycle reset in one ``lite_clk`` phase the first such edge was the
+  master's first edge, and from random contents at power-up the divider
+  could stop before any ``lite_clk`` edge saw the reset. The handshake and
+  response registers of ``gj_axil`` now have an asynchronous clear from two
+  two-stage chains in ``gj_reset``, one for each pin, which assert with the
+  pin and let go at the second ``clk`` edge with both pins high, while
+  ``lite_rst`` still holds their next state at 0. The kit has no scan flop
+  with a clear, so these 7 registers and the 4 chain flops leave the scan
+  chains. In functional mode ``lite_clk`` now stops at the first cycle of
+  ``rst``, and both tlast outputs are gated by their tvalid, so every
+  control output is known at the end of a reset of the minimum length.
+- Every queue clock gate had ``test_mode`` as its test enable and stood
+  open in capture. The gates now take ``scan_en``.
+
+The checks that missed the first fault were made to see it. The four-state
+reset check now holds every control output known from the edge at which
+the pins rise and both response valids low at every ``axil_aclk`` edge
+after it; on the RTL of c670d37 it fails with 72 errors. The testbench
+leaves a write and a read waiting over core, AXI4-Lite and combined resets
+of 4 to 6 cycles in both ``lite_clk`` phases (``reset_min``), which fails on
+c670d37 with ``s_axil_bvalid`` and ``s_axil_rvalid`` high at the first
+``axil_aclk`` edge after 4-cycle resets, and over a reset from random
+contents (``reset_phase``). The workload run's power window now carries
+the stated load (``doc/plan.rst`` section 12): 2.000 tuples and 1.000
+``m_spill`` beats a cycle over 1,536 cycles, which the run checks.
+
+The partition's RTL did not change. Built again from an empty folder on
+another machine of the same kind (17:54 to 18:48 UTC, started at
+c670d37), its stages gave the figures of section 2 exactly. The scan stage
+ran again at e0fbf15 for its changed script and wrote the same database,
+so no later stage ran again. Partition run 16
+(``signoff run signoff/gj_part.toml -j 4``) failed only its record check,
+on the four figures that the new window moves, and partition run 17 with
+``--record`` renewed the partition's rows of ``runs/signoff.csv`` with
+SIGNOFF PASS (28 passed):
+
+.. table:: Partition sign-off at the old and the new power window
+
+   ==========================  ==============  ==============
+   figure                      run 15          run 17
+   ==========================  ==============  ==============
+   power window                1107.9 to       2007.9 to
+                               2613.1 ns       3405.7 ns
+   power                       35.5 mW         36.8 mW
+   static drop, VDD and VSS    0.15%, 0.17%    0.19%, 0.21%
+   setup WNS, hold at FF       +20.9 ps,       +20.9 ps,
+                               14.7 ps         14.7 ps
+   ==========================  ==============  ==============
+
+The top was built from synthesis at e0fbf15 on the rebuilt partition's
+views, from 18:57 UTC:
+
+.. table:: Top stages at SS with the mended RTL (flow sessions, both corners loaded)
+
+   ===============  ==========  ==========  ==========  =============  ===============================
+   stage            setup WNS   setup TNS   cell area   ended (UTC)    release build (section 3)
+   ===============  ==========  ==========  ==========  =============  ===============================
+   global place     -202.9 ps   -20,806 ps  9,384.3     19:11          -194.7 ps
+   detailed place   -5.7 ps     -8.8 ps     9,530.2     19:12          -0.1 ps
+   scan stitch      -77.8 ps    -6,091 ps   9,525.6     19:12          0.0 ps
+   tree             -61 ps      -765 ps     11,040.2    19:49          -27 ps
+   global route     -48 ps      -721 ps     11,138.2    20:24          -28 ps, overflow 0
+   detailed route   -65 ps      -952 ps     11,138.2    20:53          -40.4 ps, 0 markers
+   slew round       -53 ps      -431 ps     11,151.2    21:23          -72.6 ps
+   fix round        -50 ps      -588 ps     11,237.7    22:27          -61.0 ps
+   ===============  ==========  ==========  ==========  =============  ===============================
+
+Every routed stage ended with 0 markers and global routing with no
+overflow. After the scan stitch the worst path ran from a queue head of
+``g_out[1]`` whose output also drives a long scan hop, which the tree
+stage's repair mends. From the tree stage on, the worst setup paths are
+the ones that release 1.0 had: ``m_spill_tready`` from the south edge to
+the head clock gates of the spill output queue, whose clock arrives about
+135 ps before the mean, and the spill outputs' long wires, which the fix
+round gives repeaters. The fix round swapped 16 clock gates to SLVT and
+added 6 wire repeaters and 34 hold cells.
+
+The threshold-voltage round (229 swaps for setup at SS, 162 for hold in
+shift at FF) ended at 22:35 UTC. Flat timing on its netlist with the fix
+round's parasitics then failed by small margins:
+
+.. code-block:: text
+
+   FAIL  SS func_off: setup WNS -1.0 ps   m_spill_tready to u_spill/u_output/g_head[1].u_head_gate
+   FAIL  FF func: hold WNS -0.8 ps        u_part1/u_outq/head[66] to g_out[1].u_queue/g_slot[0].g_gate[2].part_data[2]
+   FAIL  FF shift: hold WNS -4.8 ps       s_axil_araddr[6] to u_ctrl/u_axil/ar_addr[6]
+   FAIL  FF capture: hold WNS -0.8 ps     as FF func
+
+and the round's session with the partition's views read -9.3 ps on
+``scan_out[15]`` from partition 3, the miss that release 1.0's last ECO had
+mended for top run 9. The last ECO of this build (``flow/gj_top/last_eco.tcl``,
+c3f70e0) makes eight named swaps, each tried first in a copy of the
+round's netlist with flat timing:
+
+.. table:: Flat timing on the threshold-voltage round's netlist
+
+   ====================================  ==========  ============  ============
+   swaps                                 setup, SS   hold, SS      hold, FF
+   ====================================  ==========  ============  ============
+   none                                  -1.0 ps     +9.2 ps       -4.8 ps
+   seven (without the g_out[1] gate)     +1.1 ps     +1.5 ps       +0.2 ps
+   all eight                             +1.1 ps     +1.5 ps       +1.7 ps
+   ====================================  ==========  ============  ============
+
+The leaf buffer that delays the spill head gate's clock also clocks two
+slot gates of that queue, which cost hold at SS 7.7 ps. The stage read
+``scan_out[15]`` at +33.1 ps after the swaps, and its worst setup endpoint
+with the partition's views at +1.2 ps. These margins are thin.
+
+Finishing, the GDS and the hand-off views were written again from the last
+ECO's database, and ``signoff run signoff/gj_top.toml -j 8`` (top run 14)
+and the own checks were started on them. They had not ended when the
+records up to here were committed.

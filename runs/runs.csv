@@ -138,3 +138,15 @@ top_rel,gj_top,vt,-1.2,,10.0,0,0,11247.9,threshold-voltage round at cb19d14: 116
 top_rel,gj_top,final,-0.9,,3.0,0,0,,top run 12 at cb19d14 with the six named swaps: slack check fails (setup -0.9 ps at SS on s_spill_tvalid to ready); run stopped; flat timing -0.6 ps at SS in func_off and +11.6 ps in func
 top_rel,gj_top,last,7.6,,,0,0,,last ECO at ddb620e: 13 named swaps (seven new: five spill-input registers to SLVT and two clock delay stages to RVT); worst setup in the stage +7.6 ps
 top_rel,gj_top,final,8.4,,3.0,0,0,10968.0,top run 13 at ddb620e: signoff run --release SIGNOFF PASS (30 passed); flat timing passes (+8.3 ps at SS; hold +3.0 ps at FF); release 1.0
+part_rel2,gj_part,route,0.0,0.0,11.0,0,0,3331.0,"rebuild from an empty folder at c670d37 on another machine; every stage as part_rel"
+part_rel2,gj_part,vt,0.0,0.0,14.7,0,0,3357.5,"partition runs 16 and 17 at the full-rate power window: SIGNOFF PASS; 36.8 mW; static drop 0.19% VDD, 0.21% VSS"
+top_rel2,gj_top,global_place,-202.9,-20805.9,14.8,0.0982,,9384.3,"mended RTL (5d2dc80) from synthesis at e0fbf15"
+top_rel2,gj_top,detail_place,-5.7,-8.8,14.6,,,9530.2,
+top_rel2,gj_top,stitch,-77.8,-6091.0,14.6,,,9525.6,"a queue head of g_out[1] also drives a long scan hop"
+top_rel2,gj_top,cts,-61.0,-765.0,3.0,,,11040.2,"worst m_spill_tready to the spill output's head clock gates"
+top_rel2,gj_top,global_route,-48.0,-721.0,-174.0,0,,11138.2,"overflow 0; hold figure is the two-corner session's false AXI4-Lite miss"
+top_rel2,gj_top,route,-65.0,-952.0,-166.0,0,0,11138.2,"worst spill outputs on long wires"
+top_rel2,gj_top,drv,-53.0,-431.0,-163.0,0,0,11151.2,
+top_rel2,gj_top,fix,-50.0,-588.0,-163.0,0,0,11237.7,"16 clock gates to SLVT; 6 wire repeaters; 34 hold cells"
+top_rel2,gj_top,vt,-1.0,,-4.8,0,0,11237.7,"229 setup and 162 shift hold swaps; flat timing -1.0 ps setup (SS func_off) and -4.8 ps hold (FF shift)"
+top_rel2,gj_top,last,1.2,,1.5,0,0,11237.7,"last ECO at c3f70e0: eight named swaps; flat +1.1 ps setup, hold +1.5 ps (SS) and +1.7 ps (FF); scan_out[15] +33.1 ps"

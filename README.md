@@ -11,35 +11,43 @@ of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The top after routing (top run 13, release 1.0): the logic strip along
+The top after routing (the build of c3f70e0 with the mended RTL): the logic strip along
 the north with its M5 wires and its four staging SRAMs, the keep-out at the
 north-east corner, the four partitions in a row across the south, and the
 channels between them.
 
-## Release 1.0
+## Release 1.0 and the mended RTL
 
 Release 1.0 is commit ddb620e, tagged v1.0. In a fresh clone whose
 `build` folder started empty, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt both levels from synthesis to GDS and their hand-off views, ran
-`signoff run` on each level with the release bars, and ran every own check
-on the same databases (`runs/release.rst`):
+rebuilt both levels, ran `signoff run` on each with the release bars and
+every own check on the same databases, and ended with status 0:
+`gj_part` SIGNOFF PASS (setup +20.9 ps, hold 14.7 ps at FF) and `gj_top`
+SIGNOFF PASS (top run 13, setup +8.4 ps, hold +3.0 ps), after 10 h 15 min
+of running (`runs/release.rst`, sections 2 to 10).
 
-- `gj_part`: SIGNOFF PASS, 29 passed (partition run 15's database, setup
-  +20.9 ps, hold 14.7 ps at FF).
-- `gj_top`: SIGNOFF PASS, 30 passed (top run 13, setup +8.4 ps, hold
-  +3.0 ps, 196.3 mW in the workload window).
-- Own checks, all passing: flat timing across both netlists at SS and FF
-  in every mode, `check-skew-top`, `check-drop-sum`, `check-routed-part`,
-  `check-routed-top`, and the scan shift, capture, reset and isolation
-  simulations on the final netlists.
+The RTL of release 1.0 has two faults, which the present sources mend
+(`runs/release.rst`, section 11):
 
-The build began at 48e654d on 2026-12-25 at 21:25 UTC and ended at
-ddb620e on 2026-12-26 at 08:18 UTC, after 10 h 15 min of running. It
-takes longer than one working session, so `make` resumed it five times
-from the first stage whose inputs' content had changed (at 4f68b00,
-1fa8b9b, fda44d3, cb19d14 and ddb620e). The commits after ddb620e change records
-only. `signoff/pending` is empty. What is closed and what stays open is
-under Status and Open items below.
+- A B or R response from before a reset of the minimum length could be
+  offered at the master's first `axil_aclk` edge after it. Either reset
+  pin now clears the AXI4-Lite handshake and response registers at once.
+- Every queue clock gate stood open in capture. The gates now take
+  `scan_en` as their test enable.
+
+The power window of the workload run now carries the stated load, 2
+tuples and one `m_spill` beat a cycle with every partition at full rate.
+
+Both levels were built again from these sources in an empty folder. The
+partition, whose RTL did not change, repeats release 1.0's layout and gives
+SIGNOFF PASS at the new window (partition run 17: 36.8 mW, static drop
+0.19% on VDD and 0.21% on VSS). The top was built to GDS with the mended
+RTL, and flat timing on its last ECO's netlist passes at SS and FF in every
+mode with thin margins (setup +1.1 ps, hold +1.5 ps; `runs/release.rst`,
+section 11). Its sign-off run and the own checks on its final netlists
+had not ended when this commit was made, so the top of the mended RTL is
+not yet signed off, and the top's rows of the table below are still
+release 1.0's (top run 13, built from the RTL before the mend).
 
 ## Targets and results
 
@@ -48,7 +56,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pass 1 rate, tuples per 1,000 cycles | 2,000 | 2,464 | testbench `test=workload`, CI step signoff-function |
+| pass 1 rate, tuples per 1,000 cycles | 2,000 | 2,254 | testbench `test=workload`, CI step signoff-function |
 | read-back rate, rows per 1,000 cycles | 2,000 | 2,000 | testbench `test=workload` |
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
 | placed cells, all levels | about 105,000 (estimate) | about 155,000: partition 22,488 routed (x4), top 54,537 placed before its tree and about 65,000 with it | `doc/plan.rst` section 3, partition run 13 database, top rebuild |
@@ -56,7 +64,8 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_part sign-off setup WNS, every mode and corner | 0 ps | +20.9 ps | `runs/release.rst`, partition run 15 |
 | gj_part hold at FF | repaired to 14 ps | 14.7 ps (run 13: 13.4 ps) | `runs/release.rst`, partition run 15 |
 | gj_part router markers, DRC, LVS, equivalence, rtl | clean | 0 markers, pass | `runs/release.rst`, partition run 15 |
-| gj_part static drop, ideal supplies | 0.3% | 0.15% VDD, 0.17% VSS | `runs/release.rst`, partition run 15 |
+| gj_part static drop, ideal supplies, full-rate window | 0.3% | 0.19% VDD, 0.21% VSS (old window: 0.15%, 0.17%) | `runs/release.rst` section 11, partition run 17 |
+| gj_part power, full-rate window | - | 36.8 mW (old window: 35.5 mW) | partition run 17 |
 | gj_part utilization | 54% | 52.9% at global placement, 54.1% routed (frozen outline) | `make check-routed-part`, run 15 database |
 | gj_part SLVT share | at most 25% | 22.2% routed | `make check-routed-part`, run 15 database |
 | gj_part port register skew | 45.5 ps | 40.3 ps SS, 21.3 ps FF | `make check-skew-part`, run 15 database |
@@ -81,7 +90,7 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 13 |
 | gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (1,960 s), four-pulse capture (2,099 s), reset (52 s), isolation (165 s) | `make signoff` at ddb620e, top run 13 netlists |
 | gj_top power, workload window | - | 196.3 mW | top run 13 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal outside test mode | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal while `scan_en` is low | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
 ![Partition gj_part after routing](runs/gj_part_layout.png)
@@ -93,9 +102,10 @@ outline.
 
 ## Status
 
-Closed: both levels are signed off from the committed sources with the
-release bars, and every own check passes on the same databases (release
-1.0 above). The first full pass had left the top SIGNOFF OPEN (top runs 6
+Closed at release 1.0: both levels signed off from the sources of
+ddb620e with the release bars, and every own check passing on the same
+databases. Open at this commit: the sign-off of the top built from the
+mended RTL (above). The first full pass had left the top SIGNOFF OPEN (top runs 6
 and 7 at f6a1b52, `runs/top_signoff.rst`): setup -128.0 ps at SS out of
 the partitions, a scan output 32.8 ps over its budget, hold -3.4 ps in
 shift mode, one slew pin at 328.6 ps and a static drop of 2.53% against
@@ -117,13 +127,15 @@ shift mode, one slew pin at 328.6 ps and a static drop of 2.53% against
   on the south edge had been 100 to 277 um from their buffers, with up to
   813 ps of slew at the pin, and flat timing had failed setup by 8.8 ps on
   one of them (top run 11, `runs/release.rst`, sections 6 and 8).
-- The last ECO's named swaps mend the last setup misses of top run 12
-  (-0.9 ps from the south-edge input `s_spill_tvalid`) with five registers
-  to SLVT and two clock delay stages to RVT (ddb620e, section 9).
+- The last ECO's named swaps mend the last misses of flat timing on the
+  threshold-voltage round: in release 1.0 those of top runs 9 and 12, and
+  in the build of the mended RTL eight swaps (c3f70e0,
+  `runs/release.rst`, section 11).
 
-Open, though met: the top's margins are thin (hold +3.0 ps, setup
-+8.4 ps, partition-facing registers 43.9 ps from the mean against 45.5 ps),
-and the items at the end of this file.
+Open, though met: the top's margins are thin (release 1.0: hold +3.0 ps,
+setup +8.4 ps, partition-facing registers 43.9 ps from the mean against
+45.5 ps; the mended build's flat timing: setup +1.1 ps, hold +1.5 ps), and
+the items at the end of this file.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, the
@@ -131,12 +143,13 @@ test plan is `doc/test_plan.rst`, the integration datasheet is
 `doc/integration.rst`, and the Murphi and Python models are described in
 `doc/models.rst`.
 
-The RTL is frozen at commit 922b57d. The freeze was reopened for three
+The RTL is frozen at commit 5d2dc80. The freeze was reopened for four
 changes, each for a report: the registered partition outputs (2eb8bcd, top
 run 6's setup report and review DR-20), the divider in capture (cd9bc03,
-the failing `sim-capture-top` and reviews DR-18 and DR-19), and the
+the failing `sim-capture-top` and reviews DR-18 and DR-19), the
 partition's state register kept in its encoding by synthesis (922b57d,
-partition run 12's rtl check). Any later RTL change needs a reason from a
+partition run 12's rtl check), and the AXI4-Lite clear and the queue gates'
+test enable (5d2dc80, reviews DR-23 and DR-24). Any later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 The unit comes to about 155,000 placed cells with 20 SRAMs, against the
@@ -168,9 +181,9 @@ Other targets:
 | `make part-handoff`, `make top-handoff` | each level to GDS and hand-off views |
 | `make handoff` | both levels' hand-off views, each read back by a tool that uses it (`doc/integration.rst`) |
 | `make part-vt` | the partition's hold swaps on its second ECO round (its default finish) |
-| `make top-vt`, `make top-last` | the threshold-voltage round on the fix round's database, and the last ECO's named swaps on it (the default finish) |
-| `make TOP_FINISH_FROM=vt top-handoff` | the top finished from the threshold-voltage round, without the last ECO (`fix`: the fix round, `drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
-| `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (about ten hours, outside CI; `runs/release.rst`) |
+| `make top-vt` | the threshold-voltage round on the fix round's database (the default finish) |
+| `make TOP_FINISH_FROM=fix top-handoff` | the top finished from another stage (`fix`: the fix round, `drv`: the slew round, `route`: the routed database, `eco`: the ECO round) |
+| `make signoff` | both levels from the sources to GDS, their sign-off runs and the own checks (about ten hours for release 1.0, outside CI; `runs/release.rst`) |
 | `make mutant13-proof` | formal proof for the surviving queue-gate mutant (`mutant13-proof-bad` shows it failing on other mutations) |
 | `make part-survivors-proof` | formal proofs for the five surviving control mutants of partition run 13 (`part-survivors-proof-bad` shows each failing on a bad input) |
 | `make sim-checks`, `make check-phys` | own simulation and physical checks on the final netlists and databases |
@@ -193,13 +206,12 @@ Other targets:
   The spill inputs `s_spill_tvalid` and `m_spill_tready` climb the
   channels from the south edge to registers in the north strip, and their
   paths hold the top's last setup picoseconds.
-- The last ECO (`flow/gj_top/last_eco.tcl`) holds 13 named swaps, each for
-  a miss of a whole sign-off run: six for top run 9 and seven for top run
-  12. They name cells of those databases and stop the stage if a rebuild
-  gives a cell another master. On the release build all 13 matched. One
-  of them (partition 3's clock gate to SLVT) moves the mean arrival that
-  flat timing's output budgets count from, and cost the output
-  `m_spill_tdata[129]` 4.3 ps before it had its repeater.
+- Release 1.0's last ECO, 13 named swaps for the misses of top runs 9
+  and 12, is kept in `eco/v1.0/last_eco.tcl`. It runs as `make top-last`
+  in a checkout of ddb620e, on that layout only, and the present build
+  does not call it. One of its swaps (partition 3's clock gate to SLVT)
+  had moved the mean arrival that flat timing's output budgets count
+  from.
 - The fix round's last report lists 17 pins over its own 300 ps slew
   target at SS, the worst `u_part3/rst` at 340.8 ps (a partition pin, whose
   Liberty view sets no limit) and scan enable pins of clock gates at 300.3
@@ -278,12 +290,29 @@ Other targets:
 - Two mutants of the top's draw survive (`runs/mutants.rst`). One lets a way write in the
   cycle of a clearing write, which the interface rules out and a proof on
   the partition confirms. The other inverts clk at one queue clock gate. It
-  is proved equal at the queue's ports while `test_mode` is low, and
-  differs only in test mode, where the interface leaves the streams
-  undefined (`make mutant13-proof`, `runs/mutant13_proof.rst`).
+  is proved equal at the queue's ports while `scan_en` is low, and
+  differs only in scan shift, after which the interface leaves the streams
+  undefined until a reset (`make mutant13-proof`, `runs/mutant13_proof.rst`).
 - The threshold-voltage round's FF sessions in shift and capture mode take
   an earlier port reference than sign-off, because OpenSTA passes no
   rising edge through a clock gate whose SE is held at 1.
+- The AXI4-Lite handshake and response registers and their two clear
+  chains, 11 flops, are out of the scan chains, because the kit has no
+  scan flop with an asynchronous clear, so scan test does not reach them.
+- In RTL simulation the asynchronous clear acts where it rises, and a clear
+  that is high from time 0 never does. With both pins low from time 0 and
+  random register contents, Verilator kept a stale response in 24 of 240
+  starts, where the cells clear on the level. The testbench's random start
+  therefore holds the pins high for two `clk` edges first (40 seeds, no
+  failure). The gate-level reset check starts unknown with the pins
+  falling from unknown, which the project's level-sensitive cell model
+  clears.
+- A synchronizer that takes a cycle more is not simulated: the simulations
+  are zero-delay.
+- The tvalid gates on `m_spill_tlast` and `m_result_tlast` change nothing
+  in two-state simulation, because a queue head reloads whenever it is
+  free. Only the four-state reset check (`sim-reset4`) sees them, so a
+  mutant that removes one survives the sign-off tool's mutant runs.
 - The flow constraints give `scan_en` a second core cycle for setup, because
   the tester changes it only during shift, whose period is 10 ns. The
   sign-off modes hold it by case analysis instead
