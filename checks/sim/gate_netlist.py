@@ -13,6 +13,7 @@ PLAIN_FLOP = re.compile(r"^DFF(ASR)?[HL]Q[N]?x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 AND_GATE = re.compile(r"^AND\d\w*_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"^ICGx\d\w*_ASAP7_75t_\w+$")
 
 
 class NetlistError(Exception):
@@ -181,6 +182,23 @@ class Level:
                 continue
             return False
         return False
+
+    # The clock gate that a flop of this level takes its clock from, through
+    # buffers and inverters, or None for an ungated flop
+    def clock_gate(self, inst):
+        net = inst.pins["CLK"][0]
+        for _ in range(64):
+            net = self.resolve(net)
+            if net not in self.driver:
+                return None
+            driver, _ = self.driver[net]
+            if CLOCK_GATE.match(driver.cell):
+                return driver
+            if BUFFER.match(driver.cell) or INVERTER.match(driver.cell):
+                net = driver.pins["A"][0]
+                continue
+            return None
+        return None
 
     # Walks back from scan_out[port] to a scan_in port. parity is what the
     # path from the current net to scan_out adds, so scan_out shows
@@ -379,10 +397,24 @@ def write_chains(level, path, report):
 
     # Index i of each vector is the flop at chain_first + position, counted
     # from the scan_out end.
+    # flop_open is the enable that a flop's clock gate latches while the
+    # clock is low, and 1 for an ungated flop. Partition flops pass only the
+    # partition clock gate, which test mode holds open.
     refs = [reference(name) for name in on_chain]
+    by_name = {inst.name: inst for inst in module.instances}
+    opens = []
+    for name in on_chain:
+        gate = level.clock_gate(by_name[name[0]]) if len(name) == 1 else None
+        if gate is None:
+            opens.append("1'b1")
+        else:
+            gate_ref = reference((gate.name,))
+            opens.append("(%s.ENA | %s.SE)" % (gate_ref, gate_ref))
     sample_task(lines, "sample_flops", [("flop_qn", [r + ".QN" for r in refs]),
                                          ("flop_next", [r + ".next_qn" for r in refs]),
-                                         ("flop_clk", [r + ".CLK" for r in refs])])
+                                         ("flop_clk", [r + ".CLK" for r in refs]),
+                                         ("flop_open", opens)])
+    lines.append("localparam GATED_COUNT = %d;" % sum(1 for item in opens if item != "1'b1"))
     lines.append("function [1023:0] flop_name(input integer index);")
     lines.append("    case (index)")
     for index, name in enumerate(on_chain):

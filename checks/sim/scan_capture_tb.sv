@@ -23,6 +23,7 @@ module scan_capture_tb;
     reg [FLOP_COUNT-1:0]  held;
     reg [FLOP_COUNT-1:0]  expected_next;
     reg [FLOP_COUNT-1:0]  clock_before;
+    reg [FLOP_COUNT-1:0]  open_before;
     reg [FLOP_COUNT-1:0]  on_lite;
     reg [FLOP_COUNT-1:0]  rose;
     reg [FLOP_COUNT-1:0]  captured;
@@ -222,7 +223,9 @@ module scan_capture_tb;
         // lite_clk rises at the first and third pulses and falls at the
         // second and fourth. Every flop takes the first and third, and the
         // flops whose clock is still high before the second pulse are those
-        // on lite_clk, which must miss the second and fourth.
+        // on lite_clk, which must miss the second and fourth. A flop behind
+        // a queue clock gate takes a pulse only where its gate's enable was
+        // high before it, since scan_en is low.
         capture_edges = lite_edges;
         on_lite = 0;
         for (pulse = 1; pulse <= CAPTURES; pulse = pulse + 1) begin
@@ -231,6 +234,7 @@ module scan_capture_tb;
             held = flop_qn;
             expected_next = flop_next;
             clock_before = flop_clk;
+            open_before = flop_open;
             if (want_rise && clock_before !== {FLOP_COUNT{1'b0}})
                 fail($sformatf("a flop clock is not low before pulse %0d", pulse));
             if (pulse == 2) begin
@@ -252,13 +256,16 @@ module scan_capture_tb;
                 rose[index] = !clock_before[index] && flop_clk[index];
                 if (clock_before[index] === 1'bx || flop_clk[index] === 1'bx)
                     wrong = wrong + 1;
-                else if (rose[index] !== (want_rise || !on_lite[index]))
+                else if (open_before[index] === 1'bx)
+                    wrong = wrong + 1;
+                else if (rose[index] !== ((want_rise || !on_lite[index]) && open_before[index]))
                     wrong = wrong + 1;
                 else if (flop_qn[index] !== (rose[index] ? expected_next[index] : held[index]))
                     wrong = wrong + 1;
             end
-            $display("capture pulse %0d: %0d of %0d flops clocked, lite_clk %b, %0d wrong",
-                     pulse, $countones(rose), FLOP_COUNT, lite_clk_probe, wrong);
+            $display("capture pulse %0d: %0d of %0d flops clocked, %0d of %0d gated flops behind a closed gate, lite_clk %b, %0d wrong",
+                     pulse, $countones(rose), FLOP_COUNT, FLOP_COUNT - $countones(open_before), GATED_COUNT,
+                     lite_clk_probe, wrong);
             if (wrong != 0)
                 fail($sformatf("%0d flops missed their clock or their D at pulse %0d", wrong, pulse));
             #(CORE_PERIOD / 2 - 0.1) clk = 1'b0;

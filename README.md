@@ -296,6 +296,12 @@ Other targets:
 - The threshold-voltage round's FF sessions in shift and capture mode take
   an earlier port reference than sign-off, because OpenSTA passes no
   rising edge through a clock gate whose SE is held at 1.
+- Miss: `make check-skew-top` fails at SS on the build of the mended
+  RTL. Eleven registers of `g_out[2]`'s queue that face partition 2 arrive
+  up to 56.4 ps after the mean against 45.5 ps (39.8 ps at FF, which
+  passes). Their gate's subtree carries a leaf buffer that the fix round
+  added (36.9 ps). Release 1.0 read 43.9 ps. No change was made for it in
+  this build.
 - The AXI4-Lite handshake and response registers and their two clear
   chains, 11 flops, are out of the scan chains, because the kit has no
   scan flop with an asynchronous clear, so scan test does not reach them.
