@@ -372,7 +372,7 @@ listed below. No chain crosses the domain boundary, and a partition's
    ===========  =====================  ===================  =================
    0 to 15      partition *p* holds    ``u_part0`` to       1,031 and 1,032
                 chains 4p to 4p+3      ``u_part3``
-   16 to 19     ``scan_in[19:16]``,    the top's own, all   3,569 and 3,570
+   16 to 19     ``scan_in[19:16]``,    the top's own, all   3,567
                 ``scan_out[19:16]``    on VDD
    ===========  =====================  ===================  =================
 

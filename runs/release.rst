@@ -636,6 +636,34 @@ slot gates of that queue, which cost hold at SS 7.7 ps. The stage read
 with the partition's views at +1.2 ps. These margins are thin.
 
 Finishing, the GDS and the hand-off views were written again from the last
-ECO's database, and ``signoff run signoff/gj_top.toml -j 8`` (top run 14)
-and the own checks were started on them. They had not ended when the
-records up to here were committed.
+ECO's database by 23:01 UTC. ``signoff run signoff/gj_top.toml -j 8
+--record`` (top run 14) and the own checks then ran on them:
+
+.. table:: Own checks on the mended top's final databases (c3f70e0)
+
+   ======================  ========================================================  ======
+   check                   figures                                                   result
+   ======================  ========================================================  ======
+   check-routed-part       utilization 54.1%, SLVT 22.2%, chains 1,031 and 1,032     pass
+   check-routed-top        SLVT 22.3%, four chains of 3,567 flops, channels          pass
+                           11.664 um
+   check-skew-part         40.3 ps at SS, 21.3 ps at FF                              pass
+   check-skew-top          facing registers 56.4 ps at SS (11 over 45.5 ps, at       FAIL
+                           ``g_out[2].u_queue/g_slot[0].g_gate[0]``), 39.8 ps at
+                           FF; partition port registers 30.3 ps (SS)
+   flat timing             setup +1.1 ps at SS (func_off), +1.2 ps in func and       pass
+                           capture; hold +1.5 ps at SS, +1.7 ps at FF
+   sim-scan-part           four chains of 1,031 and 1,032 flops, 65 s                pass
+   sim-scan-top            every chain, 2,107 s                                      pass
+   sim-capture-top         four-pulse capture with the queue gates following their   pass
+                           enables, 2,142 s
+   sim-reset4, -top        every control output known from the end of the reset,     pass
+                           response valids low, 1 s and 55 s
+   sim-isolation           VDDGJ off and a query after power-up, 180 s               pass
+   ======================  ========================================================  ======
+
+The facing registers that fail ``check-skew-top`` sit behind a leaf buffer
+that the fix round added to their gate's subtree (36.9 ps). Release 1.0
+read 43.9 ps there. ``sim-capture-top`` had first failed with its old rule,
+which expected every flop to take every pulse (9,841 flops behind closed
+gates at pulse 1); the rule now follows each flop's gate.

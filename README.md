@@ -44,10 +44,13 @@ SIGNOFF PASS at the new window (partition run 17: 36.8 mW, static drop
 0.19% on VDD and 0.21% on VSS). The top was built to GDS with the mended
 RTL, and flat timing on its last ECO's netlist passes at SS and FF in every
 mode with thin margins (setup +1.1 ps, hold +1.5 ps; `runs/release.rst`,
-section 11). Its sign-off run and the own checks on its final netlists
-had not ended when this commit was made, so the top of the mended RTL is
-not yet signed off, and the top's rows of the table below are still
-release 1.0's (top run 13, built from the RTL before the mend).
+section 11). On its final databases the scan shift, capture, reset and
+isolation simulations pass, as do the routed and partition skew checks,
+and `make check-skew-top` fails at SS (56.4 ps against 45.5 ps on 11
+registers facing partition 2). Its sign-off run (top run 14) had not
+ended when this commit was made, so the top of the mended RTL is not yet
+signed off, and the top's rows of the table below are still release
+1.0's (top run 13, built from the RTL before the mend).
 
 ## Targets and results
 
