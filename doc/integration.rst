@@ -424,13 +424,13 @@ of ``gj_part`` gives SIGNOFF PASS at the full-rate power window (setup
 0.21% on VSS), on a database that repeats release 1.0's.
 
 Release 1.0 (commit ddb620e) signed off a top built from the RTL before
-the AXI4-Lite clear and the queue gates' ``scan_en`` test enable (top run
-13: setup +8.4 ps, hold +3.0 ps, 196.3 mW in the old, lighter power
-window; ``runs/release.rst``, section 10). The top built from the present
-RTL passes flat timing at SS and FF in every mode (setup +1.1 ps, hold
-+1.5 ps), and its sign-off run had not ended at this commit
-(``runs/release.rst``, section 11). The figures of the table below are
-release 1.0's until that run ends.
+the AXI4-Lite clear and the queue gates' ``scan_en`` test enable. The top
+built from the present RTL gives SIGNOFF PASS (top run 14 at c3f70e0:
+setup +1.1 ps, hold +1.5 ps, 207.8 mW at the full-rate window, static
+drop at most 1.91%), and flat timing and the simulations pass on it
+(``runs/release.rst``, section 11). ``make check-skew-top`` fails on it at
+SS, with 11 registers facing partition 2 at 56.4 ps from the mean arrival
+against 45.5 ps.
 
 The items below are met but thin, or rest on a target that is not a
 sign-off limit.
@@ -440,22 +440,23 @@ sign-off limit.
    =================================  ========================================  ============  ============
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
-   ``gj_top`` setup and hold          +8.4 ps and +3.0 ps                       0 ps          top run 13
-   ``gj_top`` facing registers        43.9 ps from the mean arrival at SS       45.5 ps       top run 13
+   ``gj_top`` setup and hold          +1.1 ps and +1.5 ps                       0 ps          top run 14
+   ``gj_top`` facing registers        56.4 ps from the mean arrival at SS,      45.5 ps       top run 14
+                                      a miss
    ``gj_part`` hold at FF             14.7 ps, a margin for flat timing and     14 ps target  partition
-                                      not a sign-off limit                                    run 15
-   static drop of both levels         at most 1.98% scaled by 1.25              3%            top run 13,
-                                                                                              part run 15
+                                      not a sign-off limit                                    run 17
+   static drop of both levels         at most 2.39% scaled by 1.25              3%            top run 14,
+                                                                                              part run 17
    =================================  ========================================  ============  ============
 
-The partitions' clock arrival (``make check-skew-top``), flat timing and
-the scan shift, capture, reset and isolation simulations pass on top run
-13's database.
+Flat timing and the scan shift, capture, reset and isolation simulations
+pass on top run 14's database, and the partitions' clock arrival
+(``make check-skew-top``) fails there as above.
 
 The spill output's port buffers sit beside the spill unit in the north
 strip, and each output more than 100 um from its buffer has a BUFx12f
-repeater halfway to its pin. At SS the slew at a spill output pin is at
-most 218 ps with the 5 fF load of the SDC.
+repeater halfway to its pin. In release 1.0 the slew at a spill output pin
+was at most 218 ps at SS with the 5 fF load of the SDC.
 
 The causes and the work that follows are recorded in ``runs/top_rebuild.rst``,
 ``runs/closure.rst``, ``runs/top_signoff.rst``

@@ -667,3 +667,37 @@ that the fix round added to their gate's subtree (36.9 ps). Release 1.0
 read 43.9 ps there. ``sim-capture-top`` had first failed with its old rule,
 which expected every flop to take every pulse (9,841 flops behind closed
 gates at pulse 1); the rule now follows each flop's gate.
+
+Top run 14 ended at 00:42 UTC with SIGNOFF PASS, and renewed the top's
+rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed, 1649 s
+   PASS  power        3 of 3 items passed, 1734 s
+   PASS  clocks       29 of 29 items passed, 5550 s
+   ir drop/VDD 1.9136 % (at most 2), 13.4 mV at clkbuf_5_30_0_clk (267.084, 221.13)
+   figures: ... cell_area_um2=10957 power_mw=207.77 setup_slack_ns=0.001113 hold_slack_ns=0.001474 ...
+   SIGNOFF PASS gj_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: Release 1.0 and the mended top
+
+   ==============================  ==============  ==============
+   figure                          top run 13      top run 14
+   ==============================  ==============  ==============
+   commit of the database          ddb620e         c3f70e0
+   sign-off setup WNS              +8.4 ps         +1.1 ps
+   sign-off hold WNS               +3.0 ps         +1.5 ps
+   power window                    old             full rate
+   power                           196.3 mW        207.8 mW
+   static drop VDD, VSS, VDDGJ     1.28, 1.36,     1.91, 1.60,
+                                   1.44%           1.49%
+   drop of both levels x 1.25      at most 1.98%   at most 2.39%
+   check-skew-top, SS              43.9 ps         56.4 ps (FAIL)
+   ==============================  ==============  ==============
+
+Both levels are signed off from the present sources, and every own check
+passes but ``check-skew-top``. The build is therefore not a release. The
+fix for the late facing registers (their gate and subtree buffers to SLVT,
+or the fix round's leaf buffer left out of partition-facing subtrees) and
+a run with the release bars remain.

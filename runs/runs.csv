@@ -150,3 +150,4 @@ top_rel2,gj_top,drv,-53.0,-431.0,-163.0,0,0,11151.2,
 top_rel2,gj_top,fix,-50.0,-588.0,-163.0,0,0,11237.7,"16 clock gates to SLVT; 6 wire repeaters; 34 hold cells"
 top_rel2,gj_top,vt,-1.0,,-4.8,0,0,11237.7,"229 setup and 162 shift hold swaps; flat timing -1.0 ps setup (SS func_off) and -4.8 ps hold (FF shift)"
 top_rel2,gj_top,last,1.2,,1.5,0,0,11237.7,"last ECO at c3f70e0: eight named swaps; flat +1.1 ps setup, hold +1.5 ps (SS) and +1.7 ps (FF); scan_out[15] +33.1 ps"
+top_rel2,gj_top,final,1.1,,1.5,0,0,10957.0,"top run 14 at c3f70e0: signoff run --record SIGNOFF PASS (29 passed); 207.8 mW at the full-rate window; static drop VDD 1.91%; flat timing passes; check-skew-top fails at SS (56.4 ps)"

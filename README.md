@@ -41,16 +41,13 @@ tuples and one `m_spill` beat a cycle with every partition at full rate.
 Both levels were built again from these sources in an empty folder. The
 partition, whose RTL did not change, repeats release 1.0's layout and gives
 SIGNOFF PASS at the new window (partition run 17: 36.8 mW, static drop
-0.19% on VDD and 0.21% on VSS). The top was built to GDS with the mended
-RTL, and flat timing on its last ECO's netlist passes at SS and FF in every
-mode with thin margins (setup +1.1 ps, hold +1.5 ps; `runs/release.rst`,
-section 11). On its final databases the scan shift, capture, reset and
-isolation simulations pass, as do the routed and partition skew checks,
-and `make check-skew-top` fails at SS (56.4 ps against 45.5 ps on 11
-registers facing partition 2). Its sign-off run (top run 14) had not
-ended when this commit was made, so the top of the mended RTL is not yet
-signed off, and the top's rows of the table below are still release
-1.0's (top run 13, built from the RTL before the mend).
+0.19% on VDD and 0.21% on VSS). The top built from the mended RTL gives
+SIGNOFF PASS (top run 14 at c3f70e0, 29 passed: setup +1.1 ps, hold
++1.5 ps, 207.8 mW, static drop at most 1.91%), and flat timing and the
+scan shift, capture, reset and isolation simulations pass on the same
+databases. One own check fails: `make check-skew-top` at SS (56.4 ps
+against 45.5 ps on 11 registers facing partition 2), so this build is not
+released; its margins are thin (`runs/release.rst`, section 11).
 
 ## Targets and results
 
@@ -81,18 +78,18 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/release.rst` section 10, top run 13 (ddb620e) |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | +8.4 ps (top run 12: -0.9 ps; top run 11: +2.1 ps; top run 8: -59.6 ps; first pass: -128.0 ps) | `runs/release.rst` section 10, top run 13 (ddb620e) |
-| gj_top sign-off hold WNS | 0 ps | +3.0 ps (top run 11: +2.5 ps; top run 8: -16.9 ps) | `runs/release.rst` section 10, top run 13 (ddb620e) |
-| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass; spill output pins at most 218 ps at SS (top run 11: 813 ps; top run 8: 425.0 ps, 2 cell pins) | `runs/release.rst` section 10, top run 13 (ddb620e); `runs/release.rst` section 8 |
-| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top`: facing registers 43.9 ps (SS), 37.2 ps (FF), partition port registers 38.3 ps (SS), 32.1 ps (FF) (top run 11: 43.0 ps; top run 8: 79.2 ps, 53 over) | `runs/release.rst` section 10, top run 13 database |
-| gj_top clock slew at TT | 60 ps | clocks check passes | top run 13 |
-| gj_top static drop | 2% | VDD 1.28%, VSS 1.36%, VDDGJ 1.44%; ir check passes | `runs/release.rst` section 10, top run 13 (ddb620e) |
-| static drop of both levels x 1.25 | under 3% | VDD 1.60%, VDDGJ 1.98%, VSS 1.92% | `make check-drop-sum`, top run 13 and partition run 15 |
-| flat timing, every mode, SS and FF | 0 ps | setup +8.3 ps at SS in func_off, +14.0 ps in func and capture, +118.4 ps at FF; hold +10.0 ps (SS), +3.0 ps (FF), inside a partition +14.7 ps (FF) (top run 11: setup -8.8 ps) | `make flat-timing`, top run 13 database |
-| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 13 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (1,960 s), four-pulse capture (2,099 s), reset (52 s), isolation (165 s) | `make signoff` at ddb620e, top run 13 netlists |
-| gj_top power, workload window | - | 196.3 mW | top run 13 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/release.rst` section 11, top run 14 (c3f70e0) |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | +1.1 ps (release 1.0, top run 13: +8.4 ps; first pass: -128.0 ps) | `runs/release.rst` section 11, top run 14 (c3f70e0) |
+| gj_top sign-off hold WNS | 0 ps | +1.5 ps (top run 13: +3.0 ps) | `runs/release.rst` section 11, top run 14 (c3f70e0) |
+| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass | `runs/release.rst` section 11, top run 14 (c3f70e0) |
+| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top` FAILS at SS: facing registers 56.4 ps, 11 over (39.8 ps at FF; top run 13: 43.9 ps), partition port registers 30.3 ps | top run 14 database |
+| gj_top clock slew at TT | 60 ps | clocks check passes | top run 14 |
+| gj_top static drop, full-rate window | 2% | VDD 1.91%, VSS 1.60%, VDDGJ 1.49%; ir check passes (top run 13, old window: 1.28%, 1.36%, 1.44%) | `runs/release.rst` section 11, top run 14 (c3f70e0) |
+| static drop of both levels x 1.25 | under 3% | VDD 2.39%, VSS 2.26%, VDDGJ 2.10% | `make check-drop-sum`, top run 14 and partition run 17 |
+| flat timing, every mode, SS and FF | 0 ps | setup +1.1 ps at SS in func_off, +1.2 ps in func and capture; hold +1.5 ps (SS), +1.7 ps (FF) (top run 13: setup +8.3 ps, hold +3.0 ps) | `make flat-timing`, top run 14 database |
+| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 14 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (2,107 s), four-pulse capture with the queue gates following their enables (2,142 s), reset (55 s), isolation (180 s) | top run 14 netlists (c3f70e0) |
+| gj_top power, full-rate window | - | 207.8 mW (top run 13, old window: 196.3 mW) | top run 14 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal while `scan_en` is low | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -107,8 +104,8 @@ outline.
 
 Closed at release 1.0: both levels signed off from the sources of
 ddb620e with the release bars, and every own check passing on the same
-databases. Open at this commit: the sign-off of the top built from the
-mended RTL (above). The first full pass had left the top SIGNOFF OPEN (top runs 6
+databases. Open at this commit: `check-skew-top` on the top built from
+the mended RTL, which the sign-off run passes (above). The first full pass had left the top SIGNOFF OPEN (top runs 6
 and 7 at f6a1b52, `runs/top_signoff.rst`): setup -128.0 ps at SS out of
 the partitions, a scan output 32.8 ps over its budget, hold -3.4 ps in
 shift mode, one slew pin at 328.6 ps and a static drop of 2.53% against
