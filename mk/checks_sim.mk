@@ -18,7 +18,7 @@ GATE_NETLIST     := $(PYTHON) $(SIM_CHECKS)/gate_netlist.py
 
 .PHONY: sim-checks sim-cells sim-top-netlist
 .PHONY: sim-scan-part sim-scan-top sim-capture-top sim-reset4 sim-reset4-top sim-isolation
-.PHONY: sim-scan-part-bad sim-capture-top-bad sim-reset4-bad sim-isolation-bad
+.PHONY: sim-scan-part-bad sim-capture-top-bad sim-capture-top-gates-bad sim-reset4-bad sim-isolation-bad
 
 # ==========================================================================
 # Cell models
@@ -182,6 +182,18 @@ sim-capture-top-bad: $(SIM_CELLS)
 	$(call sim_map,$(SIM_BUILD)/capture_top_bad,gj_top,$(TOP_BAD) $(PART_NETLIST))
 	$(call sim_compile,$(SIM_BUILD)/capture_top_bad,$(SIM_CELL_SOURCES) $(PART_NETLIST) $(TOP_BAD) $(SIM_CHECKS)/scan_capture_tb.sv,$(SIM_BUILD)/capture_top_bad)
 	$(call sim_run,$(SIM_BUILD)/capture_top_bad,CAPTURE)
+
+# Every clock gate of the top's flops has its test enable tied high, as
+# when the queue gates took test_mode, so that they stand open in capture.
+# The chain map comes from the netlist as handed off.
+sim-capture-top-gates-bad: TOP_BAD := $(SIM_BUILD)/capture_gates_bad/gj_top_open_gates.v
+sim-capture-top-gates-bad: $(SIM_CELLS)
+	$(call sim_inputs,$(PART_NETLIST) $(TOP_NETLIST))
+	@mkdir -p $(SIM_BUILD)/capture_gates_bad
+	$(GATE_NETLIST) edit --top gj_top --open-gates --output $(TOP_BAD) $(TOP_NETLIST)
+	$(call sim_map,$(SIM_BUILD)/capture_gates_bad,gj_top,$(TOP_NETLIST) $(PART_NETLIST))
+	$(call sim_compile,$(SIM_BUILD)/capture_gates_bad,$(SIM_CELL_SOURCES) $(PART_NETLIST) $(TOP_BAD) $(SIM_CHECKS)/scan_capture_tb.sv,$(SIM_BUILD)/capture_gates_bad)
+	$(call sim_run,$(SIM_BUILD)/capture_gates_bad,CAPTURE)
 
 # The power controller's acknowledge register loses its reset.
 sim-reset4-bad: RTL_BAD := $(SIM_BUILD)/reset_rtl_bad/rtl

@@ -30,7 +30,8 @@ time-out (``SIM_TIMEOUT``, 5,400 s) or a log without its ``PASS`` line.
    ========================  =======================================  ===========================================
    ``sim-scan-part``         ``PART_NETLIST``                         ``sim-scan-part-bad``: one SI tied low
    ``sim-scan-top``          ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
-   ``sim-capture-top``       ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-capture-top-bad``: divider not held
+   ``sim-capture-top``       ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-capture-top-bad``: divider not held;
+                                                                      ``sim-capture-top-gates-bad``: gates open
    ``sim-reset4``            the RTL                                  ``sim-reset4-bad``: no reset on ``ack_reg``
    ``sim-reset4-top``        ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
    ``sim-isolation``         ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-isolation-bad``: one clamp removed
@@ -244,22 +245,27 @@ failed as listed below.
 
 .. table:: Bad-input runs
 
-   ========================  =================================================  ==============================================
-   target                    fault                                              result
-   ========================  =================================================  ==============================================
-   ``sim-scan-part-bad``     SI of ``gen_way[3].u_way/read_row[17]`` tied       ``FAIL scan_out[2] does not return the pattern
-                             low, chain 2 (partition)                           at any length``, ``FAIL 264 flops hold a bit
-                                                                                other than their chain position gives``
-   ``sim-capture-top-bad``   D of ``u_clkdiv/u_lite_div`` joined to its QN,     ``FAIL lite_clk rises at 35717.002 ns with no
-                             so the divider runs during shift (stand-in B)      clk edge, while scan_en falls``, ``FAIL state
-                                                                                moved while scan_en fell (2)``
-   ``sim-reset4-bad``        ``ack_reg`` without its reset (RTL copy)           ``FAIL pm_off_ack is x at clk edge 4 after
-                                                                                rst_n fell`` and at every later edge shown
-   ``sim-isolation-bad``     clamp gate of ``u_part0.out_valid`` with its       ``FAIL register g_out[0].u_queue/g_slot[0].
-                             enable input tied high (stand-in C)                data[100] unknown at 280.380 ns with VDDGJ
-                                                                                off``, then ``m_result_tvalid`` and
-                                                                                ``m_spill_tvalid`` unknown
-   ========================  =================================================  ==============================================
+   ===============================  =================================================  ==============================================
+   target                           fault                                              result
+   ===============================  =================================================  ==============================================
+   ``sim-scan-part-bad``            SI of ``gen_way[3].u_way/read_row[17]`` tied       ``FAIL scan_out[2] does not return the pattern
+                                    low, chain 2 (partition)                           at any length``, ``FAIL 264 flops hold a bit
+                                                                                       other than their chain position gives``
+   ``sim-capture-top-bad``          D of ``u_clkdiv/u_lite_div`` joined to its QN,     ``FAIL lite_clk rises at 35717.002 ns with no
+                                    so the divider runs during shift (stand-in B)      clk edge, while scan_en falls``, ``FAIL state
+                                                                                       moved while scan_en fell (2)``
+   ``sim-capture-top-gates-bad``    SE of all 422 clock gates of the top's flops       ``FAIL 12530 flops behind a queue clock gate
+                                    tied high, as when the queue gates took            whose test enable is not low before pulse 1``,
+                                    ``test_mode`` (final netlist of 9c93f91)           and at pulses 2 to 4; 0 of 12,530 gated flops
+                                                                                       behind a closed gate (9,841 on the unedited
+                                                                                       netlist)
+   ``sim-reset4-bad``               ``ack_reg`` without its reset (RTL copy)           ``FAIL pm_off_ack is x at clk edge 4 after
+                                                                                       rst_n fell`` and at every later edge shown
+   ``sim-isolation-bad``            clamp gate of ``u_part0.out_valid`` with its       ``FAIL register g_out[0].u_queue/g_slot[0].
+                                    enable input tied high (stand-in C)                data[100] unknown at 280.380 ns with VDDGJ
+                                                                                       off``, then ``m_result_tvalid`` and
+                                                                                       ``m_spill_tvalid`` unknown
+   ===============================  =================================================  ==============================================
 
 The scan run kept the chain map of the unedited netlist, so that the cut
 is judged against the chains the netlist should have. Traced on the cut

@@ -402,18 +402,24 @@ def write_chains(level, path, report):
     # partition clock gate, which test mode holds open.
     refs = [reference(name) for name in on_chain]
     by_name = {inst.name: inst for inst in module.instances}
+    # flop_test_enable is the test enable (SE) of that gate, and 0 for an
+    # ungated flop.
     opens = []
+    test_enables = []
     for name in on_chain:
         gate = level.clock_gate(by_name[name[0]]) if len(name) == 1 else None
         if gate is None:
             opens.append("1'b1")
+            test_enables.append("1'b0")
         else:
             gate_ref = reference((gate.name,))
             opens.append("(%s.ENA | %s.SE)" % (gate_ref, gate_ref))
+            test_enables.append("%s.SE" % gate_ref)
     sample_task(lines, "sample_flops", [("flop_qn", [r + ".QN" for r in refs]),
                                          ("flop_next", [r + ".next_qn" for r in refs]),
                                          ("flop_clk", [r + ".CLK" for r in refs]),
-                                         ("flop_open", opens)])
+                                         ("flop_open", opens),
+                                         ("flop_test_enable", test_enables)])
     lines.append("localparam GATED_COUNT = %d;" % sum(1 for item in opens if item != "1'b1"))
     lines.append("function [1023:0] flop_name(input integer index);")
     lines.append("    case (index)")
@@ -508,6 +514,20 @@ def edit(args):
         text = replace_pin(text, divider.name, "D", value)
         print("D of %s joined to its QN %s" % (divider.name, qn))
 
+    if args.open_gates:
+        # Every clock gate of this level's flops takes a test enable held
+        # high, so that it stands open in capture whatever its enable says.
+        gates = {}
+        for inst in level.flops():
+            gate = level.clock_gate(inst)
+            if gate is not None:
+                gates[gate.name] = gate
+        if not gates:
+            raise NetlistError("no clock gate clocks a flop of %s" % args.top)
+        for name in sorted(gates):
+            text = replace_pin(text, name, "SE", "1'b1")
+        print("test enable of %d clock gates tied high" % len(gates))
+
     if args.unclamp:
         # The clamp gate fed by the named partition output keeps that
         # output whatever the clamp enable says.
@@ -565,6 +585,7 @@ def main():
     editing.add_argument("--top", required=True)
     editing.add_argument("--cut-scan", type=int)
     editing.add_argument("--free-divider", action="store_true")
+    editing.add_argument("--open-gates", action="store_true")
     editing.add_argument("--unclamp")
     editing.add_argument("--output", required=True)
     editing.add_argument("netlist")

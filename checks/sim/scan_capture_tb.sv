@@ -225,7 +225,9 @@ module scan_capture_tb;
         // flops whose clock is still high before the second pulse are those
         // on lite_clk, which must miss the second and fourth. A flop behind
         // a queue clock gate takes a pulse only where its gate's enable was
-        // high before it, since scan_en is low.
+        // high before it, since scan_en is low. The test enable (SE) of
+        // every such gate must be low, so that the gates follow their
+        // enables in capture.
         capture_edges = lite_edges;
         on_lite = 0;
         for (pulse = 1; pulse <= CAPTURES; pulse = pulse + 1) begin
@@ -235,6 +237,9 @@ module scan_capture_tb;
             expected_next = flop_next;
             clock_before = flop_clk;
             open_before = flop_open;
+            if (flop_test_enable !== {FLOP_COUNT{1'b0}})
+                fail($sformatf("%0d flops behind a queue clock gate whose test enable is not low before pulse %0d",
+                               FLOP_COUNT - $countones(~flop_test_enable), pulse));
             if (want_rise && clock_before !== {FLOP_COUNT{1'b0}})
                 fail($sformatf("a flop clock is not low before pulse %0d", pulse));
             if (pulse == 2) begin
