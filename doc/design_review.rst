@@ -158,35 +158,40 @@ covers it.
 2 Status
 ========
 
-Every cover in the table was run on the release commit ddb620e
-(``runs/release.rst``, section 10) and passes:
+Every cover in the table was run on the sources of release 1.1 (9c93f91,
+the RTL of 5d2dc80; ``runs/release.rst``, section 12) and passes:
 
-.. table:: Covers on the release commit
+.. table:: Covers on release 1.1
 
    ========================  ==============================================  =====================================
    findings                  cover                                           run
    ========================  ==============================================  =====================================
-   DR-1, DR-3, DR-5          Murphi models ``lookup`` and ``power``:         ``make model`` at ddb620e
+   DR-1, DR-3, DR-5          Murphi models ``lookup`` and ``power``:         ``make model`` at 9c93f91
                              PASS, 4,211,449 and 1,076 states
-   DR-1 to DR-5, DR-8,       the testbench's 12 runs, each ending in         ``make bench`` at ddb620e (Verilator
-   DR-15, DR-17 to DR-20     BENCH PASS with the RTL assertions on;          with ``--assert``); the sign-off
-                             ``FIGURE pass2_rows_per_kcycle`` 2,000          bench check of top run 13 ran the
-                                                                             same 12 runs, built without it
-   DR-16, DR-20              partition unit bench: 9 runs pass, and the 4    ``make part-unit`` at ddb620e
+   DR-1 to DR-5, DR-8,       the testbench's 12 runs, each ending in         ``make bench`` at 9c93f91 (Verilator
+   DR-15, DR-17 to DR-20,    BENCH PASS with the RTL assertions on;          with ``--assert``); the sign-off
+   DR-23                     ``FIGURE pass2_rows_per_kcycle`` 2,000;         bench check of top run 15 ran the
+                             ``reset_min`` and ``reset_phase`` among them    same 12 runs, built without it
+   DR-16, DR-20              partition unit bench: 9 runs pass, and the 4    ``make part-unit`` at 9c93f91
                              bad inputs fail as they should
-   DR-6, DR-9, DR-19         scan shift (every chain) and four-pulse         ``signoff`` target, top run 13's
-                             capture simulations                             netlists
-   DR-13                     isolation simulation                            ``signoff`` target, top run 13's
+   DR-6, DR-9, DR-19,        scan shift (every chain) and four-pulse         ``make sim-scan-top`` and
+   DR-24                     capture simulations, the capture with every     ``make sim-capture-top`` on top run
+                             queue gate's test enable low and 9,841 of       15's netlists
+                             12,530 gated flops behind a closed gate
+   DR-13                     isolation simulation                            ``make sim-isolation``, top run 15's
                                                                              netlists
-   DR-7, DR-10, DR-20        sign-off timing of every mode and corner,       top run 13 and partition run 15,
-                             ``ir`` at both levels                           SIGNOFF PASS
-   DR-7                      forwarded clock's arrival (``axil_aclk``        ``make check-skew-top``, top run 13
-                             18.4 ps from the AXI4-Lite registers' mean)
-   DR-11, DR-14              global route without overflow; floorplan        ``runs/runs.csv`` top_rel;
+   DR-23                     four-state reset check of the RTL and the       ``make sim-reset4`` and
+                             netlists                                        ``make sim-reset4-top``
+   DR-7, DR-10, DR-20,       sign-off timing of every mode and corner,       top run 15 and partition run 18,
+   DR-24                     capture mode included; ``ir`` at both levels    SIGNOFF PASS with the release bars
+   DR-7                      forwarded clock's arrival (``axil_aclk``        ``make check-skew-top``, top run 15
+                             27.3 ps at SS from the AXI4-Lite registers'
+                             mean, against 90.9 ps)
+   DR-11, DR-14              global route without overflow; floorplan        ``runs/runs.csv`` top_rel2;
                              check of both levels                            ``check-routed-part``,
                                                                              ``check-routed-top``
-   DR-12                     flat timing at FF in every mode (hold +3.0 ps)  ``make flat-timing``, top run 13
-   DR-21, DR-22              the ECO rounds' and the tree stage's records;   ``runs/release.rst`` sections 2 to
-                             the size section                                9; ``doc/plan.rst`` section 3
+   DR-12                     flat timing at FF in every mode (hold +1.7 ps)  ``make flat-timing``, top run 15
+   DR-21, DR-22              the ECO rounds' and the tree stage's records;   ``runs/release.rst`` sections 11 and
+                             the size section                                12; ``doc/plan.rst`` section 3
    ========================  ==============================================  =====================================
 

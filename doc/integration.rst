@@ -418,19 +418,14 @@ The figures below rest on estimates and not on a characterized view.
 9 Status
 ========
 
-The partition is signed off from the committed sources. Partition run 17
-of ``gj_part`` gives SIGNOFF PASS at the full-rate power window (setup
-+20.9 ps, hold 14.7 ps at FF, 36.8 mW, static drop 0.19% on VDD and
-0.21% on VSS), on a database that repeats release 1.0's.
-
-Release 1.0 (commit ddb620e) signed off a top built from the RTL before
-the AXI4-Lite clear and the queue gates' ``scan_en`` test enable. The top
-built from the present RTL gives SIGNOFF PASS (top run 14 at c3f70e0:
-setup +1.1 ps, hold +1.5 ps, 207.8 mW at the full-rate window, static
-drop at most 1.91%), and flat timing and the simulations pass on it
-(``runs/release.rst``, section 11). ``make check-skew-top`` fails on it at
-SS, with 11 registers facing partition 2 at 56.4 ps from the mean arrival
-against 45.5 ps.
+Release 1.1 (tag v1.1, sources of 9c93f91) signs off both levels with the
+release bars (``runs/release.rst``, section 12). Partition run 18 of
+``gj_part`` gives SIGNOFF PASS at the full-rate power window (setup
++20.9 ps, hold 14.7 ps at FF, 36.8 mW, static drop 0.19% on VDD and 0.21%
+on VSS). Top run 15 of ``gj_top`` gives SIGNOFF PASS (setup +2.4 ps, hold
++1.5 ps, 207.8 mW at the full-rate window, static drop at most 1.91%). Flat
+timing, the port windows and the scan shift, capture, reset and isolation
+simulations pass on the same databases.
 
 The items below are met but thin, or rest on a target that is not a
 sign-off limit.
@@ -440,18 +435,14 @@ sign-off limit.
    =================================  ========================================  ============  ============
    item                               figure                                    limit         run
    =================================  ========================================  ============  ============
-   ``gj_top`` setup and hold          +1.1 ps and +1.5 ps                       0 ps          top run 14
-   ``gj_top`` facing registers        56.4 ps from the mean arrival at SS,      45.5 ps       top run 14
-                                      a miss
+   ``gj_top`` setup and hold          +2.4 ps and +1.5 ps in sign-off; flat     0 ps          top run 15
+                                      timing +2.7 ps and +1.5 ps
+   ``gj_top`` facing registers        32.9 ps from the mean arrival at SS       45.5 ps       top run 15
    ``gj_part`` hold at FF             14.7 ps, a margin for flat timing and     14 ps target  partition
-                                      not a sign-off limit                                    run 17
-   static drop of both levels         at most 2.39% scaled by 1.25              3%            top run 14,
+                                      not a sign-off limit                                    run 18
+   static drop of both levels         at most 2.39% scaled by 1.25              3%            top run 15,
                                                                                               part run 17
    =================================  ========================================  ============  ============
-
-Flat timing and the scan shift, capture, reset and isolation simulations
-pass on top run 14's database, and the partitions' clock arrival
-(``make check-skew-top``) fails there as above.
 
 The spill output's port buffers sit beside the spill unit in the north
 strip, and each output more than 100 um from its buffer has a BUFx12f

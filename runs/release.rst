@@ -701,3 +701,133 @@ passes but ``check-skew-top``. The build is therefore not a release. The
 fix for the late facing registers (their gate and subtree buffers to SLVT,
 or the fix round's leaf buffer left out of partition-facing subtrees) and
 a run with the release bars remain.
+
+
+12 The last ECO again and release 1.1
+=====================================
+
+``check-skew-top`` had failed on the build of section 11 at SS: 11
+registers of ``g_out[2].u_queue/g_slot[0].g_gate[0]``, which take partition
+2's data, arrived 56.4 ps after the mean against 45.5 ps. The slow-corner
+clock path to them, from top run 14's database and parasitics:
+
+.. code-block:: text
+
+   39.1  442.5 ^ g_out[2].u_queue/g_slot[0].g_gate[0].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   29.9  472.4 ^ clkbuf_0_g_out[2].u_queue/g_slot[0].g_gate[0].part_clk/Y (BUFx12f_ASAP7_75t_L)
+   25.5  497.9 ^ clkbuf_2_1__f_g_out[2].u_queue/g_slot[0].g_gate[0].part_clk/Y (BUFx12f_ASAP7_75t_L)
+   36.9  534.8 ^ clknet_2_1__leaf_g_out_2__u_queue_g_slot_0__g_gate_0__part_clk_leaf_fix21517/Y (BUFx12f_ASAP7_75t_L)
+    1.4  536.2 ^ g_out[2].u_queue/g_slot[0].g_gate[0].part_data[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The last buffer is one that the fix round adds for sinks whose clock slew
+is over 55 ps at SS. The fix round judges the port window before it adds
+those buffers, and not after. The other 21 registers of the gate, on two
+other leaves, read 33.2 ps.
+
+Swaps were tried on copies first: on the database with the port-window
+script (the masters swapped in the session) and on the hand-off netlist
+with flat timing. The gate, the tree buffer ``clkbuf_2_1__f`` and the leaf
+buffer to SLVT (set A) brought the 11 registers to 33.0 ps at SS and
+31.6 ps at FF, and left flat timing where it was. Hold at FF from partition
+2 into ten of the gate's registers, +1.9 to +7.8 ps before, is then over
+8 ps; two scan paths out of them come to +5.7 and +7.1 ps. The six SDFHx1
+flops of the spill output at the end of the worst setup paths
+(``write_pointer[1:0]``, ``stored[2:1]``, ``ready`` and
+``g_pair[0].held_row[49]``) to SLVT as well (set B) raised flat setup at
+SS:
+
+.. table:: Trials of the added swaps (copies of the final databases of section 11)
+
+   ================  =============  ==============  ==============  =============
+   swaps             skew-top, SS   setup, SS       hold, SS        hold, FF
+   ================  =============  ==============  ==============  =============
+   none              56.4 ps        +1.1 ps         +1.5 ps         +1.7 ps
+   set A (3)         33.0 ps        +1.1 ps         +1.5 ps         +1.7 ps
+   set B (9)         32.9 ps        +2.7 ps         +1.5 ps         +1.7 ps
+   ================  =============  ==============  ==============  =============
+
+``flow/gj_top/last_eco.tcl`` at 9c93f91 makes the eight swaps of section 11
+and the nine of set B. ``make top-handoff`` ran the last ECO, finishing, the
+GDS and the hand-off views from the threshold-voltage round's database
+(01:39 to 01:50 UTC on 2026-12-27). ``scan_out[15]`` read +33.1 ps after
+the swaps, as before.
+
+Partition run 18 (``signoff run signoff/gj_part.toml -j 4 --release``, on
+the database of section 11) and top run 15 (``signoff run
+signoff/gj_top.toml -j 8 --release``) then ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS gj_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=36.804 period_ns=0.909 setup_slack_ns=0.020876 hold_slack_ns=0.014669 ...
+   drop/VDD 0.18757 % (at most 0.3), drop/VSS 0.21271 % (at most 0.3)
+
+   PASS  slack        96 of 96 items passed, 1737 s
+         setup/func/SS 0.002391 ns, m_spill_tready to u_spill/u_output/g_head[2].u_head_gate/u_icg/ENA
+         hold/func/SS 0.001474 ns, u_spill/u_output/g_head[0].part_data[29] to
+                                   u_spill/u_output/g_slot[0].g_gate[0].part_data[20]/SI
+   PASS  clocks       29 of 29 items passed, 5546 s
+         port_skew/func/SS/clk 0.039016 ns (at most 0.04545), 0 of 1379 port registers over
+   PASS  ir           3 of 3 items passed, 5776 s
+         drop/VDDGJ 1.4889 %, drop/VDD 1.9136 %, drop/VSS 1.5963 % (at most 2)
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=10957 power_mw=207.77 setup_slack_ns=0.002391 hold_slack_ns=0.001474 ...
+   SIGNOFF PASS gj_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run took 1 h 45 min at eight threads. Its figures lie within the
+record's bounds of top run 14's rows in ``runs/signoff.csv``, which were
+kept.
+
+The capture simulation now also holds the test enable of every clock gate
+of the top's flops low in capture, and a bad input with all 422 of them
+tied high (``sim-capture-top-gates-bad``, ``runs/own_sim_checks.rst``)
+fails at every pulse. The own checks on the same databases:
+
+.. table:: Own checks on release 1.1's databases
+
+   ======================  ========================================================  ======
+   check                   figures                                                   result
+   ======================  ========================================================  ======
+   check-routed-part       utilization 54.1%, SLVT 22.2%, chains 1,031 and 1,032     pass
+   check-routed-top        SLVT 22.3%, four chains of 3,567 flops                    pass
+   check-skew-part         40.3 ps at SS, 21.3 ps at FF                              pass
+   check-skew-top          facing registers 32.9 ps (SS) and 31.6 ps (FF);           pass
+                           partition port registers 30.3 ps; ``axil_aclk`` 27.3 ps
+                           from the AXI4-Lite registers' mean (SS)
+   check-drop-sum          VDD 2.39%, VSS 2.26%, VDDGJ 2.10% scaled by 1.25          pass
+   flat timing             setup +2.7 ps at SS (func_off), +3.9 ps in func and       pass
+                           capture; hold +1.5 ps at SS, +1.7 ps at FF
+   sim-scan-part           four chains of 1,031 and 1,032 flops, 62 s                pass
+   sim-scan-top            every chain, 2,228 s                                      pass
+   sim-capture-top         four-pulse capture, gates following their enables with    pass
+                           their test enables low (9,841 of 12,530 gated flops
+                           behind a closed gate at pulse 1), 2,316 s
+   sim-reset4, -top        every control output known from the end of the reset,     pass
+                           response valids low, 1 s and 53 s
+   sim-isolation           VDDGJ off and a query after power-up, 173 s               pass
+   ======================  ========================================================  ======
+
+``make model``, ``make bench`` and ``make part-unit`` passed at 9c93f91
+(models ``lookup`` 4,211,449 states and ``power`` 1,076; the 12 runs of the
+bench with the RTL assertions; 9 unit runs and 4 bad inputs).
+
+A comment of ``last_eco.tcl`` was corrected (33.0 to 32.9 ps) after the
+stage had run, which changed the stage's input content. ``make handoff``
+(03:36 to 03:39 UTC, after top run 15) therefore ran the last ECO again at
+9c93f91. It wrote a ``last.odb`` equal to the first one (MD5
+4b1198a7bfc035fddcc239816c1c457f), so finishing and the hand-off views
+were kept, and every view of both levels read back with status 0:
+
+.. code-block:: text
+
+   readback  gj_part views read back
+   readback  gj_part.gds          top cell gj_part, 92.448 x 181.440 um, 25 drawing layers (...)
+   readback  gj_top.v             linked, 66895 instances, ports as the abstract, 4 x gj_part
+   readback  gj_top.SS.lib        cell gj_top, pins as the abstract, 1604 arc sets from inputs, arcs also from
+                                  the forwarded clock axil_aclk, an arc to every output, 126 constant outputs without one
+   readback  gj_top views read back
+   readback  gj_top.gds           top cell gj_top, 416.880 x 278.640 um, 4 x gj_part, 31 drawing layers (...)
+
+The build is release 1.1, tagged v1.1. Its margins are thin: +2.4 ps of
+setup and +1.5 ps of hold in sign-off, both after the specification's
+clock uncertainty of 27 ps for setup and 8 ps for hold.

@@ -151,3 +151,6 @@ top_rel2,gj_top,fix,-50.0,-588.0,-163.0,0,0,11237.7,"16 clock gates to SLVT; 6 w
 top_rel2,gj_top,vt,-1.0,,-4.8,0,0,11237.7,"229 setup and 162 shift hold swaps; flat timing -1.0 ps setup (SS func_off) and -4.8 ps hold (FF shift)"
 top_rel2,gj_top,last,1.2,,1.5,0,0,11237.7,"last ECO at c3f70e0: eight named swaps; flat +1.1 ps setup, hold +1.5 ps (SS) and +1.7 ps (FF); scan_out[15] +33.1 ps"
 top_rel2,gj_top,final,1.1,,1.5,0,0,10957.0,"top run 14 at c3f70e0: signoff run --record SIGNOFF PASS (29 passed); 207.8 mW at the full-rate window; static drop VDD 1.91%; flat timing passes; check-skew-top fails at SS (56.4 ps)"
+part_rel2,gj_part,final,20.9,,14.7,0,0,3298.4,"partition run 18: signoff run --release SIGNOFF PASS (29 passed); 36.8 mW; static drop 0.19% VDD, 0.21% VSS; release 1.1"
+top_rel2,gj_top,last,2.7,,1.5,0,0,11237.7,"last ECO at 9c93f91: 17 named swaps (nine added); flat +2.7 ps setup (SS func_off), hold +1.5 ps (SS) and +1.7 ps (FF); check-skew-top 32.9 ps at SS"
+top_rel2,gj_top,final,2.4,,1.5,0,0,10957.0,"top run 15 at 9c93f91: signoff run --release SIGNOFF PASS (30 passed); 207.8 mW; static drop VDD 1.91%, VSS 1.60%, VDDGJ 1.49%; every own check passes; release 1.1"

@@ -11,43 +11,43 @@ of each pass. AXI4-Lite starts the passes. The unit is built in ASAP7 at
 
 ![Top gj_top after routing](runs/gj_top_layout.png)
 
-The top after routing (the build of c3f70e0 with the mended RTL): the logic strip along
+The top after routing (release 1.1, drawn from the build of c3f70e0, whose
+last ECO swaps masters and moves no cell or wire): the logic strip along
 the north with its M5 wires and its four staging SRAMs, the keep-out at the
 north-east corner, the four partitions in a row across the south, and the
 channels between them.
 
-## Release 1.0 and the mended RTL
+## Release 1.1
 
-Release 1.0 is commit ddb620e, tagged v1.0. In a fresh clone whose
-`build` folder started empty, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt both levels, ran `signoff run` on each with the release bars and
-every own check on the same databases, and ended with status 0:
-`gj_part` SIGNOFF PASS (setup +20.9 ps, hold 14.7 ps at FF) and `gj_top`
-SIGNOFF PASS (top run 13, setup +8.4 ps, hold +3.0 ps), after 10 h 15 min
-of running (`runs/release.rst`, sections 2 to 10).
+Release 1.1 is tagged v1.1. Its sources are those of 9c93f91, and the
+commits after it change checks and records only. Both levels were built
+from the mended sources in an empty folder: the partition, and the top
+through the threshold-voltage round (`runs/release.rst`, section 11), then
+the top's last ECO, finishing and hand-off views at 9c93f91 (section 12).
+On those databases:
 
-The RTL of release 1.0 has two faults, which the present sources mend
-(`runs/release.rst`, section 11):
+- `gj_part`: partition run 18, `signoff run signoff/gj_part.toml
+  --release`, SIGNOFF PASS (29 passed): setup +20.9 ps, hold 14.7 ps at
+  FF, 36.8 mW at the full-rate window, static drop 0.19% on VDD and 0.21%
+  on VSS.
+- `gj_top`: top run 15, `signoff run signoff/gj_top.toml --release`,
+  SIGNOFF PASS (30 passed): setup +2.4 ps, hold +1.5 ps, 207.8 mW at the
+  full-rate window, static drop 1.91% on VDD, 1.60% on VSS and 1.49% on
+  VDDGJ.
+- Every own check passes on the same databases: flat timing (setup
+  +2.7 ps, hold +1.5 ps), the port windows of both levels, the routed
+  checks, the drop of both levels, and the scan shift, capture, reset and
+  isolation simulations.
 
-- A B or R response from before a reset of the minimum length could be
-  offered at the master's first `axil_aclk` edge after it. Either reset
-  pin now clears the AXI4-Lite handshake and response registers at once.
-- Every queue clock gate stood open in capture. The gates now take
-  `scan_en` as their test enable.
+The stages ran in two parts, sections 11 and 12; no single `make signoff`
+from an empty folder was run for this release. Its margins are thin (Open items).
 
-The power window of the workload run now carries the stated load, 2
-tuples and one `m_spill` beat a cycle with every partition at full rate.
-
-Both levels were built again from these sources in an empty folder. The
-partition, whose RTL did not change, repeats release 1.0's layout and gives
-SIGNOFF PASS at the new window (partition run 17: 36.8 mW, static drop
-0.19% on VDD and 0.21% on VSS). The top built from the mended RTL gives
-SIGNOFF PASS (top run 14 at c3f70e0, 29 passed: setup +1.1 ps, hold
-+1.5 ps, 207.8 mW, static drop at most 1.91%), and flat timing and the
-scan shift, capture, reset and isolation simulations pass on the same
-databases. One own check fails: `make check-skew-top` at SS (56.4 ps
-against 45.5 ps on 11 registers facing partition 2), so this build is not
-released; its margins are thin (`runs/release.rst`, section 11).
+Release 1.0 (commit ddb620e, tag v1.0) signed off an earlier RTL with two
+faults, which the present RTL mends: a B or R response from before a reset
+of the minimum length could be offered at the master's first `axil_aclk`
+edge after it, and every queue clock gate stood open in capture. Its last
+ECO, for that layout only, is kept in `eco/v1.0/last_eco.tcl` and runs as
+`make top-last` in a checkout of ddb620e.
 
 ## Targets and results
 
@@ -61,15 +61,15 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | port-to-write latency | at most 7 cycles | assertion holds in all 10 runs | `make bench` |
 | placed cells, all levels | about 105,000 (estimate) | about 155,000: partition 22,488 routed (x4), top 54,537 placed before its tree and about 65,000 with it | `doc/plan.rst` section 3, partition run 13 database, top rebuild |
 | gj_part placed WNS at SS | within 45 ps of the period | -2.9 ps | `runs/runs.csv`, part_rev1 |
-| gj_part sign-off setup WNS, every mode and corner | 0 ps | +20.9 ps | `runs/release.rst`, partition run 15 |
-| gj_part hold at FF | repaired to 14 ps | 14.7 ps (run 13: 13.4 ps) | `runs/release.rst`, partition run 15 |
-| gj_part router markers, DRC, LVS, equivalence, rtl | clean | 0 markers, pass | `runs/release.rst`, partition run 15 |
-| gj_part static drop, ideal supplies, full-rate window | 0.3% | 0.19% VDD, 0.21% VSS (old window: 0.15%, 0.17%) | `runs/release.rst` section 11, partition run 17 |
-| gj_part power, full-rate window | - | 36.8 mW (old window: 35.5 mW) | partition run 17 |
-| gj_part utilization | 54% | 52.9% at global placement, 54.1% routed (frozen outline) | `make check-routed-part`, run 15 database |
-| gj_part SLVT share | at most 25% | 22.2% routed | `make check-routed-part`, run 15 database |
-| gj_part port register skew | 45.5 ps | 40.3 ps SS, 21.3 ps FF | `make check-skew-part`, run 15 database |
-| gj_part scan shift simulation | every chain | 4 chains of 1,031 and 1,032 flops pass | `make sim-scan-part`, run 15 database |
+| gj_part sign-off setup WNS, every mode and corner | 0 ps | +20.9 ps | `runs/release.rst` section 12, partition run 18 |
+| gj_part hold at FF | repaired to 14 ps | 14.7 ps | `runs/release.rst` section 12, partition run 18 |
+| gj_part router markers, DRC, LVS, equivalence, rtl | clean | 0 markers, pass | `runs/release.rst` section 12, partition run 18 |
+| gj_part static drop, ideal supplies, full-rate window | 0.3% | 0.19% VDD, 0.21% VSS | `runs/release.rst` section 12, partition run 18 |
+| gj_part power, full-rate window | - | 36.8 mW | partition run 18 |
+| gj_part utilization | 54% | 52.9% at global placement, 54.1% routed (frozen outline) | `make check-routed-part`, run 18 database |
+| gj_part SLVT share | at most 25% | 22.2% routed | `make check-routed-part`, run 18 database |
+| gj_part port register skew | 45.5 ps | 40.3 ps SS, 21.3 ps FF | `make check-skew-part`, run 18 database |
+| gj_part scan shift simulation | every chain | 4 chains of 1,031 and 1,032 flops pass | `make sim-scan-part`, run 18 database |
 | gj_top placed WNS at SS, flow constraints | within 45 ps of the period | -19.3 ps | `runs/runs.csv`, top_part_run8 |
 | gj_top placed WNS at SS, capture | within 45 ps of the period | 0.0 ps | `runs/top_upright_placement.rst`, top_upright2 |
 | gj_top placed WNS at SS, gates of 32 flops | within 45 ps of the period | -9.6 ps | `runs/runs.csv`, top_gate32 |
@@ -78,18 +78,18 @@ table is `runs/runs.csv`. `WAYS` is 4.
 | gj_top port registers from the mean arrival, tree stage | 45.5 ps | -29.9 to +48.0 ps | `runs/top_route.rst`, section 4 |
 | gj_top global route | no overflow | overflow 0 within 15 extra iterations | `runs/top_route.rst`, section 8 |
 | gj_top detailed route | no marker | 0 markers (pins moved off the strap ends) | `runs/top_route.rst`, sections 7 and 8 |
-| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/release.rst` section 11, top run 14 (c3f70e0) |
-| gj_top sign-off setup WNS, every mode and corner | 0 ps | +1.1 ps (release 1.0, top run 13: +8.4 ps; first pass: -128.0 ps) | `runs/release.rst` section 11, top run 14 (c3f70e0) |
-| gj_top sign-off hold WNS | 0 ps | +1.5 ps (top run 13: +3.0 ps) | `runs/release.rst` section 11, top run 14 (c3f70e0) |
-| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass | `runs/release.rst` section 11, top run 14 (c3f70e0) |
-| gj_top port registers from the mean arrival | 45.5 ps | sign-off's clocks check passes; `make check-skew-top` FAILS at SS: facing registers 56.4 ps, 11 over (39.8 ps at FF; top run 13: 43.9 ps), partition port registers 30.3 ps | top run 14 database |
-| gj_top clock slew at TT | 60 ps | clocks check passes | top run 14 |
-| gj_top static drop, full-rate window | 2% | VDD 1.91%, VSS 1.60%, VDDGJ 1.49%; ir check passes (top run 13, old window: 1.28%, 1.36%, 1.44%) | `runs/release.rst` section 11, top run 14 (c3f70e0) |
-| static drop of both levels x 1.25 | under 3% | VDD 2.39%, VSS 2.26%, VDDGJ 2.10% | `make check-drop-sum`, top run 14 and partition run 17 |
-| flat timing, every mode, SS and FF | 0 ps | setup +1.1 ps at SS in func_off, +1.2 ps in func and capture; hold +1.5 ps (SS), +1.7 ps (FF) (top run 13: setup +8.3 ps, hold +3.0 ps) | `make flat-timing`, top run 14 database |
-| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 14 |
-| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (2,107 s), four-pulse capture with the queue gates following their enables (2,142 s), reset (55 s), isolation (180 s) | top run 14 netlists (c3f70e0) |
-| gj_top power, full-rate window | - | 207.8 mW (top run 13, old window: 196.3 mW) | top run 14 |
+| gj_top router markers, DRC, LVS, equivalence, RTL match | clean | 0 markers; DRC, LVS, equiv and rtl pass | `runs/release.rst` section 12, top run 15 |
+| gj_top sign-off setup WNS, every mode and corner | 0 ps | +2.4 ps | `runs/release.rst` section 12, top run 15 |
+| gj_top sign-off hold WNS | 0 ps | +1.5 ps | `runs/release.rst` section 12, top run 15 |
+| gj_top slew, electrical | 320 ps | electrical 25 of 25 pass | top run 15 |
+| gj_top port registers from the mean arrival | 45.5 ps | sign-off's port window 39.0 ps at SS; `make check-skew-top`: facing registers 32.9 ps (SS) and 31.6 ps (FF), partition port registers 30.3 ps | top run 15 and its database |
+| gj_top clock slew at TT | 60 ps | 44.7 ps | top run 15 |
+| gj_top static drop, full-rate window | 2% | VDD 1.91%, VSS 1.60%, VDDGJ 1.49% | `runs/release.rst` section 12, top run 15 |
+| static drop of both levels x 1.25 | under 3% | VDD 2.39%, VSS 2.26%, VDDGJ 2.10% | `make check-drop-sum`, top run 15 and partition run 17 (the same drop as run 18) |
+| flat timing, every mode, SS and FF | 0 ps | setup +2.7 ps at SS in func_off, +3.9 ps in func and capture; hold +1.5 ps (SS), +1.7 ps (FF) | `make flat-timing`, top run 15 database |
+| gj_top gate-level simulation (gatesim) | every run | 24 of 24 | top run 15 |
+| gj_top scan shift, capture, reset, isolation simulations | pass | all four pass: every chain shifts (2,228 s), four-pulse capture with the queue gates following their enables and their test enables low (2,316 s), reset (53 s), isolation (173 s) | top run 15 netlists |
+| gj_top power, full-rate window | - | 207.8 mW | top run 15 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 13 proved equal while `scan_en` is low | `runs/mutants.rst`, `runs/mutant13_proof.rst` |
 | line and branch coverage | 90% | passed | CI step signoff-function |
 
@@ -102,14 +102,9 @@ outline.
 
 ## Status
 
-Closed at release 1.0: both levels signed off from the sources of
-ddb620e with the release bars, and every own check passing on the same
-databases. Open at this commit: `check-skew-top` on the top built from
-the mended RTL, which the sign-off run passes (above). The first full pass had left the top SIGNOFF OPEN (top runs 6
-and 7 at f6a1b52, `runs/top_signoff.rst`): setup -128.0 ps at SS out of
-the partitions, a scan output 32.8 ps over its budget, hold -3.4 ps in
-shift mode, one slew pin at 328.6 ps and a static drop of 2.53% against
-2%. Each class was fixed at its cause (`runs/closure.rst`):
+Closed at release 1.1: both levels signed off from the present sources
+with the release bars, and every own check passing on the same databases
+(above). The closure rests on these measures (`runs/closure.rst`):
 
 - Every partition output leaves a register: `sts_busy` is loaded with the
   next state of the flags it covers, and the output queue has a registered
@@ -124,18 +119,15 @@ shift mode, one slew pin at 328.6 ps and a static drop of 2.53% against
   has a denser upper grid (M7 every 5.4 um, M8 and M9 1.8 um every 9.0 um).
 - The fix round gives every output more than 100 um from its buffer a
   repeater halfway along the wire (cb19d14). The spill output's 121 pins
-  on the south edge had been 100 to 277 um from their buffers, with up to
-  813 ps of slew at the pin, and flat timing had failed setup by 8.8 ps on
-  one of them (top run 11, `runs/release.rst`, sections 6 and 8).
-- The last ECO's named swaps mend the last misses of flat timing on the
-  threshold-voltage round: in release 1.0 those of top runs 9 and 12, and
-  in the build of the mended RTL eight swaps (c3f70e0,
-  `runs/release.rst`, section 11).
+  on the south edge lie 100 to 277 um from their buffers.
+- The last ECO's 17 named swaps mend the last misses and the thinnest
+  margins of flat timing and of the port window on the threshold-voltage
+  round's database (`flow/gj_top/last_eco.tcl`, `runs/release.rst`,
+  sections 11 and 12).
 
-Open, though met: the top's margins are thin (release 1.0: hold +3.0 ps,
-setup +8.4 ps, partition-facing registers 43.9 ps from the mean against
-45.5 ps; the mended build's flat timing: setup +1.1 ps, hold +1.5 ps), and
-the items at the end of this file.
+Open, though met: the top's margins are thin (sign-off setup +2.4 ps and
+hold +1.5 ps, flat timing setup +2.7 ps and hold +1.5 ps, after the clock
+uncertainty), and the items at the end of this file.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan's review is `doc/design_review.rst`, the
@@ -198,9 +190,10 @@ Other targets:
 
 ## Open items
 
-- The top's margins are thin: hold +3.0 ps and setup +8.4 ps in top run
-  13, and the registers facing the partitions 43.9 ps from the mean
-  arrival against 45.5 ps. The port buffers of the spill output still sit
+- The top's margins are thin: setup +2.4 ps and hold +1.5 ps in top run
+  15, after the clock uncertainty. In flat timing at FF in func, 366 endpoints
+  have less than 8 ps of hold, the flow's hold margin, 237 of them between
+  6.5 and 8 ps. The port buffers of the spill output still sit
   beside the spill unit at the north, with a repeater halfway down to the
   pin since cb19d14; placing them at the pins would take a new placement.
   The spill inputs `s_spill_tvalid` and `m_spill_tready` climb the
@@ -212,12 +205,12 @@ Other targets:
   does not call it. One of its swaps (partition 3's clock gate to SLVT)
   had moved the mean arrival that flat timing's output budgets count
   from.
-- The fix round's last report lists 17 pins over its own 300 ps slew
-  target at SS, the worst `u_part3/rst` at 340.8 ps (a partition pin, whose
-  Liberty view sets no limit) and scan enable pins of clock gates at 300.3
-  to 307.3 ps, read before the threshold-voltage round gave the drivers
-  of the first two their SLVT twins. Sign-off's electrical check passes
-  (25 of 25 in top run 13).
+- The fix round's last report lists 3 pins over its own 300 ps slew
+  target at SS: `u_part2/in_count[21]` at 406.0 ps and `in_count[7]` at
+  337.9 ps (partition pins, whose Liberty view sets no limit) and
+  `place10411/A` at 301.8 ps, read before the threshold-voltage round.
+  Sign-off's electrical check passes (25 of 25 in top run 15), and flat
+  timing, which carries those slews into the partition, passes.
 - The fix round found cells by name where the tree builder's names hold
   brackets and slashes, and stopped twice on the rebuilt top before it
   was changed to find them by object (`runs/release.rst`, section 4).
@@ -296,12 +289,13 @@ Other targets:
 - The threshold-voltage round's FF sessions in shift and capture mode take
   an earlier port reference than sign-off, because OpenSTA passes no
   rising edge through a clock gate whose SE is held at 1.
-- Miss: `make check-skew-top` fails at SS on the build of the mended
-  RTL. Eleven registers of `g_out[2]`'s queue that face partition 2 arrive
-  up to 56.4 ps after the mean against 45.5 ps (39.8 ps at FF, which
-  passes). Their gate's subtree carries a leaf buffer that the fix round
-  added (36.9 ps). Release 1.0 read 43.9 ps. No change was made for it in
-  this build.
+- The fix round gives sinks whose clock slew is over 55 ps at SS a leaf
+  buffer of their own, and judges the port window before it adds them, not
+  after. In this build one such buffer put 11 registers facing partition 2
+  56.4 ps after the mean arrival against 45.5 ps; the last ECO names it,
+  its gate and a tree buffer for their SLVT twins (32.9 ps). A new fix
+  round can meet the same case elsewhere, which `make check-skew-top`
+  shows.
 - The AXI4-Lite handshake and response registers and their two clear
   chains, 11 flops, are out of the scan chains, because the kit has no
   scan flop with an asynchronous clear, so scan test does not reach them.
