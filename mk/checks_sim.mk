@@ -17,8 +17,9 @@ IVERILOG_FLAGS   := -g2012
 GATE_NETLIST     := $(PYTHON) $(SIM_CHECKS)/gate_netlist.py
 
 .PHONY: sim-checks sim-cells sim-top-netlist
-.PHONY: sim-scan-part sim-scan-top sim-capture-top sim-reset4 sim-reset4-top sim-isolation
-.PHONY: sim-scan-part-bad sim-capture-top-bad sim-capture-top-gates-bad sim-reset4-bad sim-isolation-bad
+.PHONY: sim-scan-part sim-scan-top sim-capture-top sim-reset4 sim-reset4-top sim-reset-slow-sync sim-isolation
+.PHONY: sim-scan-part-bad sim-capture-top-bad sim-capture-top-gates-bad sim-reset4-bad sim-reset-slow-sync-bad
+.PHONY: sim-isolation-bad
 
 # ==========================================================================
 # Cell models
@@ -97,6 +98,7 @@ SCAN_TOP_DIR     := $(SIM_BUILD)/scan_top
 CAPTURE_TOP_DIR  := $(SIM_BUILD)/capture_top
 RESET_RTL_DIR    := $(SIM_BUILD)/reset_rtl
 RESET_TOP_DIR    := $(SIM_BUILD)/reset_top
+SLOW_SYNC_DIR    := $(SIM_BUILD)/reset_slow_sync
 ISOLATION_DIR    := $(SIM_BUILD)/isolation
 
 # --------------------------------------------------------------------------
@@ -134,6 +136,13 @@ sim-reset4: $(SIM_CELLS)
 	$(call sim_compile,$(RESET_RTL_DIR),$(SIM_CELL_SOURCES) $(SIM_RTL) $(SIM_CHECKS)/reset_xstate_tb.sv,rtl $(SIM_CHECKS))
 	$(call sim_run,$(RESET_RTL_DIR),RESET,+x_start)
 
+# Minimum-length resets with responses waiting and a synchronizer that
+# takes a cycle more (RTL).
+sim-reset-slow-sync: $(SIM_CELLS)
+	@mkdir -p $(SLOW_SYNC_DIR)
+	$(call sim_compile,$(SLOW_SYNC_DIR),$(SIM_CELL_SOURCES) $(SIM_RTL) $(SIM_CHECKS)/reset_slow_sync_tb.sv,rtl $(SIM_CHECKS))
+	$(call sim_run,$(SLOW_SYNC_DIR),SLOWSYNC)
+
 sim-reset4-top: $(SIM_CELLS)
 	$(call sim_inputs,$(PART_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(RESET_TOP_DIR)
@@ -155,7 +164,7 @@ sim-isolation: $(SIM_CELLS)
 	  $(ISOLATION_DIR)/gj_part_netlist.v $(TOP_NETLIST) $(SIM_CHECKS)/isolation_tb.sv,$(SIM_CHECKS) $(ISOLATION_DIR))
 	$(call sim_run,$(ISOLATION_DIR),ISOLATION)
 
-sim-checks: sim-scan-part sim-scan-top sim-capture-top sim-reset4 sim-reset4-top sim-isolation
+sim-checks: sim-scan-part sim-scan-top sim-capture-top sim-reset4 sim-reset4-top sim-reset-slow-sync sim-isolation
 
 # ==========================================================================
 # Bad inputs
@@ -204,6 +213,17 @@ sim-reset4-bad: $(SIM_CELLS)
 	@! grep -q 'ack_reg *<= request;' $(RTL_BAD)/gj_power.v
 	$(call sim_compile,$(SIM_BUILD)/reset_rtl_bad,$(SIM_CELL_SOURCES) $(addprefix $(RTL_BAD)/,$(notdir $(SIM_RTL))) $(SIM_CHECKS)/reset_xstate_tb.sv,$(RTL_BAD) $(SIM_CHECKS))
 	$(call sim_run,$(SIM_BUILD)/reset_rtl_bad,RESET,+x_start)
+
+# The AXI4-Lite clear never rises, so the response registers clear only at
+# a lite_clk edge that sees lite_rst, as before the clear chains.
+sim-reset-slow-sync-bad: RTL_BAD := $(SIM_BUILD)/reset_slow_sync_bad/rtl
+sim-reset-slow-sync-bad: $(SIM_CELLS)
+	@mkdir -p $(RTL_BAD)
+	cp $(SIM_RTL) rtl/gj_config.vh $(RTL_BAD)/
+	sed -i 's/^ *assign lite_clear = .*;/    assign lite_clear = 1'"'"'b0;/' $(RTL_BAD)/gj_reset.v
+	@grep -q "assign lite_clear = 1'b0;" $(RTL_BAD)/gj_reset.v
+	$(call sim_compile,$(SIM_BUILD)/reset_slow_sync_bad,$(SIM_CELL_SOURCES) $(addprefix $(RTL_BAD)/,$(notdir $(SIM_RTL))) $(SIM_CHECKS)/reset_slow_sync_tb.sv,$(RTL_BAD) $(SIM_CHECKS))
+	$(call sim_run,$(SIM_BUILD)/reset_slow_sync_bad,SLOWSYNC)
 
 sim-isolation-bad: TOP_BAD := $(SIM_BUILD)/isolation_bad/gj_top_unclamped.v
 sim-isolation-bad: $(SIM_CELLS)

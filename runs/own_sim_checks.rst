@@ -25,17 +25,19 @@ time-out (``SIM_TIMEOUT``, 5,400 s) or a log without its ``PASS`` line.
 
 .. table:: Make targets
 
-   ========================  =======================================  ===========================================
-   target                    runs on                                  bad-input twin, which must fail
-   ========================  =======================================  ===========================================
-   ``sim-scan-part``         ``PART_NETLIST``                         ``sim-scan-part-bad``: one SI tied low
-   ``sim-scan-top``          ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
-   ``sim-capture-top``       ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-capture-top-bad``: divider not held;
-                                                                      ``sim-capture-top-gates-bad``: gates open
-   ``sim-reset4``            the RTL                                  ``sim-reset4-bad``: no reset on ``ack_reg``
-   ``sim-reset4-top``        ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
-   ``sim-isolation``         ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-isolation-bad``: one clamp removed
-   ========================  =======================================  ===========================================
+   ==============================  =======================================  ===========================================
+   target                          runs on                                  bad-input twin, which must fail
+   ==============================  =======================================  ===========================================
+   ``sim-scan-part``               ``PART_NETLIST``                         ``sim-scan-part-bad``: one SI tied low
+   ``sim-scan-top``                ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
+   ``sim-capture-top``             ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-capture-top-bad``: divider not held;
+                                                                            ``sim-capture-top-gates-bad``: gates open
+   ``sim-reset4``                  the RTL                                  ``sim-reset4-bad``: no reset on ``ack_reg``
+   ``sim-reset4-top``              ``TOP_NETLIST`` with ``PART_NETLIST``    the same testbench as above
+   ``sim-reset-slow-sync``         the RTL                                  ``sim-reset-slow-sync-bad``: no clear
+                                                                            chains (``lite_clear`` tied low)
+   ``sim-isolation``               ``TOP_NETLIST`` with ``PART_NETLIST``    ``sim-isolation-bad``: one clamp removed
+   ==============================  =======================================  ===========================================
 
 The netlists default to the hand-off netlists of both levels, so a run on
 the final netlists is ``make -j4 sim-checks``. No final top netlist exists
@@ -261,6 +263,11 @@ failed as listed below.
                                                                                        netlist)
    ``sim-reset4-bad``               ``ack_reg`` without its reset (RTL copy)           ``FAIL pm_off_ack is x at clk edge 4 after
                                                                                        rst_n fell`` and at every later edge shown
+   ``sim-reset-slow-sync-bad``      ``lite_clear`` tied low in ``gj_reset`` (RTL       ``FAIL core reset, core synchronizer slow,
+                                    copy at c629c8e), so the response registers        lite_clk falling at the reset's first clk
+                                    clear only at a ``lite_clk`` edge that sees        edge: s_axil_bvalid is 1 at axil_aclk edge 1
+                                    ``lite_rst``                                       after the pins rose, before a write
+                                                                                       request``; ``SLOWSYNC FAIL: 42 errors``
    ``sim-isolation-bad``            clamp gate of ``u_part0.out_valid`` with its       ``FAIL register g_out[0].u_queue/g_slot[0].
                                     enable input tied high (stand-in C)                data[100] unknown at 280.380 ns with VDDGJ
                                                                                        off``, then ``m_result_tvalid`` and

@@ -307,8 +307,14 @@ Other targets:
   failure). The gate-level reset check starts unknown with the pins
   falling from unknown, which the project's level-sensitive cell model
   clears.
-- A synchronizer that takes a cycle more is not simulated: the simulations
-  are zero-delay.
+- A synchronizer that takes a cycle more is simulated on the RTL alone
+  (`make sim-reset-slow-sync`, which forces the output of `gj_reset`'s
+  synchronizers one `clk` edge late), from a defined state and with
+  responses waiting. The four-state start and the netlists run with the
+  synchronizers as built, and the two-flop clear chains are not slowed.
+  With the core synchronizer slow, `lite_rst` is set at the clk edge at
+  which the clear lets go (core reset, `lite_clk` falling at the reset's
+  first edge), so that case has no cycle to spare.
 - The tvalid gates on `m_spill_tlast` and `m_result_tlast` change nothing
   in two-state simulation, because a queue head reloads whenever it is
   free. Only the four-state reset check (`sim-reset4`) sees them, so a
