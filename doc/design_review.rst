@@ -180,8 +180,9 @@ the RTL of 5d2dc80; ``runs/release.rst``, section 12) and passes:
                              12,530 gated flops behind a closed gate
    DR-13                     isolation simulation                            ``make sim-isolation``, top run 15's
                                                                              netlists
-   DR-23                     four-state reset check of the RTL and the       ``make sim-reset4`` and
-                             netlists                                        ``make sim-reset4-top``
+   DR-23                     four-state reset check of the RTL and the       ``make sim-reset4``,
+                             netlists; responses waiting over minimum        ``make sim-reset4-top`` and
+                             resets with a synchronizer a cycle slow (RTL)   ``make sim-reset-slow-sync``
    DR-7, DR-10, DR-20,       sign-off timing of every mode and corner,       top run 15 and partition run 18,
    DR-24                     capture mode included; ``ir`` at both levels    SIGNOFF PASS with the release bars
    DR-7                      forwarded clock's arrival (``axil_aclk``        ``make check-skew-top``, top run 15

@@ -426,7 +426,9 @@ ready, no stream port accepts a transfer. The AXI4-Lite readies, response
 valids and response codes are cleared as soon as either reset pin falls,
 without waiting for a clock edge, so no AXI4-Lite transfer is taken and no
 response is offered from then on. A response from before a reset is never
-offered after it.
+offered after it, also when a reset synchronizer takes a cycle more, which
+moves the end of the AXI4-Lite interface's reset by up to two ``clk``
+cycles.
 
 ``axil_aclk`` is low from the fourth rising edge of ``clk`` after ``rst_n``
 falls (the seventh in test mode) and first rises again 6 cycles after the

@@ -781,7 +781,13 @@ kept.
 The capture simulation now also holds the test enable of every clock gate
 of the top's flops low in capture, and a bad input with all 422 of them
 tied high (``sim-capture-top-gates-bad``, ``runs/own_sim_checks.rst``)
-fails at every pulse. The own checks on the same databases:
+fails at every pulse. A new RTL check, ``sim-reset-slow-sync``, leaves a
+write and a read response waiting over each reset of the minimum length
+in both ``lite_clk`` phases with the core, the AXI4-Lite or both reset
+synchronizers forced one ``clk`` edge late, and its bad input without the
+clear chains fails. In its cases ``lite_rst`` was cleared 0 to 2 edges
+later than with the synchronizers as built. The own checks on the same
+databases:
 
 .. table:: Own checks on release 1.1's databases
 
@@ -804,6 +810,9 @@ fails at every pulse. The own checks on the same databases:
                            behind a closed gate at pulse 1), 2,316 s
    sim-reset4, -top        every control output known from the end of the reset,     pass
                            response valids low, 1 s and 53 s
+   sim-reset-slow-sync     responses waiting over minimum resets with a reset        pass
+                           synchronizer one ``clk`` edge late, 24 cases, 2 s (RTL,
+                           at 4019b3d)
    sim-isolation           VDDGJ off and a query after power-up, 173 s               pass
    ======================  ========================================================  ======
 

@@ -36,8 +36,8 @@ On those databases:
   VDDGJ.
 - Every own check passes on the same databases: flat timing (setup
   +2.7 ps, hold +1.5 ps), the port windows of both levels, the routed
-  checks, the drop of both levels, and the scan shift, capture, reset and
-  isolation simulations.
+  checks, the drop of both levels, and the scan shift, capture, reset,
+  slow-synchronizer and isolation simulations.
 
 The stages ran in two parts, sections 11 and 12; no single `make signoff`
 from an empty folder was run for this release. Its margins are thin (Open items).
