@@ -746,6 +746,11 @@ SS:
    set B (9)         32.9 ps        +2.7 ps         +1.5 ps         +1.7 ps
    ================  =============  ==============  ==============  =============
 
+The flat timing sessions of these trials also listed every endpoint under
+8 ps of slack, the flow's hold margin. With set B, 366 endpoints at FF in
+func have less than 8 ps of hold, 237 of them between 6.5 and 8 ps; 306
+end at a scan input (SI) and 60 at a D input, 13 of those from a partition.
+
 ``flow/gj_top/last_eco.tcl`` at 9c93f91 makes the eight swaps of section 11
 and the nine of set B. ``make top-handoff`` ran the last ECO, finishing, the
 GDS and the hand-off views from the threshold-voltage round's database

@@ -191,9 +191,11 @@ Other targets:
 ## Open items
 
 - The top's margins are thin: setup +2.4 ps and hold +1.5 ps in top run
-  15, after the clock uncertainty. In flat timing at FF in func, 366 endpoints
-  have less than 8 ps of hold, the flow's hold margin, 237 of them between
-  6.5 and 8 ps. The port buffers of the spill output still sit
+  15, after the clock uncertainty. A flat timing session at FF in func
+  that listed every endpoint under 8 ps of hold (the flow's hold margin),
+  run outside the make targets on a netlist with the last ECO's swaps,
+  found 366, 237 of them between 6.5 and 8 ps (`runs/release.rst`, section
+  12). The port buffers of the spill output still sit
   beside the spill unit at the north, with a repeater halfway down to the
   pin since cb19d14; placing them at the pins would take a new placement.
   The spill inputs `s_spill_tvalid` and `m_spill_tready` climb the
